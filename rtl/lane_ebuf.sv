@@ -1,0 +1,200 @@
+// Elastic buffer that moves sample pairs from the recovered clock into core_clk.
+module lane_ebuf
+  import tir_pkg::*;
+(
+  // write side, lane_rclk
+  input  logic        lane_rclk,
+  input  logic        lane_rst,        // synchronized lane reset, active high
+  input  logic [23:0] wr_data,
+  input  logic        wr_valid,
+  input  logic        wr_marker,
+  // read side, core_clk
+  input  logic        core_clk,
+  input  logic        core_rst,
+  output logic [24:0] rd_entry,        // marker, later sample, earlier sample
+  output logic        rd_upper,        // the later sample is due this cycle
+  output logic        running,         // reading at the fixed rate, rd_entry valid
+  output logic        overflow,        // sticky
+  output logic        underflow,       // sticky
+  input  logic        overflow_clear,
+  input  logic        underflow_clear
+);
+
+  localparam int ENTRIES = 8;
+  localparam int PTR_W = 4;
+  localparam logic [PTR_W-1:0] START_FILL = 4'd4;
+
+  // Both limits are judged on the read side, which sees the write pointer
+  // one or two writes late. A seen fill of 7 is the first that can hide an
+  // overwritten entry, while drift of one recovered-clock cycle gives 6 at
+  // most. Seen fills of 12 and above are negative.
+  localparam logic [PTR_W-1:0] OVERFLOW_FILL = 4'd7;
+  localparam logic [PTR_W-1:0] NEGATIVE_FILL = 4'd12;
+
+  function automatic logic [PTR_W-1:0] binary_to_gray(input logic [PTR_W-1:0] value);
+    return value ^ (value >> 1);
+  endfunction
+
+  function automatic logic [PTR_W-1:0] gray_to_binary(input logic [PTR_W-1:0] gray);
+    logic [PTR_W-1:0] value;
+    value[PTR_W-1] = gray[PTR_W-1];
+    for (int i = PTR_W - 2; i >= 0; i--) begin
+      value[i] = value[i+1] ^ gray[i];
+    end
+    return value;
+  endfunction
+
+  // WRITE SIDE
+  logic [24:0]      entries [ENTRIES];
+  logic [PTR_W-1:0] write_pointer;
+  logic [PTR_W-1:0] write_pointer_next;
+  logic [PTR_W-1:0] write_gray;
+  logic             lane_request;      // lane reset, held until the core side echoes it
+  logic             lane_sees_core;    // core_request in lane_rclk
+  logic             lane_echo;         // the core side has seen lane_request
+  logic             write_hold;
+  logic             write_now;
+
+  // A side holds its pointer at zero while it sees its own request, the other
+  // side's request or the echo of its own. It leaves only after the other side
+  // has seen the request drop, so both pointers are zero before either moves.
+  assign write_hold = lane_rst | lane_request | lane_sees_core | lane_echo;
+  assign write_now = wr_valid & !write_hold;
+  assign write_pointer_next = write_pointer + 1'b1;
+
+  always_ff @(posedge lane_rclk) begin
+    if (write_now) begin
+      entries[write_pointer[2:0]] <= {wr_marker, wr_data};
+    end
+  end
+
+  always_ff @(posedge lane_rclk) begin
+    if (write_hold) begin
+      write_pointer <= '0;
+      write_gray <= '0;
+    end else if (wr_valid) begin
+      write_pointer <= write_pointer_next;
+      write_gray <= binary_to_gray(write_pointer_next);
+    end
+  end
+
+  always_ff @(posedge lane_rclk) begin
+    if (lane_rst) begin
+      lane_request <= 1'b1;
+    end else if (lane_echo) begin
+      lane_request <= 1'b0;
+    end
+  end
+
+  // READ SIDE
+  logic [PTR_W-1:0] read_pointer;
+  logic [PTR_W-1:0] write_gray_seen;
+  logic [PTR_W-1:0] read_fill;
+  logic             core_request;      // core reset or restart, held until the lane side echoes it
+  logic             core_sees_lane;    // lane_request in core_clk
+  logic             core_echo;         // the lane side has seen core_request
+  logic             read_hold;
+  logic             start_now;
+  logic             read_now;
+  logic             overflow_now;
+  logic             underflow_now;
+
+  assign read_hold = core_rst | core_request | core_sees_lane | core_echo;
+  assign read_fill = gray_to_binary(write_gray_seen) - read_pointer;
+  assign start_now = !running & !read_hold & (read_fill >= START_FILL) & (read_fill < OVERFLOW_FILL);
+  assign read_now = running ? rd_upper : start_now;
+  assign overflow_now = running & rd_upper & (read_fill >= OVERFLOW_FILL) & (read_fill < NEGATIVE_FILL);
+  assign underflow_now = running & rd_upper & ((read_fill == '0) | (read_fill >= NEGATIVE_FILL));
+
+  always_ff @(posedge core_clk) begin
+    if (read_hold | overflow_now | underflow_now) begin
+      running <= 1'b0;
+    end else if (start_now) begin
+      running <= 1'b1;
+    end
+  end
+
+  // one read every second cycle from the start, whatever the pointers say
+  always_ff @(posedge core_clk) begin
+    if (read_hold | overflow_now | underflow_now) begin
+      rd_upper <= 1'b0;
+    end else if (running | start_now) begin
+      rd_upper <= !read_now;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (read_hold) begin
+      read_pointer <= '0;
+    end else if (read_now) begin
+      read_pointer <= read_pointer + 1'b1;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (read_now) begin
+      rd_entry <= entries[read_pointer[2:0]];
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst | overflow_now | underflow_now) begin
+      core_request <= 1'b1;
+    end else if (core_echo) begin
+      core_request <= 1'b0;
+    end
+  end
+
+  // STICKY STATUS
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
+      overflow <= 1'b0;
+    end else if (overflow_now) begin
+      overflow <= 1'b1;
+    end else if (overflow_clear) begin
+      overflow <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
+      underflow <= 1'b0;
+    end else if (underflow_now) begin
+      underflow <= 1'b1;
+    end else if (underflow_clear) begin
+      underflow <= 1'b0;
+    end
+  end
+
+  // CROSSINGS
+  tir_sync #(.WIDTH(PTR_W)) u_write_gray_sync (
+    .clk (core_clk),
+    .d   (write_gray),
+    .q   (write_gray_seen)
+  );
+
+  tir_sync u_lane_request_sync (
+    .clk (core_clk),
+    .d   (lane_request),
+    .q   (core_sees_lane)
+  );
+
+  tir_sync u_core_request_sync (
+    .clk (lane_rclk),
+    .d   (core_request),
+    .q   (lane_sees_core)
+  );
+
+  tir_sync u_lane_echo_sync (
+    .clk (lane_rclk),
+    .d   (core_sees_lane),
+    .q   (lane_echo)
+  );
+
+  tir_sync u_core_echo_sync (
+    .clk (core_clk),
+    .d   (lane_sees_core),
+    .q   (core_echo)
+  );
+
+endmodule
