@@ -1,0 +1,170 @@
+include tools/tools.mk
+
+LANE := build/tir_lane
+LANE_SDC := constraints/tir_lane.func.sdc
+LANE_SETTINGS := flow/lane/settings.tcl
+LANE_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/tir_lane.json"))["files"]))')
+LANE_STAGES := floorplan pdn scan_swap global_place scan_stitch detail_place
+LANE_IMAGE := doc/images/tir_lane_placed.png
+
+.DELETE_ON_ERROR:
+.PHONY: all lane lane-synth $(addprefix lane-,$(LANE_STAGES)) lane-views lane-image lane-check \
+	lane-check-cases lane-equiv ci ci-flow ci-flow-cases clean-lane FORCE
+
+all: lane
+
+# CONTENT STAMPS
+# A stage runs again only when the content of its inputs changes: the files it reads, the
+# settings sections it uses and the database of the stage before. Dates do not count.
+# $(1) files, $(2) settings sections
+stamp = mkdir -p $(@D) && { sha256sum $(1); \
+	awk '/^\# [A-Z ]+$$/ { keep = index(" $(2) ", " " $$2 " ") > 0 } keep' $(LANE_SETTINGS); \
+	echo threads $(THREADS); } > $@.new && \
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+FLOW_COMMON := flow/common/libraries.tcl flow/common/load.tcl flow/common/save.tcl tools/tools.mk tools/check_log.sh
+
+# SYNTHESIS
+$(LANE)/synth/inputs.sha: FORCE
+	@$(call stamp,$(LANE_RTL) $(LANE_SDC) tools/synth.tcl tools/tools.mk designs/tir_lane.json,DESIGN SYNTHESIS)
+
+$(LANE)/synth/tir_lane.v: $(LANE)/synth/inputs.sha
+	rm -f $@
+	printf '%s\n' $(LANE_RTL) > $(LANE)/synth/files.f
+	$(call synthesize,$(LANE_SETTINGS),$(LANE)/synth/files.f,$(LANE_SDC),$(LANE)/synth)
+
+# LAYOUT STAGES
+# $(1) stage, $(2) its database input, $(3) extra files it reads, $(4) settings sections
+define lane_stage
+$(LANE)/$(1)/inputs.sha: FORCE | $(2)
+	@$$(call stamp,$(2) flow/lane/$(1).tcl $(LANE_SDC) $(FLOW_COMMON) $(3),$(4))
+
+$(LANE)/$(1)/tir_lane.odb: $(LANE)/$(1)/inputs.sha
+	rm -f $$@
+	$$(call layout,flow/lane/$(1).tcl,$(LANE)/$(1)/$(1).log,$(LANE),$(LANE_SDC))
+
+lane-$(1): $(LANE)/$(1)/tir_lane.odb
+endef
+
+$(eval $(call lane_stage,floorplan,$(LANE)/synth/tir_lane.v,flow/common/pins.tcl,DESIGN FLOORPLAN PINS SCAN))
+$(eval $(call lane_stage,pdn,$(LANE)/floorplan/tir_lane.odb,,DESIGN POWER GRID ROUTING))
+$(eval $(call lane_stage,scan_swap,$(LANE)/pdn/tir_lane.odb,flow/common/scan.tcl,DESIGN SCAN ROUTING))
+$(eval $(call lane_stage,global_place,$(LANE)/scan_swap/tir_lane.odb,flow/common/checks.tcl flow/common/scan.tcl flow/common/regions.tcl,DESIGN REGIONS PLACEMENT ROUTING))
+$(eval $(call lane_stage,scan_stitch,$(LANE)/global_place/tir_lane.odb,flow/common/scan.tcl,DESIGN SCAN ROUTING))
+$(eval $(call lane_stage,detail_place,$(LANE)/scan_stitch/tir_lane.odb,flow/common/reports.tcl,DESIGN PLACEMENT ROUTING))
+
+lane-synth: $(LANE)/synth/tir_lane.v
+
+# VIEWS FOR THE TOP
+LANE_VIEWS := $(LANE)/views
+
+$(LANE_VIEWS)/tir_lane.lef: $(LANE)/detail_place/tir_lane.odb flow/lane/abstract.tcl
+	mkdir -p $(@D)
+	$(call layout,flow/lane/abstract.tcl,$(LANE_VIEWS)/abstract.log,$(LANE),$(LANE_SDC))
+
+$(LANE_VIEWS)/views.sdc: $(LANE_SDC)
+	mkdir -p $(@D)
+	grep -v '^set_driving_cell' $< > $@
+
+$(LANE_VIEWS)/tir_lane_%.lib: $(LANE)/detail_place/tir_lane.odb flow/lane/timing_view.tcl $(LANE_VIEWS)/views.sdc
+	CORNER=$(shell echo $* | tr a-z A-Z) \
+		$(call layout,flow/lane/timing_view.tcl,$(LANE_VIEWS)/timing_$*.log,$(LANE),$(LANE_VIEWS)/views.sdc)
+
+lane-views: $(LANE_VIEWS)/tir_lane.lef $(foreach corner,ss tt ff,$(LANE_VIEWS)/tir_lane_$(corner).lib)
+
+# PICTURE
+$(LANE_IMAGE): $(LANE)/detail_place/tir_lane.odb flow/common/image.tcl
+	mkdir -p $(@D) $(LANE)/image
+	IMAGE_DEF=$(LANE)/detail_place/tir_lane.def IMAGE_FILE=$@ \
+		$(call openroad,flow/common/image.tcl,$(LANE)/image/image.log)
+
+lane-image: $(LANE_IMAGE)
+
+# FLOORPLAN AND SCAN CHECK
+# $(1) DEF, $(2) settings, $(3) log
+check_lane = CHECK_LEVEL=tir_lane CHECK_DEF=$(1) CHECK_SETTINGS=$(2) CHECK_LIMITS=signoff/tir_lane.limits.toml \
+	$(call openroad,scripts/check_floorplan.tcl,$(3))
+
+lane-check: $(LANE)/detail_place/tir_lane.odb
+	mkdir -p $(LANE)/check
+	$(call check_lane,$(LANE)/detail_place/tir_lane.def,$(LANE_SETTINGS),$(LANE)/check/check.log) \
+		|| { grep -E '^(PASS|FAIL|CHECK)' $(LANE)/check/check.log; exit 1; }
+	grep -E '^(PASS|FAIL|CHECK)' $(LANE)/check/check.log
+
+# Each bad case must fail the check on the item that it names, and on no other.
+CHECK_CASES := $(wildcard tests/cases/check_floorplan/*.tcl)
+lane-check-cases: $(LANE)/detail_place/tir_lane.odb
+	mkdir -p $(LANE)/check
+	@for case in $(CHECK_CASES); do \
+		name=$$(basename $$case .tcl); \
+		item=$$(sed -n 's/^# fails: //p' $$case); \
+		def=$(LANE)/detail_place/tir_lane.def; settings=$$case; \
+		if grep -q '^# edits the design' $$case; then \
+			CASE_DEF=$$def CASE_OUT=$(LANE)/check/$$name.def \
+				$(call openroad,$$case,$(LANE)/check/$$name.edit.log) || exit 1; \
+			def=$(LANE)/check/$$name.def; settings=$(LANE_SETTINGS); \
+		fi; \
+		if $(call check_lane,$$def,$$settings,$(LANE)/check/$$name.log); then \
+			echo "$$name: the check passed a bad input"; exit 1; fi; \
+		failed=$$(sed -n 's/^FAIL \([a-z_0-9]*\).*/\1/p' $(LANE)/check/$$name.log | tr '\n' ' '); \
+		if [ "$$failed" != "$$item " ]; then \
+			echo "$$name: expected to fail '$$item', failed '$$failed'"; exit 1; fi; \
+		echo "$$name: fails $$item as expected"; \
+	done
+
+# EQUIVALENCE
+$(LANE)/equiv/report.json: $(LANE)/scan_stitch/tir_lane.odb $(LANE)/synth/tir_lane.v tools/equiv_job.yaml tools/equiv_netlist.tcl
+	$(call equivalence,tir_lane,$(LANE)/synth/files.f,$(LANE)/synth,$(LANE)/scan_stitch/tir_lane.odb,$(LANE)/equiv,core_clk$(comma) lane_rclk$(comma) ring_clk)
+
+lane-equiv: $(LANE)/equiv/report.json
+
+# CI
+# Synthesis to the stitched global placement, the own floorplan check on it, and equivalence of
+# its netlist with the RTL.
+ci-flow: lane-scan_stitch lane-equiv
+	mkdir -p $(LANE)/check
+	$(call check_lane,$(LANE)/scan_stitch/tir_lane.def,$(LANE_SETTINGS),$(LANE)/check/ci.log) \
+		|| { grep -E '^(PASS|FAIL|CHECK)' $(LANE)/check/ci.log; exit 1; }
+	grep -E '^(PASS|FAIL|CHECK)' $(LANE)/check/ci.log
+
+# Each bad input must stop the stage that checks it, with the message that it names. A case
+# starts from a copy of the stage database before it, in a scratch folder.
+FLOW_CASES := $(LANE)/cases
+ci-flow-cases: $(LANE)/scan_swap/tir_lane.odb $(LANE)/global_place/tir_lane.odb
+	@rm -rf $(FLOW_CASES)
+	@for case in tests/cases/flow/*; do \
+		name=$$(basename $$case | sed 's/\.[a-z]*$$//'); \
+		message=$$(sed -n 's/^# stops: //p' $$case); \
+		work=$(FLOW_CASES)/$$name; sdc=$(LANE_SDC); \
+		case $$case in \
+		*.sdc) mkdir -p $$work/global_place; cp $(LANE)/global_place/tir_lane.odb $$work/global_place/; \
+			sdc=$$case; stage=scan_stitch ;; \
+		*.tcl) mkdir -p $$work/scan_swap; stage=global_place; \
+			CASE_DB=$(LANE)/scan_swap/tir_lane.odb CASE_OUT=$$work/scan_swap/tir_lane.odb \
+			$(call layout,$$case,$$work/edit.log,$$work,$(LANE_SDC)) || exit 1 ;; \
+		esac; \
+		if ( $(call layout,flow/lane/$$stage.tcl,$$work/$$stage.log,$$work,$$sdc) ) > $$work/make.log 2>&1; then \
+			echo "$$name: $$stage passed a bad input"; exit 1; fi; \
+		if ! grep -q "$$message" $$work/$$stage.log; then \
+			echo "$$name: $$stage stopped, but not with '$$message'"; exit 1; fi; \
+		echo "$$name: $$stage stops with '$$message'"; \
+	done
+
+# Sign-off groups that need no layout, the lane's flow to global placement with its checks and
+# equivalence, the tests of those checks, and the early sign-off of each level on what CI built.
+# The lane's bench is the top's bench, so it runs once, under the top.
+CI_CHECKS ?= lock,design,bench
+ci: ci-flow ci-flow-cases lane-check-cases top-synth
+	signoff run signoff/tir_top.toml --only $(CI_CHECKS)
+	signoff run signoff/tir_lane.toml --only lock,design
+	signoff run signoff/tir_lane.toml --early $(LANE)/scan_stitch/tir_lane.def
+	signoff run signoff/tir_top.toml --early build/tir_top/synth/tir_top.v
+
+lane: lane-detail_place lane-views lane-image lane-check
+
+clean-lane:
+	rm -rf $(LANE)
+
+FORCE:
+
+-include flow/top.mk

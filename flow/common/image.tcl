@@ -1,0 +1,9 @@
+set platform $::env(PLATFORM_DIR)
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {R L SL} {
+    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+read_def $::env(IMAGE_DEF)
+
+# Placement only. Supply straps and wires would hide the cells, and the picture takes one option.
+save_image -width 300 -display_option {{Nets/*} false} $::env(IMAGE_FILE)

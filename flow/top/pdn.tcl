@@ -1,0 +1,41 @@
+source [file join [file dirname [info script]] settings.tcl]
+set from_stage pins
+source [file join [file dirname [info script]] load.tcl]
+set stage pdn
+
+# SUPPLIES
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# CORE GRID
+# Rails on M1 and M2, straps on M5 and M6 where the top owns those layers, and M7 straps over
+# everything. The M7 straps are the supply pins, since the chip connects from M8.
+define_pdn_grid -name top -voltage_domains CORE -pins $supply_layer
+add_pdn_stripe -grid top -layer M1 -width $rail_width -followpins
+add_pdn_stripe -grid top -layer M2 -width $rail_width -followpins
+foreach {layer strap} [list M5 $m5_strap M6 $m6_strap M7 $m7_strap] {
+    lassign $strap width spacing pitch offset
+    add_pdn_stripe -grid top -layer $layer -width $width -spacing $spacing -pitch $pitch -offset $offset
+}
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M6}
+add_pdn_connect -grid top -layers {M6 M7} -cut_pitch $m7_cut_pitch
+
+# LANES
+# The lane's supply pins are its M6 straps, reached from the M7 straps above.
+define_pdn_grid -name lanes -macro -cells tir_lane -grid_over_pg_pins
+add_pdn_connect -grid lanes -layers {M6 M7} -cut_pitch $m7_cut_pitch
+
+# MEMORIES
+# Their supply pins are M4 bars across the macro, reached from the M5 straps.
+define_pdn_grid -name memories -macro -cells {fakeram_256x64 fakeregfile_128x64} -halo $macro_halo
+add_pdn_connect -grid memories -layers {M4 M5}
+
+pdngen
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+source [file join [file dirname [info script]] .. common save.tcl]

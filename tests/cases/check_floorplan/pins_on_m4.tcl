@@ -1,0 +1,3 @@
+# fails: pins
+source flow/lane/settings.tcl
+set pin_layer M4

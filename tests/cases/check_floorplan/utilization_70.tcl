@@ -1,0 +1,3 @@
+# fails: settings
+source flow/lane/settings.tcl
+set core_utilization 70.0
