@@ -1,0 +1,797 @@
+Caspian-TIR specification
+=========================
+
+Caspian-TIR rebuilds one oscilloscope input from the eight converter lanes that sample it.
+Each lane samples the full band after analog harmonic mixing at its own LO phase and sends
+12-bit samples at 1.0625 GS/s over its own serial link, with its own recovered clock. The
+engine moves every lane into the core clock, aligns the lanes on their multiframe markers,
+subtracts each lane's offset and runs each lane through an 8-phase polyphase filter whose
+coefficients hold the remix. The eight lanes' partial sums are then added per output phase,
+so that the mixing images cancel, and the 8.5 GS/s result leaves as 128-bit words to the
+acquisition memory.
+
+The engine is built in ASAP7. The core clock runs at 1.0625 GHz, and the engine gives 8
+output samples in every core cycle.
+
+The method follows *An 8-Gs/s 12-Bit TIADC System with Real-Time Broadband Mismatch Error
+Correction*. Offsets are subtracted ahead of the filter (Section IV.C), the filter
+coefficients are computed offline from calibration at several frequencies (Section IV.A), and
+the correction is arranged as per-phase partial sums that are added at the end (Section
+IV.C). The coefficient sets are calibrated outside the chip. The engine only stores them,
+interpolates between a base set and its phase derivative, and applies them.
+
+Levels
+------
+
+The lane is hardened once and placed eight times. The top instantiates it with no parameter
+override, so the tap count of the polyphase branches is the package constant ``TAPS``. It is
+2 until the first synthesis shows whether 3 also comes near the planned lane size. The design
+builds with either, and 3 adds image rejection without changing the throughput.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 16 22 44
+
+   * - Level
+     - Module
+     - Instances
+     - Planned size
+   * - lane partition
+     - ``tir_lane``
+     - ``u_lane_0`` to ``u_lane_7``
+     - 28,000 cells each (planned)
+   * - top
+     - ``tir_top``
+     - 1
+     - 16,000 cells (planned), plus eight lanes, eight coefficient banks and two FIFO macros
+
+Function
+--------
+
+Number formats
+~~~~~~~~~~~~~~
+
+Every number is two's complement. Rounding is half up everywhere, done by adding half an LSB
+of the result before an arithmetic right shift.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 56
+
+   * - Quantity
+     - Bits
+     - Definition
+   * - sample ``x``, offset
+     - 12
+     - as received, and as written to ``OFFSET``
+   * - offset-corrected sample ``u``
+     - 12
+     - ``u = sat12(x - offset)``, saturated to -2048 and 2047
+   * - coefficient ``c[p][t]``
+     - 16
+     - Q1.15, phase ``p`` = 0 to 7, tap ``t`` = 0 to ``TAPS-1``
+   * - lane product sum ``P_p``
+     - 30
+     - ``P_p = sum over t of c[p][t] * u[n-t]``
+   * - lane partial sum ``ps_p``
+     - 20
+     - ``ps_p = (P_p + 2^8) >>> 9``
+   * - top sum ``S_p``
+     - 23
+     - sum of the eight lanes' ``ps_p``
+   * - output ``y[8n+p]``
+     - 12
+     - ``y = sat12((S_p + 2^5) >>> 6)``
+
+The two shifts add up to 15, so a coefficient of 1.0 in one lane passes ``u`` to ``y`` at unit
+gain. The widths hold for ``TAPS`` up to 3. The largest product magnitude is 2^26, three taps
+give at most 3 x 2^26, and after the shift by 9 this is 393,216, which fits the 20-bit partial
+sum. Eight of those give 3,145,728, which fits 23 bits. Nothing between ``u`` and ``y``
+saturates.
+
+Output sample ``m = 8n + p`` comes from core cycle ``n`` and phase ``p``. The two roundings add
+at most 1/16 of an output LSB of error in the lanes' part, on top of the final half LSB.
+
+Pipeline and latency
+~~~~~~~~~~~~~~~~~~~~
+
+The latency is counted in core cycles from the deskewed sample to the summed output. Cycle 0
+is the deskew output register of the lane.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 12 78
+
+   * - Cycle
+     - Level
+     - Register at the end of the cycle
+   * - 0
+     - lane
+     - deskew output register, the deskewed sample ``x[n]``
+   * - 1
+     - lane
+     - offset subtraction and saturation, ``u[n]``
+   * - 2
+     - lane
+     - 12 x 8 half products of every tap (low and high coefficient byte)
+   * - 3
+     - lane
+     - 12 x 16 products, the sum of the two halves
+   * - 4
+     - lane
+     - tap sum and rounding to 20 bits
+   * - 5
+     - lane
+     - partition output register (``ps_data``, ``ps_valid``, ``ps_marker``, ``est_sample``)
+   * - 6
+     - top
+     - top input register
+   * - 7
+     - top
+     - 8 to 3 carry-save compression per phase
+   * - 8
+     - top
+     - final add, rounding and saturation to 12 bits, the summed output ``y``
+
+The latency is 8 cycles, against a limit of 11. The other three
+cycles are kept for long paths that placement may show. ``est_sample``, ``ps_valid`` and
+``ps_marker`` travel with the data, so all lane outputs of one cycle belong to the same
+sample ``n``.
+
+Throughput is 8 output samples a core cycle whenever the lanes are aligned and the
+acquisition side keeps up. The testbench's workload counts the samples entering the output
+FIFO per core cycle over whole groups, and the target is at least 8.
+
+Lane partition
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 64
+
+   * - Unit
+     - Clock
+     - Function
+   * - ``lane_rx``
+     - ``lane_rclk``
+     - registers ``rx_data``, ``rx_valid`` and ``rx_marker`` at the pins
+   * - ``lane_ebuf``
+     - ``lane_rclk`` to ``core_clk``
+     - elastic buffer of 8 entries
+   * - ``lane_deskew``
+     - ``core_clk``
+     - splits entries into one sample a cycle, 32-sample delay line, alignment
+   * - ``lane_offset``
+     - ``core_clk``
+     - ``u = sat12(x - OFFSET)``
+   * - ``lane_fir``
+     - ``core_clk``
+     - 8 x ``TAPS`` multipliers, active and shadow coefficients, swap
+   * - ``lane_ring``
+     - ``ring_clk``
+     - ring node with the lane's registers and their channel into ``core_clk``
+
+Every lane output that the top uses is registered in the lane, and every lane input is
+registered at the lane pin, ``core_rst`` and ``ring_rst`` included.
+
+Elastic buffer
+~~~~~~~~~~~~~~
+
+An entry holds one receive word, which is two samples and the marker flag (25 bits). The
+write side writes an entry on every ``rx_valid`` at the ``lane_rclk`` rate. Its Gray-coded
+write pointer (4 bits) is synchronized into ``core_clk``. The read side starts when the
+synchronized pointer shows 4 entries, and from then on reads one entry every second core
+cycle whatever the pointers say. This is possible because the recovered clock is
+frequency-locked to half the core clock, so both sides move 531.25 M entries/s.
+
+Drift of a recovered clock therefore moves only the fill level, by one entry for every
+recovered-clock cycle of drift, and never the timing of the samples at the read side. We size
+the buffer from the fill as follows.
+
+- The start decision sees the write pointer through its synchronizer, so one or two further
+  entries have been written when it is taken. The true fill before the first read is 4 to 6
+  entries.
+- One recovered-clock cycle of drift in either direction moves the fill before a read to 3
+  to 7, and the fill before a write is one less. The buffer holds 8, so at least one entry of
+  margin remains at either end.
+- Both limits are judged on the read side at each read, against the write pointer that it
+  sees one or two writes late. Within one cycle of drift the seen fill at a read is therefore
+  1 to 6.
+- Overflow is raised at a seen fill of 7 or more, which is the first that can hide an
+  overwritten entry. Underflow is raised at a seen fill of 0 or below.
+- The read side starts only at a seen fill of 4 to 6, so a buffer that is already too full
+  when it comes out of reset does not start.
+
+Overflow and underflow are sticky status bits. Either one drops the aligned state and
+restarts the buffer as a reset does. ``lane_ready`` is high while the buffer is running and
+the lane's settings have been replayed.
+
+Deskew and alignment
+~~~~~~~~~~~~~~~~~~~~
+
+The deskew unit splits each entry into two samples, earlier sample first, and feeds one
+sample a cycle into a 32-sample delay line. The read point of the line is chosen at
+alignment and then stays fixed, so each lane's delay through the engine is constant while it
+is aligned.
+
+Alignment runs between the lanes and the top's ``top_align`` unit.
+
+1. The top pulses ``dsk_arm`` to all lanes when every ``lane_ready`` is high, the top's own
+   settings have been replayed, and no coefficient reload is pending.
+2. Each lane waits for the next marker at its delay-line input, pulses ``dsk_seen`` in the
+   cycle after the marker enters the line, and counts the cycles since that entry.
+3. When all eight lanes have pulsed and the last came at most 24 cycles after the first, the
+   top pulses ``dsk_release`` to all lanes in one cycle. If 25 cycles pass after the first
+   pulse without all eight, the attempt fails, ``ALIGN_FAILS`` counts it and the top arms
+   again.
+4. At the release each lane fixes the read point of its line so that its marker sample
+   reaches the deskew output register ``TAPS`` cycles after the release cycle, which is the
+   cycle in which ``dsk_release`` is registered at the lane pin. The ``TAPS - 1`` samples
+   ahead of the marker, which the filter taps need, leave the line first. Every lane's marker
+   leaves in the same cycle, and the lanes are sample-aligned.
+5. The lane is aligned from the cycle its marker leaves the line. Every later marker must
+   leave exactly ``MF_LEN`` samples after the previous one. A marker that comes early, or no
+   marker at the boundary, sets the sticky miss bit and drops the aligned state.
+6. The top is aligned when all eight ``ps_valid`` are high after a release. If they are not
+   all high within 63 cycles of the release, the attempt counts as failed and the top arms
+   again.
+
+The numbers work out as follows.
+
+- Markers are at most 16 cycles apart at the pins. The buffer's start phase and synchronizer
+  add up to 2 cycles between lanes, and core clock skew 1 more, so 19 cycles at the delay-line
+  inputs.
+- A lane that drifted by one recovered-clock cycle since its buffer started keeps that drift
+  in its fill, which moves its samples at the line input by 2 cycles against its pins. A later
+  alignment, such as the one after another lane's reset, sees two lanes that drifted in
+  opposite directions 4 cycles further apart. The spread is then 23 cycles, inside the window
+  of 24.
+- On a fresh start the spread at the line inputs lies within 3 cycles of the spread at the
+  pins. Pin skews of up to 21 cycles are therefore always accepted, and skews of 28 or more
+  always fail.
+- The release latency, from the last lane's marker entering its line to ``dsk_release``
+  registered at that lane's pin, is at most 6 cycles. The top gives it in 4 (lane output
+  register, top input register, top output register, lane pin register).
+- With ``m`` the cycle in which a lane's marker is at its line input and ``R`` the release
+  cycle, the read delay is ``R - m + TAPS - 2``. ``R - m`` is at most 24 + 6 = 30, so the delay
+  is at most 31 for ``TAPS`` up to 3 and fits the 32-sample line. With the top's latency of 4,
+  ``R - m`` lies between 4 and 28. A release that comes after a lane's delay would pass 31 is
+  refused by that lane, which then waits for a new arm.
+
+An arm that falls between the markers of one multiframe makes the leading lanes wait for the
+next multiframe while the others answer at once, and that attempt fails. The next arm comes at
+least 25 cycles after the first pulse, that is after every lane's marker of that multiframe,
+and a multiframe is at least 64 samples long, so the second attempt succeeds. One counted
+failure during an alignment with legal skew is therefore normal.
+
+Coefficients and swap
+~~~~~~~~~~~~~~~~~~~~~
+
+Each lane holds an active and a shadow set of 8 x ``TAPS`` coefficients. The shadow set is
+written 64 bits at a time over ``coef_wr_*``, and coefficient ``i = p*TAPS + t`` sits in word
+``i/4``, bits ``16*(i%4)+15`` to ``16*(i%4)``. The shadow registers are behind a clock gate
+that the write enables.
+
+A ``coef_swap_arm`` pulse arms the lane. If the lane is aligned, the shadow set becomes active
+at the next marker at the deskew output, so the outputs of that marker's cycle ``n`` and every
+later cycle use the new set. Because the lanes are sample-aligned, all lanes swap for the same
+output sample. If the lane is not aligned, or loses alignment while armed, the swap takes
+effect in the next cycle. Only the top's update unit writes shadows, and it never writes one
+while that lane is armed.
+
+Top
+---
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Unit
+     - Function
+   * - ``top_align``
+     - ``dsk_arm``, ``dsk_release``, aligned state and failure count
+   * - ``top_sum``
+     - eight 8-way sums of the 20-bit partial sums, in two cycles
+   * - ``top_estimator``
+     - residual-image estimator and the tracking integrator
+   * - ``top_coef_update``
+     - coefficient update from the banks into the lanes' shadow registers, reload after a core
+       reset, and the ring's access to the banks
+   * - ``top_packer``
+     - packs 96 bits a cycle into 128-bit words and drops whole groups when the FIFO is full
+   * - ``top_ofifo``
+     - 128 x 128-bit two-clock FIFO and the acquisition output stage
+   * - ``top_ring``
+     - the top's ring node, its registers and the bank window, and the ring return register
+
+Estimator and tracking
+~~~~~~~~~~~~~~~~~~~~~~
+
+The estimator measures how much of each lane remains in the output. It takes an estimator
+sample in every cycle ``n`` with ``(n - n_marker) mod 8 = 0``, counted from the last marker,
+while the top is aligned. This is every 64th output sample. With ``y0 = y[8n]``, the phase-0
+output, it accumulates for each lane ``k``:
+
+- ``g_k += y0 * u_k[n]`` for the gain error,
+- ``p_k += y0 * (u_k[n] - u_k[n-1])`` for the phase error,
+
+where ``u_k`` is lane ``k``'s ``est_sample``. Two multipliers, used in turn, give the 16
+products of an estimator sample in the 8 cycles before the next one. The accumulators are 40
+bits wide. A window is ``2^EST_WINDOW`` estimator samples. At its end the accumulators are copied to
+``EST_GAIN_k`` and ``EST_PHASE_k`` and cleared, and ``EST_COUNT`` increments. Accumulation
+restarts whenever the top aligns.
+
+The largest gain product is 2^22 and the largest phase product is just under 2^23, so a
+window of up to 2^16 samples never overflows. Longer windows (``EST_WINDOW`` 17 to 20) can wrap
+on a full-scale correlated input, and are meant for small signals.
+
+In tracking mode (``CONTROL.track``) the estimator closes a slow loop on each lane's phase.
+At each window end, for each lane ``k``:
+
+- ``d_k = (EST_PHASE_k >>> 8) - REF_PHASE_k``, a 33-bit difference,
+- ``phi_k = sat16(phi_k + (d_k >>> TRACK_SHIFT))``,
+
+and an update of all eight lanes with these ``phi_k`` starts, or is skipped if the update unit
+is busy. ``phi_k`` starts from the ``PHI`` registers when tracking is switched on and after a
+core reset. ``REF_PHASE_k`` is the correlation that the calibrated, error-free lane gives, so
+the loop moves ``phi`` only by the change since calibration. The loop sign follows the signs of
+the derivative set and of ``REF_PHASE``, which come from calibration together.
+
+Coefficient update and reload
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each lane has one 256 x 64 coefficient bank at the top. Set ``s`` (0 to 15) occupies words
+``16s`` to ``16s+15``. Words 0 to ``2*TAPS-1`` of a set hold the base coefficients and words 8
+to ``8+2*TAPS-1`` their phase derivatives, in the same layout as the shadow words.
+
+An update of lane mask ``M`` takes each selected lane ``k`` in order 0 to 7, with
+``s = LANE_SETS[k]`` and ``phi`` the lane's ``PHI`` (or its tracking ``phi`` in tracking mode).
+For every word ``w`` from 0 to ``2*TAPS-1`` it reads base word ``16s+w`` and derivative word
+``16s+8+w`` of bank ``k`` and computes, for each of the four fields,
+
+``c = sat16(base + ((phi * deriv + 2^14) >>> 15))``.
+
+Two multipliers give one output word every two cycles, which matches the two reads from the
+single-port bank, so a lane takes ``4*TAPS`` cycles and all eight take 64 cycles at
+``TAPS = 2``. Each word is written to the lane's shadow with ``coef_wr_index = w``. One cycle
+after the last write, ``coef_swap_arm`` pulses for every selected lane in the same cycle.
+
+The update unit is busy from the command until every selected lane has swapped. A lane counts
+as swapped at its first ``ps_marker`` with ``ps_valid`` after the arm, or at once if its
+``ps_valid`` is low. An aligned update therefore stays busy for up to one multiframe. A command
+while busy is rejected, which sets ``STATUS.4`` for a ring command and skips a tracking start.
+
+After a core reset, as at power-up, the lanes' coefficient registers are not known to hold the
+calibrated set, while the banks keep their contents. When the top's settings replay ends and
+``CONTROL.run`` is set, an update of all eight lanes starts by itself. ``STATUS.3`` (reload
+pending) is high from the core reset until that update is no longer busy, or clears when the
+replay ends with ``CONTROL.run`` low. The top does not arm alignment while a reload is
+pending, so no output is written with coefficients from before the reload.
+
+Packer and output FIFO
+~~~~~~~~~~~~~~~~~~~~~~
+
+The packer takes the 96 bits of ``y`` a cycle and forms groups of 4 cycles, which is 32
+samples in three 128-bit words. A group starts on a marker cycle and every 4 cycles after it,
+and because ``MF_LEN`` is a multiple of 8 every group boundary falls on the same sample
+positions of each multiframe. Sample ``j = 8*cycle + phase`` of a group sits at bits
+``12j+11`` to ``12j`` of a 384-bit vector ``G``, and word ``w`` is ``G[128w+127:128w]``. Words go
+out in order 0, 1, 2.
+
+A group is written only if ``CONTROL.run`` is set, all 4 of its cycles are valid, and the FIFO
+has at least 3 free words, as the write side sees them, when its first word is due. A group
+that fails the last test, or any valid group while the FIFO's write side is held for an
+acquisition reset, is dropped and counted in ``GROUP_DROPS``. Groups that are not valid, are
+cut short by an early marker, or come while ``run`` is clear are skipped without counting. To
+know the validity of all 4 cycles before it writes word 0, the packer delays the data by 3
+cycles.
+
+The output FIFO holds 128 words of 128 bits in two 128 x 64 two-clock macros, with 8-bit
+Gray pointers. The rates are as follows.
+
+- The write side writes 3 words in 4 core cycles, 796.9 M words/s. The read side can take one
+  word per ``acq_clk`` cycle, 850 M words/s, so the acquisition side must accept at least
+  93.75% of its cycles on average.
+- With ``acq_ready`` held low the FIFO fills in about 170 core cycles (160 ns). It holds 42
+  whole groups. After that every group is dropped whole until 3 words are free again.
+- The write side sees the read pointer through its synchronizer and a register, about four
+  core cycles late, so its free count is low by up to four words. The FIFO can therefore
+  drop a group that would have fit, but it never overflows.
+
+A two-entry output stage in ``acq_clk`` gives registered ``acq_valid``, ``acq_first`` and
+``acq_data``. It loads while ``acq_ready`` is high or ``acq_valid`` is low, so ``acq_valid``
+never waits for ``acq_ready``. ``acq_first`` comes from a read-side word counter modulo 3,
+which is exact because only whole groups enter the FIFO and the counter is reset with the FIFO.
+
+Ring
+~~~~
+
+Settings and status are reached over a register ring in ``ring_clk``. The ring runs from
+``ring_in`` through the top's node (hop 0), lanes 0 to 7 (hops 1 to 8) and the return register
+to ``ring_out``. Every node and the return register add exactly one ``ring_clk`` cycle, so a
+response leaves ``ring_out`` 10 cycles after its request entered ``ring_in``, whichever node it
+was for.
+
+Only requests are decoded. A node that sees a request with hop 0 is its target and turns it
+into a response in the same slot. A node that sees another hop decrements it and passes the
+request on. Responses pass every later node unchanged, and carry a status in the hop field.
+The return register answers a request that no node took with the no-target status, so hops 9
+to 15 are answered too.
+
+Every setting has one master copy in its ring node, reset only by the ring reset, and a
+working copy in the core. A write goes into the master copy and is carried to the core over a
+toggle channel that holds one transaction at a time. Core-side registers are read by a fetch
+over the same channel. The node answers busy while the channel is occupied and the host
+retries, which keeps the order of a node's transactions and gives the host no stale core
+value. The full rules are in *Caspian-TIR interface*, section Ring.
+
+Clocks and crossings
+--------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 16 48
+
+   * - Clock
+     - Frequency
+     - Period (ns)
+     - Domain
+   * - ``core_clk``
+     - 1.0625 GHz
+     - 0.941176
+     - all processing, coefficient banks, FIFO write side
+   * - ``lane_rclk`` (lane), ``lane_rclk_0`` to ``lane_rclk_7`` (top)
+     - 531.25 MHz
+     - 1.882353
+     - receive pin registers, elastic-buffer write side
+   * - ``acq_clk``
+     - 850 MHz
+     - 1.176471
+     - FIFO read side, acquisition output stage
+   * - ``ring_clk``
+     - 100 MHz
+     - 10
+     - ring nodes and master copies of the settings
+
+The four clocks are asynchronous. ``lane_rclk`` is frequency-locked to half of ``core_clk``,
+but its phase is unknown and drifts, so no path between them is timed as synchronous. In shift
+mode every clock runs at 10 ns with ``scan_en`` held high.
+
+Crossings are limited to these kinds, each through a two-flop synchronizer behind the
+``tir_sync`` wrapper:
+
+- Gray pointers (elastic buffer, 4 bits each way, and output FIFO, 8 bits each way),
+- buffer and FIFO words, qualified by those pointers,
+- toggle requests and acknowledges between ``ring_clk`` and ``core_clk``, with the words they
+  qualify,
+- reset levels, each synchronized into the other side of its two-clock structure.
+
+Every crossing path is bounded at 470 ps with the clock latencies ignored and has no hold
+check. Each synchronizer's first stage is placed next to the register that drives it, so
+each Gray pointer keeps its bit-to-bit skew within 120 ps and every bit within 470 ps at both
+corners.
+
+Resets
+------
+
+Each clock domain has its own asynchronous, active-low reset pin. ``rst_core_n`` and
+``rst_ring_n`` are synchronized once in the top and reach the lanes as registered synchronous
+resets (``core_rst`` and ``ring_rst``), so every lane leaves reset in the same cycle. Each
+lane synchronizes its own ``rst_lane_n`` into ``lane_rclk``, and the top synchronizes
+``rst_acq_n`` into ``acq_clk``.
+
+ASAP7 has no scan flop with an asynchronous reset. Only the reset synchronizers have flops
+with an asynchronous reset, and every other register has a synchronous reset or none.
+
+Every two-clock structure is reset as a whole. Each side's reset is synchronized into the
+other side, and while either is asserted both sides hold their pointers, toggles and start
+logic. This covers the elastic buffer (lane and core resets), the output FIFO (core and
+acquisition resets) and every ring channel (ring and core resets). Each side keeps its hold
+until the other side has answered it, and the FIFO's write side stays held 15 core cycles
+after either reset ends, so a reset of any length is seen by both sides and neither side
+leaves it while it still sees a pointer from before.
+
+Each reset alone does the following.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Reset
+     - Effect
+   * - lane ``k``
+     - Lane ``k``'s receive words are ignored and its elastic buffer restarts, waiting again for
+       4 entries. All lanes lose the aligned state, because the top drops it when any
+       ``lane_ready`` falls. The top stops writing output at a group boundary and re-arms
+       alignment once every lane is ready again.
+   * - core
+     - The core domain is cleared in the top and all lanes, and the output FIFO is flushed.
+       The coefficient banks keep their contents. The ring nodes replay every setting into the
+       core, the update unit reloads the coefficients if ``CONTROL.run`` is set, and alignment
+       follows.
+   * - ring
+     - The ring nodes clear and every setting returns to its default. The replay that follows
+       carries the defaults into the core, so ``CONTROL.run`` becomes 0 and output stops until
+       the host writes the settings again. Coefficients in the lanes are kept.
+   * - acquisition
+     - The output FIFO is flushed. While the acquisition side is in reset the packer drops
+       every group and counts it.
+
+No port accepts a transfer while the logic behind it is in reset. Receive words are ignored
+in lane reset. ``acq_valid`` is withdrawn in acquisition or core reset and the partial group
+is lost, so the next word on the port is the first of a group and carries ``acq_first``. A ring
+request to a node whose core side is in reset is answered with the in-reset status and changes
+nothing.
+
+Timing budgets
+--------------
+
+Core clock stage
+~~~~~~~~~~~~~~~~
+
+The stage budget is worked out at the slow corner (SS, 0.63 V, 100 C) for an RVT scan flop
+(``SDFHx1``) at 40 ps clock slew and a light load.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20
+
+   * - Item
+     - ps
+   * - period
+     - 941
+   * - setup uncertainty
+     - -30
+   * - clock to output, 105 ps with the 5% late derate
+     - -110
+   * - setup time of the data pin
+     - -37
+   * - logic and wire, derated
+     - 764
+
+This is 728 ps of library delay, roughly a dozen gates at SS. The early derate on the capture
+clock costs a further 5% of the clock path below the last buffer that launch and capture
+share, about 10 ps inside a lane. We keep every stage to one shallow step (the multipliers in
+two stages, the eight-lane sum in a compression stage and a final add) so that the stages
+leave margin for the wires that placement adds.
+
+Level boundaries
+~~~~~~~~~~~~~~~~
+
+Every signal between a lane and the top runs from a register to a register in one cycle. The
+lane's timing budget gives the outside 600 ps of every core port, which leaves the lane
+about 310 ps from its register to its pin or from its pin to its register. The partial sums
+are the widest bundle (1,280 bits). Each lane's top input registers are placed in the rows
+directly above its north edge, so the top's share is a short wire and a buffer, with room for
+the 100 ps of flat core clock skew.
+
+Ports
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 54
+
+   * - Ports
+     - Delay outside (ns)
+     - Notes
+   * - ``rx_*`` (top), after ``lane_rclk``
+     - 0 to 0.75
+     - the lane takes 0.80 and leaves 50 ps for the top's port buffer and wire
+   * - ``acq_*``, in and out
+     - 0 to 0.59
+     - ``acq_ready`` fans out to the 130 enables of the output stage in the remaining 0.51 ns
+   * - ``ring_*``, in and out
+     - 0 to 4.5
+     -
+   * - every port in shift mode
+     - 0 to 4.5
+     -
+
+Minimum delays are zero, because each interface has only a maximum figure. Ports are
+driven by a ``BUFx4_ASAP7_75t_R`` and load 10 fF. Port budgets count from the mean clock
+arrival at the port registers.
+
+Floorplan
+---------
+
+Lane outline
+~~~~~~~~~~~~
+
+The lane is sized for 62% standard-cell utilization at a height of 2.2 times its width. The
+planned figures below use the planned cell count, and the floorplan recomputes them from the
+synthesized netlist.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 22
+
+   * - Item
+     - Planned
+   * - flops, counted as the ``SDFHx1`` that replaces them (3,100 x 0.365 um2)
+     - 1,130 um2
+   * - other cells (24,900 at an average of 0.115 um2)
+     - 2,864 um2
+   * - tap cells (about 2.5 a row)
+     - 32 um2
+   * - core area at 62%
+     - 6,493 um2
+   * - core, rounded to sites (0.054 um) and an even number of rows (0.27 um)
+     - 54.32 x 119.34 um
+   * - die, with 1.08 um between die and core on each side
+     - 56.48 x 121.50 um
+
+The PHY pins (``lane_rclk``, ``rst_lane_n``, ``rx_*``, 28 pins) are on the south edge and all
+others (362 pins) on the north edge, on M5. At two M5 tracks (0.096 um) a pin the north pins
+need 34.8 um of the 54.3 um core edge, which leaves room for the M5 straps.
+
+The lane's regions follow its data flow from south to north:
+
+1. the ``lane_rclk`` domain and the buffer's write side next to the PHY pins,
+2. the buffer's read side, deskew and offset,
+3. the multiplier array in eight phase columns,
+4. tap adders and output registers under the ``ps_data`` pins.
+
+Top outline
+~~~~~~~~~~~
+
+The lanes stand in lane order from west to east along the south edge, PHY pins down, over a
+strip of top rows that holds the PHY port buffers. The top width follows from the lanes and
+the channels between them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 22
+
+   * - Item
+     - Planned
+   * - lane pitch, lane width plus an 8.64 um channel, on a 0.432 um grid (site and M5 pitch)
+     - 65.23 um
+   * - channel between lanes (at most 10 um)
+     - 8.75 um
+   * - top width, seven pitches, one lane and two margins of 0.864 um
+     - 514.94 um
+   * - height, margin, 12-row port strip, lane, 60-row sum band, 42.0 um memory band
+     - 185.76 um
+
+Above the lanes the sum band holds the top input registers and the sum trees, whose pairs sit
+between neighbouring lanes and converge on the centre. The north band holds banks 0 to 3,
+mirrored with their pins east, then the update unit, the estimator, the packer, the FIFO
+macros and the acquisition stage in the centre under the acquisition pins, then banks 4 to 7
+with their pins west. The ring node, the ``core_clk`` and reset entry and the scan ports are on
+the west edge (215 pins, above the lane band). The acquisition pins (133) are on the north
+edge.
+
+Top signals route on M1 to M7 and lane signals on M1 to M6.
+
+Clock plan
+----------
+
+``core_clk`` runs as a trunk from the west pin to the die centre, then as a balanced tree to
+the eight lane clock pins and the top's own sinks. The top delivers the clock to a lane pin
+earlier than to its own registers by the lane's internal insertion, so that the flat skew
+stays within 100 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 22
+
+   * - Part of the ``core_clk`` insertion
+     - Planned (ps)
+   * - trunk, west pin to the centre (about 250 um)
+     - 150
+   * - top tree, centre to the farthest lane pin
+     - 200
+   * - lane tree, pin to the flops
+     - 200
+   * - total, against at most 595
+     - 550
+
+The estimate ranges from 450 to 600 ps, so the insertion is a watched risk. ``lane_rclk``
+stays in the south band of its lane and ``acq_clk`` in the north centre, each with insertion
+within 350 ps and skew within 80 ps.
+
+Clock gates sit behind the ``tir_clock_gate`` wrapper on the kit's integrated clock gate, with
+``scan_en`` on its test enable. They gate the shadow coefficients, the estimator, the update
+unit and the ring copies.
+
+Power grid and IR drop
+----------------------
+
+The grid has M1 and M2 rails and M5 and M6 straps in the lane, whose supply pins are its M6
+straps. The top adds M7 straps, which are its supply pins, so the chip connects from M8.
+
+The static IR drop of the specification, 3% per rail, is split between the levels because
+their drops add. A lane cell sees the top's drop down to the lane's supply pins plus the
+lane's own drop.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 22 22
+
+   * - Level
+     - Share
+     - At 0.7 V (TT)
+   * - lane, from its M6 pins
+     - 1.0%
+     - 7 mV
+   * - top, from its M7 pins
+     - 2.0%
+     - 14 mV
+   * - together
+     - 3.0%
+     - 21 mV
+
+The power for the IR analysis assumes 3 mW for each coefficient bank and 6 mW for each FIFO
+macro. The lanes' current is the largest load on the top's grid, so the top's analysis takes
+each lane at its own routed power. The top's sign-off configuration names the lane as a
+hardened block whose own sign-off run is found in the build, and gives fixed figures only for
+the two memory macros. Each of the eight lane instances then draws the power of the lane's own
+run (the routed lane netlist with its extracted parasitics and lane 0's activity in the top's
+workload), and that current enters the top's grid at the lane's M6 supply pins. The lane's run
+must therefore come before the top's.
+
+Scan
+----
+
+Every chain holds one clock domain and at most about 1,000 flops. The lane has about 2,600
+``core_clk`` flops at ``TAPS = 2`` and 3,400 at 3, so it has four ``core_clk`` chains (0 to 3),
+one ``lane_rclk`` chain (4) and one ``ring_clk`` chain (5). The top brings every lane chain to
+its own port pair (``scan_in[6k+c]`` and ``scan_out[6k+c]`` for lane ``k`` chain ``c``) and adds
+its own six ``core_clk`` chains (48 to 53), one ``acq_clk`` chain (54) and one ``ring_clk``
+chain (55).
+
+Scan ports stand in the RTL with their outputs tied low. Flops are swapped for scan flops after
+the floorplan and stitched by location after the first global placement. The ASAP7 scan flop
+has only an inverted output, so a chain of an odd number of flops inverts the data. No chain
+ends on the first stage of a synchronizer.
+
+Targets
+-------
+
+Figures marked planned are from this specification and are replaced by measured figures from
+the sign-off runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 24 30
+
+   * - Target
+     - Limit
+     - Figure
+   * - throughput, samples per core cycle
+     - at least 8
+     - 8 (planned)
+   * - latency, deskewed sample to summed output
+     - at most 11 cycles
+     - 8 (planned)
+   * - lane utilization
+     - 62%
+     - 62% (planned)
+   * - lane outline, height over width
+     - about 2.2
+     - 2.20 (planned)
+   * - channels between lanes
+     - at most 10 um
+     - 8.75 um (planned)
+   * - ``core_clk`` insertion
+     - at most 595 ps
+     - 550 ps (planned)
+   * - ``core_clk`` skew, top and lanes together
+     - at most 100 ps
+     - not yet measured
+   * - ``lane_rclk`` and ``acq_clk`` insertion and skew
+     - 350 ps and 80 ps
+     - not yet measured
+   * - Gray pointer bit-to-bit skew and bit delay, both corners
+     - 120 ps and 470 ps
+     - not yet measured
+   * - SLVT share of cells
+     - at most 32%
+     - not yet measured
+   * - static IR drop, lane and top
+     - 1.0% and 2.0%
+     - not yet measured
+   * - scan chain length
+     - about 1,000 flops
+     - 650 in the lane's ``core_clk`` chains (planned)
