@@ -5,8 +5,8 @@ Caspian-TIR is delivered as one hard block, ``tir_top``, which contains the eigh
 lane partitions (``tir_lane``), eight coefficient banks and the two output FIFO macros. It
 takes the eight converter lanes of one oscilloscope input and gives 8.5 GS/s of corrected
 12-bit samples as 128-bit words to the acquisition memory. The chip places one block per
-input. Sizes and figures marked planned come from *Caspian-TIR specification* and are replaced
-by the figures of the signed-off build.
+input. Figures marked as those of the first placement come from the first layout runs and
+are replaced by the figures of the signed-off build.
 
 Views
 -----
@@ -42,8 +42,10 @@ the same size and pins before tape-out.
 Outline and pins
 ----------------
 
-The block is planned at about 515 x 186 um. The lanes stand in order along the south edge,
-with lane 0 at the west end.
+The block measured 470.016 x 172.800 um at its first placement. Its width follows from the
+lanes and the 8.964 um channels between them, and its height will change while the sum band
+above the lanes is sized. The lanes stand in order along the south edge, with lane 0 at the
+west end.
 
 .. list-table::
    :header-rows: 1
@@ -107,19 +109,27 @@ from the mean clock arrival at the block's registers.
 
 Resets ``rst_core_n``, ``rst_ring_n``, ``rst_acq_n`` and ``rst_lane_n_0`` to ``rst_lane_n_7``
 are asynchronous and active low, and are synchronized inside. Each must be held low for at
-least one cycle of its own clock, with that clock and ``core_clk`` running, so that both sides
-of each two-clock structure see it. They may be applied and released in any order, and each
-can be used alone in operation. The effect of each is given in *Caspian-TIR interface*,
-section Resets at the ports.
+least one cycle of its own clock, with that clock running. They may be released in any order,
+and each can be used alone in operation. The effect of each is given in *Caspian-TIR
+interface*, section Resets at the ports.
+
+- At power-up every reset must be applied, and ``rst_ring_n`` and ``rst_core_n`` must be low
+  together for at least one ``ring_clk`` cycle. The ring channels start in a known state only
+  when the two overlap.
+- A reset of a two-clock structure ends only while the clocks of both its sides run. A core
+  reset therefore ends in the ring nodes only with ``ring_clk`` running, in the output FIFO
+  only with ``acq_clk`` running, and in a lane's elastic buffer only with that lane's
+  ``lane_rclk`` running. A lane whose recovered clock is stopped stays not ready, and the
+  engine does not align until it runs again.
 
 Power
 -----
 
 The block has one supply, ``VDD`` and ``VSS``. Its supply pins are the M7 straps of its grid
-(0.544 um wide on a 10.8 um pitch, planned), and the chip connects to them from M8. The block
-uses its 3% of static IR drop from those pins down (2% in the top and 1% in the lanes), so the
-chip must bring the supply to the M7 straps within its own share. Power is not measured yet.
-The planned figures include 3 mW for each of the eight banks and 6 mW for each of the two FIFO
+(0.544 um wide on a 10.8 um pitch), and the chip connects to them from M8. The block uses its
+3% of static IR drop from those pins down (2% in the top and 1% in the lanes), so the chip
+must bring the supply to the M7 straps within its own share. Power is not measured yet. The
+planned figures include 3 mW for each of the eight banks and 6 mW for each of the two FIFO
 macros.
 
 Routing
@@ -132,7 +142,8 @@ Scan
 ----
 
 The block has 56 scan chains, each in one clock domain, with ports ``scan_in[55:0]`` and
-``scan_out[55:0]`` and one ``scan_en`` for all of them.
+``scan_out[55:0]`` and one ``scan_en`` for all of them. The lengths are those of the first
+placement.
 
 .. list-table::
    :header-rows: 1
@@ -143,70 +154,89 @@ The block has 56 scan chains, each in one clock domain, with ports ``scan_in[55:
      - Flops
    * - ``6k`` to ``6k+3``
      - ``core_clk``
-     - lane ``k``, about 650 each (planned)
+     - lane ``k``, 861 each
    * - ``6k+4``
      - ``lane_rclk_k``
-     - lane ``k``'s receive side
+     - lane ``k``'s receive side, 239
    * - ``6k+5``
      - ``ring_clk``
-     - lane ``k``'s ring node
+     - lane ``k``'s ring node, 126
    * - 48 to 53
      - ``core_clk``
-     - the top's core logic
+     - the top's core logic, 1,086 or 1,087 each
    * - 54
      - ``acq_clk``
-     - the acquisition side
+     - the acquisition side, 299
    * - 55
      - ``ring_clk``
-     - the top's ring node
+     - the top's ring node, 590
 
 Shift runs at 100 MHz with ``scan_en`` high, and the ports have 4.5 ns budgets in shift mode.
 The clock gates pass the clock while ``scan_en`` is high. A chain with an odd number of flops
 inverts the data, because the scan flop has only an inverted output. In functional mode
-``scan_en`` and every ``scan_in`` must be held low. No chain is longer than about 1,000 flops
-(planned).
+``scan_en`` and every ``scan_in`` must be held low.
 
 Programming
 -----------
 
 The host reaches every register over the ring, with the word format and the answer rules of
 *Caspian-TIR interface*, section Ring. It addresses the top with hop 0 and lane ``k`` with hop
-``k+1``. Every response comes back 10 ``ring_clk`` cycles after its request. A busy answer
-(the node's channel is occupied, a fetch has just started, or the node is replaying its
-settings) is retried. An in-reset answer means that the node's core side is in reset, and a
-no-target answer means a hop above 8.
+``k+1``, and every response comes back 10 ``ring_clk`` cycles after its request. The rules that
+shape host software are these.
+
+- A busy answer changed nothing, and the host sends the request again.
+- Requests that go through one node's channel (writes of settings and core-side registers,
+  and reads of core-side registers) must be 3 ring cycles apart, or each sent after the
+  previous answer. A request taken after a busy one has overtaken it, so a host that streams
+  sends again from the first busy answer.
+- A read of a core-side register is answered busy and starts a fetch, and the same read sent
+  again after that answer returns the value. When the host comes back to a register after a
+  pause without having retried, it sends any other request to that node first.
+- An in-reset answer means that the node's core side is in reset, and a no-target answer means
+  a hop above 8.
 
 To bring the engine up:
 
-1. Release the resets, and read ``ID`` at hop 0 until it is answered ok with 0x54495231.
+1. Apply the resets as described above and release them. Read ``ID`` at hop 0 until it is
+   answered ok with 0x54495231. Before that the answers run from none (ring reset) through in
+   reset and busy (the top's replay, 50 ring cycles).
 2. Write ``OFFSET`` and ``MF_LEN`` of every lane. ``MF_LEN`` must match the converters'
    multiframe, or the lanes will report marker misses.
-3. Load the calibrated sets into the banks through the bank window, four writes and a busy
-   poll for each 64-bit word. A host that waits for each answer needs about 1 us a word, so
-   16 sets for all eight lanes (1,024 words at two taps) take about 1 ms (planned).
+3. Load the calibrated sets into the banks through the bank window. Each 64-bit word takes a
+   write of ``BANK_ADDR``, ``BANK_DATA_LO``, ``BANK_DATA_HI`` and ``BANK_CMD`` = 3. A set uses
+   words 0 to 5 and 8 to 13, so 16 sets for eight lanes are 1,536 words, about 0.2 ms when the
+   writes are streamed 3 ring cycles apart and 0.6 ms when each waits for its answer. A bank
+   command always ends before the node can take the next request, so the host need not poll
+   ``BANK_CMD``. It checks once at the end that ``STATUS.5`` is 0.
 4. Write ``LANE_SETS`` and ``PHI_0`` to ``PHI_3``, and, for tracking, ``REF_PHASE_0`` to
-   ``REF_PHASE_7``, ``EST_WINDOW`` and ``TRACK_SHIFT``.
-5. Write ``CONTROL`` with run set (bit 0), and track (bit 1) if wanted.
-6. Write ``UPDATE`` = 0xFF, read it until bit 0 is 0, and check that ``STATUS.4`` is 0.
+   ``REF_PHASE_7``, ``EST_WINDOW`` and ``TRACK_SHIFT``. Leave ``CONTROL.run`` clear.
+5. Write ``UPDATE`` = 0xFF, read ``UPDATE`` until an ok answer shows bit 0 clear, and check that
+   ``STATUS.4`` is 0.
+6. Write ``CONTROL`` with run set (bit 0), and track (bit 1) if wanted.
 7. Read ``STATUS`` until aligned (bit 0). Alignment starts by itself once every lane is ready.
    ``ALIGN_FAILS`` may count one failed attempt, which is normal.
 
-Output then flows. Another set is selected by writing ``LANE_SETS`` or ``PHI`` and then
-``UPDATE``. All lanes swap at the same marker, so no output sample mixes two sets.
+The coefficient registers have no reset, so ``run`` is set only after the first update. Output
+then flows. Another set is selected by writing ``LANE_SETS`` or ``PHI`` and then ``UPDATE``.
+All lanes swap at the same marker, so no output sample mixes two sets.
 
 After a core reset the engine replays its settings, reloads the coefficients from the banks
-(if run is set) and realigns by itself. After a ring reset every setting returns to its
-default and output stops, so the host repeats steps 2, 4, 5 and 6. The banks keep their
-contents through both resets.
+(if ``run`` is set) and realigns by itself. The bank window registers are cleared, and a
+command that was answered ok just before the reset may not have run, so the host repeats it.
+After a ring reset every setting returns to its default and output stops, while the lanes keep
+their coefficients. The host repeats steps 2, 4 and 6, and step 5 if it wants another set. The
+banks keep their contents through both resets.
 
 The host watches ``GROUP_DROPS`` for acquisition overruns, and each lane's ``STATUS`` for buffer
-overflow, underflow and marker misses. A drop or a miss is recovered by the engine itself.
+overflow, underflow and marker misses. A drop or a miss is recovered by the engine itself, and
+writing 1 clears a sticky bit. A 40-bit estimator result is read as ``EST_COUNT``, the two
+words and ``EST_COUNT`` again, and read again if the count moved.
 
 Known limits
 ------------
 
-- The polyphase branches have 2 taps. Image rejection is set by that choice, and 3 taps is the
-  accepted alternative at a larger lane.
+- The polyphase branches have 3 taps, the most that the plan accepted. Image rejection is set
+  by that choice.
 - Marker skew between lanes of up to 16 samples at the pins is supported, and each lane may
   drift by one recovered-clock cycle. More drift overflows or underflows that lane's buffer,
   which restarts it and realigns the engine with a gap in the output.
@@ -215,6 +245,9 @@ Known limits
   and the port carries no sample index to show the gap.
 - ``EST_WINDOW`` above 16 can wrap the estimator's accumulators on a full-scale input.
 - A ring reset stops the output until the host writes the settings again.
+- ``ID``, like every register, is answered in reset while the core side is in reset.
 - Figures that rest on the memories' typical-only timing views are estimates.
 - The ``core_clk`` insertion is planned at 550 ps against a limit of 595 ps, and is the tightest
   clock figure.
+- The top's six ``core_clk`` scan chains hold 1,086 or 1,087 flops each at the first placement,
+  above the guide of about 1,000.

@@ -4,7 +4,7 @@ Caspian-TIR interface
 The chip sees the ports of ``tir_top``. The eight lane partitions are seen only by the top,
 but their ports are given here as well, because each lane is hardened and verified on its
 own. Every port is registered inside the block, at the pin, with the clock named in the
-tables. All edges are rising edges.
+tables. All edges are rising edges, and a cycle of a clock ends at its rising edge.
 
 Top ports
 ---------
@@ -219,7 +219,7 @@ Lane ports
      - 1
      - ``core_clk``
      - north
-     - ``ps_data`` belongs to a marker sample
+     - ``ps_data`` belongs to a marker sample, and ``ps_valid`` is high
    * - ``est_sample``
      - out
      - 12
@@ -261,7 +261,7 @@ Lane ports
      - 3
      - ``core_clk``
      - north
-     - shadow word, 0 to ``2*TAPS-1``
+     - shadow word, 0 to 5
    * - ``coef_wr_data``
      - in
      - 64
@@ -312,7 +312,8 @@ Lane ports
      - chains 0 to 3 ``core_clk``, 4 ``lane_rclk``, 5 ``ring_clk``
 
 All lane outputs of one cycle belong to the same sample ``n``. They leave the lane's output
-register 5 cycles after that sample left the deskew output register.
+register 5 cycles after that sample left the deskew output register. While ``ps_valid`` is
+low, ``ps_data`` and ``est_sample`` carry no defined value.
 
 Receive port
 ------------
@@ -345,26 +346,83 @@ index.
 Lane and top handshakes
 -----------------------
 
-These signals pass between the lanes and the top in ``core_clk``. Each is registered at the
-lane pin, so a lane acts on an input one cycle after the top drives it.
+These signals pass between the lanes and the top in ``core_clk``. Each input is registered at
+the lane pin, so a lane acts on an input one cycle after the top drives it. ``E0`` is the edge
+at which the lane's marker enters the first stage of its delay line, and ``R`` the edge at
+which the lane's pin register captures ``dsk_release``.
 
-- ``dsk_arm`` starts an alignment attempt and drops the lane's aligned state. The lane then
-  waits for the next marker at its delay-line input and pulses ``dsk_seen`` in the cycle after
-  that marker enters the line. A second ``dsk_arm`` restarts the wait.
-- At ``dsk_release`` the lane fixes its read point so that its marker sample reaches the
-  deskew output register ``TAPS`` cycles after ``dsk_release`` is registered at the lane pin.
-  ``DESKEW`` then reads the delay, ``R - m + TAPS - 2`` for a marker at the line input in cycle
-  ``m`` and a release registered in cycle ``R``. A release that would need a delay above 31 is
-  refused and the lane waits for a new arm. A release before the lane has seen its marker is
+- ``dsk_arm`` starts an alignment attempt and drops the lane's aligned state. From the second
+  cycle after the top drives it, the lane waits for the next marker at its delay-line input.
+  It pulses ``dsk_seen`` in the cycle after ``E0``. A second ``dsk_arm`` restarts the wait.
+- At ``dsk_release`` the lane sets its read delay to ``L + TAPS - 1`` with ``L = R - E0``, and
+  ``DESKEW`` reads it back. ``L`` of 0 to 29 is accepted. The marker sample is in the deskew
+  output register from edge ``R + TAPS``, and ``ps_valid`` and ``ps_marker`` rise at edge
+  ``R + TAPS + 5``. The first valid output is the marker sample, and its earlier taps use the
+  lane's real preceding samples. A release with ``L`` above 29 leaves the lane unaligned with
+  ``ps_valid`` low until the next arm. A release before the lane has seen its marker is
   ignored.
-- ``coef_wr_en`` writes ``coef_wr_data`` into shadow word ``coef_wr_index``. Coefficient
-  ``i = p*TAPS + t`` is in word ``i/4``, bits ``16*(i%4)+15`` to ``16*(i%4)``.
-- ``coef_swap_arm`` arms the lane. An aligned lane copies the shadow set into the active set at
-  the next marker at its deskew output, so the marker's own outputs and all later ones use the
-  new set. A lane that is not aligned, or loses alignment while armed, swaps in the next cycle.
-  A second arm while armed changes nothing.
+- An aligned lane keeps ``ps_valid`` high while every marker comes exactly ``MF_LEN`` samples
+  after the previous one. An early or missing marker, a restart of the elastic buffer, a core
+  reset or a new ``dsk_arm`` drops it.
+- ``coef_wr_en`` in cycle ``W`` writes ``coef_wr_data`` into shadow word ``coef_wr_index`` at the
+  end of cycle ``W + 1``.
+- ``coef_swap_arm`` in cycle ``A`` arms the lane from cycle ``A + 2``. An armed lane copies the
+  shadow set into the active set at the end of the first cycle in which its deskew output
+  register holds a valid marker sample or no valid sample at all. The outputs of that marker
+  sample and of every later sample use the new set. An arm that reaches an armed lane
+  changes nothing, unless it comes in the cycle of the swap, which leaves the lane armed
+  for the next marker.
 - ``lane_ready`` is high while the elastic buffer runs and the lane's settings have been
   replayed since the last core reset.
+
+Coefficient word map
+~~~~~~~~~~~~~~~~~~~~
+
+Coefficient ``i = 3p + t`` of phase ``p`` and tap ``t`` multiplies ``u[n-t]``. It sits in shadow
+word ``i/4``, bits ``16*(i%4)+15`` to ``16*(i%4)``, and in the same place in the bank words of a
+set. Registers ``COEF_ACTIVE_r`` and ``COEF_SHADOW_r`` hold coefficients ``2r`` (bits 15:0) and
+``2r+1`` (bits 31:16), so registers ``2w`` and ``2w+1`` read the low and high halves of word
+``w``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 22 22 22
+
+   * - Word
+     - Bits 15:0
+     - Bits 31:16
+     - Bits 47:32
+     - Bits 63:48
+   * - 0
+     - ``c[0][0]``
+     - ``c[0][1]``
+     - ``c[0][2]``
+     - ``c[1][0]``
+   * - 1
+     - ``c[1][1]``
+     - ``c[1][2]``
+     - ``c[2][0]``
+     - ``c[2][1]``
+   * - 2
+     - ``c[2][2]``
+     - ``c[3][0]``
+     - ``c[3][1]``
+     - ``c[3][2]``
+   * - 3
+     - ``c[4][0]``
+     - ``c[4][1]``
+     - ``c[4][2]``
+     - ``c[5][0]``
+   * - 4
+     - ``c[5][1]``
+     - ``c[5][2]``
+     - ``c[6][0]``
+     - ``c[6][1]``
+   * - 5
+     - ``c[6][2]``
+     - ``c[7][0]``
+     - ``c[7][1]``
+     - ``c[7][2]``
 
 Ring
 ----
@@ -412,19 +470,44 @@ Ring word
      - no target
      - no node took the request (hop 9 to 15)
 
+A response has ``op`` 2 for a read and 3 for a write, the request's address, and the status in
+``hop``. Its data is the register's value for a read answered ok, and otherwise the request's
+data unchanged.
+
 Routing and timing
 ~~~~~~~~~~~~~~~~~~
 
 The host addresses the top with hop 0 and lane ``k`` with hop ``k+1``. A request goes from
 ``ring_in`` through the top node, lanes 0 to 7 and the return register to ``ring_out``. Each of
-these ten stages adds exactly one ``ring_clk`` cycle. A response therefore leaves ``ring_out``
-exactly 10 cycles after its request was taken at ``ring_in``, and responses come in request
-order. The host may send a request in every cycle and must take every response, since the ring
-has no backpressure.
+these ten stages adds exactly one ``ring_clk`` cycle, so every word leaves ``ring_out`` exactly
+10 cycles after it entered ``ring_in``, and responses come in request order. The host may send
+a word in every cycle and must take every word that comes out, since the ring has no
+backpressure. Words other than requests pass unchanged.
 
-A response has ``op`` 2 for a read and 3 for a write, the request's address, and the status in
-``hop``. Its data is the register's value for a read answered ok, and otherwise the request's
-data unchanged.
+A request reaches the node at hop ``h`` ``h`` cycles after it entered ``ring_in``, so the spacing
+of two requests for one node is the same at the node as at ``ring_in``. The cycles below count
+from the request that starts the rule.
+
+- A request that the node carries to the core takes its channel. These are a write of a
+  setting or a core-side register answered ok, and a read of a core-side register that starts
+  a fetch. Another such request for the same node sent 1 or 2 cycles later is answered busy
+  and changes nothing, and one sent 3 or more cycles later is taken.
+- Reads of settings and constants, writes of constants and every access to an unmapped address
+  never need the channel and are answered at once.
+- A fetch is served in the core, and from the fourth cycle after the fetching request the
+  node holds the value until the next request for that node, which drops it. If that request
+  is a read of the same address, it is answered ok with the value. A write or a read of
+  another address sent in the third cycle drops the value as well. A host that waits for the
+  busy answer before it retries therefore needs exactly two requests for a core-side
+  register.
+- After a write of a setting answered ok, a read of that setting returns the new value from the
+  next cycle on. The working copy in the core takes the value at the fifth ``core_clk`` edge
+  after the ``ring_clk`` edge that took the write.
+
+A host that streams requests to one node without waiting for their answers checks every
+answer. A request taken after a busy one has overtaken it, so the host sends again from the
+first busy request. Writes to one node 3 cycles apart are all taken while no fetch is
+outstanding.
 
 Node rules
 ~~~~~~~~~~
@@ -433,7 +516,7 @@ Each node answers the requests for it by the first rule that applies.
 
 .. list-table::
    :header-rows: 1
-   :widths: 44 16 40
+   :widths: 44 14 42
 
    * - Request and node state
      - Status
@@ -447,55 +530,60 @@ Each node answers the requests for it by the first rule that applies.
    * - write of a setting, channel idle
      - ok
      - master copy written (bits outside its width read 0), the write is carried to the core
-   * - write of a command or clear register, channel idle
+   * - write of a core-side register, channel idle
      - ok
-     - the write is carried to the core
-   * - write of a setting, command or clear register, channel occupied
+     - the write is carried to the core, where a read-only register ignores it
+   * - write of a setting or a core-side register, channel occupied
      - busy
      - none
-   * - write of a read-only status register, channel idle
-     - ok
-     - carried to the core, where it changes nothing
-   * - write of a read-only status register, channel occupied
-     - busy
-     - none
-   * - write of a constant or an unmapped address
+   * - write of a constant or of an unmapped address
      - ok
      - none
    * - read of a setting or a constant
      - ok
      - value returned at once
-   * - read of a status register, data already fetched for this address
+   * - read of a core-side register, value held for this address
      - ok
-     - fetched value returned and dropped
-   * - read of a status register, no data held, channel idle
+     - held value returned
+   * - read of a core-side register, no value held, channel idle
      - busy
      - a fetch of that address starts
-   * - read of a status register, channel occupied
+   * - read of a core-side register, channel occupied
      - busy
      - none
    * - read of an unmapped address
      - ok
      - data 0
 
-Any other request for the node, a write or a read of another address, drops the fetched data.
-The fetched value is the register's value
-in the core cycle that served the fetch. The channel holds one transaction at a time, and a
-write is applied in the core before the node takes another transaction, so a read that follows
-a write to the same node sees the write. Transactions to different nodes have no order between
-them.
+Every request for a node drops the value held there, after the rule above has used it. The
+held value is the register's value in the core cycle that served the fetch, which came from
+the last read of that address answered busy. A host that comes back to a core-side register
+after a pause, having left a busy answer unretried, sends any other request to that node
+first, so that it gets a fresh value.
 
-After a core reset, and after a ring reset, each node replays every setting from its master
-copy into the core, and answers busy until the replay ends. A replay takes a few ``ring_clk``
-cycles per setting (2 settings in a lane, 16 in the top).
+The channel holds one transaction at a time, and a write is applied in the core before the
+node takes another transaction, so a read that follows a write to the same node sees the
+write. Transactions to different nodes have no order between them.
+
+Replay
+~~~~~~
+
+After both of its resets have ended, and after every later end of either, each node replays
+every setting from its master copy into the core and answers busy until the replay ends. A
+replay takes 3 ``ring_clk`` cycles for each writable setting, plus 1, plus 1 for each
+constant, which is 7 cycles in a lane and 50 in the top. A core or ring reset during a replay
+restarts it. The node's ``cfg_ready`` (``STATUS.6`` at the top, part of ``lane_ready`` in a
+lane) falls at the first ``core_clk`` edge of a core reset and rises in the cycle the last
+replayed working copy is written.
 
 Registers
 ---------
 
 A setting has its master copy in the ring node, reset only by the ring reset, and a working
-copy in the core that a write or the replay updates. A constant has a fixed value. A status
-register is read from the core by a fetch, and a write to a command register acts once in the
-core. A clear register is a status register whose sticky bits are cleared by writing 1.
+copy in the core that a write or the replay updates. A constant has a fixed value. Every other
+register is core-side. A read of it is a fetch, a write to a command register acts once in the
+core, and writing 1 to a sticky bit of a clear register clears it. Settings are stored as
+written, cut to their width, with no range check.
 
 Top registers (hop 0)
 ~~~~~~~~~~~~~~~~~~~~~
@@ -523,7 +611,7 @@ Top registers (hop 0)
      - ``EST_WINDOW``
      - setting
      - 10
-     - 4:0 log2 of the window length in estimator samples, 0 to 20 (larger values act as 20)
+     - 4:0 log2 of the window length in estimator samples, 0 to 20 (20 to 31 act as 20)
    * - 0x003
      - ``TRACK_SHIFT``
      - setting
@@ -546,69 +634,71 @@ Top registers (hop 0)
      - 31:0 signed reference phase correlation of lane ``k``
    * - 0x020
      - ``UPDATE``
-     - command, status
+     - command
      - 0
      - a write starts an update of the lanes in mask 7:0, and bit 0 reads update busy
    * - 0x021
      - ``BANK_ADDR``
-     - status, command
+     - core-side
      - 0
      - 7:0 word, 10:8 bank
    * - 0x022
      - ``BANK_DATA_LO``
-     - status, command
+     - core-side
      - 0
      - 31:0 bank data 31:0, write data or read result
    * - 0x023
      - ``BANK_DATA_HI``
-     - status, command
+     - core-side
      - 0
      - 31:0 bank data 63:32
    * - 0x024
      - ``BANK_CMD``
-     - command, status
+     - command
      - 0
      - a write with bit 0 (go) starts a command, a write (bit 1 set) or a read (bit 1 clear),
        and bit 0 reads command busy
    * - 0x030
      - ``STATUS``
-     - status, clear
+     - clear
      - 0x08
      - 0 aligned, 1 update busy, 2 bank busy, 3 reload pending, 4 update rejected (sticky),
        5 bank command rejected (sticky), 6 settings replayed, and writing 1 clears 4 or 5
    * - 0x031
      - ``ALIGN_FAILS``
-     - status
+     - core-side
      - 0
      - 15:0 failed alignment attempts, saturating
    * - 0x032
      - ``GROUP_DROPS``
-     - status
+     - core-side
      - 0
      - 31:0 dropped groups, saturating
    * - 0x033
      - ``EST_COUNT``
-     - status
+     - core-side
      - 0
      - 31:0 completed estimator windows
    * - 0x040 + ``2k``, 0x041 + ``2k``
      - ``EST_GAIN_k``
-     - status
+     - core-side
      - 0
      - 40-bit gain correlation of lane ``k``, low word 31:0, high word bits 39:32 sign-extended
    * - 0x050 + ``2k``, 0x051 + ``2k``
      - ``EST_PHASE_k``
-     - status
+     - core-side
      - 0
      - 40-bit phase correlation of lane ``k``, same layout
    * - 0x060 + ``j``
      - ``PHI_TRACK_j``
-     - status
+     - core-side
      - ``PHI_j``
      - tracking phi of lane ``2j`` (15:0) and lane ``2j+1`` (31:16)
 
-For a status register the default column gives its value after a core reset. Every address
-not listed is unmapped.
+For a core-side register the default column gives its value after a core reset. Writes to
+``ALIGN_FAILS``, ``GROUP_DROPS``, ``EST_COUNT``, ``EST_*`` and ``PHI_TRACK_j`` change nothing.
+Every address not listed is unmapped. ``ID`` is a constant of the ring side, but like every
+register it is answered in reset while the top's core side is in reset.
 
 Lane registers (hop ``k+1``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -634,64 +724,80 @@ Lane registers (hop ``k+1``)
      - 12:0 multiframe length in samples, 64 to 4096 and a multiple of 8
    * - 0x002
      - ``STATUS``
-     - status, clear
+     - clear
      - 0
      - 0 lane ready, 1 aligned, 2 overflow (sticky), 3 underflow (sticky), 4 marker miss
        (sticky), and writing 1 clears any of 2 to 4
    * - 0x003
      - ``DESKEW``
-     - status
+     - core-side
      - 0
-     - 4:0 read delay chosen at the last release, 0 to 31
+     - 4:0 read delay chosen at the last release, ``L + 2``
    * - 0x010 + ``r``
      - ``COEF_ACTIVE_r``
-     - status
+     - core-side
      - none
-     - ``r`` = 0 to ``4*TAPS-1``, coefficient ``2r`` in 15:0, ``2r+1`` in 31:16, active set
+     - ``r`` = 0 to 11, coefficient ``2r`` in 15:0, ``2r+1`` in 31:16, active set
    * - 0x020 + ``r``
      - ``COEF_SHADOW_r``
-     - status
+     - core-side
      - none
-     - same layout, shadow set
+     - ``r`` = 0 to 11, same layout, shadow set
 
-The coefficient registers have no defined value until the first update after a core reset.
+The coefficient registers have no reset and hold no defined value until the first update.
+With the top's release timing ``DESKEW`` reads 5 to 29. ``MF_LEN`` values outside its legal
+range are stored and not supported. Addresses 0x01C to 0x01F and 0x02C to 0x02F, like every
+address not listed, are unmapped.
 
 Bank window
 -----------
 
 The eight coefficient banks hold 16 KB, more than the ring's 10-bit word address reaches, so
 the host reaches them through a window in the top node. Bank ``k`` belongs to lane ``k``. Set
-``s`` occupies words ``16s`` to ``16s+15``, with the base coefficients in words 0 to
-``2*TAPS-1`` of the set and their phase derivatives in words 8 to ``8+2*TAPS-1``, in the
-shadow-word layout. The other words of a set are free for the host.
+``s`` occupies words ``16s`` to ``16s+15``, with the base coefficients in words ``16s`` to
+``16s+5`` and their phase derivatives in words ``16s+8`` to ``16s+13``, each in the layout of
+the shadow words. Words ``16s+6``, ``16s+7``, ``16s+14`` and ``16s+15`` are free for the host.
 
-To write a word:
+To write a word, the host writes ``BANK_ADDR`` with the bank and the word, then
+``BANK_DATA_LO`` and ``BANK_DATA_HI``, then ``BANK_CMD`` = 3 (go, write). A bank write replaces
+the whole word. To read a word, it writes ``BANK_ADDR`` and ``BANK_CMD`` = 1 (go, read), then
+reads ``BANK_DATA_LO`` and ``BANK_DATA_HI``, which the result loads.
 
-1. write ``BANK_ADDR`` with the bank and the word,
-2. write ``BANK_DATA_LO`` and ``BANK_DATA_HI``,
-3. write ``BANK_CMD`` = 3 (go, write),
-4. read ``BANK_CMD`` until bit 0 is 0.
-
-To read a word, write ``BANK_ADDR``, write ``BANK_CMD`` = 1 (go, read), read ``BANK_CMD`` until
-bit 0 is 0, then read ``BANK_DATA_LO`` and ``BANK_DATA_HI``. A read result is loaded into both
-data registers when the command completes. A bank write replaces the whole word.
-
-Every read of a window register is a fetch. Its first answer is the ring's busy status, and
-the retry returns the register, so the busy bit of ``BANK_CMD`` is only seen in an answer with
-the ok status.
+A command takes the bank, word and data of its go. It is issued in the first core cycle
+after the go in which the update unit is not reading that bank. A write lands one cycle after
+the issue. For a read, busy falls 3 cycles after the issue and the result is in both data
+registers one cycle later. The update unit holds a bank for the 12 cycles of its lane, so a
+command ends within 16 core cycles of its go. That is sooner than the node can take its next
+request, so a following read of ``BANK_CMD`` or ``BANK_DATA`` always sees the command done, and
+a go that follows another is never rejected for being early.
 
 Updates
 -------
 
-A write of ``UPDATE`` with lane mask ``M`` updates the shadow sets of the selected lanes from
-their banks with ``LANE_SETS`` and ``PHI`` (or the tracking phi in tracking mode), arms their
-swap, and reads busy until every selected lane has swapped. An aligned lane swaps at its next
-marker, so an update stays busy for up to one multiframe and a few cycles. A typical sequence is:
+A write of ``UPDATE`` with lane mask ``M`` reaches the update unit as a go in core cycle ``G``.
 
-1. load the sets through the bank window,
-2. write ``LANE_SETS`` and ``PHI_0`` to ``PHI_3``,
-3. write ``UPDATE`` = 0xFF,
-4. read ``UPDATE`` until bit 0 is 0, and check that ``STATUS.4`` is 0.
+- The go is accepted if no update is busy and no reload starts in ``G``. The unit is busy from
+  ``G + 1``. The mask, ``LANE_SETS`` and the phi values (``PHI_TRACK`` if ``CONTROL.track`` is
+  set, else ``PHI``) are taken in ``G``. A mask of 0 is accepted and does nothing.
+- The selected lanes are worked in ascending order, 12 bank reads each from ``G + 1``. The
+  ``i``-th shadow word of the update is written at the lane port (``coef_wr_en``) in cycle
+  ``G + 9 + 2i``, with ``i`` counted over all selected lanes.
+- ``coef_swap_arm`` pulses for every selected lane in cycle ``G + 8 + 12n`` for ``n`` selected
+  lanes, ``G + 104`` for all eight.
+- A lane counts as swapped in the first cycle at least 8 cycles after the arm in which the top
+  input register shows its ``ps_valid`` low or its ``ps_marker`` high. Busy falls 2 cycles
+  after the last selected lane has swapped. With no lane aligned an update of all eight lanes
+  is busy for 114 cycles.
+
+A typical sequence writes ``LANE_SETS`` and ``PHI_0`` to ``PHI_3``, then ``UPDATE`` = 0xFF,
+reads ``UPDATE`` until an ok answer shows bit 0 clear, and checks that ``STATUS.4`` is 0.
+
+Estimator results
+-----------------
+
+Each 40-bit result is read as two words, and the pair is not taken atomically. A host reads
+``EST_COUNT``, then the words, then ``EST_COUNT`` again, and reads again if the count changed.
+After a core reset every result and the count read 0 until the first window ends.
 
 Where requests meet
 -------------------
@@ -703,36 +809,38 @@ Where requests meet
    * - Case
      - Outcome
    * - update reads and a ring bank command on the same bank
-     - The update unit's reads win in every cycle in which both want the bank. The command
-       waits, with ``BANK_CMD`` and ``STATUS.2`` busy, until the unit leaves that bank, so a
-       waiting write lands after the update has read the old contents.
+     - The update unit's reads win in every cycle of the lane it is working on. The command
+       waits until the unit moves to the next lane and is then issued, so a write to the
+       bank of the lane being read lands after that read. A write to the bank of a selected
+       lane that the unit has not reached yet lands first and is used by the update.
    * - update reads and a ring bank command on different banks
-     - The command proceeds at once.
+     - The command is issued in the cycle after its go.
    * - bank command while one is busy
      - Rejected, ``STATUS.5`` is set, and the busy command goes on.
-   * - ``BANK_ADDR`` or ``BANK_DATA`` written while a command is busy
-     - The waiting command keeps the bank, word and data of its go. A read result is loaded
-       into ``BANK_DATA_LO`` and ``BANK_DATA_HI`` when the command completes, over any host
-       write to them, even one in the same cycle.
+   * - ``BANK_ADDR`` or ``BANK_DATA`` written while a command waits
+     - The command keeps the bank, word and data of its go.
+   * - bank read result and a host write of ``BANK_DATA_LO`` or ``BANK_DATA_HI`` in one cycle
+     - The read result is loaded, and the host write is lost.
    * - shadow write while the lane is armed
      - Never done by the top, because the update unit stays busy until every armed lane has
        swapped. At the lane port the set that such a word joins is free.
-   * - ``UPDATE`` written while an update is busy
+   * - ``UPDATE`` written while an update is busy, or in the cycle a reload starts
      - Rejected, ``STATUS.4`` is set, and the running update goes on. The write itself is
        answered ok.
    * - tracking start while an update is busy
      - Skipped, and the next window end tries again.
    * - ring ``UPDATE``, tracking start and reload in the same cycle
      - A reload wins over a ring command, which is rejected (``STATUS.4``). A ring command
-       wins over a tracking start, which is skipped.
-   * - ``LANE_SETS`` or ``PHI`` written while an update is busy
-     - The update keeps the sets and phi values of the cycle in which it started. The new
-       values apply to the next update.
+       wins over a tracking start, which is skipped, and in tracking mode the ring command
+       uses the tracking phi.
+   * - ``LANE_SETS``, ``PHI`` or ``CONTROL.track`` written while an update is busy
+     - The update keeps what it took in its first cycle. The new values apply to the next
+       update.
    * - update against realignment
-     - A selected lane that is not aligned, or loses alignment while armed, swaps in the next
-       cycle and counts as swapped at once. A lane that realigns after that already holds the
-       new set. Because the lanes are sample-aligned, every aligned lane swaps for the same
-       output sample, and no output sample mixes two sets across lanes.
+     - A selected lane that is not aligned, or loses alignment while armed, swaps at once and
+       counts as swapped. A lane that realigns after that already holds the new set. Every
+       aligned lane swaps for the same output sample, so no output sample mixes two sets
+       across lanes.
    * - reload against alignment
      - The top does not arm alignment while ``STATUS.3`` is high, so the first output after a
        core reset uses the reloaded coefficients.
@@ -740,44 +848,53 @@ Where requests meet
      - The update is abandoned. The reload replaces it if ``CONTROL.run`` is set.
    * - lane reset during an update
      - The shadow registers are in the core domain and keep what was written. The lane is no
-       longer aligned, so it swaps at once.
+       longer valid, so it swaps at once and counts as swapped.
    * - backpressure against group drops
      - ``acq_valid`` holds its word while ``acq_ready`` is low, and the FIFO fills. A group
-       whose first cycle finds fewer than 3 free words, as the write side sees them, is
+       whose fourth cycle finds fewer than 3 free words, as the write side counts them, is
        dropped whole and counted. The next group that finds room is written whole, with
        ``acq_first`` on its first word. Words are never lost from inside a group.
    * - acquisition reset during backpressure
      - The FIFO is flushed with the partial group, and groups are dropped and counted until
-       the reset ends.
+       the write side's hold ends.
    * - ring request to a node whose core side is in reset
      - Answered in reset, and nothing changes.
    * - ring request during a ring reset
      - Lost without a response, since ``ring_out_valid`` stays low.
-   * - two requests for one node in consecutive cycles
-     - If both need the channel, the second is answered busy. A read of a setting or a
-       constant never needs it and is answered at once.
+   * - two requests for one node that both need the channel, 1 or 2 cycles apart
+     - The second is answered busy and changes nothing. A later request that is taken has
+       overtaken it.
+   * - request answered ok just before a core reset
+     - A transfer taken in the last few ring cycles before the node answers in reset can be
+       lost in the core. Settings come back with the replay, and a command must be sent again.
    * - write of ``OFFSET`` while aligned
      - The new offset applies from a sample that the write does not define.
    * - write of ``MF_LEN`` while aligned
-     - The next marker is checked against the new length. A mismatch sets the marker miss bit
-       and drops alignment, and the top realigns.
+     - The lane counts the current multiframe with the old length and checks the marker after
+       the next one against the new length. A mismatch sets the marker miss bit and drops
+       alignment, and the top realigns.
    * - write 1 to clear a sticky bit in the cycle of a new event
      - The bit stays set.
-   * - fetched data held and a read of another address
-     - The held data is dropped, and the next read of the first address fetches again.
+   * - value held for a core-side read, and any other request to that node
+     - The held value is dropped, and the next read of that address fetches again.
    * - 40-bit estimator result read across a window end
-     - The two words may come from different windows. The host reads ``EST_COUNT`` before and
-       after, and repeats if it changed.
+     - The two words may come from different windows, as described under Estimator results.
    * - ``UPDATE`` written with a lane mask of 0
-     - Nothing starts. The write is rejected only if an update is busy.
+     - Nothing starts. The write is rejected only if an update is busy or a reload starts in
+       the same cycle.
 
 Resets at the ports
 -------------------
 
-Reset pins are asynchronous and active low. Each is synchronized inside and must be held low
-for at least one cycle of its own clock, with that clock running. Both sides of every
-two-clock structure then hold until each has seen the other, so a short reset is stretched
-where needed. The order in which several resets are applied or released is free.
+Reset pins are asynchronous and active low. Each is synchronized inside, asserts at once and
+is released at the second edge of its clock. A reset must be held low for at least one cycle
+of its own clock with that clock running. Both sides of every two-clock structure then hold
+until each has seen the other, so a short reset is stretched where needed, and a reset ends
+only while the clocks of both sides run.
+
+At power-up every reset is applied, and ``rst_ring_n`` and ``rst_core_n`` must be low together
+for at least one ``ring_clk`` cycle. Apart from that, the order in which resets are applied and
+released is free.
 
 .. list-table::
    :header-rows: 1
@@ -787,25 +904,34 @@ where needed. The order in which several resets are applied or released is free.
      - While asserted
      - After release
    * - ``rst_lane_n_k``
-     - Words on ``rx_*_k`` are ignored. Lane ``k``'s ``lane_ready`` is low, every lane's
-       aligned state drops, and output stops at a group boundary.
-     - Words are taken from a few ``lane_rclk_k`` cycles after the pin rises, once the
-       lane's synchronizer has released and the core side has answered the reset. Which word
-       is the first one taken is free, and every later word is taken. The buffer starts at 4
-       entries, and alignment follows when every lane is ready.
+     - Words on ``rx_*_k`` are ignored from the first ``lane_rclk_k`` edge of the reset. Lane
+       ``k``'s ``lane_ready`` and ``ps_valid`` fall within a few core cycles, ``y_valid`` with
+       them, and output stops at a group boundary. The top's aligned state drops, and the
+       other lanes drop theirs at the next arm.
+     - Words are ignored until the lane's synchronizer has released and the core side has
+       answered the reset, a few ``lane_rclk_k`` cycles after the pin rises. Which word is the
+       first one taken is free, and every later word is taken. The buffer starts at a seen
+       fill of 4 to 6, and alignment of all lanes follows when every lane is ready.
    * - ``rst_core_n``
-     - The core domain of the top and all lanes is held. ``acq_valid`` is low and the FIFO is
-       flushed. Ring requests to every node are answered in reset.
-     - Ring requests are answered in reset until the node's ring side has seen the release,
-       then busy until the node's replay ends. The top then reloads the coefficients if
-       ``CONTROL.run`` is set and arms alignment. ``acq_valid`` stays low until the first
-       whole group after that.
+     - The core domain of the top and all lanes is held and the FIFO is flushed.
+       ``acq_valid`` falls within 6 ``acq_clk`` cycles. Every node answers in reset from 2 to
+       3 ``ring_clk`` cycles after the reset reaches it, a few ``core_clk`` cycles after the pin
+       falls.
+     - Nodes answer in reset until 2 to 3 ``ring_clk`` cycles after the reset has ended at the
+       node, then busy for their replay (7 ring cycles in a lane, 50 in the top). The top then
+       reloads the coefficients if ``CONTROL.run`` is set and arms alignment. ``acq_valid``
+       stays low until the first whole group written after that.
    * - ``rst_ring_n``
-     - ``ring_out_valid`` is low and requests are lost. Settings are at their defaults.
-     - Requests are answered busy until each node's replay ends, then normally. Settings
-       read their defaults, and ``CONTROL.run`` is 0 until the host writes it.
+     - ``ring_out_valid`` is low, and every word on the ring is lost. Settings are at their
+       defaults.
+     - A request that enters ``ring_in`` in the first 3 ``ring_clk`` cycles after the pin
+       rises is lost, because the reset passes the synchronizer and a register before it
+       leaves the top node. Later requests are answered busy until each node's replay ends,
+       then normally. Settings read their defaults, and ``CONTROL.run`` is 0 until the host
+       writes it.
    * - ``rst_acq_n``
-     - ``acq_valid`` is low, the FIFO is flushed, and every group is dropped and counted.
-     - ``acq_valid`` stays low until the first whole group written after the release, whose
-       first word carries ``acq_first``. ``acq_ready`` has no effect while ``acq_valid`` is
-       low.
+     - ``acq_valid`` and ``acq_first`` fall at the first ``acq_clk`` edge of the reset. The
+       FIFO is flushed, and every group is dropped and counted while the write side is held.
+     - ``acq_valid`` stays low until the first whole group written after the write side's
+       hold ends, at least 15 core cycles after it sees the release. That word carries
+       ``acq_first``. ``acq_ready`` has no effect while ``acq_valid`` is low.

@@ -24,26 +24,42 @@ Levels
 ------
 
 The lane is hardened once and placed eight times. The top instantiates it with no parameter
-override, so the tap count of the polyphase branches is the package constant ``TAPS``. It is
-2 until the first synthesis shows whether 3 also comes near the planned lane size. The design
-builds with either, and 3 adds image rejection without changing the throughput.
+override, so the tap count of the polyphase branches is the package constant ``TAPS``, and
+it is 3. At the first synthesis the lane came to 13,310 cells with two taps and about 19,200
+with three. Three taps bring the lane nearest its planned size, and they add image rejection
+without changing the throughput.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 16 22 44
+   :widths: 14 12 20 16 38
 
    * - Level
      - Module
      - Instances
-     - Planned size
+     - Planned
+     - Built
    * - lane partition
      - ``tir_lane``
      - ``u_lane_0`` to ``u_lane_7``
-     - 28,000 cells each (planned)
+     - 28,000 cells
+     - about 19,200 cells synthesized and 20,000 placed, at ``TAPS = 3``
    * - top
      - ``tir_top``
      - 1
-     - 16,000 cells (planned), plus eight lanes, eight coefficient banks and two FIFO macros
+     - 16,000 cells
+     - about 21,400 cells synthesized, the ten memories included, plus the eight lanes
+
+The planned sizes overestimated the lane and underestimated the top. The top's room went to
+these parts:
+
+- the estimator, with 16 accumulators and 16 results of 40 bits (1,280 flops) and a line of
+  the lanes' samples that waits for the summed output,
+- the sum pipeline, whose input registers take all 1,280 partial-sum bits and whose
+  compression stage keeps two 18-bit rows a phase,
+- the ring node, which holds a master copy and a working copy of every top setting (about
+  860 flops),
+- the update unit, with its snapshot of the lane sets and phi values, two multipliers and
+  their operand pipeline.
 
 Function
 --------
@@ -69,9 +85,9 @@ of the result before an arithmetic right shift.
      - ``u = sat12(x - offset)``, saturated to -2048 and 2047
    * - coefficient ``c[p][t]``
      - 16
-     - Q1.15, phase ``p`` = 0 to 7, tap ``t`` = 0 to ``TAPS-1``
+     - Q1.15, phase ``p`` = 0 to 7, tap ``t`` = 0 to 2
    * - lane product sum ``P_p``
-     - 30
+     - 29
      - ``P_p = sum over t of c[p][t] * u[n-t]``
    * - lane partial sum ``ps_p``
      - 20
@@ -84,10 +100,11 @@ of the result before an arithmetic right shift.
      - ``y = sat12((S_p + 2^5) >>> 6)``
 
 The two shifts add up to 15, so a coefficient of 1.0 in one lane passes ``u`` to ``y`` at unit
-gain. The widths hold for ``TAPS`` up to 3. The largest product magnitude is 2^26, three taps
-give at most 3 x 2^26, and after the shift by 9 this is 393,216, which fits the 20-bit partial
-sum. Eight of those give 3,145,728, which fits 23 bits. Nothing between ``u`` and ``y``
-saturates.
+gain. The largest product magnitude is 2^26, three taps give at most 3 x 2^26, and after the
+shift by 9 this is 393,216, which fits the 20-bit partial sum. Eight of those give 3,145,728,
+which fits 23 bits, so nothing between ``u`` and ``y`` saturates. The top adds in 24 bits all
+the same, because eight partial sums at the 20-bit limit plus the rounding constant pass
+2^22.
 
 Output sample ``m = 8n + p`` comes from core cycle ``n`` and phase ``p``. The two roundings add
 at most 1/16 of an output LSB of error in the lanes' part, on top of the final half LSB.
@@ -116,10 +133,10 @@ is the deskew output register of the lane.
      - 12 x 8 half products of every tap (low and high coefficient byte)
    * - 3
      - lane
-     - 12 x 16 products, the sum of the two halves
+     - 12 x 16 products, the sum of the two halves, with the rounding constant on tap 0
    * - 4
      - lane
-     - tap sum and rounding to 20 bits
+     - tap sum, cut to 20 bits
    * - 5
      - lane
      - partition output register (``ps_data``, ``ps_valid``, ``ps_marker``, ``est_sample``)
@@ -128,15 +145,16 @@ is the deskew output register of the lane.
      - top input register
    * - 7
      - top
-     - 8 to 3 carry-save compression per phase
+     - carry-save compression of the eight partial sums and the rounding constant to two
+       rows a phase, with the six bits below the rounding point added and only their carry
+       kept
    * - 8
      - top
-     - final add, rounding and saturation to 12 bits, the summed output ``y``
+     - final add of the two rows and saturation to 12 bits, the summed output ``y``
 
-The latency is 8 cycles, against a limit of 11. The other three
-cycles are kept for long paths that placement may show. ``est_sample``, ``ps_valid`` and
-``ps_marker`` travel with the data, so all lane outputs of one cycle belong to the same
-sample ``n``.
+The latency is 8 cycles, against a limit of 11. The other three cycles are kept for long
+paths that placement may show. ``est_sample``, ``ps_valid`` and ``ps_marker`` travel with the
+data, so all lane outputs of one cycle belong to the same sample ``n``.
 
 Throughput is 8 output samples a core cycle whenever the lanes are aligned and the
 acquisition side keeps up. The testbench's workload counts the samples entering the output
@@ -166,7 +184,7 @@ Lane partition
      - ``u = sat12(x - OFFSET)``
    * - ``lane_fir``
      - ``core_clk``
-     - 8 x ``TAPS`` multipliers, active and shadow coefficients, swap
+     - 24 multipliers, active and shadow coefficients, swap
    * - ``lane_ring``
      - ``ring_clk``
      - ring node with the lane's registers and their channel into ``core_clk``
@@ -179,31 +197,34 @@ Elastic buffer
 
 An entry holds one receive word, which is two samples and the marker flag (25 bits). The
 write side writes an entry on every ``rx_valid`` at the ``lane_rclk`` rate. Its Gray-coded
-write pointer (4 bits) is synchronized into ``core_clk``. The read side starts when the
-synchronized pointer shows 4 entries, and from then on reads one entry every second core
-cycle whatever the pointers say. This is possible because the recovered clock is
-frequency-locked to half the core clock, so both sides move 531.25 M entries/s.
+write pointer (4 bits) is synchronized into ``core_clk``. The read side starts when it sees
+4 to 6 entries, and from then on reads one entry every second core cycle whatever the
+pointers say. This is possible because the recovered clock is frequency-locked to half the
+core clock, so both sides move 531.25 M entries/s.
 
 Drift of a recovered clock therefore moves only the fill level, by one entry for every
-recovered-clock cycle of drift, and never the timing of the samples at the read side. We size
-the buffer from the fill as follows.
+recovered-clock cycle of drift, and never the timing of the samples at the read side. The
+read pointer never crosses into ``lane_rclk``, so both limits are judged on the read side, on
+the seen fill (the synchronized write pointer minus the read pointer) at each read.
 
-- The start decision sees the write pointer through its synchronizer, so one or two further
-  entries have been written when it is taken. The true fill before the first read is 4 to 6
-  entries.
-- One recovered-clock cycle of drift in either direction moves the fill before a read to 3
-  to 7, and the fill before a write is one less. The buffer holds 8, so at least one entry of
-  margin remains at either end.
-- Both limits are judged on the read side at each read, against the write pointer that it
-  sees one or two writes late. Within one cycle of drift the seen fill at a read is therefore
-  1 to 6.
-- Overflow is raised at a seen fill of 7 or more, which is the first that can hide an
-  overwritten entry. Underflow is raised at a seen fill of 0 or below.
+- The synchronized pointer is one or two writes late, so the true fill at the first read is 4
+  to 6 entries.
+- In steady operation the seen fill at a read is 4, and one recovered-clock cycle of drift in
+  either direction moves it to 3 or 5.
+- Seen fills of 1 to 6 are accepted. A seen fill of 7 is the first that can hide an
+  overwritten entry, so 7 to 11 count as overflow. A seen fill of 0, or 12 to 15 (a negative
+  fill in four bits), counts as underflow.
 - The read side starts only at a seen fill of 4 to 6, so a buffer that is already too full
   when it comes out of reset does not start.
 
-Overflow and underflow are sticky status bits. Either one drops the aligned state and
-restarts the buffer as a reset does. ``lane_ready`` is high while the buffer is running and
+Overflow and underflow are sticky status bits, cleared by a ring write of 1 or by a core
+reset. Either one drops the aligned state and restarts the buffer as a reset does.
+
+The two sides are reset together by a handshake. Each side raises a request level on its own
+reset, and the read side also on an overflow or underflow, and each side echoes the other's
+request back. A side holds its pointer at zero while it sees its own request, the other
+side's request or the echo of its own. Both pointers are therefore zero before either moves
+again, however short the reset was. ``lane_ready`` is high while the buffer is running and
 the lane's settings have been replayed.
 
 Deskew and alignment
@@ -214,27 +235,32 @@ sample a cycle into a 32-sample delay line. The read point of the line is chosen
 alignment and then stays fixed, so each lane's delay through the engine is constant while it
 is aligned.
 
-Alignment runs between the lanes and the top's ``top_align`` unit.
+Alignment runs between the lanes and the top's ``top_align`` unit. We name two clock edges in
+each lane. ``E0`` is the edge at which the lane's marker enters the first stage of its line,
+and ``R`` is the edge at which the lane's pin register captures ``dsk_release``. ``L = R - E0``.
 
 1. The top pulses ``dsk_arm`` to all lanes when every ``lane_ready`` is high, the top's own
    settings have been replayed, and no coefficient reload is pending.
-2. Each lane waits for the next marker at its delay-line input, pulses ``dsk_seen`` in the
-   cycle after the marker enters the line, and counts the cycles since that entry.
-3. When all eight lanes have pulsed and the last came at most 24 cycles after the first, the
-   top pulses ``dsk_release`` to all lanes in one cycle. If 25 cycles pass after the first
-   pulse without all eight, the attempt fails, ``ALIGN_FAILS`` counts it and the top arms
-   again.
-4. At the release each lane fixes the read point of its line so that its marker sample
-   reaches the deskew output register ``TAPS`` cycles after the release cycle, which is the
-   cycle in which ``dsk_release`` is registered at the lane pin. The ``TAPS - 1`` samples
-   ahead of the marker, which the filter taps need, leave the line first. Every lane's marker
-   leaves in the same cycle, and the lanes are sample-aligned.
-5. The lane is aligned from the cycle its marker leaves the line. Every later marker must
-   leave exactly ``MF_LEN`` samples after the previous one. A marker that comes early, or no
-   marker at the boundary, sets the sticky miss bit and drops the aligned state.
-6. The top is aligned when all eight ``ps_valid`` are high after a release. If they are not
-   all high within 63 cycles of the release, the attempt counts as failed and the top arms
-   again.
+2. Each lane waits for the next marker at its delay-line input and pulses ``dsk_seen`` in
+   the cycle after ``E0``.
+3. The top ignores ``dsk_seen`` in the first three cycles of an attempt, because a pulse
+   there can only answer an earlier arm. When all eight lanes have pulsed and the last came
+   at most 24 cycles after the first, the top pulses ``dsk_release`` to all lanes in one
+   cycle, the cycle after it registers the last ``dsk_seen``. If 25 cycles pass after the
+   first pulse without all eight, the attempt fails, ``ALIGN_FAILS`` counts it and the top
+   arms again. An attempt during which a ``lane_ready`` or the top's ``cfg_ready`` falls is
+   dropped without counting.
+4. At the release each lane sets its read delay to ``L + TAPS - 1``, which ``DESKEW`` reads
+   back. Its marker sample then reaches the deskew output register exactly ``TAPS`` cycles
+   after ``R``, with the two samples ahead of it, which the filter taps need, leaving the line
+   first. Every lane's marker leaves in the same cycle, and the lanes are sample-aligned.
+5. The lane is aligned from the cycle its marker leaves the line, and its first valid output
+   is the marker sample. Every later marker must leave exactly ``MF_LEN`` samples after the
+   previous one. A marker that comes early, or no marker at the boundary, sets the sticky miss
+   bit and drops the aligned state.
+6. The top is aligned when all eight ``ps_valid`` are high after a release, from the cycle of
+   the first valid summed output. If they are not all high within 63 cycles of the release,
+   the attempt counts as failed and the top arms again.
 
 The numbers work out as follows.
 
@@ -249,35 +275,38 @@ The numbers work out as follows.
 - On a fresh start the spread at the line inputs lies within 3 cycles of the spread at the
   pins. Pin skews of up to 21 cycles are therefore always accepted, and skews of 28 or more
   always fail.
-- The release latency, from the last lane's marker entering its line to ``dsk_release``
-  registered at that lane's pin, is at most 6 cycles. The top gives it in 4 (lane output
-  register, top input register, top output register, lane pin register).
-- With ``m`` the cycle in which a lane's marker is at its line input and ``R`` the release
-  cycle, the read delay is ``R - m + TAPS - 2``. ``R - m`` is at most 24 + 6 = 30, so the delay
-  is at most 31 for ``TAPS`` up to 3 and fits the 32-sample line. With the top's latency of 4,
-  ``R - m`` lies between 4 and 28. A release that comes after a lane's delay would pass 31 is
-  refused by that lane, which then waits for a new arm.
+- The last lane's ``dsk_seen`` is in its output register from ``E0``. The top input register
+  takes it at ``E0 + 1``, the top output register drives ``dsk_release`` from ``E0 + 2``, and
+  the lane pin register captures it at ``E0 + 3``. So ``L`` is 3 for the last lane (4 cycles
+  when counted from the cycle in which the marker is at the line input) and at most
+  3 + 24 = 27 for the first.
+- The line accepts ``L`` up to ``32 - TAPS`` = 29, a read delay of 31. The top's worst case of
+  27 leaves 2 cycles of margin. A lane that is released later than that stays unaligned, and
+  the top's timeout of 63 cycles fails the attempt.
 
 An arm that falls between the markers of one multiframe makes the leading lanes wait for the
-next multiframe while the others answer at once, and that attempt fails. The next arm comes at
-least 25 cycles after the first pulse, that is after every lane's marker of that multiframe,
-and a multiframe is at least 64 samples long, so the second attempt succeeds. One counted
-failure during an alignment with legal skew is therefore normal.
+next multiframe while the others answer at once, and that attempt fails. The next arm comes
+at least 25 cycles after the first pulse, that is after every lane's marker of that
+multiframe, and a multiframe is at least 64 samples long, so the second attempt succeeds. One
+counted failure during an alignment with legal skew is therefore normal.
 
 Coefficients and swap
 ~~~~~~~~~~~~~~~~~~~~~
 
-Each lane holds an active and a shadow set of 8 x ``TAPS`` coefficients. The shadow set is
-written 64 bits at a time over ``coef_wr_*``, and coefficient ``i = p*TAPS + t`` sits in word
-``i/4``, bits ``16*(i%4)+15`` to ``16*(i%4)``. The shadow registers are behind a clock gate
-that the write enables.
+Each lane holds an active and a shadow set of 8 x 3 = 24 coefficients. The shadow set is
+written 64 bits at a time over ``coef_wr_*``. Coefficient ``i = p*TAPS + t`` sits in shadow
+word ``i/4`` (words 0 to 5), bits ``16*(i%4)+15`` to ``16*(i%4)``. Each shadow word is behind a
+clock gate that a write of that word enables, and the active set is behind one clock gate
+that the swap enables. Neither set has a reset, so both are unknown until the first update
+writes them.
 
-A ``coef_swap_arm`` pulse arms the lane. If the lane is aligned, the shadow set becomes active
-at the next marker at the deskew output, so the outputs of that marker's cycle ``n`` and every
-later cycle use the new set. Because the lanes are sample-aligned, all lanes swap for the same
-output sample. If the lane is not aligned, or loses alignment while armed, the swap takes
-effect in the next cycle. Only the top's update unit writes shadows, and it never writes one
-while that lane is armed.
+A ``coef_swap_arm`` pulse arms the lane. An aligned lane copies the shadow set into the
+active set at the end of the cycle in which its marker sample is in the deskew output
+register, so the output of the marker sample, all three taps included, and every later
+output use the new set. Because the lanes are sample-aligned, all lanes swap for the same
+output sample. A lane whose deskew output holds no valid sample, because it is not aligned
+or has lost alignment while armed, swaps in the cycle after it is armed. Only the top's
+update unit writes shadows, and it never writes one while that lane is armed.
 
 Top
 ---
@@ -308,65 +337,76 @@ Estimator and tracking
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The estimator measures how much of each lane remains in the output. It takes an estimator
-sample in every cycle ``n`` with ``(n - n_marker) mod 8 = 0``, counted from the last marker,
-while the top is aligned. This is every 64th output sample. With ``y0 = y[8n]``, the phase-0
-output, it accumulates for each lane ``k``:
+sample in a cycle with a valid summed output while the top is aligned, at a marker and every
+8 cycles after it. This is every 64th output sample. With ``y0 = y[8n]``, the phase-0 output,
+it accumulates for each lane ``k``:
 
 - ``g_k += y0 * u_k[n]`` for the gain error,
 - ``p_k += y0 * (u_k[n] - u_k[n-1])`` for the phase error,
 
-where ``u_k`` is lane ``k``'s ``est_sample``. Two multipliers, used in turn, give the 16
-products of an estimator sample in the 8 cycles before the next one. The accumulators are 40
-bits wide. A window is ``2^EST_WINDOW`` estimator samples. At its end the accumulators are copied to
-``EST_GAIN_k`` and ``EST_PHASE_k`` and cleared, and ``EST_COUNT`` increments. Accumulation
-restarts whenever the top aligns.
+where ``u_k`` is lane ``k``'s ``est_sample`` of the same sample ``n``. Two multipliers, used
+in turn, give the 16 products of an estimator sample in the 8 cycles before the next one. A
+sample that comes sooner than 8 cycles after the previous one, which only a marker off the
+grid of 8 can cause, is skipped.
 
-The largest gain product is 2^22 and the largest phase product is just under 2^23, so a
-window of up to 2^16 samples never overflows. Longer windows (``EST_WINDOW`` 17 to 20) can wrap
-on a full-scale correlated input, and are meant for small signals.
+The accumulators are 40 bits wide and wrap modulo 2^40. A window is ``2^EST_WINDOW``
+estimator samples, and values of 20 to 31 act as 20. At the end of a window the accumulators
+are copied to ``EST_GAIN_k`` and ``EST_PHASE_k`` and cleared, and ``EST_COUNT`` increments.
+Accumulation restarts whenever the top aligns, and a core reset sets the results and the
+count to 0. The largest gain product is 2^22 and the largest phase product is just under
+2^23, so a window of up to 2^16 samples never wraps. Longer windows can wrap on a full-scale
+correlated input, and are meant for small signals.
 
 In tracking mode (``CONTROL.track``) the estimator closes a slow loop on each lane's phase.
-At each window end, for each lane ``k``:
+At the end of every window whose last sample was taken in tracking mode, for each lane ``k``:
 
 - ``d_k = (EST_PHASE_k >>> 8) - REF_PHASE_k``, a 33-bit difference,
 - ``phi_k = sat16(phi_k + (d_k >>> TRACK_SHIFT))``,
 
-and an update of all eight lanes with these ``phi_k`` starts, or is skipped if the update unit
-is busy. ``phi_k`` starts from the ``PHI`` registers when tracking is switched on and after a
-core reset. ``REF_PHASE_k`` is the correlation that the calibrated, error-free lane gives, so
-the loop moves ``phi`` only by the change since calibration. The loop sign follows the signs of
-the derivative set and of ``REF_PHASE``, which come from calibration together.
+and an update of all eight lanes with these ``phi_k`` starts. It is skipped if the update unit
+is busy or a ring command starts an update in the same cycle. The tracking phi reads back as
+``PHI_TRACK``. It follows the ``PHI`` registers while tracking is off, and after tracking is
+switched on or after a core reset it keeps following them until the first tracking step.
+``REF_PHASE_k`` is the correlation that the calibrated, error-free lane gives, so the loop
+moves ``phi`` only by the change since calibration. The loop sign follows the signs of the
+derivative set and of ``REF_PHASE``, which come from calibration together.
 
 Coefficient update and reload
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Each lane has one 256 x 64 coefficient bank at the top. Set ``s`` (0 to 15) occupies words
-``16s`` to ``16s+15``. Words 0 to ``2*TAPS-1`` of a set hold the base coefficients and words 8
-to ``8+2*TAPS-1`` their phase derivatives, in the same layout as the shadow words.
+``16s`` to ``16s+15``. Words ``16s`` to ``16s+5`` hold the base coefficients and words
+``16s+8`` to ``16s+13`` their phase derivatives, in the layout of the shadow words. The other
+four words of a set are free for the host.
 
-An update of lane mask ``M`` takes each selected lane ``k`` in order 0 to 7, with
-``s = LANE_SETS[k]`` and ``phi`` the lane's ``PHI`` (or its tracking ``phi`` in tracking mode).
-For every word ``w`` from 0 to ``2*TAPS-1`` it reads base word ``16s+w`` and derivative word
-``16s+8+w`` of bank ``k`` and computes, for each of the four fields,
+An update of lane mask ``M`` takes each selected lane ``k`` in ascending order, with
+``s = LANE_SETS[k]`` and ``phi`` the lane's ``PHI``, or its ``PHI_TRACK`` in tracking mode. The
+mask, ``LANE_SETS`` and the phi values are taken in the cycle the update starts. For every word
+``w`` from 0 to 5 it reads base word ``16s+w`` and derivative word ``16s+8+w`` of bank ``k`` and
+computes, for each of the four fields,
 
 ``c = sat16(base + ((phi * deriv + 2^14) >>> 15))``.
 
 Two multipliers give one output word every two cycles, which matches the two reads from the
-single-port bank, so a lane takes ``4*TAPS`` cycles and all eight take 64 cycles at
-``TAPS = 2``. Each word is written to the lane's shadow with ``coef_wr_index = w``. One cycle
-after the last write, ``coef_swap_arm`` pulses for every selected lane in the same cycle.
+single-port bank, so a lane takes 12 cycles and all eight take 96. Each word is written to the
+lane's shadow with ``coef_wr_index = w``. One cycle after the last write, ``coef_swap_arm``
+pulses for every selected lane in the same cycle.
 
-The update unit is busy from the command until every selected lane has swapped. A lane counts
-as swapped at its first ``ps_marker`` with ``ps_valid`` after the arm, or at once if its
-``ps_valid`` is low. An aligned update therefore stays busy for up to one multiframe. A command
-while busy is rejected, which sets ``STATUS.4`` for a ring command and skips a tracking start.
+The update unit is busy until every selected lane has swapped. It sees a lane's swap at the
+top input register, as the lane's first marker with ``ps_valid`` after the arm, or at once if
+the lane's ``ps_valid`` is low. An update of lanes that are not aligned is therefore busy for
+114 cycles, and an aligned update stays busy for up to one multiframe longer. A command while
+busy is rejected, which sets ``STATUS.4`` for a ring command and skips a tracking start. The
+cycle-exact rules are in *Caspian-TIR interface*, section Updates.
 
-After a core reset, as at power-up, the lanes' coefficient registers are not known to hold the
-calibrated set, while the banks keep their contents. When the top's settings replay ends and
-``CONTROL.run`` is set, an update of all eight lanes starts by itself. ``STATUS.3`` (reload
-pending) is high from the core reset until that update is no longer busy, or clears when the
-replay ends with ``CONTROL.run`` low. The top does not arm alignment while a reload is
-pending, so no output is written with coefficients from before the reload.
+After a core reset the lanes' coefficient registers keep what they held, but the host may
+have changed ``LANE_SETS`` or ``PHI`` since the last update. When the top's settings replay
+ends with ``CONTROL.run`` set, an update of all eight lanes starts by itself. ``STATUS.3``
+(reload pending) is high from the core reset until that update is no longer busy, or clears
+when the replay ends with ``CONTROL.run`` low. The top does not arm alignment while a reload is
+pending, so no output is written with coefficients from before the reload. At power-up
+``CONTROL.run`` is 0 after the ring reset and no reload runs, so the host runs the first
+update before it sets ``run`` (*Caspian-TIR integration notes*, section Programming).
 
 Packer and output FIFO
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -378,13 +418,13 @@ positions of each multiframe. Sample ``j = 8*cycle + phase`` of a group sits at 
 ``12j+11`` to ``12j`` of a 384-bit vector ``G``, and word ``w`` is ``G[128w+127:128w]``. Words go
 out in order 0, 1, 2.
 
-A group is written only if ``CONTROL.run`` is set, all 4 of its cycles are valid, and the FIFO
-has at least 3 free words, as the write side sees them, when its first word is due. A group
-that fails the last test, or any valid group while the FIFO's write side is held for an
-acquisition reset, is dropped and counted in ``GROUP_DROPS``. Groups that are not valid, are
-cut short by an early marker, or come while ``run`` is clear are skipped without counting. To
-know the validity of all 4 cycles before it writes word 0, the packer delays the data by 3
-cycles.
+The packer delays the data by 3 cycles, so that in the fourth cycle of a group it knows
+whether the whole group is valid. It decides there, and writes the group's words in the
+three cycles that follow. A group is written only if ``CONTROL.run`` is set, all 4 of its
+cycles are valid, the FIFO's write side is not held for a reset, and the write side counts at
+least 3 free words. A group that passes the first two tests and fails either of the last two
+is dropped and counted in ``GROUP_DROPS``. Groups that are not valid, are cut short by an
+early marker, or end while ``run`` is clear are skipped without counting.
 
 The output FIFO holds 128 words of 128 bits in two 128 x 64 two-clock macros, with 8-bit
 Gray pointers. The rates are as follows.
@@ -394,14 +434,23 @@ Gray pointers. The rates are as follows.
   93.75% of its cycles on average.
 - With ``acq_ready`` held low the FIFO fills in about 170 core cycles (160 ns). It holds 42
   whole groups. After that every group is dropped whole until 3 words are free again.
-- The write side sees the read pointer through its synchronizer and a register, about four
-  core cycles late, so its free count is low by up to four words. The FIFO can therefore
-  drop a group that would have fit, but it never overflows.
+- The free count includes a word written in the same cycle, but it sees the read pointer
+  through its synchronizer and two registers, about four core cycles late. The FIFO can
+  therefore drop a group that would have fit, but it never overflows.
 
 A two-entry output stage in ``acq_clk`` gives registered ``acq_valid``, ``acq_first`` and
 ``acq_data``. It loads while ``acq_ready`` is high or ``acq_valid`` is low, so ``acq_valid``
 never waits for ``acq_ready``. ``acq_first`` comes from a read-side word counter modulo 3,
 which is exact because only whole groups enter the FIFO and the counter is reset with the FIFO.
+
+A core reset or an acquisition reset flushes the FIFO in two steps, so that neither side
+sees the other's pointer jump.
+
+- The write side freezes its pointer as soon as it sees either reset. It then stays held for
+  at least 15 core cycles and clears its pointer only in the last 4 of them, which it counts
+  only while it sees the read side held.
+- The read side holds from the start of an acquisition reset, or from the moment it sees the
+  write side held, until it has seen the write side's hold end.
 
 Ring
 ~~~~
@@ -422,8 +471,10 @@ Every setting has one master copy in its ring node, reset only by the ring reset
 working copy in the core. A write goes into the master copy and is carried to the core over a
 toggle channel that holds one transaction at a time. Core-side registers are read by a fetch
 over the same channel. The node answers busy while the channel is occupied and the host
-retries, which keeps the order of a node's transactions and gives the host no stale core
-value. The full rules are in *Caspian-TIR interface*, section Ring.
+retries, which keeps the order of a node's transactions and gives the host no core value
+older than its own busy answer. After a core reset, and after a ring reset, the node replays
+every setting from its master copy into the core. The full rules are in *Caspian-TIR
+interface*, section Ring.
 
 Clocks and crossings
 --------------------
@@ -460,11 +511,11 @@ mode every clock runs at 10 ns with ``scan_en`` held high.
 Crossings are limited to these kinds, each through a two-flop synchronizer behind the
 ``tir_sync`` wrapper:
 
-- Gray pointers (elastic buffer, 4 bits each way, and output FIFO, 8 bits each way),
+- Gray pointers (elastic buffer, 4 bits, and output FIFO, 8 bits each way),
 - buffer and FIFO words, qualified by those pointers,
 - toggle requests and acknowledges between ``ring_clk`` and ``core_clk``, with the words they
   qualify,
-- reset levels, each synchronized into the other side of its two-clock structure.
+- reset requests and their echoes between the two sides of each two-clock structure.
 
 Every crossing path is bounded at 470 ps with the clock latencies ignored and has no hold
 check. Each synchronizer's first stage is placed next to the register that drives it, so
@@ -475,53 +526,64 @@ Resets
 ------
 
 Each clock domain has its own asynchronous, active-low reset pin. ``rst_core_n`` and
-``rst_ring_n`` are synchronized once in the top and reach the lanes as registered synchronous
-resets (``core_rst`` and ``ring_rst``), so every lane leaves reset in the same cycle. Each
-lane synchronizes its own ``rst_lane_n`` into ``lane_rclk``, and the top synchronizes
-``rst_acq_n`` into ``acq_clk``.
+``rst_ring_n`` are synchronized once in the top and registered once more into one copy per
+lane (``core_rst`` and ``ring_rst``), so every lane leaves reset in the same cycle. Each lane
+synchronizes its own ``rst_lane_n`` into ``lane_rclk``, and the top synchronizes ``rst_acq_n``
+into ``acq_clk``.
 
 ASAP7 has no scan flop with an asynchronous reset. Only the reset synchronizers have flops
 with an asynchronous reset, and every other register has a synchronous reset or none.
 
-Every two-clock structure is reset as a whole. Each side's reset is synchronized into the
-other side, and while either is asserted both sides hold their pointers, toggles and start
-logic. This covers the elastic buffer (lane and core resets), the output FIFO (core and
-acquisition resets) and every ring channel (ring and core resets). Each side keeps its hold
-until the other side has answered it, and the FIFO's write side stays held 15 core cycles
-after either reset ends, so a reset of any length is seen by both sides and neither side
-leaves it while it still sees a pointer from before.
+Every two-clock structure is reset as a whole. Each side's reset is carried to the other
+side, and while either is asserted both sides hold their pointers, toggles and start logic.
+Each side keeps its hold until the other side has answered it, so a reset of any length is
+seen by both sides and neither side leaves it while it still sees a pointer from before. This
+covers the elastic buffer (lane and core resets), the output FIFO (core and acquisition
+resets) and the channel of every ring node (ring and core resets). A ring reset alone never
+moves a channel's toggles, so a transfer already taken finishes in the core, and no transfer
+appears that the host did not send.
 
-Each reset alone does the following.
+Each reset alone does the following. The timing at the ports is given in *Caspian-TIR
+interface*, section Resets at the ports.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 84
+   :widths: 16 46 38
 
    * - Reset
-     - Effect
+     - Clears
+     - Keeps
    * - lane ``k``
-     - Lane ``k``'s receive words are ignored and its elastic buffer restarts, waiting again for
-       4 entries. All lanes lose the aligned state, because the top drops it when any
-       ``lane_ready`` falls. The top stops writing output at a group boundary and re-arms
-       alignment once every lane is ready again.
+     - lane ``k``'s receive side and elastic buffer, which waits again for 4 entries. The top
+       drops its aligned state as soon as lane ``k``'s ``ps_valid`` falls, and arms every lane
+       again once all eight are ready.
+     - settings, coefficients, the other lanes' buffers
    * - core
-     - The core domain is cleared in the top and all lanes, and the output FIFO is flushed.
-       The coefficient banks keep their contents. The ring nodes replay every setting into the
-       core, the update unit reloads the coefficients if ``CONTROL.run`` is set, and alignment
-       follows.
+     - the core domain of the top and all lanes, status and counters, the bank window
+       registers, and the output FIFO. The nodes then replay the settings, the update unit
+       reloads the coefficients if ``CONTROL.run`` is set, and alignment follows.
+     - master copies of the settings, coefficient banks, the lanes' coefficient registers
    * - ring
-     - The ring nodes clear and every setting returns to its default. The replay that follows
-       carries the defaults into the core, so ``CONTROL.run`` becomes 0 and output stops until
-       the host writes the settings again. Coefficients in the lanes are kept.
+     - the ring nodes, whose master copies return to their defaults. The replay carries the
+       defaults into the core, so ``CONTROL.run`` becomes 0 and output stops until the host
+       writes the settings again.
+     - everything in the core other than the working copies, coefficients included
    * - acquisition
-     - The output FIFO is flushed. While the acquisition side is in reset the packer drops
-       every group and counts it.
+     - the output FIFO and the output stage. While the write side is held, every group is
+       dropped and counted.
+     - everything else
+
+At power-up ``rst_ring_n`` and ``rst_core_n`` must be low together. Each node's request toggle
+takes a known value only while its core side is held, and the ring side's echo of that hold
+only in the ring reset, so the channels start in a known state only when the two overlap.
+Otherwise a node can replay master copies that were never reset into the core, and the engine
+may run on unknown settings until the later reset.
 
 No port accepts a transfer while the logic behind it is in reset. Receive words are ignored
 in lane reset. ``acq_valid`` is withdrawn in acquisition or core reset and the partial group
 is lost, so the next word on the port is the first of a group and carries ``acq_first``. A ring
 request to a node whose core side is in reset is answered with the in-reset status and changes
-nothing.
+nothing, and a word on the ring during a ring reset is dropped.
 
 Timing budgets
 --------------
@@ -599,31 +661,26 @@ Lane outline
 ~~~~~~~~~~~~
 
 The lane is sized for 62% standard-cell utilization at a height of 2.2 times its width. The
-planned figures below use the planned cell count, and the floorplan recomputes them from the
-synthesized netlist.
+figures below are those of the first floorplan, sized from the scan netlist at ``TAPS = 3``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 60 22
+   :widths: 60 30
 
    * - Item
-     - Planned
-   * - flops, counted as the ``SDFHx1`` that replaces them (3,100 x 0.365 um2)
-     - 1,130 um2
-   * - other cells (24,900 at an average of 0.115 um2)
-     - 2,864 um2
-   * - tap cells (about 2.5 a row)
-     - 32 um2
-   * - core area at 62%
-     - 6,493 um2
-   * - core, rounded to sites (0.054 um) and an even number of rows (0.27 um)
-     - 54.32 x 119.34 um
+     - First floorplan
+   * - cells and taps of the scan netlist, at 62% of the core
+     - about 3,215 um2
+   * - core, 898 sites of 0.054 um by 396 rows of 0.27 um (height over width 2.20)
+     - 48.492 x 106.920 um
    * - die, with 1.08 um between die and core on each side
-     - 56.48 x 121.50 um
+     - 50.652 x 109.080 um
+   * - utilization after placement, with the buffers that placement adds
+     - 62.8%
 
 The PHY pins (``lane_rclk``, ``rst_lane_n``, ``rx_*``, 28 pins) are on the south edge and all
 others (362 pins) on the north edge, on M5. At two M5 tracks (0.096 um) a pin the north pins
-need 34.8 um of the 54.3 um core edge, which leaves room for the M5 straps.
+need 34.8 um of the 48.5 um core edge, which leaves room for the M5 straps.
 
 The lane's regions follow its data flow from south to north:
 
@@ -637,30 +694,35 @@ Top outline
 
 The lanes stand in lane order from west to east along the south edge, PHY pins down, over a
 strip of top rows that holds the PHY port buffers. The top width follows from the lanes and
-the channels between them.
+the channels between them, and the height from the lane, the sum band and the memories. The
+figures are those of the first placement. The sum band is still being sized, so the height
+will change.
 
 .. list-table::
    :header-rows: 1
-   :widths: 60 22
+   :widths: 64 26
 
    * - Item
-     - Planned
-   * - lane pitch, lane width plus an 8.64 um channel, on a 0.432 um grid (site and M5 pitch)
-     - 65.23 um
+     - First placement
+   * - lane pitch, lane width plus an 8.64 um channel, rounded up to the 0.432 um grid
+       (site and M5 pitch)
+     - 59.616 um
    * - channel between lanes (at most 10 um)
-     - 8.75 um
-   * - top width, seven pitches, one lane and two margins of 0.864 um
-     - 514.94 um
-   * - height, margin, 12-row port strip, lane, 60-row sum band, 42.0 um memory band
-     - 185.76 um
+     - 8.964 um
+   * - width, seven pitches, one lane rounded to the grid (50.976 um) and two margins of
+       0.864 um
+     - 470.016 um
+   * - height, margin 1.08, 12-row port strip 3.24, lane 109.08, 60-row sum band 16.2, bank
+       42.0 rounded to rows, margin 1.08
+     - 172.800 um
 
 Above the lanes the sum band holds the top input registers and the sum trees, whose pairs sit
 between neighbouring lanes and converge on the centre. The north band holds banks 0 to 3,
 mirrored with their pins east, then the update unit, the estimator, the packer, the FIFO
 macros and the acquisition stage in the centre under the acquisition pins, then banks 4 to 7
 with their pins west. The ring node, the ``core_clk`` and reset entry and the scan ports are on
-the west edge (215 pins, above the lane band). The acquisition pins (133) are on the north
-edge.
+the west edge (215 pins on M4, above the lane band). The acquisition pins (133) are on the
+north edge, on M5.
 
 Top signals route on M1 to M7 and lane signals on M1 to M6.
 
@@ -678,7 +740,7 @@ stays within 100 ps.
 
    * - Part of the ``core_clk`` insertion
      - Planned (ps)
-   * - trunk, west pin to the centre (about 250 um)
+   * - trunk, west pin to the centre (about 235 um)
      - 150
    * - top tree, centre to the farthest lane pin
      - 200
@@ -692,8 +754,8 @@ stays in the south band of its lane and ``acq_clk`` in the north centre, each wi
 within 350 ps and skew within 80 ps.
 
 Clock gates sit behind the ``tir_clock_gate`` wrapper on the kit's integrated clock gate, with
-``scan_en`` on its test enable. They gate the shadow coefficients, the estimator, the update
-unit and the ring copies.
+``scan_en`` on its test enable. They gate the shadow and active coefficients, the estimator
+and the update unit.
 
 Power grid and IR drop
 ----------------------
@@ -734,12 +796,40 @@ must therefore come before the top's.
 Scan
 ----
 
-Every chain holds one clock domain and at most about 1,000 flops. The lane has about 2,600
-``core_clk`` flops at ``TAPS = 2`` and 3,400 at 3, so it has four ``core_clk`` chains (0 to 3),
-one ``lane_rclk`` chain (4) and one ``ring_clk`` chain (5). The top brings every lane chain to
-its own port pair (``scan_in[6k+c]`` and ``scan_out[6k+c]`` for lane ``k`` chain ``c``) and adds
-its own six ``core_clk`` chains (48 to 53), one ``acq_clk`` chain (54) and one ``ring_clk``
-chain (55).
+Every chain holds one clock domain and at most about 1,000 flops. The lane has four
+``core_clk`` chains (0 to 3), one ``lane_rclk`` chain (4) and one ``ring_clk`` chain (5). The
+top brings every lane chain to its own port pair (``scan_in[6k+c]`` and ``scan_out[6k+c]`` for
+lane ``k`` chain ``c``) and adds its own six ``core_clk`` chains (48 to 53), one ``acq_clk``
+chain (54) and one ``ring_clk`` chain (55).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 30
+
+   * - Chains
+     - Clock
+     - Flops, first placement
+   * - lane, 0 to 3
+     - ``core_clk``
+     - 861 each
+   * - lane, 4
+     - ``lane_rclk``
+     - 239
+   * - lane, 5
+     - ``ring_clk``
+     - 126
+   * - top, 48 to 53
+     - ``core_clk``
+     - 1,086 or 1,087
+   * - top, 54
+     - ``acq_clk``
+     - 299
+   * - top, 55
+     - ``ring_clk``
+     - 590
+
+The top's ``core_clk`` chains are about 9% above the guide of 1,000 flops. A seventh chain
+would need a new port pair.
 
 Scan ports stand in the RTL with their outputs tied low. Flops are swapped for scan flops after
 the floorplan and stitched by location after the first global placement. The ASAP7 scan flop
@@ -749,8 +839,8 @@ ends on the first stage of a synchronizer.
 Targets
 -------
 
-Figures marked planned are from this specification and are replaced by measured figures from
-the sign-off runs.
+Figures marked planned are from this specification. The others come from the first
+synthesis and placement and are replaced by the figures of the sign-off runs.
 
 .. list-table::
    :header-rows: 1
@@ -767,13 +857,13 @@ the sign-off runs.
      - 8 (planned)
    * - lane utilization
      - 62%
-     - 62% (planned)
+     - 62.8% after the first placement
    * - lane outline, height over width
      - about 2.2
-     - 2.20 (planned)
+     - 2.20 (core, first floorplan)
    * - channels between lanes
      - at most 10 um
-     - 8.75 um (planned)
+     - 8.964 um (first placement)
    * - ``core_clk`` insertion
      - at most 595 ps
      - 550 ps (planned)
@@ -794,4 +884,4 @@ the sign-off runs.
      - not yet measured
    * - scan chain length
      - about 1,000 flops
-     - 650 in the lane's ``core_clk`` chains (planned)
+     - 861 in the lane, 1,087 in the top (first placement)
