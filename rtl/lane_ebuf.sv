@@ -53,12 +53,16 @@ module lane_ebuf
   logic             lane_sees_core;    // core_request in lane_rclk
   logic             lane_echo;         // the core side has seen lane_request
   logic             write_hold;
+  logic             write_clear;
   logic             write_now;
 
-  // A side holds its pointer at zero while it sees its own request, the other
-  // side's request or the echo of its own. It leaves only after the other side
-  // has seen the request drop, so both pointers are zero before either moves.
+  // A side stops while it sees its own request, the other side's request or
+  // the echo of its own. The write pointer is frozen, not cleared, until the
+  // read side is known to hold: a jump to zero is not a Gray step, so the read
+  // side must not be looking when it crosses. The request drops one cycle after
+  // the clear, so the cleared pointer reaches the read side before its release.
   assign write_hold = lane_rst | lane_request | lane_sees_core | lane_echo;
+  assign write_clear = lane_sees_core | lane_echo;
   assign write_now = wr_valid & !write_hold;
   assign write_pointer_next = write_pointer + 1'b1;
 
@@ -69,10 +73,10 @@ module lane_ebuf
   end
 
   always_ff @(posedge lane_rclk) begin
-    if (write_hold) begin
+    if (write_clear) begin
       write_pointer <= '0;
       write_gray <= '0;
-    end else if (wr_valid) begin
+    end else if (write_now) begin
       write_pointer <= write_pointer_next;
       write_gray <= binary_to_gray(write_pointer_next);
     end
@@ -81,7 +85,7 @@ module lane_ebuf
   always_ff @(posedge lane_rclk) begin
     if (lane_rst) begin
       lane_request <= 1'b1;
-    end else if (lane_echo) begin
+    end else if (lane_echo & (write_pointer == '0)) begin
       lane_request <= 1'b0;
     end
   end
@@ -103,8 +107,8 @@ module lane_ebuf
   assign read_fill = gray_to_binary(write_gray_seen) - read_pointer;
   assign start_now = !running & !read_hold & (read_fill >= START_FILL) & (read_fill < OVERFLOW_FILL);
   assign read_now = running ? rd_upper : start_now;
-  assign overflow_now = running & rd_upper & (read_fill >= OVERFLOW_FILL) & (read_fill < NEGATIVE_FILL);
-  assign underflow_now = running & rd_upper & ((read_fill == '0) | (read_fill >= NEGATIVE_FILL));
+  assign overflow_now = running & rd_upper & !read_hold & (read_fill >= OVERFLOW_FILL) & (read_fill < NEGATIVE_FILL);
+  assign underflow_now = running & rd_upper & !read_hold & ((read_fill == '0) | (read_fill >= NEGATIVE_FILL));
 
   always_ff @(posedge core_clk) begin
     if (read_hold | overflow_now | underflow_now) begin
