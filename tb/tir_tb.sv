@@ -1468,8 +1468,9 @@ module tir_tb;
     endtask
 
     // RUN: DESKEW
-    // All lanes are held in reset while their phases and pin skews change.
-    task automatic restart_lanes(int skews [LANES], int phases [LANES]);
+    // All lanes are held in reset while their phases and pin skews change. Given a lane, the
+    // release waits until the word at that lane's pins is lead samples ahead of its next marker.
+    task automatic restart_lanes(int skews [LANES], int phases [LANES], int lane = -1, int lead = 0);
       expect_gap(0);
       @(negedge core_clk);
       rst_lane_n = '0;
@@ -1479,8 +1480,25 @@ module tir_tb;
         set_skew(k, skews[k]);
       end
       wait_core(40);
+      if (lane >= 0) begin
+        do begin
+          @(posedge lane_clk[lane]);
+        end while (floor_mod(src_index[lane] - 2 + lead, model.mf_len) != 0);
+      end
       rst_lane_n = '1;
     endtask
+
+    function automatic int deskew_spread(int delay [LANES]);
+      int lowest;
+      int highest;
+      lowest = delay[0];
+      highest = delay[0];
+      for (int k = 1; k < LANES; k++) begin
+        lowest = delay[k] < lowest ? delay[k] : lowest;
+        highest = delay[k] > highest ? delay[k] : highest;
+      end
+      return highest - lowest;
+    endfunction
 
     // With widest set, the lane of the largest skew is also almost a recovered-clock cycle
     // later in phase than the lane of none, which spreads them by nearly two samples more.
@@ -1521,6 +1539,9 @@ module tir_tb;
       int resyncs;
       int fails_start;
       int fails_end;
+      int low_lane;
+      int high_lane;
+      int delay [LANES];
       longint groups;
       logic [31:0] status;
       choose_lanes(0);
@@ -1562,7 +1583,8 @@ module tir_tb;
       for (int k = 0; k < LANES; k++) begin
         skews[k] = 0;
       end
-      skews[rand_range(0, LANES - 1)] = 28;
+      high_lane = rand_range(0, LANES - 1);
+      skews[high_lane] = 28;
       clear_sticky();
       restart_lanes(skews, phases);
       note($sformatf("skew 28: skews %p", lane_skew));
@@ -1590,7 +1612,58 @@ module tir_tb;
         end
       end
       note($sformatf("skew 28: ALIGN_FAILS %0d to %0d", fails_start, fails_end));
+
+      // Failed attempts re-arm before the next multiframe, so the leading lanes count from
+      // every marker. Resetting the late lane just after their markers drops the attempt, and
+      // while it is held no attempt may start, so no failure is counted.
+      low_lane = (high_lane + rand_range(1, LANES - 1)) % LANES;
+      do begin
+        @(posedge lane_clk[low_lane]);
+      end while (floor_mod(src_index[low_lane] - 2 - 24, model.mf_len) != 0);
+      rst_lane_n[high_lane] = 1'b0;
+      note($sformatf("skew 28: lane %0d reset in an attempt", high_lane));
+      wait_core(60);
+      read_align_fails(fails_start);
+      wait_core(200);
+      read_align_fails(fails_end);
+      rst_lane_n[high_lane] = 1'b1;
+      if (fails_end != fails_start) begin
+        fail($sformatf("skew 28: ALIGN_FAILS went from %0d to %0d with lane %0d in reset", fails_start, fails_end,
+                       high_lane));
+      end
       deskew_aligns(16, 0, "skew 16 after the failure");
+
+      // With one phase in every lane the spread at the line inputs equals the pin skew, so a
+      // skew of 24 lands on the edge of the window and must align. The lanes leave reset when
+      // the leading lane's next marker is 34 samples from its pins, which puts the first arm
+      // ahead of every lane's marker with about 18 samples of margin either way, so the first
+      // attempt must align without a counted failure.
+      phase = rand_range(0, 2 * core_period_ps - 1);
+      for (int k = 0; k < LANES; k++) begin
+        skews[k] = 2 * rand_range(0, 12);
+        phases[k] = phase;
+      end
+      low_lane = rand_range(0, LANES - 1);
+      high_lane = (low_lane + rand_range(1, LANES - 1)) % LANES;
+      skews[low_lane] = 0;
+      skews[high_lane] = 24;
+      read_align_fails(fails_start);
+      resyncs = model.resyncs;
+      restart_lanes(skews, phases, low_lane, 34);
+      note($sformatf("skew 24, released ahead of a marker: skews %p", lane_skew));
+      wait_resync(resyncs, 2000, "skew 24");
+      expect_flow();
+      wait_groups(100, 2000, "skew 24");
+      read_align_fails(fails_end);
+      if (fails_end != fails_start) begin
+        fail($sformatf("skew 24: ALIGN_FAILS went from %0d to %0d on an alignment armed ahead of every marker",
+                       fails_start, fails_end));
+      end
+      read_deskew(delay);
+      if (deskew_spread(delay) != 24) begin
+        fail($sformatf("skew 24: DESKEW spreads over %0d cycles (delays %p), expected 24", deskew_spread(delay),
+                       delay));
+      end
       clear_sticky();
       check_clean();
     endtask
@@ -1824,6 +1897,21 @@ module tir_tb;
       check_clean();
     endtask
 
+    task automatic realign_after_reset(int lane, string what);
+      int fails_before;
+      int fails_after;
+      int delay [LANES];
+      read_align_fails(fails_before);
+      lane_reset(lane);
+      read_align_fails(fails_after);
+      read_deskew(delay);
+      note($sformatf("%s: ALIGN_FAILS %0d to %0d, DESKEW spread %0d", what, fails_before, fails_after,
+                     deskew_spread(delay)));
+      if (fails_after - fails_before > 1) begin
+        fail($sformatf("%s: alignment took %0d attempts", what, fails_after - fails_before + 1));
+      end
+    endtask
+
     task automatic test_reset_lane();
       int lane;
       int resyncs;
@@ -1834,7 +1922,7 @@ module tir_tb;
       boot(1);
       wait_core(rand_range(1000, 2000));
 
-      lane = rand_range(0, LANES - 1);
+      lane = rand_range(1, LANES - 2);
       lane_reset((lane + rand_range(1, LANES - 1)) % LANES);
       lane_reset(lane);
 
@@ -1843,6 +1931,20 @@ module tir_tb;
       wait_drift_done(8000);
       wait_core(500);
       check_clean();
+
+      // The earliest and the latest lane drift one recovered-clock cycle in opposite
+      // directions, which takes their skew at the pins from 16 to 20 samples. Each keeps its
+      // drift in its buffer fill, so that the realignment after another lane's reset, and after
+      // a reset of one of the two, sees them further apart than at the start and must still
+      // align on the first or second attempt.
+      start_drift(0, -1, 1);
+      start_drift(LANES - 1, 1, 1);
+      note($sformatf("lanes 0 and %0d drift apart by one recovered-clock cycle each", LANES - 1));
+      wait_drift_done(8000);
+      wait_core(500);
+      check_clean();
+      realign_after_reset(rand_range(1, LANES - 2), "reset of a third lane after opposite drifts");
+      realign_after_reset(rand_range(0, 1) != 0 ? LANES - 1 : 0, "reset of a drifted lane");
 
       lane = rand_range(0, LANES - 1);
       note($sformatf("lane %0d overflows", lane));
@@ -1984,6 +2086,76 @@ module tir_tb;
     endtask
 
     // RUN: COEF
+    // The bank command follows the update command by three ring cycles, about 32 core cycles,
+    // when the update reads the bank of the third lane of its mask. The command names that
+    // bank, so it must wait until the update has left it.
+    task automatic bank_during_update(bit [LANES-1:0] mask, bit write, string what);
+      int selected [$];
+      int lane;
+      int word;
+      logic [63:0] data;
+      logic [63:0] seen;
+      logic [31:0] command;
+      int tickets [2];
+      int status [2];
+      logic [31:0] answer;
+      for (int k = 0; k < LANES; k++) begin
+        if (mask[k]) begin
+          selected.push_back(k);
+          lane_phi[k] = rand_range(-16000, 16000);
+        end
+      end
+      lane = selected[32 / (2 * COEF_WORDS)];
+      do begin
+        word = rand_range(0, 255);
+      end while (word / 16 == lane_sets[lane]);
+      data = coef_word(lane, word, 5);
+      queue_sets_and_phi();
+      if (!write) begin
+        bank_queue(lane, word, data);
+      end
+
+      // A read must replace the data registers, so they hold the complement until then.
+      top_queue(TOP_BANK_ADDR, {21'd0, 3'(lane), 8'(word)});
+      top_queue(TOP_BANK_DATA_LO, write ? data[31:0] : ~data[31:0]);
+      top_queue(TOP_BANK_DATA_HI, write ? data[63:32] : ~data[63:32]);
+      stream_flush();
+      bank_data_known = 0;
+      expect_update(mask);
+      tickets[0] = ring_post_paced(0, RING_OP_WRITE, TOP_UPDATE, 32'(mask), 3);
+      tickets[1] = ring_post_paced(0, RING_OP_WRITE, TOP_BANK_CMD, write ? 32'h3 : 32'h1, 3);
+      for (int i = 0; i < 2; i++) begin
+        ring_wait(tickets[i], status[i], answer);
+      end
+      if (status[0] != RING_ST_OK || status[1] != RING_ST_OK) begin
+        fail($sformatf("%s: UPDATE and BANK_CMD three ring cycles apart answered %s and %s", what,
+                       status_name(status[0]), status_name(status[1])));
+      end
+      for (int attempt = 0; attempt < 100; attempt++) begin
+        top_read(TOP_BANK_CMD, command);
+        if (!command[0]) begin
+          break;
+        end
+      end
+      if (command[0]) begin
+        fail($sformatf("%s: BANK_CMD stays busy", what));
+      end
+      if (write) begin
+        model.bank[lane][word] = data;
+        model.bank_known[lane][word] = 1;
+      end else begin
+        top_read(TOP_BANK_DATA_LO, seen[31:0]);
+        top_read(TOP_BANK_DATA_HI, seen[63:32]);
+        if (seen !== data) begin
+          fail($sformatf("%s: bank %0d word %0d reads 0x%016h, written 0x%016h", what, lane, word, seen, data));
+        end
+      end
+      wait_update_idle(what);
+      if (write) begin
+        bank_check(lane, word);
+      end
+    endtask
+
     task automatic test_coef();
       int extra [LANES];
       logic [63:0] dense;
@@ -2021,6 +2193,12 @@ module tir_tb;
       run_update('1, "update");
       check_all_coefs("update");
       wait_groups(100, 2000, "after update");
+
+      note("bank commands during updates");
+      bank_during_update('1, 1, "bank write during an update");
+      wait_groups(100, 3000, "after a bank write during an update");
+      bank_during_update(8'h55, 0, "bank read during an update");
+      wait_groups(100, 3000, "after a bank read during an update");
 
       // Only lane 0's new set is loaded. A rejected update that ran all the same would give
       // the other lanes coefficients from words never written.
@@ -2076,6 +2254,101 @@ module tir_tb;
     endtask
 
     // RUN: RING
+    function automatic bit lane_mapped(logic [9:0] address);
+      return address <= LANE_DESKEW || (address >= LANE_COEF_ACTIVE && address < LANE_COEF_ACTIVE + 10'(COEFS / 2)) ||
+             (address >= LANE_COEF_SHADOW && address < LANE_COEF_SHADOW + 10'(COEFS / 2));
+    endfunction
+
+    function automatic bit top_mapped(logic [9:0] address);
+      return address <= TOP_LANE_SETS || (address >= TOP_PHI && address < TOP_PHI + 10'(LANES / 2)) ||
+             (address >= TOP_REF_PHASE && address < TOP_REF_PHASE + 10'(LANES)) ||
+             (address >= TOP_UPDATE && address <= TOP_BANK_CMD) ||
+             (address >= TOP_STATUS && address <= TOP_EST_COUNT) ||
+             (address >= TOP_EST_GAIN && address < TOP_PHI_TRACK + 10'(LANES / 2));
+    endfunction
+
+    function automatic logic [9:0] unmapped_address(int hop);
+      logic [9:0] address;
+      do begin
+        address = 10'(rand32());
+      end while (hop == 0 ? top_mapped(address) : lane_mapped(address));
+      return address;
+    endfunction
+
+    // Three writes to one node in consecutive ring cycles. The first takes the node's channel,
+    // the second needs none and is answered ok, and the third is refused as busy and changes
+    // nothing, which the caller reads back.
+    task automatic channel_busy(int hop, logic [9:0] taken, logic [31:0] taken_data, logic [9:0] free,
+                                logic [9:0] refused, logic [31:0] refused_data);
+      int tickets [3];
+      int status [3];
+      logic [31:0] data;
+      wait_ring(4);
+      tickets[0] = ring_post(hop, RING_OP_WRITE, taken, taken_data);
+      tickets[1] = ring_post(hop, RING_OP_WRITE, free, 32'(rand32()));
+      tickets[2] = ring_post(hop, RING_OP_WRITE, refused, refused_data);
+      for (int i = 0; i < 3; i++) begin
+        ring_wait(tickets[i], status[i], data);
+      end
+      if (status[0] != RING_ST_OK || status[1] != RING_ST_OK || status[2] != RING_ST_BUSY) begin
+        fail($sformatf("channel: hop %0d writes of 0x%03h, 0x%03h and 0x%03h in consecutive cycles %s %s, %s and %s",
+                       hop, taken, free, refused, "expected ok, ok and busy, answered", status_name(status[0]),
+                       status_name(status[1]), status_name(status[2])));
+      end
+    endtask
+
+    // Writes to the unmapped addresses that differ from a setting's address in one upper
+    // address bit. Taking the nodes in turn leaves every node's channel idle at each write.
+    // All are answered ok and change nothing, which the readback and the output check that
+    // follow confirm.
+    task automatic unmapped_writes();
+      logic [9:0] address [LANES + 1][$];
+      logic [31:0] data [LANES + 1][$];
+      int tickets [$];
+      int hops [$];
+      int status;
+      logic [31:0] answer;
+      logic [9:0] candidate;
+      int most;
+      for (int b = 5; b < 10; b++) begin
+        candidate = TOP_CONTROL | (10'd1 << b);
+        if (!top_mapped(candidate)) begin
+          address[0].push_back(candidate);
+          data[0].push_back(32'd0);
+        end
+        for (int k = 0; k < LANES; k++) begin
+          candidate = LANE_OFFSET | (10'd1 << b);
+          if (!lane_mapped(candidate)) begin
+            address[k + 1].push_back(candidate);
+            data[k + 1].push_back(32'(lane_offset[k] + 1024) & 32'hfff);
+          end
+          candidate = LANE_MF_LEN | (10'd1 << b);
+          if (!lane_mapped(candidate)) begin
+            address[k + 1].push_back(candidate);
+            data[k + 1].push_back(32'(2 * model.mf_len));
+          end
+        end
+      end
+      most = 0;
+      for (int hop = 0; hop <= LANES; hop++) begin
+        most = address[hop].size() > most ? address[hop].size() : most;
+      end
+      for (int i = 0; i < most; i++) begin
+        for (int hop = 0; hop <= LANES; hop++) begin
+          if (i < address[hop].size()) begin
+            tickets.push_back(ring_post(hop, RING_OP_WRITE, address[hop][i], data[hop][i]));
+            hops.push_back(hop);
+          end
+        end
+      end
+      foreach (tickets[i]) begin
+        ring_wait(tickets[i], status, answer);
+        if (status != RING_ST_OK) begin
+          fail($sformatf("channel: hop %0d write of an unmapped address answered %s", hops[i], status_name(status)));
+        end
+      end
+    endtask
+
     task automatic test_ring();
       int status;
       logic [31:0] junk;
@@ -2118,6 +2391,18 @@ module tir_tb;
       wait_resync(resyncs, 4000, "new offsets");
       expect_flow();
       wait_groups(100, 2000, "after new offsets");
+
+      note("writes to a busy channel and to unmapped addresses, hops 0 to 8");
+      channel_busy(0, TOP_TRACK_SHIFT, 32'(track_shift), TOP_ID, TOP_CONTROL, 32'd0);
+      channel_busy(0, TOP_EST_WINDOW, 32'(est_window), unmapped_address(0), TOP_TRACK_SHIFT,
+                   32'(track_shift) ^ 32'h1f);
+      for (int k = 0; k < LANES; k++) begin
+        channel_busy(k + 1, LANE_OFFSET, 32'(lane_offset[k]) & 32'hfff, unmapped_address(k + 1), LANE_MF_LEN,
+                     32'(2 * model.mf_len));
+      end
+      unmapped_writes();
+      check_settings_readback("channel");
+      wait_groups(100, 2000, "after writes to a busy channel");
 
       note("hops 9 to 15");
       for (int hop = 9; hop < 16; hop++) begin
