@@ -40,6 +40,7 @@ module tir_tb;
 
   // RING TIMING
   localparam int RING_LATENCY = 10;           // top node, eight lane nodes and the return register
+  localparam int RING_RESET_ACT = 3;          // ring cycles from the assertion of rst_ring_n until ring_out_valid must be low
   localparam int RING_RESET_SLACK = 6;        // ring cycles after rst_ring_n rises in which a request may go unanswered
   localparam int RING_TRIES = 2000;
   localparam int STREAM_SPACING = 3;          // ring cycles between streamed writes to the top node
@@ -96,7 +97,14 @@ module tir_tb;
   logic rst_core_n = 1'b0;
   logic rst_acq_n = 1'b0;
   logic rst_ring_n = 1'b0;
-  logic [LANES-1:0] rst_lane_n = '0;
+  logic rst_lane_n_0 = 1'b0;
+  logic rst_lane_n_1 = 1'b0;
+  logic rst_lane_n_2 = 1'b0;
+  logic rst_lane_n_3 = 1'b0;
+  logic rst_lane_n_4 = 1'b0;
+  logic rst_lane_n_5 = 1'b0;
+  logic rst_lane_n_6 = 1'b0;
+  logic rst_lane_n_7 = 1'b0;
   longint core_cycle = 0;
   longint ring_cycle = 0;
 
@@ -127,6 +135,7 @@ module tir_tb;
   logic [127:0] acq_hold_data;
   logic acq_hold_first;
   int acq_reset_cycles = 0;
+  bit acq_live = 0;                           // both resets behind the port have acted
   bit acq_in_reset = 0;
   bit acq_reframe = 0;
   logic [127:0] acq_words [GROUP_WORDS];
@@ -151,6 +160,7 @@ module tir_tb;
   longint ring_reset_release = 0;
   longint ring_first_answer = -1;
   int ring_reset_cycles = 0;
+  bit ring_live = 0;                          // the ring reset has acted
   bit ring_retry_reset = 0;
   int top_transactions = 0;
 
@@ -173,42 +183,42 @@ module tir_tb;
   // DESIGN
   tir_top dut (
     .lane_rclk_0    (lane_clk[0]),
-    .rst_lane_n_0   (rst_lane_n[0]),
+    .rst_lane_n_0   (rst_lane_n_0),
     .rx_data_0      (rx_data[0]),
     .rx_valid_0     (rx_valid[0]),
     .rx_marker_0    (rx_marker[0]),
     .lane_rclk_1    (lane_clk[1]),
-    .rst_lane_n_1   (rst_lane_n[1]),
+    .rst_lane_n_1   (rst_lane_n_1),
     .rx_data_1      (rx_data[1]),
     .rx_valid_1     (rx_valid[1]),
     .rx_marker_1    (rx_marker[1]),
     .lane_rclk_2    (lane_clk[2]),
-    .rst_lane_n_2   (rst_lane_n[2]),
+    .rst_lane_n_2   (rst_lane_n_2),
     .rx_data_2      (rx_data[2]),
     .rx_valid_2     (rx_valid[2]),
     .rx_marker_2    (rx_marker[2]),
     .lane_rclk_3    (lane_clk[3]),
-    .rst_lane_n_3   (rst_lane_n[3]),
+    .rst_lane_n_3   (rst_lane_n_3),
     .rx_data_3      (rx_data[3]),
     .rx_valid_3     (rx_valid[3]),
     .rx_marker_3    (rx_marker[3]),
     .lane_rclk_4    (lane_clk[4]),
-    .rst_lane_n_4   (rst_lane_n[4]),
+    .rst_lane_n_4   (rst_lane_n_4),
     .rx_data_4      (rx_data[4]),
     .rx_valid_4     (rx_valid[4]),
     .rx_marker_4    (rx_marker[4]),
     .lane_rclk_5    (lane_clk[5]),
-    .rst_lane_n_5   (rst_lane_n[5]),
+    .rst_lane_n_5   (rst_lane_n_5),
     .rx_data_5      (rx_data[5]),
     .rx_valid_5     (rx_valid[5]),
     .rx_marker_5    (rx_marker[5]),
     .lane_rclk_6    (lane_clk[6]),
-    .rst_lane_n_6   (rst_lane_n[6]),
+    .rst_lane_n_6   (rst_lane_n_6),
     .rx_data_6      (rx_data[6]),
     .rx_valid_6     (rx_valid[6]),
     .rx_marker_6    (rx_marker[6]),
     .lane_rclk_7    (lane_clk[7]),
-    .rst_lane_n_7   (rst_lane_n[7]),
+    .rst_lane_n_7   (rst_lane_n_7),
     .rx_data_7      (rx_data[7]),
     .rx_valid_7     (rx_valid[7]),
     .rx_marker_7    (rx_marker[7]),
@@ -267,6 +277,30 @@ module tir_tb;
       end
     end
     return lowest;
+  endfunction
+
+  // LANE RESETS
+  // Every lane reset is a variable of its own, set through these functions. A bit of a packed
+  // vector that a class method writes changes value in Verilator without an edge that the
+  // design or a bound checker can see.
+  function automatic void drive_lane_reset(int lane, logic level);
+    case (lane)
+      0: rst_lane_n_0 = level;
+      1: rst_lane_n_1 = level;
+      2: rst_lane_n_2 = level;
+      3: rst_lane_n_3 = level;
+      4: rst_lane_n_4 = level;
+      5: rst_lane_n_5 = level;
+      6: rst_lane_n_6 = level;
+      7: rst_lane_n_7 = level;
+      default: fail($sformatf("no lane %0d to reset", lane));
+    endcase
+  endfunction
+
+  function automatic void drive_lane_resets(logic level);
+    for (int k = 0; k < LANES; k++) begin
+      drive_lane_reset(k, level);
+    end
   endfunction
 
   // CLOCK GENERATORS
@@ -431,28 +465,34 @@ module tir_tb;
     ring_data[flight.ticket] = response[31:0];
   endfunction
 
-  // A paced request that is not due yet lets the first unpaced one behind it go first.
+  // A paced request that is not due yet lets the first unpaced one behind it go first. The port
+  // counts as idle until the ring reset has acted, because its registers start at random.
   always @(negedge ring_clk) begin : ring_host
     ring_flight_t flight;
     int pick;
+    logic returned;
     if (!rst_ring_n) begin
       ring_reset_cycles++;
     end else begin
       ring_reset_cycles = 0;
     end
+    if (ring_reset_cycles > RING_RESET_ACT) begin
+      ring_live = 1;
+    end
+    returned = ring_live ? ring_out_valid : 1'b0;
     while (ring_flight.size() > 0 && ring_flight[0].sent + RING_LATENCY < ring_cycle) begin
       flight = ring_flight.pop_front();
       ring_lost(flight);
     end
     if (!rst_ring_n) begin
-      if (ring_reset_cycles > 3 && ring_out_valid !== 1'b0) begin
+      if (ring_reset_cycles > RING_RESET_ACT && returned !== 1'b0) begin
         fail("ring: ring_out_valid not low in ring reset");
       end
       if (ring_flight.size() > 0 && ring_flight[0].sent + RING_LATENCY == ring_cycle) begin
         flight = ring_flight.pop_front();
         ring_lost(flight);
       end
-    end else if (ring_out_valid === 1'b1) begin
+    end else if (returned === 1'b1) begin
       if (ring_flight.size() == 0 || ring_flight[0].sent + RING_LATENCY != ring_cycle) begin
         fail($sformatf("ring: response %h that no request is due for", ring_out_data));
       end else begin
@@ -460,7 +500,7 @@ module tir_tb;
         ring_answer(flight, ring_out_data);
       end
     end else begin
-      if (ring_out_valid !== 1'b0 && rst_ring_n && ring_cycle > ring_reset_release + RING_RESET_SLACK) begin
+      if (returned !== 1'b0 && rst_ring_n && ring_cycle > ring_reset_release + RING_RESET_SLACK) begin
         fail("ring: ring_out_valid unknown");
       end
       if (ring_flight.size() > 0 && ring_flight[0].sent + RING_LATENCY == ring_cycle) begin
@@ -691,13 +731,20 @@ module tir_tb;
   endfunction
 
   // The transfer happens at the rising edge after this falling edge, with the ready chosen here.
+  // The port counts as idle until the acquisition and core resets have acted, because its
+  // registers start at random.
   always @(negedge acq_clk) begin : acq_sink
     logic ready;
+    logic offered;
     if (!rst_acq_n || !rst_core_n) begin
       acq_reset_cycles++;
     end else begin
       acq_reset_cycles = 0;
     end
+    if (acq_reset_cycles > ACQ_RESET_SLACK) begin
+      acq_live = 1;
+    end
+    offered = acq_live ? acq_valid : 1'b0;
     if (acq_reset_cycles > ACQ_RESET_SLACK && acq_valid !== 1'b0) begin
       fail("acq: acq_valid not low in reset");
     end
@@ -708,7 +755,7 @@ module tir_tb;
         fail("acq: acq_data changed while waiting for acq_ready");
       end
     end
-    if (rst_acq_n && rst_core_n && acq_reset_cycles == 0 && $isunknown(acq_valid) && clocks_on && core_cycle > 400) begin
+    if (acq_live && rst_acq_n && rst_core_n && acq_reset_cycles == 0 && $isunknown(acq_valid) && clocks_on && core_cycle > 400) begin
       fail("acq: acq_valid unknown");
     end
     // After valid: acq_ready rises only once acq_valid has been seen, and falls again after
@@ -720,14 +767,14 @@ module tir_tb;
       default: ready = 1'b0;
     endcase
     acq_ready = ready;
-    if (acq_valid === 1'b1 && ready) begin
+    if (offered === 1'b1 && ready) begin
       take_word(acq_data, acq_first);
     end
-    acq_waiting = acq_valid === 1'b1 && !ready;
-    acq_took = acq_valid === 1'b1 && ready;
+    acq_waiting = offered === 1'b1 && !ready;
+    acq_took = offered === 1'b1 && ready;
     acq_hold_data = acq_data;
     acq_hold_first = acq_first;
-    acq_seen_valid = acq_valid === 1'b1;
+    acq_seen_valid = offered === 1'b1;
   end
 
   always @(posedge core_clk) begin
@@ -1363,9 +1410,12 @@ module tir_tb;
     // returns once the first groups have been checked.
     task automatic boot(bit shared_banks);
       wait_core(20);
+
+      // Resets are held until the checkers of both ports have seen them act.
+      wait (acq_live && ring_live);
       #(ps(rand_range(0, 5000)));
       rst_acq_n = 1'b1;
-      rst_lane_n = '1;
+      drive_lane_resets(1'b1);
       #(ps(rand_range(0, 5000)));
       rst_core_n = 1'b1;
       release_ring_reset();
@@ -1473,7 +1523,7 @@ module tir_tb;
     task automatic restart_lanes(int skews [LANES], int phases [LANES], int lane = -1, int lead = 0);
       expect_gap(0);
       @(negedge core_clk);
-      rst_lane_n = '0;
+      drive_lane_resets(1'b0);
       wait_core(40);
       for (int k = 0; k < LANES; k++) begin
         move_phase(k, phases[k]);
@@ -1485,7 +1535,7 @@ module tir_tb;
           @(posedge lane_clk[lane]);
         end while (floor_mod(src_index[lane] - 2 + lead, model.mf_len) != 0);
       end
-      rst_lane_n = '1;
+      drive_lane_resets(1'b1);
     endtask
 
     function automatic int deskew_spread(int delay [LANES]);
@@ -1620,13 +1670,13 @@ module tir_tb;
       do begin
         @(posedge lane_clk[low_lane]);
       end while (floor_mod(src_index[low_lane] - 2 - 24, model.mf_len) != 0);
-      rst_lane_n[high_lane] = 1'b0;
+      drive_lane_reset(high_lane, 1'b0);
       note($sformatf("skew 28: lane %0d reset in an attempt", high_lane));
       wait_core(60);
       read_align_fails(fails_start);
       wait_core(200);
       read_align_fails(fails_end);
-      rst_lane_n[high_lane] = 1'b1;
+      drive_lane_reset(high_lane, 1'b1);
       if (fails_end != fails_start) begin
         fail($sformatf("skew 28: ALIGN_FAILS went from %0d to %0d with lane %0d in reset", fails_start, fails_end,
                        high_lane));
@@ -1882,14 +1932,14 @@ module tir_tb;
       resyncs = model.resyncs;
       expect_gap(0);
       #(ps(rand_range(0, 2 * core_period_ps)));
-      rst_lane_n[lane] = 1'b0;
+      drive_lane_reset(lane, 1'b0);
       wait_core(200);
       read_lane_status(lane, status);
       if (status[0]) begin
         fail($sformatf("lane reset: lane %0d shows lane_ready in reset", lane));
       end
       @(posedge lane_clk[lane]);
-      rst_lane_n[lane] = 1'b1;
+      drive_lane_reset(lane, 1'b1);
       read_lane_status(lane, status);
       wait_resync(resyncs, 8000, "lane reset");
       expect_flow();
@@ -2422,7 +2472,7 @@ module tir_tb;
     // results can be read over the ring at leisure.
     task automatic freeze_estimator();
       expect_gap(0);
-      rst_lane_n[0] = 1'b0;
+      drive_lane_reset(0, 1'b0);
       wait_core(300);
     endtask
 
@@ -2431,7 +2481,7 @@ module tir_tb;
       resyncs = model.resyncs;
       est_resyncs = resyncs;
       est_restart = 1;
-      rst_lane_n[0] = 1'b1;
+      drive_lane_reset(0, 1'b1);
       wait_resync(resyncs, 8000, what);
       expect_flow();
       if (!model.is_marker(est_start)) begin
