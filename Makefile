@@ -2,14 +2,16 @@ include tools/tools.mk
 
 LANE := build/tir_lane
 LANE_SDC := constraints/tir_lane.func.sdc
+LANE_FLOW_SDC := flow/lane/flow.sdc
 LANE_SETTINGS := flow/lane/settings.tcl
 LANE_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/tir_lane.json"))["files"]))')
-LANE_STAGES := floorplan pdn scan_swap global_place scan_stitch detail_place
-LANE_IMAGE := doc/images/tir_lane_placed.png
+LANE_STAGES := floorplan pdn scan_swap global_place scan_stitch detail_place cts global_route detail_route final eco
+LANE_IMAGE := doc/images/tir_lane.png
+LANE_HANDOFF := build/handoff/tir_lane
 
 .DELETE_ON_ERROR:
-.PHONY: all lane lane-synth $(addprefix lane-,$(LANE_STAGES)) lane-views lane-image lane-check \
-	lane-check-cases lane-equiv ci ci-flow ci-flow-cases clean-lane FORCE
+.PHONY: all lane lane-synth $(addprefix lane-,$(LANE_STAGES)) lane-gds lane-eco-gds lane-views lane-image lane-check \
+	lane-check-cases lane-equiv lane-handoff handoff ci ci-flow ci-flow-cases clean-lane FORCE
 
 all: lane
 
@@ -34,31 +36,57 @@ $(LANE)/synth/tir_lane.v: $(LANE)/synth/inputs.sha
 	$(call synthesize,$(LANE_SETTINGS),$(LANE)/synth/files.f,$(LANE_SDC),$(LANE)/synth)
 
 # LAYOUT STAGES
-# $(1) stage, $(2) its database input, $(3) extra files it reads, $(4) settings sections
+# From the clock tree on, the stages read the flow's own constraints, which leave the scan enable
+# free so that shift paths get their hold repair.
+# $(1) stage, $(2) its database input, $(3) extra files it reads, $(4) settings sections, $(5) SDC
 define lane_stage
 $(LANE)/$(1)/inputs.sha: FORCE | $(2)
-	@$$(call stamp,$(2) flow/lane/$(1).tcl $(LANE_SDC) $(FLOW_COMMON) $(3),$(4))
+	@$$(call stamp,$(2) flow/lane/$(1).tcl $(5) $(LANE_SDC) $(FLOW_COMMON) $(3),$(4))
 
 $(LANE)/$(1)/tir_lane.odb: $(LANE)/$(1)/inputs.sha
 	rm -f $$@
-	$$(call layout,flow/lane/$(1).tcl,$(LANE)/$(1)/$(1).log,$(LANE),$(LANE_SDC))
+	$$(call layout,flow/lane/$(1).tcl,$(LANE)/$(1)/$(1).log,$(LANE),$(5))
 
 lane-$(1): $(LANE)/$(1)/tir_lane.odb
 endef
 
-$(eval $(call lane_stage,floorplan,$(LANE)/synth/tir_lane.v,flow/common/pins.tcl,DESIGN FLOORPLAN PINS SCAN))
-$(eval $(call lane_stage,pdn,$(LANE)/floorplan/tir_lane.odb,,DESIGN POWER GRID ROUTING))
-$(eval $(call lane_stage,scan_swap,$(LANE)/pdn/tir_lane.odb,flow/common/scan.tcl,DESIGN SCAN ROUTING))
-$(eval $(call lane_stage,global_place,$(LANE)/scan_swap/tir_lane.odb,flow/common/checks.tcl flow/common/scan.tcl flow/common/regions.tcl,DESIGN REGIONS PLACEMENT ROUTING))
-$(eval $(call lane_stage,scan_stitch,$(LANE)/global_place/tir_lane.odb,flow/common/scan.tcl,DESIGN SCAN ROUTING))
-$(eval $(call lane_stage,detail_place,$(LANE)/scan_stitch/tir_lane.odb,flow/common/reports.tcl,DESIGN PLACEMENT ROUTING))
+$(eval $(call lane_stage,floorplan,$(LANE)/synth/tir_lane.v,flow/common/pins.tcl,DESIGN FLOORPLAN PINS SCAN,$(LANE_SDC)))
+$(eval $(call lane_stage,pdn,$(LANE)/floorplan/tir_lane.odb,,DESIGN POWER GRID ROUTING,$(LANE_SDC)))
+$(eval $(call lane_stage,scan_swap,$(LANE)/pdn/tir_lane.odb,flow/common/scan.tcl,DESIGN SCAN ROUTING,$(LANE_SDC)))
+$(eval $(call lane_stage,global_place,$(LANE)/scan_swap/tir_lane.odb,flow/common/checks.tcl flow/common/scan.tcl flow/common/regions.tcl,DESIGN REGIONS PLACEMENT ROUTING,$(LANE_SDC)))
+$(eval $(call lane_stage,scan_stitch,$(LANE)/global_place/tir_lane.odb,flow/common/scan.tcl,DESIGN SCAN ROUTING,$(LANE_SDC)))
+$(eval $(call lane_stage,detail_place,$(LANE)/scan_stitch/tir_lane.odb,flow/common/reports.tcl,DESIGN FLOORPLAN PLACEMENT ROUTING,$(LANE_SDC)))
+$(eval $(call lane_stage,cts,$(LANE)/detail_place/tir_lane.odb,flow/common/reports.tcl,DESIGN CLOCK REPAIR ROUTING,$(LANE_FLOW_SDC)))
+$(eval $(call lane_stage,global_route,$(LANE)/cts/tir_lane.odb,flow/common/reports.tcl,DESIGN REPAIR ROUTING,$(LANE_FLOW_SDC)))
+$(eval $(call lane_stage,detail_route,$(LANE)/global_route/tir_lane.odb,,DESIGN ROUTING,$(LANE_FLOW_SDC)))
+$(eval $(call lane_stage,final,$(LANE)/detail_route/tir_lane.odb,flow/common/reports.tcl,DESIGN ROUTING FILL,$(LANE_FLOW_SDC)))
+
+# ECO
+# A repair round on the routed lane, with its own extraction, for violations that sign-off finds
+# after the final stage. It is not part of the normal build; signoff/tir_lane.toml names its
+# files when it is used.
+$(eval $(call lane_stage,eco,$(LANE)/final/tir_lane.odb $(LANE)/final/tir_lane.spef,flow/common/reports.tcl,DESIGN REPAIR ROUTING FILL,$(LANE_FLOW_SDC)))
+
+# The final and ECO stages write these beside their database.
+$(LANE)/final/tir_lane.def $(LANE)/final/tir_lane.v $(LANE)/final/tir_lane.spef: $(LANE)/final/tir_lane.odb
+$(LANE)/eco/tir_lane.def $(LANE)/eco/tir_lane.v $(LANE)/eco/tir_lane.spef: $(LANE)/eco/tir_lane.odb
+
+# GDS
+# Streamed from the DEF with the kit's cell layouts, the cells kept as instances.
+$(LANE)/%/tir_lane.gds: $(LANE)/%/tir_lane.def flow/common/stream.py
+	PLATFORM_DIR=$(PLATFORM_DIR) STREAM_DESIGN=tir_lane STREAM_DEF=$< STREAM_GDS=$@ \
+		klayout -zz -r flow/common/stream.py > $(@D)/stream.log 2>&1 || { tail -20 $(@D)/stream.log; exit 1; }
+
+lane-gds: $(LANE)/final/tir_lane.gds
+lane-eco-gds: $(LANE)/eco/tir_lane.gds
 
 lane-synth: $(LANE)/synth/tir_lane.v
 
 # VIEWS FOR THE TOP
+# Written from the routed lane, each Liberty corner in a session of its own.
 LANE_VIEWS := $(LANE)/views
 
-$(LANE_VIEWS)/tir_lane.lef: $(LANE)/detail_place/tir_lane.odb flow/lane/abstract.tcl
+$(LANE_VIEWS)/tir_lane.lef: $(LANE)/final/tir_lane.odb flow/lane/abstract.tcl
 	mkdir -p $(@D)
 	$(call layout,flow/lane/abstract.tcl,$(LANE_VIEWS)/abstract.log,$(LANE),$(LANE_SDC))
 
@@ -66,16 +94,31 @@ $(LANE_VIEWS)/views.sdc: $(LANE_SDC)
 	mkdir -p $(@D)
 	grep -v '^set_driving_cell' $< > $@
 
-$(LANE_VIEWS)/tir_lane_%.lib: $(LANE)/detail_place/tir_lane.odb flow/lane/timing_view.tcl $(LANE_VIEWS)/views.sdc
+$(LANE_VIEWS)/tir_lane_%.lib: $(LANE)/final/tir_lane.odb $(LANE)/final/tir_lane.spef flow/lane/timing_view.tcl $(LANE_VIEWS)/views.sdc
 	CORNER=$(shell echo $* | tr a-z A-Z) \
 		$(call layout,flow/lane/timing_view.tcl,$(LANE_VIEWS)/timing_$*.log,$(LANE),$(LANE_VIEWS)/views.sdc)
 
 lane-views: $(LANE_VIEWS)/tir_lane.lef $(foreach corner,ss tt ff,$(LANE_VIEWS)/tir_lane_$(corner).lib)
 
+# HAND-OFF
+# What chip integration takes of the lane: layout, abstract, timing views, netlist, parasitics
+# and the constraints of both modes.
+LANE_HANDOFF_FILES := $(LANE)/final/tir_lane.gds $(LANE_VIEWS)/tir_lane.lef \
+	$(foreach corner,ss tt ff,$(LANE_VIEWS)/tir_lane_$(corner).lib) \
+	$(LANE)/final/tir_lane.v $(LANE)/final/tir_lane.spef constraints/tir_lane.func.sdc constraints/tir_lane.shift.sdc
+
+lane-handoff: $(LANE_HANDOFF_FILES)
+	rm -rf $(LANE_HANDOFF)
+	mkdir -p $(LANE_HANDOFF)
+	cp $^ $(LANE_HANDOFF)/
+	cd $(LANE_HANDOFF) && sha256sum * > SHA256SUMS
+
+handoff: lane-handoff
+
 # PICTURE
-$(LANE_IMAGE): $(LANE)/detail_place/tir_lane.odb flow/common/image.tcl
+$(LANE_IMAGE): $(LANE)/final/tir_lane.def flow/common/image.tcl
 	mkdir -p $(@D) $(LANE)/image
-	IMAGE_DEF=$(LANE)/detail_place/tir_lane.def IMAGE_FILE=$@ \
+	IMAGE_DEF=$< IMAGE_FILE=$@ \
 		$(call openroad,flow/common/image.tcl,$(LANE)/image/image.log)
 
 lane-image: $(LANE_IMAGE)
@@ -160,7 +203,7 @@ ci: ci-flow ci-flow-cases lane-check-cases top-synth
 	signoff run signoff/tir_lane.toml --early $(LANE)/scan_stitch/tir_lane.def
 	signoff run signoff/tir_top.toml --early build/tir_top/synth/tir_top.v
 
-lane: lane-detail_place lane-views lane-image lane-check
+lane: lane-final lane-gds lane-views lane-image lane-check
 
 clean-lane:
 	rm -rf $(LANE)

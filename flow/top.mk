@@ -1,13 +1,14 @@
 TOP := build/tir_top
 TOP_SDC := constraints/tir_top.func.sdc
+TOP_SHIFT_SDC := constraints/tir_top.shift.sdc
 TOP_SETTINGS := flow/top/settings.tcl
 TOP_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/tir_top.json"))["files"]))')
-TOP_STAGES := floorplan pins pdn scan_swap global_place scan_stitch detail_place
-TOP_IMAGE := doc/images/tir_top_placed.png
+TOP_STAGES := floorplan pins pdn scan_swap global_place scan_stitch detail_place cts global_route detail_route final
+TOP_IMAGE := doc/images/tir_top.png
 TOP_LANE_VIEWS := build/tir_lane/views
 TOP_LANE_FILES := $(TOP_LANE_VIEWS)/tir_lane.lef $(TOP_LANE_VIEWS)/tir_lane_ss.lib
 
-.PHONY: top top-synth $(addprefix top-,$(TOP_STAGES)) top-image clean-top
+.PHONY: top top-synth $(addprefix top-,$(TOP_STAGES)) top-gds top-handoff top-image clean-top
 
 # CONTENT STAMPS
 # As for the lane, from the top's own settings.
@@ -39,7 +40,7 @@ $(TOP)/$(1)/inputs.sha: FORCE | $(2)
 
 $(TOP)/$(1)/tir_top.odb: $(TOP)/$(1)/inputs.sha
 	rm -f $$@
-	LANE_VIEWS=$(TOP_LANE_VIEWS) $$(call layout,flow/top/$(1).tcl,$(TOP)/$(1)/$(1).log,$(TOP),$(TOP_SDC))
+	LANE_VIEWS=$(TOP_LANE_VIEWS) SHIFT_SDC=$(TOP_SHIFT_SDC) $$(call layout,flow/top/$(1).tcl,$(TOP)/$(1)/$(1).log,$(TOP),$(TOP_SDC))
 
 top-$(1): $(TOP)/$(1)/tir_top.odb
 endef
@@ -52,15 +53,58 @@ $(eval $(call top_stage,global_place,$(TOP)/scan_swap/tir_top.odb,,DESIGN MACROS
 $(eval $(call top_stage,scan_stitch,$(TOP)/global_place/tir_top.odb,flow/common/scan.tcl,DESIGN MACROS PLACEMENT SCAN ROUTING))
 $(eval $(call top_stage,detail_place,$(TOP)/scan_stitch/tir_top.odb,flow/common/reports.tcl,DESIGN MACROS PLACEMENT ROUTING))
 
+# Stages behind placement time both modes at both corners.
+TOP_SCENES := flow/top/scenes.tcl flow/common/reports.tcl $(TOP_SHIFT_SDC) $(TOP_LANE_VIEWS)/tir_lane_ff.lib
+$(eval $(call top_stage,cts,$(TOP)/detail_place/tir_top.odb,$(TOP_SCENES) flow/top/reports.tcl,DESIGN MACROS CLOCK TREE REPAIR ROUTING))
+$(eval $(call top_stage,global_route,$(TOP)/cts/tir_top.odb,$(TOP_SCENES) flow/top/reports.tcl,DESIGN MACROS REPAIR ROUTING ROUTE))
+$(eval $(call top_stage,detail_route,$(TOP)/global_route/tir_top.odb,$(TOP_SCENES),DESIGN MACROS ROUTING))
+$(eval $(call top_stage,final,$(TOP)/detail_route/tir_top.odb,$(TOP_SCENES) flow/top/reports.tcl,DESIGN MACROS ROUTING FILL))
+
+# The final stage writes these beside its database.
+$(TOP)/final/tir_top.def $(TOP)/final/tir_top.v $(TOP)/final/tir_top.spef: $(TOP)/final/tir_top.odb
+
+# GDS
+# Streamed from the final DEF with the kit's cell layouts and the lane's own GDS, the cells and
+# lanes kept as instances. The memories have no layout and keep their abstract's pins.
+TOP_LANE_GDS := build/tir_lane/final/tir_lane.gds
+TOP_MEMORIES := fakeram_256x64 fakeregfile_128x64
+
+$(TOP)/final/tir_top.gds: $(TOP)/final/tir_top.def $(TOP_LANE_GDS) $(TOP_LANE_VIEWS)/tir_lane.lef flow/top/stream.py
+	PLATFORM_DIR=$(PLATFORM_DIR) STREAM_DESIGN=tir_top STREAM_DEF=$< STREAM_GDS=$@ STREAM_BLOCKS=$(TOP_LANE_GDS) \
+		STREAM_BLOCK_LEFS="$(TOP_LANE_VIEWS)/tir_lane.lef $(foreach memory,$(TOP_MEMORIES),$(PLATFORM_DIR)/lef/$(memory).lef)" \
+		klayout -zz -r flow/top/stream.py > $(TOP)/final/stream.log 2>&1 || { tail -20 $(TOP)/final/stream.log; exit 1; }
+
+top-gds: $(TOP)/final/tir_top.gds
+
+# HAND-OFF
+# What chip integration takes of the top: layout, abstract, netlist, parasitics and the
+# constraints of both modes.
+TOP_HANDOFF := build/handoff/tir_top
+
+$(TOP)/views/tir_top.lef: $(TOP)/final/tir_top.odb flow/top/abstract.tcl
+	mkdir -p $(@D)
+	LANE_VIEWS=$(TOP_LANE_VIEWS) $(call layout,flow/top/abstract.tcl,$(TOP)/views/abstract.log,$(TOP),$(TOP_SDC))
+
+TOP_HANDOFF_FILES := $(TOP)/final/tir_top.gds $(TOP)/views/tir_top.lef $(TOP)/final/tir_top.v \
+	$(TOP)/final/tir_top.spef $(TOP_SDC) $(TOP_SHIFT_SDC)
+
+top-handoff: $(TOP_HANDOFF_FILES)
+	rm -rf $(TOP_HANDOFF)
+	mkdir -p $(TOP_HANDOFF)
+	cp $^ $(TOP_HANDOFF)/
+	cd $(TOP_HANDOFF) && sha256sum * > SHA256SUMS
+
+handoff: top-handoff
+
 # PICTURE
-$(TOP_IMAGE): $(TOP)/detail_place/tir_top.odb flow/top/image.tcl
+$(TOP_IMAGE): $(TOP)/final/tir_top.def flow/top/image.tcl
 	mkdir -p $(@D) $(TOP)/image
-	LANE_VIEWS=$(TOP_LANE_VIEWS) IMAGE_DEF=$(TOP)/detail_place/tir_top.def IMAGE_FILE=$@ \
+	LANE_VIEWS=$(TOP_LANE_VIEWS) IMAGE_DEF=$< IMAGE_FILE=$@ \
 		$(call openroad,flow/top/image.tcl,$(TOP)/image/image.log)
 
 top-image: $(TOP_IMAGE)
 
-top: top-detail_place top-image
+top: top-final top-gds top-image
 
 clean-top:
 	rm -rf $(TOP)

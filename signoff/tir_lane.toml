@@ -48,6 +48,39 @@ scheme = "reset"
 from = ["rst_lane_n"]
 reason = "the lane's recovered-clock reset pin, asynchronous"
 
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ebuf.write_gray"]
+reason = "the elastic buffer's Gray write pointer, two flops in core_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ebuf.lane_request", "u_ebuf.core_request", "u_ebuf.u_lane_request_sync.stage[1]", "u_ebuf.u_core_request_sync.stage[1]"]
+reason = "the elastic buffer's reset handshake: each side's reset request is synchronized into the other side, and each side's view of it is echoed back"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.u_node.request_toggle", "u_ring.u_node.ack_toggle", "u_ring.u_node.hold_request", "u_ring.u_node.hold_echo"]
+reason = "the ring node's channel between ring_clk and core_clk: request and acknowledge toggles, and the core reset's hold request and its echo"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ebuf.entries"]
+to = ["u_ebuf.rd_entry"]
+reason = "elastic-buffer words, read only once the synchronized write pointer shows four entries, and then at the fixed rate two entries behind the writer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.u_node.channel_write", "u_ring.u_node.channel_last", "u_ring.u_node.channel_address", "u_ring.u_node.channel_data"]
+to = ["u_ring.u_node.core_write", "u_ring.u_node.core_last", "u_ring.u_node.core_address", "u_ring.u_node.core_data"]
+reason = "the ring node's transaction word, held from the request toggle until the acknowledge returns, and captured in core_clk when the synchronized request toggle differs from the acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.u_node.core_data"]
+to = ["u_ring.u_node.channel_data"]
+reason = "read data fetched in core_clk, held until the next request, and taken in ring_clk once the synchronized acknowledge toggle matches the request"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

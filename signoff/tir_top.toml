@@ -34,6 +34,44 @@ scheme = "reset"
 from = ["rst_core_n", "rst_ring_n", "rst_acq_n"]
 reason = "asynchronous reset pins of the top's domains"
 
+[[crossing]]
+scheme = "reset"
+from = ["u_acq_reset_sync.rst_n_out"]
+reason = "the acquisition reset, already synchronized into acq_clk, taken into core_clk by the output FIFO so that a reset of either side flushes both"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_lane_n_*"]
+to = ["u_lane_*.rst_lane_n"]
+reason = "each lane's reset pin goes straight to its lane, whose own reset synchronizer takes it into lane_rclk; the lane's sign-off checks that chain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ofifo.write_gray", "u_ofifo.read_gray"]
+reason = "the output FIFO's Gray pointers, two flops on the other side"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ofifo.write_hold", "u_ofifo.read_held"]
+reason = "the output FIFO's flush handshake: the write side's hold and the read side's answer, each seen through two flops"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.u_node.request_toggle", "u_ring.u_node.ack_toggle", "u_ring.u_node.hold_request", "u_ring.u_node.hold_echo"]
+reason = "the top ring node's channel between ring_clk and core_clk: request and acknowledge toggles, and the core reset's hold request and its echo"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.u_node.channel_write", "u_ring.u_node.channel_last", "u_ring.u_node.channel_address", "u_ring.u_node.channel_data"]
+to = ["u_ring.u_node.core_write", "u_ring.u_node.core_last", "u_ring.u_node.core_address", "u_ring.u_node.core_data"]
+reason = "the top ring node's transaction word, held from the request toggle until the acknowledge returns, and captured in core_clk when the synchronized request toggle differs from the acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.u_node.core_data"]
+to = ["u_ring.u_node.channel_data"]
+reason = "read data fetched in core_clk, held until the next request, and taken in ring_clk once the synchronized acknowledge toggle matches the request"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

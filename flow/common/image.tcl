@@ -5,5 +5,4 @@ foreach vt {R L SL} {
 }
 read_def $::env(IMAGE_DEF)
 
-# Placement only. Supply straps and wires would hide the cells, and the picture takes one option.
-save_image -width 300 -display_option {{Nets/*} false} $::env(IMAGE_FILE)
+save_image -width 400 $::env(IMAGE_FILE)

@@ -173,6 +173,25 @@ proc keep_synchronizers_together {order} {
     return $result
 }
 
+# Moves each synchronizer's first stage into the strip of its second stage, where a strip edge
+# falls between the two.
+proc join_synchronizer_stages {strips} {
+    set home [dict create]
+    set number 0
+    foreach members $strips {
+        foreach flop $members { dict set home $flop $number }
+        incr number
+    }
+    dict for {flop number} $home {
+        if {![first_stage $flop]} continue
+        set second [lindex [sink_registers [[$flop findITerm QN] getNet]] 0]
+        if {[dict exists $home $second]} { dict set home $flop [dict get $home $second] }
+    }
+    set result [lrepeat [llength $strips] {}]
+    dict for {flop number} $home { lset result $number [concat [lindex $result $number] [list $flop]] }
+    return $result
+}
+
 # Chains by location. Flops of a clock with several chains are shared out in strips from west
 # to east, then each chain runs down and back up its strip.
 proc stitch_scan_chains {chains band} {
@@ -192,10 +211,13 @@ proc stitch_scan_chains {chains band} {
         set flops [lsort -integer -index 0 [lmap flop [dict get $domains $clock] { list [lindex [$flop getLocation] 0] $flop }]]
         set per_chain [expr {double([llength $flops]) / [llength $indexes]}]
         set first 0
+        set strips {}
         foreach index $indexes {
             set last [expr {round($per_chain * ([lsearch $indexes $index] + 1))}]
-            set members [lmap item [lrange $flops $first [expr {$last - 1}]] { lindex $item 1 }]
+            lappend strips [lmap item [lrange $flops $first [expr {$last - 1}]] { lindex $item 1 }]
             set first $last
+        }
+        foreach index $indexes members [join_synchronizer_stages $strips] {
             set order [keep_synchronizers_together [serpentine $members $band]]
 
             set net [port_net "scan_in\[$index\]"]

@@ -1,5 +1,5 @@
 source [file join [file dirname [info script]] settings.tcl]
-set from_stage detail_place
+set from_stage final
 source [file join [file dirname [info script]] .. common load.tcl]
 
 # ABSTRACT

@@ -4,13 +4,20 @@ source [file join [file dirname [info script]] .. common load.tcl]
 source [file join [file dirname [info script]] .. common reports.tcl]
 set stage detail_place
 
-# REPAIR
-# Functional mode holds scan_en constant, and repair skips a constant net. It is freed here so that
-# the enable gets its buffer tree along with the slew, capacitance and fanout repairs.
-estimate_parasitics -placement
+# PORT BUFFERS
+# Every port that switches gets a buffer of its own. Functional mode holds the scan enable and the
+# chain inputs constant, and buffering and repair skip a constant net, so they are freed here. The
+# enable then also gets its buffer tree along with the slew, capacitance and fanout repairs.
 unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports {scan_in[*]}]
+buffer_ports -buffer_cell $port_buffer
+set_opt_config -keep_port_buffers 1
+
+# REPAIR
+estimate_parasitics -placement
 repair_design
 set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports {scan_in[*]}]
 
 # LEGALIZE
 detailed_placement

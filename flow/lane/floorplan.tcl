@@ -28,6 +28,14 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
 }
 
+# Every port but the clocks gets a buffer at detailed placement.
+set clock_ports [concat {*}[lmap clock [all_clocks] { lmap port [get_property $clock sources] { get_full_name $port } }]]
+set buffer [$db findMaster $port_buffer]
+set buffered [llength [lmap port [$block getBTerms] {
+    if {[$port getSigType] eq "SIGNAL" && [$port getName] ni $clock_ports} { set port } else continue
+}]]
+set cell_area [expr {$cell_area + $buffered * [ord::dbu_to_microns [$buffer getWidth]] * [ord::dbu_to_microns [$buffer getHeight]]}]
+
 # The core needs about two taps per row and one more every two tap distances.
 set tap_master [$db findMaster $tap_cell]
 set row_height [ord::dbu_to_microns [$tap_master getHeight]]

@@ -14,6 +14,7 @@ set aspect_ratio 2.2                  ;# height over width
 set core_margin 1.08                  ;# um between die and core on every side
 set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 25                   ;# um; the kit's limit is 30
+set port_buffer BUFx3_ASAP7_75t_SL
 
 # PINS
 set pin_layer M5
@@ -63,3 +64,17 @@ set scan_swap {
     DFFHQNx2 SDFHx2
     DFFHQNx3 SDFHx3
 }
+
+# CLOCK TREE
+# Clock wire is estimated as M5, at 19 ohm/um. The platform's 51 ohm/um overstates a tree that is
+# routed on M4 to M6.
+set clock_wire_layer M5
+set clock_buffers {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL}
+set clock_max_skew 30                 ;# ps, within the lane at either corner
+
+# REPAIR
+set setup_margin 10                   ;# ps kept for sign-off's own extraction
+set hold_margin 15                    ;# ps, at both corners
+
+# FILL
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

@@ -10,12 +10,12 @@ foreach view [concat $memory_lefs [list $lane_lef]] {
 read_def $::env(IMAGE_DEF)
 
 # VIEW
-# Cells and macros only, since supply straps and wires would hide the placement. The view
-# settings work only inside the GUI, which runs them and closes again. Cells are drawn only when
-# a row is at least a pixel high, hence 0.25 um a pixel.
+# The routed layout without its supply straps, which would cover the wires. The view settings
+# work only inside the GUI, which runs them and closes again. Cells are drawn only when a row is
+# at least a pixel high, hence 0.25 um a pixel.
 gui::show {
-    gui::set_display_controls "Nets/*" visible false
-    gui::set_display_controls "Layers/*" visible false
+    gui::set_display_controls "Nets/Power" visible false
+    gui::set_display_controls "Nets/Ground" visible false
     gui::set_display_controls "Instances/Physical/*" visible false
     gui::set_display_controls "Misc/Instances/Pins" visible false
     gui::set_display_controls "Misc/Instances/Blockages" visible false

@@ -32,7 +32,7 @@ set margin_x 0.864                    ;# die edge to core, west and east
 set margin_y 1.08                     ;# die edge to core, south and north
 set channel 8.64                      ;# between lanes, at most 10 after snapping
 set phy_rows 12                       ;# rows under the lanes for the PHY port buffers
-set sum_rows 60                       ;# rows between the lanes and the north band
+set sum_rows 140                      ;# rows between the lanes and the north band
 set macro_halo 1.08                   ;# rows kept off every macro
 set fifo_gap 21.6                     ;# between the two FIFO memories
 set bank_gap 19.44                    ;# between neighbouring banks
@@ -55,7 +55,8 @@ set rail_width 0.018
 set m5_strap {0.12 0.072 5.4 0.300}   ;# width spacing pitch offset
 set m6_strap {0.288 0.096 5.4 0.513}
 set m7_strap {0.544 0.48 10.8 2.0}
-set m7_cut_pitch 0.08                 ;# V6 cuts at least 45 nm apart
+set memory_m5_strap {0.12 0.072 1.35 0.675}  ;# over the memories, for their 3 and 6 mW
+set m7_cut_pitch {0.34 0.08}          ;# V6 cuts at least 45 nm apart
 
 # ROUTING
 set min_routing_layer M2
@@ -84,3 +85,23 @@ set scan_swap {
     DFFHQNx2 SDFHx2
     DFFHQNx3 SDFHx3
 }
+
+# CLOCK TREE
+# Clock wire is estimated as M5, at 19 ohm/um. The platform's 51 ohm/um overstates a tree that is
+# routed on M4 to M7.
+set clock_wire_layer M5
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set trunk_buffer BUFx24_ASAP7_75t_L
+set trunk_stages 4                    ;# the first one at the core_clk pin
+
+# REPAIR
+set setup_margin 10                   ;# ps kept for sign-off's own extraction
+set hold_margin 15                    ;# ps, at both corners and in both modes
+
+# ROUTE
+set pin_access_strip 0.6              ;# um of M5 kept off inside each memory's pin edge
+set layer_adjustment 0.25             ;# global routing capacity held back on M2 to M7
+set route_iterations 100              ;# global routing rounds against overflow
+
+# FILL
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
