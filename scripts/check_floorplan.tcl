@@ -305,6 +305,15 @@ proc reaches {net goal depth} {
 proc trace_chain {index} {
     set block [ord::get_db_block]
     set net [[$block findBTerm "scan_in\[$index\]"] getNet]
+    # past the port buffer, if there is one
+    foreach iterm [$net getITerms] {
+        set cell [$iterm getInst]
+        if {[$iterm isInputSignal] && [single_input $cell] ne "NULL" && ![is_register $cell]} {
+            foreach output [$cell getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { set net [$output getNet] }
+            }
+        }
+    }
     set out [[$block findBTerm "scan_out\[$index\]"] getNet]
     set chain {}
     while {1} {
