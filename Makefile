@@ -193,15 +193,15 @@ ci-flow-cases: $(LANE)/scan_swap/tir_lane.odb $(LANE)/global_place/tir_lane.odb
 		echo "$$name: $$stage stops with '$$message'"; \
 	done
 
-# Sign-off groups that need no layout, the lane's flow to global placement with its checks and
-# equivalence, the tests of those checks, and the early sign-off of each level on what CI built.
-# The lane's bench is the top's bench, so it runs once, under the top.
-CI_CHECKS ?= lock,design,bench
+# Sign-off groups that need no layout on both levels (the lane's bench is the top's, run through
+# lane 0), the lane's flow to global placement with its checks and equivalence, the tests of those
+# checks, and the early sign-off of each level on what CI built.
+CI_CORES ?= 12
 ci: ci-flow ci-flow-cases lane-check-cases top-synth
-	signoff run signoff/tir_top.toml --only $(CI_CHECKS)
-	signoff run signoff/tir_lane.toml --only lock,design
-	signoff run signoff/tir_lane.toml --early $(LANE)/scan_stitch/tir_lane.def
-	signoff run signoff/tir_top.toml --early build/tir_top/synth/tir_top.v
+	signoff run signoff/tir_top.toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) --out build/ci/tir_top
+	signoff run signoff/tir_lane.toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) --out build/ci/tir_lane
+	signoff run signoff/tir_lane.toml --early $(LANE)/scan_stitch/tir_lane.def -j $(CI_CORES) --out build/ci/tir_lane.early
+	signoff run signoff/tir_top.toml --early build/tir_top/synth/tir_top.v -j $(CI_CORES) --out build/ci/tir_top.early
 
 lane: lane-final lane-gds lane-views lane-image lane-check
 
@@ -211,3 +211,18 @@ clean-lane:
 FORCE:
 
 -include flow/top.mk
+
+-include scripts/checks.mk
+
+# SIGN-OFF
+# Both levels from the RTL to GDS and their views, the sign-off command on the lane and then on
+# the top (which reads the lane's run), and the own checks. Every step runs even when an
+# earlier one fails, and the target fails if any of them did.
+.PHONY: signoff
+signoff:
+	mkdir -p build && rm -f build/signoff.failed
+	$(MAKE) lane top handoff THREADS=$(THREADS) || touch build/signoff.failed
+	signoff run signoff/tir_lane.toml || touch build/signoff.failed
+	signoff run signoff/tir_top.toml || touch build/signoff.failed
+	$(MAKE) -k -j2 checks || touch build/signoff.failed
+	test ! -e build/signoff.failed
