@@ -135,10 +135,10 @@ lane-check: $(LANE)/detail_place/tir_lane.odb
 	grep -E '^(PASS|FAIL|CHECK)' $(LANE)/check/check.log
 
 # Each bad case must fail the check on the item that it names, and on no other.
-CHECK_CASES := $(wildcard tests/cases/check_floorplan/*.tcl)
+FLOORPLAN_CASES := $(wildcard tests/cases/check_floorplan/*.tcl)
 lane-check-cases: $(LANE)/detail_place/tir_lane.odb
 	mkdir -p $(LANE)/check
-	@for case in $(CHECK_CASES); do \
+	@for case in $(FLOORPLAN_CASES); do \
 		name=$$(basename $$case .tcl); \
 		item=$$(sed -n 's/^# fails: //p' $$case); \
 		def=$(LANE)/detail_place/tir_lane.def; settings=$$case; \
