@@ -1,0 +1,15 @@
+run,level,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,area_um2,state
+lane_detail_place,tir_lane,detail_place,-30.9,,8.5,,,,restored from the lane's sign-off record (ideal clocks; hold at SS only)
+lane_cts,tir_lane,cts,24.1,,15.0,,,,restored from the lane's sign-off record
+lane_global_route,tir_lane,global_route,27.1,,13.8,0,,,restored from the lane's sign-off record
+lane_final,tir_lane,final,30.3,,11.1,0,0,,restored from the lane's sign-off record; sign-off setup +35.8 ps and hold +11.1 ps
+top_placement_rerun,tir_top,detail_place,64.3,0.0,,,,55251.1,sum band of 60 rows; scan outputs false-pathed in functional mode
+top_route_sum60,tir_top,global_route,-72.0,-271.9,12.6,18480,,56210.2,sum band of 60 rows; dropped for the overflow
+top_route_sum140,tir_top,final,100.0,0.0,10.0,376,0,55843.1,sum band of 140 rows; sign-off slack +105.6 ps and hold +10.4 ps
+top_route_fifo_pins,tir_top,detail_route,,,,8,360,,new lane views; FIFO pin edge left 360 router violations
+top_final,tir_top,final,98.3,0.0,10.9,154,0,56097.3,M5 kept off the memories' pin edges; whole sign-off run
+tir_lane_signoff_1,tir_lane,final,21.6,0.0,13.3,0,0,,sign-off stopped in its bench build; 284 crossings unlisted and 30 ports without a buffer
+tir_lane_signoff_2,tir_lane,final,28.4,0.0,12.9,0,0,3322.1,whole sign-off FAIL: bench; coverage; mutants; gatesim; record
+tir_lane_signoff_3,tir_lane,final,35.8,0.0,11.1,0,0,3317.6,whole sign-off FAIL: bench reset item and gatesim (testbench); recorded
+tir_lane_signoff_4,tir_lane,final,35.8,0.0,11.1,0,0,3317.6,whole sign-off FAIL only on two pending rows that no longer failed after the testbench was mended
+tir_lane_signoff_5,tir_lane,final,35.8,0.0,11.1,0,0,3317.6,SIGNOFF PASS; GDS sha256 57449c45

@@ -1,0 +1,16 @@
+name,figure,value
+tir_lane,bench_cycles,20837
+tir_lane,bench_samples_per_cycle,8
+tir_lane,cell_area_um2,3317.58
+tir_lane,core_area_um2,5184.76
+tir_lane,die_area_um2,5525.12
+tir_lane,excepted_endpoints,450
+tir_lane,exceptions,24
+tir_lane,hold_slack_ns,0.011144
+tir_lane,max_delays_ns,1.47
+tir_lane,period_ns,0.941176
+tir_lane,power_mw,10.5528
+tir_lane,setup_slack_ns,0.035837
+tir_lane,synth_cells,18905
+tir_lane,timed_endpoints,15718
+tir_lane,wire_length_um,106442
