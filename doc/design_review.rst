@@ -6,7 +6,7 @@ only the statement of work and the plan. They worked concrete cases through it s
 recomputed its budgets, and reported only faults that they could show with a failing case.
 Rows R1 to R11 come from that review. The plan was then changed in the ways that the review
 asked for, and the changed plan was reviewed again in the same way, which gave rows S1 to S5.
-Rows T1 to T6 are hazards that we found in the behaviour that the RTL settled, when the
+Rows T1 to T7 are hazards that we found in the behaviour that the RTL settled, when the
 documents were brought up to the design as built. Every fix below is part of *Caspian-TIR
 specification*, *Caspian-TIR interface* or *Caspian-TIR integration notes*.
 
@@ -216,3 +216,14 @@ and the project's own scripts.
      - None needed. The next attempt comes after every lane's marker of that multiframe and
        succeeds, so one counted failure in an alignment is normal and documented.
      - ``deskew`` (aligned at skew 16 with one counted failure, skew 28 failing and counted)
+   * - T7
+     - A recovered clock that runs at twice its rate for 16 cycles writes two entries for every
+       read, so the write pointer runs further ahead than the read side's view of it, and one
+       overwritten pair can leave the elastic buffer as valid before the overflow flag.
+     - low
+     - None in the design. The overflow limit sits one entry above the fill that a drift of
+       one recovered-clock cycle reaches, which holds for any frequency-locked recovered clock;
+       a clock at twice its rate is outside the PHY's specification. The flag, the restart and
+       the realignment still follow.
+     - ``reset_lane`` with ``+seed=4`` (one output group differs from the model); the default
+       seed of the bench does not provoke it
