@@ -7,6 +7,7 @@ platform = os.environ["PLATFORM_DIR"]
 design = os.environ["STREAM_DESIGN"]
 blocks = os.environ["STREAM_BLOCKS"].split()
 block_lefs = [os.path.abspath(path) for path in os.environ["STREAM_BLOCK_LEFS"].split()]
+empty = os.environ["STREAM_EMPTY"].split()
 
 # READER
 # The platform's technology file gives the layer map. Its LEF paths count from the DEF's folder,
@@ -57,14 +58,21 @@ for path in blocks:
 top = layout.cell(design)
 for cell in [cell for cell in layout.top_cells() if cell.cell_index() != top.cell_index()]:
     cell.prune_cell()
-empty = [cell.name for cell in layout.each_cell() if cell.is_ghost_cell()]
-if empty:
-    raise SystemExit(f"cells without a layout: {', '.join(sorted(empty)[:10])}")
+
+# MEMORIES
+# A memory without a layout stays an empty cell. Its abstract's pin squares stand 24 nm from its
+# supply bars, which the deck would read as metal spacing faults of the top.
+for name in empty:
+    if layout.cell(name) is not None:
+        layout.cell(name).clear()
+        layout.cell(name).ghost_cell = False
+missing = [cell.name for cell in layout.each_cell() if cell.is_ghost_cell()]
+if missing:
+    raise SystemExit(f"cells without a layout: {', '.join(sorted(missing)[:10])}")
 
 # PINS
-# Pin shapes come on the pin datatype alone. The top's are copied to drawn metal, so that a wire of
-# the level above that ends on a pin meets metal. The memories' stay as their abstract gives them:
-# drawn, its pin squares and supply bars lie closer than the deck allows.
+# Pin shapes come on the pin datatype alone. They are copied to drawn metal, so that a wire of the
+# level above that ends on a pin meets metal.
 for info in list(layout.layer_infos()):
     if info.datatype == 251:
         drawn = layout.layer(info.layer, 0)

@@ -1,0 +1,199 @@
+Routed top and its first sign-off
+=================================
+
+The top now runs from detailed placement through the clock tree, global and detailed routing,
+fill and extraction to a GDS that holds the lanes' own layout (``make top``), and
+``make top-handoff`` collects its views. Every stage behind placement times both modes at the
+slow and the fast corner. We ran the whole sign-off twice, and some groups on the layouts
+between.
+
+Clock trees
+-----------
+
+``core_clk`` enters on the west edge. Four buffers carry it as a trunk at twice the width and
+spacing to the middle of the sum band at the die centre, where the tree builder takes over. The
+lanes' clock pins are sinks of that tree, and the builder counts each lane's own insertion from
+its timing view, so the lane pins are reached about 135 ps before the top's registers. Every
+lane pin gets its clock between 276 and 291 ps at SS.
+
+The machine notes advise taking the memories' clock pins off the tree and hanging them on a
+register leaf afterwards. We tried it first: the nearest ungated leaf of banks 6 and 7 lay 60 to
+90 um away, and bank 7 was clocked at 505 ps against 411 ps for the latest register, which cost
+eight hold buffers on each bank input. With the pins left on the tree, this builder clocks the
+memories with the registers (389 to 414 ps at SS, the registers 399 to 438 ps), so we kept them
+there.
+
+``acq_clk`` is built from its north pin over the FIFO's read side, ``ring_clk`` from its west
+pin, and each ``lane_rclk_k`` passes one port buffer straight into lane k.
+
+Flat arrivals on the final layout, at SS with extracted wires, late edges, the lanes' part from
+their views:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Insertion
+     - Skew
+     - Target
+   * - ``core_clk``, top and lanes
+     - 438 ps
+     - 39 ps
+     - 595 ps, 100 ps
+   * - ``acq_clk``
+     - 122 ps
+     - 4 ps
+     - 350 ps, 80 ps
+   * - ``ring_clk``, top and lanes
+     - 271 ps
+     - 17 ps
+     - none
+   * - ``lane_rclk_k`` to the lane pin
+     - 46 ps
+     - one sink
+     - lane's own tree on top
+
+Sign-off's own figure over the top's registers is 386 ps of latency and 21 ps of skew.
+
+Congestion in the sum band
+--------------------------
+
+The lanes' abstracts close M1 to M6 over 64% of the die, so every horizontal wire of the top
+runs in the band above them. With the floorplan's 60 rows between the lanes and the north band,
+the first global route left 18,480 tracks over the adjusted capacity on 13,478 edges, the worst
+at 129% just above the lanes' pins, and setup after repair fell to -72 ps. Probe routes on the
+same netlist gave::
+
+    sum rows  die height  tracks over the adjusted capacity
+    60        173 um      18,480
+    100       184 um       1,969
+    140       194 um         799
+
+We took 140 rows. The die is 470.0 x 194.4 um and the channels stay at 8.9 um.
+
+Router violations
+-----------------
+
+The first detailed route on the wider band left 20 M6 spacing violations between the top's VSS
+straps in the channel and lane 1's edge: the strap ended 54 nm from the lane. The lanes' grid
+now has the macro halo, which keeps the channel straps 1.1 um off every lane.
+
+A later run, on new lane views, left 360 violations along the pin edge of the FIFO's upper
+memory, end-of-line keep-outs against the memory's own M4 supply bars and M5 shorts::
+
+    violation type: Lef58EolKeepOut
+        srcs: net:_07220_ net:VDD
+        bbox = (245.8560, 158.1600) - (245.8810, 158.1600) on Layer M4
+    [WARNING DRT-9910] 360 violations are left after 4 rounds; this layout does not close.
+
+The router had dropped vias from M5 above the memory onto the pins. A strip of M5 0.6 um wide
+just inside every memory's pin edge is now blocked, so the pins are reached from outside. The
+same netlist then routed with no violation, and every run since has.
+
+Runs
+----
+
+Setup at SS and hold at FF, from the flow's estimates and, for the final stage, its own
+extraction; overflow counts tracks over the capacity less the 25% held back for detailed routing
+(no edge is over its real capacity).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - Setup WNS
+     - Hold WNS
+     - Overflow
+     - Router violations
+   * - placement, 60 rows
+     - detailed placement
+     - +64.3 ps (ideal clocks)
+     -
+     -
+     -
+   * - 60 rows
+     - global route
+     - -72.0 ps
+     - +12.6 ps
+     - 18,480
+     -
+   * - 140 rows
+     - final
+     - +100.0 ps
+     - +10.0 ps
+     - 376
+     - 0
+   * - new lane views
+     - detailed route
+     -
+     -
+     - 8
+     - 360
+   * - M5 kept off the pin edges
+     - final
+     - +98.3 ps
+     - +10.9 ps
+     - 154
+     - 0
+   * - memory straps, memory pins
+     - final
+     - +67.1 ps
+     - +11.4 ps
+     - 124
+     - 0
+
+Global repair adds about 9,000 buffers on nets into and over the lanes, the tool's own cure of
+crosstalk that no limit asks for. It can only be turned off by a command of that tool, which
+belongs in ``tools/``, and is not yet.
+
+Whole sign-off
+--------------
+
+Run on the layout of the fifth row above::
+
+    SIGNOFF FAIL tir_top (not signed off): 25 passed; failed: rtl, ir, drc, levels, record
+    setup_slack_ns=0.10857 hold_slack_ns=0.010607 power_mw=87.621 die_area_um2=91371
+
+Bench, coverage, mutants, gatesim, equivalence with the synthesized netlist, crossings (once
+listed), placement, grid, routing, LVS, slack, clocks and electrical passed. The failures:
+
+- ``ir``: 2.05% on VDD and 2.02% on VSS, against the top's 2%, both at the FIFO's upper memory
+  (6 mW in 8.4 um). Each memory now has its own M5 straps at a quarter of the core pitch, joined
+  to its M4 bars and to the M6 straps.
+- ``drc``: 372 markers of M4.S.2 (40 nm), all at the memories' pin edges. The GDS drew the
+  memories' abstract pins as metal, and their pin squares stand 24 nm from their supply bars.
+  The stream now leaves the memories' pins on the pin datatype.
+- ``rtl``: 98 of 7,160 registers' next states differ from the RTL, all in ``u_sum``
+  (``partial_carry`` and ``y``). Equivalence with the synthesized netlist passes, and the
+  netlist simulations pass, so the difference lies between synthesis and sign-off's reading of
+  the RTL, not in the layout.
+- ``levels``: the lane's GDS that the top merged has not been judged by a lane run of its own.
+- ``record``: no row in ``runs/signoff.csv`` yet.
+
+Not checked
+-----------
+
+The memories' timing views are typical only, so paths through them and the IR drop are
+estimates. Flat timing across the levels, the Gray pointer report and the scan shift
+simulation are the project's own scripts and were not run here. The top's Liberty view is not
+written.
+
+Second whole sign-off
+---------------------
+
+Run on the layout with the memory straps (the last row of the table above), after the lane's
+own run had passed::
+
+    SIGNOFF FAIL tir_top (not signed off): failed: rtl, drc
+    setup_slack_ns=0.074665 hold_slack_ns=0.010896 ir_drop_pct=0.885 power_mw=171.9
+
+- ``ir`` now passes at 0.88%, with each lane's power from its own run at its supply pins
+  (154.8 mW of macro power against 36 mW for the memories alone), and ``levels`` passes.
+- ``drc`` still reads 386 markers of M4.S.2 at the memories' pin edges: the stream change of the
+  first run had not reached this GDS. The stream now leaves the memories as empty cells, since
+  the kit has no layout for them. That GDS has not been judged yet.
+- ``rtl`` still reads 90 registers of ``u_sum`` (``partial_carry`` and ``y``) whose next states
+  differ from the RTL as the check reads it. Equivalence of the final netlist with the
+  synthesized one passes, and every bench run passes on both netlists, so the cause lies between
+  synthesis and the check's reading of ``top_sum``. It is not found yet.
