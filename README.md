@@ -1,0 +1,102 @@
+# Caspian-TIR
+
+Caspian-TIR is the time-interleave reconstruction engine of an oscilloscope acquisition ASIC.
+It takes the eight converter lanes of one input, each 12-bit at 1.0625 GS/s on its own
+recovered clock, moves them into the core clock, aligns them on their multiframe markers,
+subtracts each lane's offset and runs each through an 8-phase polyphase filter whose
+coefficients hold the remix. The eight partial sums of every output phase are added so that
+the mixing images cancel, and the 8.5 GS/s result leaves as 128-bit words to acquisition
+memory. It is built in ASAP7 at 1.0625 GHz as eight hardened lane partitions (`tir_lane`) under
+a top (`tir_top`) with eight coefficient banks and a two-clock output FIFO.
+
+![Routed top: eight lanes along the south edge, sum band above them, banks and FIFO in the north band](doc/images/tir_top.png)
+
+## Targets and results
+
+Figures come from the runs named in [runs/runs.csv](runs/runs.csv) (`tir_lane_signoff_5`,
+`top_signoff_2` and the own checks of [runs/own_checks.rst](runs/own_checks.rst)), on the
+files of commit 6a15883; the top's GDS of that run was streamed before the last change to its
+stream script. Memory timing views are typical only, so every figure that rests on them is an
+estimate.
+
+| Target | Specification | Measured |
+|---|---|---|
+| core_clk setup, lane (SS, 5% OCV, 30 ps) | at least 0 | +35.8 ps (sign-off); TNS 0 |
+| hold, lane (SS and FF) | at least 0 | +11.1 ps (sign-off) |
+| core_clk setup, top | at least 0 | +74.7 ps (sign-off); TNS 0 |
+| hold, top | at least 0 | +10.9 ps (sign-off) |
+| flat timing across top and lanes, functional (setup SS, hold FF) | at least 0 | +30.4 ps, +11.1 ps |
+| flat timing, shift | at least 0 | +120.5 ps, +12.8 ps |
+| core_clk insertion and skew, flat | 595 ps, 100 ps | 408.4 ps, 49.0 ps |
+| lane_rclk insertion and skew | 350 ps, 80 ps | 94.0 ps, 2.1 ps |
+| acq_clk insertion and skew | 350 ps, 80 ps | 111.8 ps, 59.8 ps |
+| Gray pointer delay and bit-to-bit skew, SS and FF | 470 ps, 120 ps | 143.3 ps, 32.2 ps (worst, top read pointer at SS) |
+| latency, deskewed sample to summed output | at most 11 cycles | 8 cycles |
+| throughput | 8 samples a core cycle | 8.000 (bench workload) |
+| lane utilization and outline | 62%, about 1:2.2 | 62.4% placed, 64.5% routed; 50.652 x 109.080 um (2.15) |
+| top channels | at most 10 um | 9.0 um |
+| SLVT share | at most 32% | lane 20.4%, top 8.3%, whole die 18.1% |
+| static IR drop | lane 1.0%, top 2.0% | lane 0.44%, top 0.88% (lanes at their own routed power) |
+| routing layers | lane M1 to M6, top M1 to M7 | met; supply pins on M6 and M7 |
+| coverage, mutants (top configuration) | 90% lines and branches; 85% and 70% mutants | 99.4% and 99.0%; 29 of 30 and 19 of 20 |
+
+## Status
+
+The RTL is frozen at commit 9e353ec (`TAPS` = 3). At freeze the lane is 50.652 x 109.080 um
+(5,525 um2, height over width 2.15), sized for 62% at placement, and the top is
+470.016 x 194.400 um (91,371 um2) with 9.0 um channels.
+
+- tir_lane: signed off. The whole sign-off run `tir_lane_signoff_5` gave SIGNOFF PASS
+  (27 checks passed, the rest had nothing to judge).
+- tir_top: not signed off. The whole run `top_signoff_2` passed every check but two: `rtl`
+  (90 registers of the sum unit whose next states differ from the RTL as that check reads it,
+  while equivalence with the synthesized netlist and every netlist simulation pass) and `drc`
+  (386 spacing markers at the memories' pin edges, which the changed stream should remove; not
+  yet judged).
+- Own checks: all pass on the final databases ([runs/own_checks.rst](runs/own_checks.rst)).
+- Open items stand in [signoff/pending](signoff/pending), each with its figure and cause. The
+  locked planned sizes of both levels are twice the specification's and stay listed there.
+- Not yet done: a `make signoff` from a clean checkout. The figures above come from builds in a
+  working tree whose stages rerun by content, from the same committed files.
+- Known weaknesses: a recovered clock at twice its rate can let one overwritten sample pair out
+  of the elastic buffer before the overflow flag; a host that leaves a busy read unanswered
+  later reads the held value (rows T7 and T4 of the design review). The top's six core_clk scan
+  chains hold about 1,043 flops each, a little over the plan's "about 1,000".
+
+## Building and testing
+
+The test command, which CI runs, is
+
+    make ci
+
+It runs the sign-off command's lock, design, bench, coverage and mutant groups on both levels,
+the lane's flow through global placement with the floorplan and scan check and the
+equivalence of that netlist with the RTL, the bad-input cases of the flow's own checks, and the
+sign-off command's early checks on both levels.
+
+`make lane` and `make top` build each level to GDS, `make handoff` collects the hand-off views
+(GDS, LEF, Liberty, netlist, SPEF, SDC) under `build/handoff/`, `make checks` runs the project's
+own checks on the routed databases, and `make signoff` rebuilds both levels from a clean
+checkout and runs the sign-off command and the own checks.
+
+Tools needed: the sign-off command `signoff`, which judges the design and is the project's
+sign-off (only its SIGNOFF PASS counts as signed off); synthesis, place and route, simulation
+and equivalence tools, named with their versions and the step each runs in
+[tools/README.rst](tools/README.rst); OpenROAD and KLayout for pictures and the GDS merge;
+Verilator.
+
+## Layout of the repository
+
+| Folder | Contents |
+|---|---|
+| rtl/ | SystemVerilog RTL, one module per file, and the memories' simulation models |
+| tb/ | reference model and the self-checking top-level testbench |
+| constraints/ | SDC of both levels for the functional and the shift mode |
+| flow/ | layout scripts, one per stage, by level |
+| tools/ | everything that names the four tools |
+| scripts/ | own checks of targets that the sign-off command does not measure |
+| signoff/ | sign-off configurations, the locked limits and the open items (pending) |
+| designs/ | design descriptions read by the sign-off command |
+| doc/ | specification, interface, design review and integration notes |
+| runs/ | table of runs and a record of each run that decided something |
+| tests/cases/ | bad inputs that the own checks must fail on |
