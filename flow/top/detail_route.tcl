@@ -11,11 +11,10 @@ detailed_route -output_drc $stage_dir/violations.rpt -droute_end_iter 64
 detailed_route -check_only
 
 # ANTENNAS
-# The kit's technology file states no antenna rules, so this is expected to find nothing.
-set antennas [check_antennas -report_file $stage_dir/antennas.rpt]
-if {$antennas} {
-    repair_antennas
-    detailed_route -output_drc $stage_dir/violations.rpt
+# The kit's technology file states no antenna rules, so a violation here means that the kit has
+# changed, and the stage stops.
+if {[check_antennas -report_file $stage_dir/antennas.rpt]} {
+    error "antenna violations, see $stage_dir/antennas.rpt"
 }
 
 source [file join [file dirname [info script]] .. common save.tcl]

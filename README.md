@@ -48,11 +48,10 @@ The RTL is frozen at commit 9e353ec (`TAPS` = 3). At freeze the lane is 50.652 x
 
 - tir_lane: signed off. The whole sign-off run `tir_lane_signoff_5` gave SIGNOFF PASS
   (27 checks passed, the rest had nothing to judge).
-- tir_top: not signed off. The whole run `top_signoff_2` passed every check but two: `rtl`
+- tir_top: not signed off. The third whole run gave SIGNOFF OPEN with one open check, `rtl`
   (90 registers of the sum unit whose next states differ from the RTL as that check reads it,
-  while equivalence with the synthesized netlist and every netlist simulation pass) and `drc`
-  (386 spacing markers at the memories' pin edges, which the changed stream should remove; not
-  yet judged).
+  while equivalence with the synthesized netlist and every netlist simulation pass); DRC, LVS,
+  IR and every other check passed.
 - Own checks: all pass on the final databases ([runs/own_checks.rst](runs/own_checks.rst)).
 - Open items stand in [signoff/pending](signoff/pending), each with its figure and cause. The
   locked planned sizes of both levels are twice the specification's and stay listed there.
