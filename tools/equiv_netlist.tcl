@@ -5,4 +5,5 @@ set block [ord::get_db_block]
 foreach port [$block getBTerms] {
     if {[string match {scan_out*} [$port getName]]} { odb::dbBTerm_destroy $port }
 }
-write_verilog -remove_cells {TAPCELL*} $::env(EQUIV_NETLIST)
+# Taps and fill have no logic.
+write_verilog -remove_cells {TAPCELL* FILLER*} $::env(EQUIV_NETLIST)

@@ -25,16 +25,20 @@ openroad = PLATFORM_DIR=$(PLATFORM_DIR) QT_QPA_PLATFORM=offscreen \
 	openroad -no_init -threads $(THREADS) -exit $(1) > $(2) 2>&1
 
 # EQUIVALENCE
-# $(1) top, $(2) RTL file list, $(3) synthesis folder, $(4) database, $(5) work folder, $(6) clocks
+# $(1) top, $(2) RTL file list, $(3) synthesis folder, $(4) database, $(5) work folder, $(6) clocks,
+# $(7) macros' Liberty views (optional), $(8) modules that stay black boxes (optional)
 # The checker refuses paths through links and inputs in its own folder, so it runs in the real
-# folder with its inputs one level below.
+# folder with its inputs one level below. Macros are compared at their pins.
+equiv_libs = $(strip $(SLOW_LIBS) $(1))
+# The verdict line of a run that found a difference
+equiv_differs := Verdict: NOT-EQUIVALENT
 equivalence = rm -rf $(5) && mkdir -p $(5)/in && \
-	gatesyn ref --top $(1) $(addprefix --lib ,$(SLOW_LIBS)) --remove-port scan_out \
-		--findings $(5)/in/ref.found -o $(5)/in/ref.v $$(cat $(2)) > $(5)/ref.log 2>&1 \
+	gatesyn ref --top $(1) $(addprefix --lib ,$(call equiv_libs,$(7))) $(addprefix --blackbox ,$(8)) \
+		--remove-port scan_out --findings $(5)/in/ref.found -o $(5)/in/ref.v $$(cat $(2)) > $(5)/ref.log 2>&1 \
 	&& cp -r $(3)/stages $(5)/in/stages \
 	&& PLATFORM_DIR=$(PLATFORM_DIR) EQUIV_DB=$(4) EQUIV_NETLIST=$(5)/in/netlist.v \
 		laypnr -exit tools/equiv_netlist.tcl > $(5)/netlist.log 2>&1 \
 	&& sed -e 's|@TOP@|$(1)|g' -e 's|@CLOCKS@|$(6)|' -e 's|@THREADS@|$(THREADS)|' \
-		-e "s|@LIBS@|$(subst $(space),$(comma)$(space),$(strip $(SLOW_LIBS)))|" tools/equiv_job.yaml > $(5)/job.yaml \
+		-e "s|@LIBS@|$(subst $(space),$(comma)$(space),$(call equiv_libs,$(7)))|" tools/equiv_job.yaml > $(5)/job.yaml \
 	&& (cd $$(realpath $(5)) && eqcheck --config job.yaml > eqcheck.log 2>&1); \
 	status=$$?; tail -1 $(5)/eqcheck.log; exit $$status
