@@ -215,13 +215,15 @@ FORCE:
 -include scripts/checks.mk
 
 # SIGN-OFF
-# Both levels from the RTL to GDS and their views, the sign-off command on the lane and then on
-# the top (which reads the lane's run), and the own checks. Every step runs even when an
-# earlier one fails, and the target fails if any of them did.
+# Both levels from the RTL to GDS and their views, equivalence of each level's netlist with the
+# RTL and its bad-netlist test, the sign-off command on the lane and then on the top (which reads
+# the lane's run), and the own checks. Every step runs even when an earlier one fails, and the
+# target fails if any of them did.
 .PHONY: signoff
 signoff:
 	mkdir -p build && rm -f build/signoff.failed
 	$(MAKE) lane top handoff THREADS=$(THREADS) || touch build/signoff.failed
+	$(MAKE) lane-equiv top-equiv top-equiv-cases THREADS=$(THREADS) || touch build/signoff.failed
 	signoff run signoff/tir_lane.toml || touch build/signoff.failed
 	signoff run signoff/tir_top.toml || touch build/signoff.failed
 	$(MAKE) -k -j2 checks || touch build/signoff.failed

@@ -8,7 +8,7 @@ TOP_IMAGE := doc/images/tir_top.png
 TOP_LANE_VIEWS := build/tir_lane/views
 TOP_LANE_FILES := $(TOP_LANE_VIEWS)/tir_lane.lef $(TOP_LANE_VIEWS)/tir_lane_ss.lib
 
-.PHONY: top top-synth $(addprefix top-,$(TOP_STAGES)) top-gds top-handoff top-image clean-top
+.PHONY: top top-synth top-equiv top-equiv-cases $(addprefix top-,$(TOP_STAGES)) top-gds top-handoff top-image clean-top
 
 # CONTENT STAMPS
 # As for the lane, from the top's own settings.
@@ -76,6 +76,31 @@ $(TOP)/final/tir_top.gds: $(TOP)/final/tir_top.def $(TOP_LANE_GDS) $(TOP_LANE_VI
 		klayout -zz -r flow/top/stream.py > $(TOP)/final/stream.log 2>&1 || { tail -20 $(TOP)/final/stream.log; exit 1; }
 
 top-gds: $(TOP)/final/tir_top.gds
+
+# EQUIVALENCE
+# The final netlist against the RTL, with the memories at their pins and each lane a black box
+# (the lane's own equivalence proves its netlist).
+TOP_MEMORY_LIBS := $(foreach memory,$(TOP_MEMORIES),$(PLATFORM_DIR)/lib/NLDM/$(memory).lib)
+TOP_EQUIV_CLOCKS := core_clk$(comma) $(foreach k,0 1 2 3 4 5 6 7,lane_rclk_$(k)$(comma)) acq_clk$(comma) ring_clk
+
+$(TOP)/equiv/report.json: $(TOP)/final/tir_top.odb $(TOP)/synth/tir_top.v tools/equiv_job.yaml tools/equiv_netlist.tcl
+	$(call equivalence,tir_top,$(TOP)/synth/files.f,$(TOP)/synth,$(TOP)/final/tir_top.odb,$(TOP)/equiv,$(TOP_EQUIV_CLOCKS),$(TOP_MEMORY_LIBS),tir_lane)
+
+top-equiv: $(TOP)/equiv/report.json
+
+# Each bad netlist must fail the equivalence with a difference, not with an error.
+top-equiv-cases: $(TOP)/final/tir_top.odb $(TOP)/synth/tir_top.v
+	@for case in tests/cases/equiv/*.tcl; do \
+		name=$$(basename $$case .tcl); work=$(TOP)/equiv_cases/$$name; \
+		rm -rf $$work && mkdir -p $$work && \
+		CASE_DB=$(TOP)/final/tir_top.odb CASE_OUT=$$work/tir_top.odb \
+			$(call layout,$$case,$$work/edit.log,$$work,$(TOP_SDC)) || exit 1; \
+		if ( $(call equivalence,tir_top,$(TOP)/synth/files.f,$(TOP)/synth,$$work/tir_top.odb,$$work/equiv,$(TOP_EQUIV_CLOCKS),$(TOP_MEMORY_LIBS),tir_lane) ) > $$work/make.log 2>&1; then \
+			echo "$$name: the equivalence passed a bad netlist"; exit 1; fi; \
+		if ! grep -q "$(equiv_differs)" $$work/equiv/eqcheck.log; then \
+			echo "$$name: the equivalence stopped without finding a difference"; exit 1; fi; \
+		echo "$$name: the equivalence finds a difference"; \
+	done
 
 # HAND-OFF
 # What chip integration takes of the top: layout, abstract, netlist, parasitics and the
