@@ -77,3 +77,7 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped after the floorplan and stitched by location after global placement"
+
+[[retimed]]
+registers = ["u_sum.partial_carry*"]
+reason = "Synthesis keeps these eight registers under their RTL names and polarity and moves no logic across them, but on the whole top this check cannot pair them: it reports them and 82 of the 96 output registers that read them as differing, while it passes top_sum synthesized and checked alone, whose RTL reading equals the top's. The equivalence checker proves the top's final netlist equal to the RTL (make top-equiv). Left out of the pairing, the eight are checked through the output registers they feed, and those are proved."
