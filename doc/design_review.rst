@@ -6,7 +6,7 @@ only the statement of work and the plan. They worked concrete cases through it s
 recomputed its budgets, and reported only faults that they could show with a failing case.
 Rows R1 to R11 come from that review. The plan was then changed in the ways that the review
 asked for, and the changed plan was reviewed again in the same way, which gave rows S1 to S5.
-Rows T1 to T7 are hazards that we found in the behaviour that the RTL settled, when the
+Rows T1 to T7 are hazards found in the behaviour that the RTL settled, when the
 documents were brought up to the design as built. Every fix below is part of *Caspian-TIR
 specification*, *Caspian-TIR interface* or *Caspian-TIR integration notes*.
 

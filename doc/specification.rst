@@ -235,7 +235,7 @@ sample a cycle into a 32-sample delay line. The read point of the line is chosen
 alignment and then stays fixed, so each lane's delay through the engine is constant while it
 is aligned.
 
-Alignment runs between the lanes and the top's ``top_align`` unit. We name two clock edges in
+Alignment runs between the lanes and the top's ``top_align`` unit. Two clock edges are named in
 each lane. ``E0`` is the edge at which the lane's marker enters the first stage of its line,
 and ``R`` is the edge at which the lane's pin register captures ``dsk_release``. ``L = R - E0``.
 
@@ -613,7 +613,7 @@ The stage budget is worked out at the slow corner (SS, 0.63 V, 100 C) for an RVT
 
 This is 728 ps of library delay, roughly a dozen gates at SS. The early derate on the capture
 clock costs a further 5% of the clock path below the last buffer that launch and capture
-share, about 10 ps inside a lane. We keep every stage to one shallow step (the multipliers in
+share, about 10 ps inside a lane. Every stage is kept to one shallow step (the multipliers in
 two stages, the eight-lane sum in a compression stage and a final add) so that the stages
 leave margin for the wires that placement adds.
 

@@ -2,8 +2,9 @@ Own checks on the routed databases
 ==================================
 
 ``make -k -j2 checks`` ran on the final lane and top databases of the runs ``tir_lane_signoff_5``
-and ``top_final`` in the table of runs. Every check passed. The lines below are the checks'
-own output, unedited.
+and ``top_final`` in the table of runs, and again as the last step of ``make_signoff_1`` (a clean
+clone of commit fc6841a, every stage rebuilt), which printed the same lines. Every check passed.
+The lines below are the checks' own output, unedited.
 
 ::
 

@@ -2,8 +2,8 @@ Routed lane and its sign-off
 ============================
 
 The lane now runs from detailed placement through the clock tree, global and detailed routing,
-fill and extraction to a GDS (``make lane``), and ``make lane-handoff`` collects its views. We
-ran the whole sign-off five times on it. The fifth run gives SIGNOFF PASS, on the layout that the
+fill and extraction to a GDS (``make lane``), and ``make lane-handoff`` collects its views. The
+whole sign-off ran five times on it. The fifth run gives SIGNOFF PASS, on the layout that the
 third run had already passed in every layout, timing and logic check. The runs in between failed
 only in the top's testbench, through which the lane is tested, until that was mended.
 
@@ -74,7 +74,7 @@ The trees have these arrivals at SS (FF in brackets), 5% derates included:
 
 Sign-off gives a mean ``core_clk`` arrival of 136 ps at SS and 83 ps at FF, which is the
 lane's part of the flat insertion. Larger clock buffers alone, and clusters of 48 sinks, moved
-the insertion by less than 5 ps, so we kept the stock clustering.
+the insertion by less than 5 ps, so the stock clustering stayed.
 
 Sign-off figures of the passing run::
 
@@ -119,7 +119,7 @@ these buffers when it sizes the core for 62%.
 
 The same run also failed ``rtl``, because synthesis was rerun on newer ring RTL while the run
 read the older layout. The rebuilt lane passes it. Its bench build did not finish in 45 minutes
-on the RTL of that moment, so we stopped it. Later runs built the bench in minutes.
+on the RTL of that moment, so it was stopped. Later runs built the bench in minutes.
 
 A newer ring node put a synchronizer's two stages into different chains, and the stitch stopped
 with "synchronizer stage ... has no single second stage in its chain". The stitch now moves
@@ -177,8 +177,8 @@ each first stage into the strip of its second stage before it orders the chains.
 Testbench failures
 ------------------
 
-Apart from the missing record row of run 2, runs 2 to 4 failed in the testbench alone, and we
-listed those items as pending while its owner mended them:
+Apart from the missing record row of run 2, runs 2 to 4 failed in the testbench alone, and
+those items were listed as pending until the testbench was mended:
 
 - ``bench``, item ``reset``: sign-off's reset probe found ``rst_lane_n`` of ``dut.u_lane_0``,
   the copy that the lane is judged by, low for 0% of every run.

@@ -4,7 +4,7 @@ Routed top and its first sign-off
 The top now runs from detailed placement through the clock tree, global and detailed routing,
 fill and extraction to a GDS that holds the lanes' own layout (``make top``), and
 ``make top-handoff`` collects its views. Every stage behind placement times both modes at the
-slow and the fast corner. We ran the whole sign-off three times, and some groups on the
+slow and the fast corner. The whole sign-off ran three times, and some groups on the
 layouts between. The last run is open on ``rtl`` alone.
 
 Clock trees
@@ -17,12 +17,12 @@ its timing view, so the lane pins are reached about 135 ps before the top's regi
 lane pin gets its clock between 276 and 291 ps at SS.
 
 Taking the memories' clock pins off the tree and hanging them on a register leaf afterwards is a
-known cure on this kit for tree builders that give memories a macro tree of their own. We tried
-it first: the nearest ungated leaf of banks 6 and 7 lay 60 to
+known cure on this kit for tree builders that give memories a macro tree of their own. It was
+tried first: the nearest ungated leaf of banks 6 and 7 lay 60 to
 90 um away, and bank 7 was clocked at 505 ps against 411 ps for the latest register, which cost
 eight hold buffers on each bank input. With the pins left on the tree, this builder clocks the
-memories with the registers (389 to 414 ps at SS, the registers 399 to 438 ps), so we kept them
-there.
+memories with the registers (389 to 414 ps at SS, the registers 399 to 438 ps), so they
+stayed there.
 
 ``acq_clk`` is built from its north pin over the FIFO's read side, ``ring_clk`` from its west
 pin, and each ``lane_rclk_k`` passes one port buffer straight into lane k.
@@ -71,7 +71,7 @@ same netlist gave::
     100       184 um       1,969
     140       194 um         799
 
-We took 140 rows. The die is 470.0 x 194.4 um and the channels stay at 8.9 um.
+The band now has 140 rows. The die is 470.0 x 194.4 um and the channels stay at 8.9 um.
 
 Router violations
 -----------------
@@ -190,7 +190,7 @@ clocks, electrical and levels.
       in tir_top, (150.18, 153.56) in tir_top, (150.16, 154.72) in tir_top and 383 more
 
   The GDS gave each memory its abstract's pins, and the deck reads them as metal: a pin square
-  ends 24 nm from the supply bar beside it, and our wire lands on the square. The stream now
+  ends 24 nm from the supply bar beside it, and the top's wire lands on the square. The stream now
   leaves the memories as empty cells, as the platform's own flow allows for them. On that GDS,
   from the same DEF, ``lvs``, ``drc`` and ``macros`` pass::
 
@@ -212,6 +212,10 @@ The third whole run, on that GDS::
     setup_slack_ns=0.074665 hold_slack_ns=0.010896 power_mw=171.89
 
 ``rtl`` is the one item open, and it stays on the pending list.
+
+It was closed later: the run ``make_signoff_1`` (record: *Sign-off from a clean checkout*) gives
+SIGNOFF PASS on the same layout, with the eight registers ``u_sum.partial_carry`` left out of the
+check's pairing for the reasons given there.
 
 Not checked
 -----------

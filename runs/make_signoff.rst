@@ -1,0 +1,84 @@
+Sign-off from a clean checkout
+==============================
+
+``make signoff THREADS=8`` ran on a fresh clone of commit fc6841a, whose build folder held only
+what the same clone had built earlier that session at commit 2a7451c. Commit a258168 changed
+``tools/tools.mk``, which every stage's content stamp reads, so every stage of both levels ran
+again: synthesis, each layout stage, the GDS streams, the views and the hand-off copies. It took
+55 minutes 16 seconds on this machine, and the target passed (exit 0). In ``runs.csv`` it is
+``make_signoff_1``.
+
+What it ran, in order:
+
+1. ``make lane top handoff``: both levels from the RTL to GDS and their views.
+2. ``make lane-equiv top-equiv top-equiv-cases``: equivalence of the lane's stitched placement
+   and of the top's final netlist with the RTL, and the top's bad-netlist test.
+3. ``signoff run signoff/tir_lane.toml``, then ``signoff run signoff/tir_top.toml``.
+4. ``make -k -j2 checks``: the own checks on both final databases.
+
+Results
+-------
+
+The layouts came out the same as the last session's: the lane's GDS has the same sha256
+(57449c45), and the top's sign-off figures equal those of ``top_signoff_3`` to the last digit.
+The top's GDS has sha256 87fb0b9e.
+
+Equivalence::
+
+    [info] [eqcheck] Verdict: EQUIVALENT (exit 0) ...                (tir_lane, stitched placement)
+    [info] [eqcheck] Verdict: EQUIVALENT (exit 0) ... boxes, compared at their pins alone: 18
+                                                                      (tir_top, final netlist)
+    sum_carry_inverted: the equivalence finds a difference
+
+Sign-off, last lines of each run::
+
+    figures: bench_samples_per_cycle=8 bench_cycles=20869 synth_cells=18905 die_area_um2=5525.1
+    core_area_um2=5184.8 cell_area_um2=3317.6 wire_length_um=1.0644e+05 power_mw=10.537
+    period_ns=0.94118 setup_slack_ns=0.035837 hold_slack_ns=0.011144 timed_endpoints=15718 ...
+    SIGNOFF PASS tir_lane: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
+
+    figures: bench_samples_per_cycle=8 bench_cycles=20869 synth_cells=21390 die_area_um2=91371
+    core_area_um2=90024 cell_area_um2=5729 wire_length_um=5.1799e+05 power_mw=171.89
+    period_ns=0.94118 setup_slack_ns=0.074665 hold_slack_ns=0.010896 timed_endpoints=32944 ...
+    SIGNOFF PASS tir_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The top's ``rtl`` check, now passing::
+
+    PASS  rtl          7 of 7 items passed, 474 s
+            note: compared only with scan_en = 0
+            note: not a full proof: 101 of 23823 compare points rest on 20000 random cycles
+            (u_coef_update.product_high[0][10], u_coef_update.product_high[0][11], ... and 98 more)
+
+IR drop from the sign-off reports: 0.44% in the lane and 0.88% at the top, each lane counted at
+the 10.54 mW of its own run. The top's ``drc`` ran the deck on 188 of the die's 940 windows, as
+the command chose them, and passed there.
+
+The own checks printed the same lines as in ``own_checks.rst``, every one PASS.
+
+The top's rtl check
+-------------------
+
+The previous top runs left ``rtl`` open: 90 of 7,160 registers, the eight stored carries
+``u_sum.partial_carry`` and 82 of the 96 output registers ``u_sum.y``, were reported as having
+next states that differ from the RTL, and 14 more ``u_sum.y`` were undecided. What was run to
+find the cause, on the same commit:
+
+- The same check on ``top_sum`` alone, synthesized by the same script and written to a DEF
+  without placement: PASS, 5 of 5 items, every register proved. With all the top's RTL files
+  read and ``top_sum`` as the top: PASS too.
+- The check's own RTL reading (read_slang, as its script has it) of ``top_sum`` inside the top,
+  written out and compared by Yosys's ``equiv_make``, ``equiv_simple`` and ``equiv_induct`` with
+  its reading of ``top_sum`` alone: 804 of 804 equivalence points proved.
+- The netlist: the cone in front of ``u_sum.partial_carry[0]`` holds 83 gates and reads
+  ``u_sum.ps_in[k][0][5:0]`` of the eight lanes and nothing else, as the RTL says; that of
+  ``u_sum.y[0]`` reads ``partial_a[0]``, ``partial_b[0]`` and ``partial_carry[0]``. Synthesis
+  kept all of these registers under their names and polarity (its register record).
+- The equivalence checker on the top's synthesized netlist and on its final netlist against the
+  RTL: EQUIVALENT both times.
+- The check on the synthesized top with ``u_sum.partial_carry*`` under ``[[retimed]]``: PASS,
+  with no ``u_sum`` register left unproved. The same with ``u_sum.*``: PASS.
+
+The check's solver wrote no counterexample for these registers. Why the check cannot pair
+the eight carries on the whole top was not found. The configuration now lists only those eight
+under ``[[retimed]]``, with the findings above as its reason, and ``make signoff`` runs the
+equivalence of the top's final netlist with its bad-netlist test beside it.

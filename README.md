@@ -13,11 +13,11 @@ a top (`tir_top`) with eight coefficient banks and a two-clock output FIFO.
 
 ## Targets and results
 
-Figures come from the runs named in [runs/runs.csv](runs/runs.csv) (`tir_lane_signoff_5`,
-`top_signoff_2` and the own checks of [runs/own_checks.rst](runs/own_checks.rst)), on the
-files of commit 6a15883; the top's GDS of that run was streamed before the last change to its
-stream script. Memory timing views are typical only, so every figure that rests on them is an
-estimate.
+Figures come from the run `make_signoff_1` in [runs/runs.csv](runs/runs.csv): `make signoff`
+on a clean clone of commit fc6841a, which rebuilt every stage of both levels, ran the sign-off
+command on each and then the own checks ([runs/make_signoff.rst](runs/make_signoff.rst),
+[runs/own_checks.rst](runs/own_checks.rst)). Memory timing views are typical only, so every
+figure that rests on them is an estimate.
 
 | Target | Specification | Measured |
 |---|---|---|
@@ -46,21 +46,27 @@ The RTL is frozen at commit 9e353ec (`TAPS` = 3). At freeze the lane is 50.652 x
 (5,525 um2, height over width 2.15), sized for 62% at placement, and the top is
 470.016 x 194.400 um (91,371 um2) with 9.0 um channels.
 
-- tir_lane: signed off. The whole sign-off run `tir_lane_signoff_5` gave SIGNOFF PASS
-  (27 checks passed, the rest had nothing to judge).
-- tir_top: not signed off. The third whole run gave SIGNOFF OPEN with one open check, `rtl`
-  (90 registers of the sum unit whose next states differ from the RTL as that check reads it,
-  while equivalence with the synthesized netlist and every netlist simulation pass); DRC, LVS,
-  IR and every other check passed.
+- tir_lane: signed off. The sign-off run of `make_signoff_1` gave SIGNOFF PASS (27 checks
+  passed, the rest had nothing to judge), on a GDS identical to that of the earlier passing
+  run `tir_lane_signoff_5`.
+- tir_top: signed off. The same `make signoff` gave SIGNOFF PASS (30 checks passed; frozen,
+  antenna, rebuilt and faults had nothing to judge). The `rtl` check cannot pair the sum unit's
+  eight stored carries (`u_sum.partial_carry`) on the whole top, though it passes the sum unit
+  alone; those eight are listed as not paired, the check then proves every output register
+  they feed, and the equivalence of the top's final netlist with the RTL (`make top-equiv`)
+  passes beside it, with a bad-netlist test that it fails. The findings are in
+  [runs/make_signoff.rst](runs/make_signoff.rst).
 - Own checks: all pass on the final databases ([runs/own_checks.rst](runs/own_checks.rst)).
-- Open items stand in [signoff/pending](signoff/pending), each with its figure and cause. The
-  locked planned sizes of both levels are twice the specification's and stay listed there.
-- Not yet done: a `make signoff` from a clean checkout. The figures above come from builds in a
-  working tree whose stages rerun by content, from the same committed files.
+- Open items stand in [signoff/pending](signoff/pending), each with its figure and cause: the
+  locked planned sizes of both levels are twice the specification's.
 - Known weaknesses: a recovered clock at twice its rate can let one overwritten sample pair out
   of the elastic buffer before the overflow flag; a host that leaves a busy read unanswered
   later reads the held value (rows T7 and T4 of the design review). The top's six core_clk scan
-  chains hold about 1,043 flops each, a little over the plan's "about 1,000".
+  chains hold about 1,043 flops each, a little over the plan's "about 1,000". The top ends
+  at 39,930 cells (the 18 macros among them, its 5,498 taps and fill apart) against the plan's
+  about 16,000: synthesis gives 21,390 with
+  every register kept, and repair at global routing adds about 8,900 buffers on nets into and
+  over the lanes.
 
 ## Building and testing
 
@@ -75,8 +81,10 @@ sign-off command's early checks on both levels.
 
 `make lane` and `make top` build each level to GDS, `make handoff` collects the hand-off views
 (GDS, LEF, Liberty, netlist, SPEF, SDC) under `build/handoff/`, `make checks` runs the project's
-own checks on the routed databases, and `make signoff` rebuilds both levels from a clean
-checkout and runs the sign-off command and the own checks.
+own checks on the routed databases, `make lane-equiv` and `make top-equiv` prove each level's
+netlist equal to the RTL, and `make signoff` rebuilds both levels from a clean checkout, runs
+both equivalences, the sign-off command on each level and the own checks (about 55 minutes
+with 8 threads).
 
 Tools needed: the sign-off command `signoff`, which judges the design and is the project's
 sign-off (only its SIGNOFF PASS counts as signed off); synthesis, place and route, simulation
