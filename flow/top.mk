@@ -8,7 +8,7 @@ TOP_IMAGE := doc/images/tir_top.png
 TOP_LANE_VIEWS := build/tir_lane/views
 TOP_LANE_FILES := $(TOP_LANE_VIEWS)/tir_lane.lef $(TOP_LANE_VIEWS)/tir_lane_ss.lib
 
-.PHONY: top top-synth top-equiv top-equiv-cases $(addprefix top-,$(TOP_STAGES)) top-gds top-handoff top-image clean-top
+.PHONY: top top-synth top-equiv top-equiv-cases top-views $(addprefix top-,$(TOP_STAGES)) top-gds top-handoff top-image clean-top
 
 # CONTENT STAMPS
 # As for the lane, from the top's own settings.
@@ -103,15 +103,29 @@ top-equiv-cases: $(TOP)/final/tir_top.odb $(TOP)/synth/tir_top.v
 	done
 
 # HAND-OFF
-# What chip integration takes of the top: layout, abstract, netlist, parasitics and the
-# constraints of both modes.
+# What chip integration takes of the top: layout, abstract, timing views, netlist, parasitics
+# and the constraints of both modes.
 TOP_HANDOFF := build/handoff/tir_top
 
 $(TOP)/views/tir_top.lef: $(TOP)/final/tir_top.odb flow/top/abstract.tcl
 	mkdir -p $(@D)
 	LANE_VIEWS=$(TOP_LANE_VIEWS) $(call layout,flow/top/abstract.tcl,$(TOP)/views/abstract.log,$(TOP),$(TOP_SDC))
 
-TOP_HANDOFF_FILES := $(TOP)/final/tir_top.gds $(TOP)/views/tir_top.lef $(TOP)/final/tir_top.v \
+# Timing views of the functional mode, each corner in a session of its own, from the
+# constraints without their driving cells, with each lane's view of the same corner.
+$(TOP)/views/views.sdc: $(TOP_SDC)
+	mkdir -p $(@D)
+	grep -v '^set_driving_cell' $< > $@
+
+$(TOP)/views/tir_top_%.lib: $(TOP)/final/tir_top.odb $(TOP)/final/tir_top.spef flow/top/timing_view.tcl \
+		$(TOP)/views/views.sdc $(TOP_LANE_VIEWS)/tir_lane_%.lib
+	CORNER=$(shell echo $* | tr a-z A-Z) LANE_VIEWS=$(TOP_LANE_VIEWS) \
+		$(call layout,flow/top/timing_view.tcl,$(TOP)/views/timing_$*.log,$(TOP),$(TOP)/views/views.sdc)
+
+top-views: $(TOP)/views/tir_top.lef $(foreach corner,ss tt ff,$(TOP)/views/tir_top_$(corner).lib)
+
+TOP_HANDOFF_FILES := $(TOP)/final/tir_top.gds $(TOP)/views/tir_top.lef \
+	$(foreach corner,ss tt ff,$(TOP)/views/tir_top_$(corner).lib) $(TOP)/final/tir_top.v \
 	$(TOP)/final/tir_top.spef $(TOP_SDC) $(TOP_SHIFT_SDC)
 
 top-handoff: $(TOP_HANDOFF_FILES)
