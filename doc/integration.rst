@@ -5,8 +5,8 @@ Caspian-TIR is delivered as one hard block, ``tir_top``, which contains the eigh
 lane partitions (``tir_lane``), eight coefficient banks and the two output FIFO macros. It
 takes the eight converter lanes of one oscilloscope input and gives 8.5 GS/s of corrected
 12-bit samples as 128-bit words to the acquisition memory. The chip places one block per
-input. Figures marked as those of the first placement come from the first layout runs and
-are replaced by the figures of the signed-off build.
+input. Figures come from the signed-off build (the run ``make_signoff_1`` in the table of
+runs) unless they are marked otherwise.
 
 Views
 -----
@@ -25,12 +25,16 @@ the chip needs, and the lane's are delivered for reference and for flat timing.
    * - LEF
      - abstract with the outline, pins and obstructions, and the supply pins on M7
    * - Liberty
-     - timing model at the slow (SS, 0.63 V, 100 C), typical and fast corners, each written
-       with that corner alone loaded
+     - timing model of the functional mode at the slow (SS, 0.63 V, 100 C), typical and fast
+       corners, each written in a session with that corner alone loaded, from the constraints
+       without their driving cells; at the top each lane is timed by its own view of the same
+       corner. Path exceptions with ``-through`` or ``-to`` are left out of the model, which
+       makes it tighter, not looser
    * - netlist
      - final Verilog netlist with scan, the lanes as instances of ``tir_lane``
    * - SPEF
-     - extracted parasitics for each corner, one file per level
+     - extracted parasitics, one file per level; one set of extraction rules serves every
+       corner
    * - SDC
      - constraints for the functional mode and the shift mode
 
@@ -42,9 +46,9 @@ the same size and pins before tape-out.
 Outline and pins
 ----------------
 
-The block measured 470.016 x 172.800 um at its first placement. Its width follows from the
-lanes and the 8.964 um channels between them, and its height will change while the sum band
-above the lanes is sized. The lanes stand in order along the south edge, with lane 0 at the
+The block measures 470.016 x 194.400 um (signed-off build). Its width follows from the lanes
+and the 8.964 um channels between them, its height from the lanes, the 140-row sum band above
+them and the north band of banks and FIFO. The lanes stand in order along the south edge, with lane 0 at the
 west end.
 
 .. list-table::
@@ -128,9 +132,11 @@ Power
 The block has one supply, ``VDD`` and ``VSS``. Its supply pins are the M7 straps of its grid
 (0.544 um wide on a 10.8 um pitch), and the chip connects to them from M8. The block uses its
 3% of static IR drop from those pins down (2% in the top and 1% in the lanes), so the chip
-must bring the supply to the M7 straps within its own share. Power is not measured yet. The
-planned figures include 3 mW for each of the eight banks and 6 mW for each of the two FIFO
-macros.
+must bring the supply to the M7 straps within its own share. The signed-off build reads
+0.88% in the top and 0.44% in a lane. The sign-off power estimate of the whole block is
+171.9 mW at the typical corner, each lane counted at the 10.54 mW of its own run and the
+memories at 3 mW for each of the eight banks and 6 mW for each of the two FIFO macros; the
+activity comes from the bench without cell delays, so glitch power is left out.
 
 Routing
 -------
@@ -142,8 +148,8 @@ Scan
 ----
 
 The block has 56 scan chains, each in one clock domain, with ports ``scan_in[55:0]`` and
-``scan_out[55:0]`` and one ``scan_en`` for all of them. The lengths are those of the first
-placement.
+``scan_out[55:0]`` and one ``scan_en`` for all of them. The lengths are those of the
+signed-off build.
 
 .. list-table::
    :header-rows: 1
@@ -154,7 +160,7 @@ placement.
      - Flops
    * - ``6k`` to ``6k+3``
      - ``core_clk``
-     - lane ``k``, 861 each
+     - lane ``k``, 861 or 862 each
    * - ``6k+4``
      - ``lane_rclk_k``
      - lane ``k``'s receive side, 239
@@ -163,10 +169,10 @@ placement.
      - lane ``k``'s ring node, 126
    * - 48 to 53
      - ``core_clk``
-     - the top's core logic, 1,086 or 1,087 each
+     - the top's core logic, 1,042 or 1,043 each
    * - 54
      - ``acq_clk``
-     - the acquisition side, 299
+     - the acquisition side, 300
    * - 55
      - ``ring_clk``
      - the top's ring node, 590
@@ -247,7 +253,8 @@ Known limits
 - A ring reset stops the output until the host writes the settings again.
 - ``ID``, like every register, is answered in reset while the core side is in reset.
 - Figures that rest on the memories' typical-only timing views are estimates.
-- The ``core_clk`` insertion is planned at 550 ps against a limit of 595 ps, and is the tightest
-  clock figure.
-- The top's six ``core_clk`` scan chains hold 1,086 or 1,087 flops each at the first placement,
-  above the guide of about 1,000.
+- The ``core_clk`` insertion, counted flat across the top and the lanes, is 408.4 ps at SS
+  against a limit of 595 ps, with 49 ps of skew (signed-off build).
+- The top's six ``core_clk`` scan chains hold 1,042 or 1,043 flops each (signed-off build), a
+  little above the guide of about 1,000; the ``acq_clk`` chain holds 300 and the ``ring_clk``
+  chain 590.
