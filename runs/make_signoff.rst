@@ -55,6 +55,30 @@ the command chose them, and passed there.
 
 The own checks printed the same lines as in ``own_checks.rst``, every one PASS.
 
+Release bars and more DRC windows
+---------------------------------
+
+On the same build, from a clean clone of commit f6cf3ff (configuration and pending list as in
+fc6841a), ``signoff run NAME.toml --release`` ran whole on each level, one after the other::
+
+    SIGNOFF PASS tir_lane: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
+    SIGNOFF PASS tir_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The ``drc`` check runs the deck on windows that it draws: 36 of the lane's 55 windows of 10 um
+and 188 of the top's 940. With the default seed both levels pass, in ``make_signoff_1`` and in
+the release runs. ``--only drc --seed 2`` drew other windows on each level and passed on both;
+the runs with seeds 3 and 4 on the top are listed in the table of runs. Windows that no seed
+drew were not checked.
+
+Timing views of the top
+-----------------------
+
+``make signoff`` of commit fc6841a wrote no Liberty view of the top. ``make top-views`` (commit
+e7432e9) writes one for SS, TT and FF, each in a session of its own, and ``make handoff``
+now collects them. They were written from the same final database. Clock-to-output of
+``acq_data[0]`` at the smallest load and slew reads 243.2 ps at SS, 168.7 ps at TT and 126.6 ps at
+FF, so no view holds another corner's delays.
+
 The top's rtl check
 -------------------
 

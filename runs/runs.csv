@@ -19,3 +19,7 @@ top_final_reroute,tir_top,final,66.4,0.0,11.1,7,0,56109.7,repaired netlist route
 top_signoff_3,tir_top,final (whole sign-off),74.7,0.0,10.9,7,0,,SIGNOFF OPEN: rtl only (pending); memories streamed as empty cells; drc and lvs pass
 make_signoff_1,tir_lane,final (whole sign-off),35.8,0.0,11.1,0,0,3317.6,make signoff on a clean clone of fc6841a: every stage rebuilt; SIGNOFF PASS; GDS sha256 57449c45 as before
 make_signoff_1,tir_top,final (whole sign-off),74.7,0.0,10.9,10,0,5729.0,same run: SIGNOFF PASS; rtl passes with u_sum.partial_carry listed as not paired; equivalence of the final netlist passes; GDS sha256 87fb0b9e
+release_1,tir_lane,final (whole sign-off with release bars),35.8,0.0,11.1,0,0,3317.6,signoff --release on the build of make_signoff_1: SIGNOFF PASS
+release_1,tir_top,final (whole sign-off with release bars),74.7,0.0,10.9,10,0,5729.0,signoff --release on the build of make_signoff_1: SIGNOFF PASS
+drc_seed_2,tir_lane,final (drc only),,,,,0,,drc on other windows drawn by seed 2 (36 of 55): PASS
+drc_seed_2,tir_top,final (drc only),,,,,0,,drc on other windows drawn by seed 2 (188 of 940): PASS

@@ -56,7 +56,13 @@ The RTL is frozen at commit 9e353ec (`TAPS` = 3). At freeze the lane is 50.652 x
   they feed, and the equivalence of the top's final netlist with the RTL (`make top-equiv`)
   passes beside it, with a bad-netlist test that it fails. The findings are in
   [runs/make_signoff.rst](runs/make_signoff.rst).
+- Both levels also pass the sign-off command's release bars (`--release`, run `release_1`) on
+  the same build. Its DRC checks windows that it draws (188 of the top's 940, 36 of the lane's
+  55); other seeds' windows passed too, and windows that no seed drew were not checked.
 - Own checks: all pass on the final databases ([runs/own_checks.rst](runs/own_checks.rst)).
+- Hand-off (`make handoff`): GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and the SDC of
+  both modes for each level. The top's Liberty views were added after `make_signoff_1` and
+  were written from its final database.
 - Open items stand in [signoff/pending](signoff/pending), each with its figure and cause: the
   locked planned sizes of both levels are twice the specification's.
 - Known weaknesses: a recovered clock at twice its rate can let one overwritten sample pair out
