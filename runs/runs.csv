@@ -23,3 +23,5 @@ release_1,tir_lane,final (whole sign-off with release bars),35.8,0.0,11.1,0,0,33
 release_1,tir_top,final (whole sign-off with release bars),74.7,0.0,10.9,10,0,5729.0,signoff --release on the build of make_signoff_1: SIGNOFF PASS
 drc_seed_2,tir_lane,final (drc only),,,,,0,,drc on other windows drawn by seed 2 (36 of 55): PASS
 drc_seed_2,tir_top,final (drc only),,,,,0,,drc on other windows drawn by seed 2 (188 of 940): PASS
+drc_seed_3,tir_top,final (drc only),,,,,0,,drc on other windows drawn by seed 3 (188 of 940): PASS
+drc_seed_4,tir_top,final (drc only),,,,,0,,drc on other windows drawn by seed 4 (188 of 940): PASS
