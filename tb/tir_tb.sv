@@ -107,6 +107,7 @@ module tir_tb;
   logic rst_lane_n_7 = 1'b0;
   longint core_cycle = 0;
   longint ring_cycle = 0;
+  realtime ring_edge_time = 0;
 
   // LANE SOURCES
   logic [23:0] rx_data [LANES];
@@ -154,6 +155,7 @@ module tir_tb;
   ring_flight_t ring_flight [$];
   int ring_next_ticket = 0;
   int ring_status [int];
+  longint ring_sent [int];
   logic [31:0] ring_data [int];
   int ring_queue_gap [$];
   longint ring_paced_sent = 0;
@@ -344,6 +346,7 @@ module tir_tb;
 
   always @(posedge ring_clk) begin
     ring_cycle++;
+    ring_edge_time = $realtime;
   end
 
   // LANE CLOCKS AND DATA
@@ -534,6 +537,7 @@ module tir_tb;
       ring_queue_ticket.delete(pick);
       ring_queue_gap.delete(pick);
       flight.sent = ring_cycle;
+      ring_sent[flight.ticket] = ring_cycle;
       flight.optional = !rst_ring_n || ring_cycle < ring_reset_release + RING_RESET_SLACK;
       ring_flight.push_back(flight);
       ring_in_valid <= 1'b1;
@@ -568,6 +572,7 @@ module tir_tb;
     data = ring_data[ticket];
     ring_status.delete(ticket);
     ring_data.delete(ticket);
+    ring_sent.delete(ticket);
   endtask
 
   task automatic ring_access(int hop, logic [1:0] op, logic [9:0] address, logic [31:0] data, output int status,
@@ -1760,6 +1765,60 @@ module tir_tb;
       expect_flow();
     endtask
 
+    // A reset released for three core cycles at the pin, from one falling edge to another, leaves
+    // the synchronizer at the second edge and is asserted again before the third, so the lanes see
+    // it end for one cycle. The lane 0 node must then answer in reset to every request it takes
+    // from three ring cycles after the second assertion until the final release.
+    task automatic core_reset_blip(string what);
+      int tickets [$];
+      longint taken [$];
+      realtime second_start;
+      realtime second_end;
+      realtime taken_at;
+      int status;
+      logic [31:0] data;
+      int resyncs;
+      resyncs = model.resyncs;
+      expect_gap(0);
+      @(negedge core_clk);
+      rst_core_n = 1'b0;
+      acq_in_reset = 1;
+      bank_data_known = 0;
+      wait_core(rand_range(60, 120));
+      @(negedge core_clk);
+      rst_core_n = 1'b1;
+      repeat (3) @(negedge core_clk);
+      rst_core_n = 1'b0;
+      second_start = $realtime;
+      fork
+        wait_core(300);
+        for (int i = 0; i < 24; i++) begin
+          tickets.push_back(ring_post(1, RING_OP_READ, LANE_OFFSET, 32'(rand32())));
+          @(negedge ring_clk);
+        end
+      join
+      @(negedge core_clk);
+      rst_core_n = 1'b1;
+      second_end = $realtime;
+      acq_in_reset = 0;
+      acq_reframe = 1;
+      foreach (tickets[i]) begin
+        while (ring_status[tickets[i]] == RING_PENDING) begin
+          @(posedge ring_clk);
+        end
+        taken.push_back(ring_sent[tickets[i]] + 2);
+        ring_wait(tickets[i], status, data);
+        taken_at = ring_edge_time + (taken[i] - ring_cycle) * ps(ring_period_ps);
+        if (taken_at > second_start + 3 * ps(ring_period_ps) + 3 * ps(core_period_ps) && taken_at < second_end &&
+            status != RING_ST_IN_RESET) begin
+          fail($sformatf("%s: lane 0 OFFSET read taken at %0.3f ns, %0.1f ns into the second reset, answered %s",
+                         what, taken_at, taken_at - second_start, status_name(status)));
+        end
+      end
+      wait_resync(resyncs, 8000, what);
+      expect_flow();
+    endtask
+
     task automatic test_reset_core();
       longint drops;
       choose_lanes(16);
@@ -1769,6 +1828,8 @@ module tir_tb;
       wait_core(rand_range(1000, 3000));
       core_reset(300, "core reset");
       wait_groups(100, 2000, "after core reset");
+      core_reset_blip("core reset released for one cycle");
+      wait_groups(100, 2000, "after the core reset released for one cycle");
       check_settings_readback("after core reset");
       for (int k = 0; k < LANES; k++) begin
         start_drift(k, rand_range(0, 1) != 0 ? 1 : -1, 1);
