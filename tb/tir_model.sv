@@ -122,6 +122,13 @@ package tir_model_pkg;
     longint pending_from;
     longint pending_limit;
 
+    // OFFSET STEP WAITING FOR ITS SAMPLE
+    bit step_pending;
+    int step_offsets [LANES];
+    longint step_from;
+    longint step_limit;
+    longint step_index;
+
     // OUTPUT CHECKER
     bit locked;
     longint next_index;
@@ -159,6 +166,7 @@ package tir_model_pkg;
         end
       end
       pending_mask = '0;
+      step_pending = 0;
       locked = 0;
       gap_allowed = 0;
       gap_is_drop = 0;
@@ -270,6 +278,43 @@ package tir_model_pkg;
       end
       pending_from = from;
       pending_limit = limit;
+    endfunction
+
+    // New offsets that take effect from one sample index, found from the output.
+    function void expect_offset_step(int offsets [LANES], longint from, longint limit);
+      for (int k = 0; k < LANES; k++) begin
+        step_offsets[k] = offsets[k];
+      end
+      step_from = from;
+      step_limit = limit;
+      step_pending = 1;
+    endfunction
+
+    // Tries every boundary that the group at index or the one before it can show, and keeps
+    // the first that matches.
+    function bit try_offset_step(group_t seen, longint index);
+      offset_epoch_t saved [LANES][$];
+      if (!step_pending || index < step_from) begin
+        return 0;
+      end
+      for (int k = 0; k < LANES; k++) begin
+        saved[k] = offset_epochs[k];
+      end
+      for (longint boundary = index - GROUP_CYCLES; boundary < index + GROUP_CYCLES; boundary++) begin
+        for (int k = 0; k < LANES; k++) begin
+          set_offset(k, step_offsets[k], boundary);
+        end
+        if (group_matches(seen, index, '0, GROUP_WORDS)) begin
+          step_pending = 0;
+          step_index = boundary;
+          return 1;
+        end
+        for (int k = 0; k < LANES; k++) begin
+          offset_epochs[k] = saved[k];
+        end
+      end
+      flush_cache();
+      return 0;
     endfunction
 
     // DATAPATH
@@ -400,6 +445,12 @@ package tir_model_pkg;
         pending_mask = '0;
         return 0;
       end
+      if (step_pending && locked && next_index > step_from + step_limit) begin
+        error_text = $sformatf("offsets written for sample index %0d on are not in use by index %0d", step_from,
+                               next_index);
+        step_pending = 0;
+        return 0;
+      end
       if (!locked) begin
         if (search(seen, high - 8192, high, found)) begin
           accept(found);
@@ -411,6 +462,10 @@ package tir_model_pkg;
         return 0;
       end
       if (try_index(seen, next_index, 1)) begin
+        accept(next_index);
+        return 1;
+      end
+      if (try_offset_step(seen, next_index)) begin
         accept(next_index);
         return 1;
       end

@@ -2460,6 +2460,60 @@ module tir_tb;
       end
     endtask
 
+    // Every node's working copy takes a write at the fifth core_clk edge after the ring_clk edge
+    // that took it. A lane 0 OFFSET write and the CONTROL write that restarts the output, sent one
+    // ring cycle apart, reach their nodes on one edge, so both copies change in one core cycle.
+    // The first sample with the new offset has its cycle 1 there. The packer decides on a group
+    // in the cycle after its fourth sample was loaded into the summed output register, cycle 9 of
+    // that sample and cycle 12 of the group's first, so the first group written starts 8 to 11
+    // samples ahead of the new offset. This holds the lane channel's latency into core_clk to the
+    // top node's.
+    task automatic offset_against_run(int trial);
+      int offsets [LANES];
+      int tickets [2];
+      int status [2];
+      logic [31:0] data;
+      int resyncs;
+      longint lead;
+      resyncs = model.resyncs;
+      expect_gap(0);
+      control = '0;
+      top_write(TOP_CONTROL, control);
+      for (int k = 0; k < LANES; k++) begin
+        offsets[k] = lane_offset[k];
+      end
+      do begin
+        offsets[0] = rand_range(-600, 600);
+      end while (offsets[0] - lane_offset[0] < 150 && lane_offset[0] - offsets[0] < 150);
+      wait_core(200);
+      wait_ring(trial % 4);
+      model.expect_offset_step(offsets, min_src_index() - 64, 8 * model.mf_len + 2048);
+      tickets[0] = ring_post(1, RING_OP_WRITE, LANE_OFFSET, 32'(offsets[0]) & 32'hfff);
+      tickets[1] = ring_post(0, RING_OP_WRITE, TOP_CONTROL, CONTROL_RUN);
+      for (int i = 0; i < 2; i++) begin
+        ring_wait(tickets[i], status[i], data);
+      end
+      if (status[0] != RING_ST_OK || status[1] != RING_ST_OK) begin
+        fail($sformatf("offset against run: OFFSET and CONTROL writes answered %s and %s", status_name(status[0]),
+                       status_name(status[1])));
+      end
+      lane_offset[0] = offsets[0];
+      control = CONTROL_RUN;
+      wait_resync(resyncs, 4000, "offset against run");
+      expect_flow();
+      wait_groups(8, 1000, "offset against run");
+      if (model.step_pending) begin
+        fail("offset against run: lane 0 never took its new offset");
+        model.step_pending = 0;
+        return;
+      end
+      lead = model.step_index - model.resync_index;
+      if (lead < 8 || lead > 11) begin
+        fail($sformatf("offset against run: first group at sample index %0d, new offset from %0d, %0d samples later",
+                       model.resync_index, model.step_index, lead));
+      end
+    endtask
+
     task automatic test_ring();
       int status;
       logic [31:0] junk;
@@ -2502,6 +2556,9 @@ module tir_tb;
       wait_resync(resyncs, 4000, "new offsets");
       expect_flow();
       wait_groups(100, 2000, "after new offsets");
+      for (int trial = 0; trial < 8; trial++) begin
+        offset_against_run(trial);
+      end
 
       note("writes to a busy channel and to unmapped addresses, hops 0 to 8");
       channel_busy(0, TOP_TRACK_SHIFT, 32'(track_shift), TOP_ID, TOP_CONTROL, 32'd0);
