@@ -1819,6 +1819,59 @@ module tir_tb;
       expect_flow();
     endtask
 
+    // A second core reset that starts a few core cycles after the first ends and lasts 17 core
+    // cycles at the pin. Its end reaches the lane node three core cycles after the pin rises, at
+    // the earliest: the synchronizer's second edge, the per-lane copy and the lane's pin register.
+    // The node must then answer in reset for two more ring cycles and busy for its replay of seven,
+    // so lane 0 may answer ok to no request that it takes before that.
+    task automatic core_reset_twice(string what);
+      int tickets [$];
+      longint taken [$];
+      realtime second_end;
+      realtime taken_at;
+      int status;
+      logic [31:0] data;
+      int resyncs;
+      resyncs = model.resyncs;
+      expect_gap(0);
+      @(negedge core_clk);
+      rst_core_n = 1'b0;
+      acq_in_reset = 1;
+      bank_data_known = 0;
+      wait_core(rand_range(60, 120));
+      @(negedge core_clk);
+      rst_core_n = 1'b1;
+      repeat (7) @(negedge core_clk);
+      rst_core_n = 1'b0;
+      fork
+        begin
+          repeat (17) @(negedge core_clk);
+          rst_core_n = 1'b1;
+          second_end = $realtime;
+        end
+        for (int i = 0; i < 24; i++) begin
+          tickets.push_back(ring_post(1, RING_OP_READ, LANE_OFFSET, 32'(rand32())));
+          @(negedge ring_clk);
+        end
+      join
+      acq_in_reset = 0;
+      acq_reframe = 1;
+      foreach (tickets[i]) begin
+        while (ring_status[tickets[i]] == RING_PENDING) begin
+          @(posedge ring_clk);
+        end
+        taken.push_back(ring_sent[tickets[i]] + 2);
+        ring_wait(tickets[i], status, data);
+        taken_at = ring_edge_time + (taken[i] - ring_cycle) * ps(ring_period_ps);
+        if (taken_at < second_end + 3 * ps(core_period_ps) + 9 * ps(ring_period_ps) && status == RING_ST_OK) begin
+          fail($sformatf("%s: lane 0 OFFSET read taken at %0.3f ns, %0.1f ns after the second release, answered ok",
+                         what, taken_at, taken_at - second_end));
+        end
+      end
+      wait_resync(resyncs, 8000, what);
+      expect_flow();
+    endtask
+
     task automatic test_reset_core();
       longint drops;
       choose_lanes(16);
@@ -1830,6 +1883,8 @@ module tir_tb;
       wait_groups(100, 2000, "after core reset");
       core_reset_blip("core reset released for one cycle");
       wait_groups(100, 2000, "after the core reset released for one cycle");
+      core_reset_twice("second core reset in the first one's handshake");
+      wait_groups(100, 2000, "after the second core reset");
       check_settings_readback("after core reset");
       for (int k = 0; k < LANES; k++) begin
         start_drift(k, rand_range(0, 1) != 0 ? 1 : -1, 1);
