@@ -1769,7 +1769,10 @@ module tir_tb;
     // the synchronizer at the second edge and is asserted again before the third, so the lanes see
     // it end for one cycle. The lane 0 node must then answer in reset to every request it takes
     // from three ring cycles after the second assertion until the final release.
+    // +core_release=N holds the pin high for N cycles. At 4 or 5 the design answers busy inside
+    // the second reset, a listed miss (row T8 of the design review), so the default stays at 3.
     task automatic core_reset_blip(string what);
+      int release_cycles;
       int tickets [$];
       longint taken [$];
       realtime second_start;
@@ -1778,6 +1781,9 @@ module tir_tb;
       int status;
       logic [31:0] data;
       int resyncs;
+      if (!$value$plusargs("core_release=%d", release_cycles)) begin
+        release_cycles = 3;
+      end
       resyncs = model.resyncs;
       expect_gap(0);
       @(negedge core_clk);
@@ -1787,7 +1793,7 @@ module tir_tb;
       wait_core(rand_range(60, 120));
       @(negedge core_clk);
       rst_core_n = 1'b1;
-      repeat (3) @(negedge core_clk);
+      repeat (release_cycles) @(negedge core_clk);
       rst_core_n = 1'b0;
       second_start = $realtime;
       fork
@@ -1811,8 +1817,8 @@ module tir_tb;
         taken_at = ring_edge_time + (taken[i] - ring_cycle) * ps(ring_period_ps);
         if (taken_at > second_start + 3 * ps(ring_period_ps) + 3 * ps(core_period_ps) && taken_at < second_end &&
             status != RING_ST_IN_RESET) begin
-          fail($sformatf("%s: lane 0 OFFSET read taken at %0.3f ns, %0.1f ns into the second reset, answered %s",
-                         what, taken_at, taken_at - second_start, status_name(status)));
+          fail($sformatf("%s, pin high %0d cycles: lane 0 OFFSET read taken at %0.3f ns, %0.1f ns into the second reset, answered %s",
+                         what, release_cycles, taken_at, taken_at - second_start, status_name(status)));
         end
       end
       wait_resync(resyncs, 8000, what);
@@ -1881,7 +1887,7 @@ module tir_tb;
       wait_core(rand_range(1000, 3000));
       core_reset(300, "core reset");
       wait_groups(100, 2000, "after core reset");
-      core_reset_blip("core reset released for one cycle");
+      core_reset_blip("short core reset release");
       wait_groups(100, 2000, "after the core reset released for one cycle");
       core_reset_twice("second core reset in the first one's handshake");
       wait_groups(100, 2000, "after the second core reset");
