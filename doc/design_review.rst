@@ -6,7 +6,7 @@ only the statement of work and the plan. They worked concrete cases through it s
 recomputed its budgets, and reported only faults that they could show with a failing case.
 Rows R1 to R11 come from that review. The plan was then changed in the ways that the review
 asked for, and the changed plan was reviewed again in the same way, which gave rows S1 to S5.
-Rows T1 to T7 are hazards found in the behaviour that the RTL settled, when the
+Rows T1 to T8 are hazards found in the behaviour that the RTL settled, when the
 documents were brought up to the design as built. Every fix below is part of *Caspian-TIR
 specification*, *Caspian-TIR interface* or *Caspian-TIR integration notes*.
 
@@ -227,3 +227,16 @@ and the project's own scripts.
        the realignment still follow.
      - ``reset_lane`` with ``+seed=4`` (one output group differs from the model); the default
        seed of the bench does not provoke it
+   * - T8
+     - A core reset whose pin rises for 4 or 5 core cycles and then falls again, so that the
+       lanes see the first reset end for 2 or more cycles. Lane 0 answers busy to requests
+       taken about 35 and 45 ns into the second reset, where the interface promises in reset
+       from 2 to 3 ``ring_clk`` cycles after the reset reaches the node. The cause has not been
+       traced in the RTL.
+     - low
+     - None at RTL freeze. A busy answer changes nothing, like an in-reset answer, and the host
+       sends the request again. The promise of the interface is not met in this case.
+     - ``reset_core`` with ``+core_release=5`` fails (busy answers 34.1 and 44.1 ns into the
+       second reset at the default seed; also seen on 3 seeds with 4 or 5). The default
+       release of 3 pin cycles, which the lanes see as one, passes, as does a second reset 7
+       cycles after the first (no ok answer before the replay ends)

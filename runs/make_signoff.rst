@@ -79,6 +79,55 @@ now collects them. They were written from the same final database. Clock-to-outp
 ``acq_data[0]`` at the smallest load and slew reads 243.2 ps at SS, 168.7 ps at TT and 126.6 ps at
 FF, so no view holds another corner's delays.
 
+Second run, after the bench additions
+-------------------------------------
+
+Three checks joined the bench at commit eb5f6e5, each for mutants that had survived the lane's
+draw: a core reset released for exactly one cycle (every lane 0 request answered in reset
+through the second assertion), a second core reset inside the first one's handshake (no ok
+answer before the replay ends), and a lane 0 ``OFFSET`` write taken on the same ring edge as
+the top's ``CONTROL.run`` (the first group written starts 8 to 11 samples ahead of the new
+offset). ``make signoff`` ran again on a clean clone of eb5f6e5 (``make_signoff_2``). The
+layout stages were up to date and did not run; equivalence, both sign-off runs and the own
+checks ran whole, in 28 minutes, and the target passed. The own checks printed the same
+figures as before.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - ``make_signoff_1``
+     - ``make_signoff_2``
+   * - lane mutants, all draw
+     - 26 of 30 (survivors 9, 24, 26, 28)
+     - 28 of 30 (survivors 24, 26)
+   * - lane mutants, control draw
+     - 18 of 20 (survivors 103, 107; 99 proved equivalent)
+     - 19 of 20 (survivor 107; 99 proved equivalent)
+   * - top mutants
+     - 29 of 30 and 19 of 20 (survivors 10, 91)
+     - the same
+   * - coverage, lane and top
+     - 100% and 99.4%; 99.4% and 99.0%
+     - the same
+   * - verdicts
+     - SIGNOFF PASS on both levels
+     - SIGNOFF PASS on both levels, with bench and gatesim passing the new checks
+
+The mutants left were examined without finding a check that the documents justify: 24 needs a
+deskew release later than the top ever gives (its branch is never reached, as coverage shows),
+26 changes only which words are dropped after an underflow and when the restart comes, both
+left open by the documents, 107 raises the lane's ready flag early inside a replay that no port
+shows, 10 gives lane 0 a one-cycle valid pulse after a core reset that the top does not act on,
+and 91 differs only for multiframe lengths that the documents rule out.
+
+A probe of the same bench found one case where the design breaks the interface: a core reset
+released for 2 or more cycles and asserted again draws busy answers from lane 0 about 35 and
+45 ns into the second reset, where in-reset answers are promised. It was seen on 3 seeds. The
+bench keeps it as an option of ``reset_core`` (``+core_release=5``), which fails; the run list
+of the sign-off bench uses the default release of 3 pin cycles, which passes. The design review
+lists it as T8.
+
 The top's rtl check
 -------------------
 

@@ -15,7 +15,9 @@ a top (`tir_top`) with eight coefficient banks and a two-clock output FIFO.
 
 Figures come from the run `make_signoff_1` in [runs/runs.csv](runs/runs.csv): `make signoff`
 on a clean clone of commit fc6841a, which rebuilt every stage of both levels, ran the sign-off
-command on each and then the own checks ([runs/make_signoff.rst](runs/make_signoff.rst),
+command on each and then the own checks. `make_signoff_2`, on a clean clone of eb5f6e5 after
+three checks joined the bench, gave the same figures and verdicts, and the mutant counts of
+the lane below ([runs/make_signoff.rst](runs/make_signoff.rst),
 [runs/own_checks.rst](runs/own_checks.rst)). Memory timing views are typical only, so every
 figure that rests on them is an estimate.
 
@@ -39,6 +41,7 @@ figure that rests on them is an estimate.
 | static IR drop | lane 1.0%, top 2.0% | lane 0.44%, top 0.88% (lanes at their own routed power) |
 | routing layers | lane M1 to M6, top M1 to M7 | met; supply pins on M6 and M7 |
 | coverage, mutants (top configuration) | 90% lines and branches; 85% and 70% mutants | 99.4% and 99.0%; 29 of 30 and 19 of 20 |
+| coverage, mutants (lane configuration) | 90% lines and branches; 85% and 70% mutants | 100% and 99.4%; 28 of 30 and 19 of 20 |
 
 ## Status
 
@@ -46,10 +49,10 @@ The RTL is frozen at commit 9e353ec (`TAPS` = 3). At freeze the lane is 50.652 x
 (5,525 um2, height over width 2.15), sized for 62% at placement, and the top is
 470.016 x 194.400 um (91,371 um2) with 9.0 um channels.
 
-- tir_lane: signed off. The sign-off run of `make_signoff_1` gave SIGNOFF PASS (27 checks
+- tir_lane: signed off. The sign-off runs of `make_signoff_1` and `make_signoff_2` gave SIGNOFF PASS (27 checks
   passed, the rest had nothing to judge), on a GDS identical to that of the earlier passing
   run `tir_lane_signoff_5`.
-- tir_top: signed off. The same `make signoff` gave SIGNOFF PASS (30 checks passed; frozen,
+- tir_top: signed off. The same two runs gave SIGNOFF PASS (30 checks passed; frozen,
   antenna, rebuilt and faults had nothing to judge). The `rtl` check cannot pair the sum unit's
   eight stored carries (`u_sum.partial_carry`) on the whole top, though it passes the sum unit
   alone; those eight are listed as not paired, the check then proves every output register
@@ -59,6 +62,12 @@ The RTL is frozen at commit 9e353ec (`TAPS` = 3). At freeze the lane is 50.652 x
 - Both levels also pass the sign-off command's release bars (`--release`, run `release_1`) on
   the same build. Its DRC checks windows that it draws (188 of the top's 940, 36 of the lane's
   55); other seeds' windows passed too, and windows that no seed drew were not checked.
+- Mutants that the bench does not catch: 24, 26 and 107 of the lane's draw (a deskew count
+  branch that the top never reaches, a restart after underflow whose dropped words and timing
+  the documents leave open, and a ready flag raised early inside a replay that no port shows)
+  and 10 and 91 of the top's (a one-cycle valid pulse after reset that the top ignores, and a
+  frame counter bit that differs only for multiframe lengths the documents rule out). Each
+  was examined and no check that the documents justify was found.
 - Own checks: all pass on the final databases ([runs/own_checks.rst](runs/own_checks.rst)).
 - Hand-off (`make handoff`): GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and the SDC of
   both modes for each level. The top's Liberty views were added after `make_signoff_1` and
@@ -67,7 +76,11 @@ The RTL is frozen at commit 9e353ec (`TAPS` = 3). At freeze the lane is 50.652 x
   locked planned sizes of both levels are twice the specification's.
 - Known weaknesses: a recovered clock at twice its rate can let one overwritten sample pair out
   of the elastic buffer before the overflow flag; a host that leaves a busy read unanswered
-  later reads the held value (rows T7 and T4 of the design review). The top's six core_clk scan
+  later reads the held value; a core reset released for 2 or more cycles and asserted again
+  draws busy answers from lane 0 where the interface promises in reset (rows T7, T4 and T8 of
+  the design review). T7 and T8 are listed misses that the bench shows on request:
+  `+test=reset_lane +seed=4` and `+test=reset_core +core_release=5` fail, while the sign-off
+  bench runs them at their defaults. The top's six core_clk scan
   chains hold about 1,043 flops each, a little over the plan's "about 1,000". The top ends
   at 39,930 cells (the 18 macros among them, its 5,498 taps and fill apart) against the plan's
   about 16,000: synthesis gives 21,390 with
