@@ -251,6 +251,10 @@ Known limits
   and the port carries no sample index to show the gap.
 - ``EST_WINDOW`` above 16 can wrap the estimator's accumulators on a full-scale input.
 - A ring reset stops the output until the host writes the settings again.
+- A core reset whose pin is released for 4 or 5 ``core_clk`` cycles and then asserted again
+  can draw busy answers from a lane about 35 to 45 ns into the second reset, where an in-reset
+  answer is promised. A busy answer changes nothing, so a host that sends again on busy is
+  not affected (row T8 of the design review).
 - ``ID``, like every register, is answered in reset while the core side is in reset.
 - Figures that rest on the memories' typical-only timing views are estimates.
 - The ``core_clk`` insertion, counted flat across the top and the lanes, is 408.4 ps at SS
