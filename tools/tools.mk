@@ -30,8 +30,8 @@ openroad = PLATFORM_DIR=$(PLATFORM_DIR) QT_QPA_PLATFORM=offscreen \
 # The checker refuses paths through links and inputs in its own folder, so it runs in the real
 # folder with its inputs one level below. Macros are compared at their pins.
 equiv_libs = $(strip $(SLOW_LIBS) $(1))
-# The verdict line of a run that found a difference
-equiv_differs := Verdict: NOT-EQUIVALENT
+# Whether the run in work folder $(1) ended on a difference, not on an error
+equiv_found_difference = grep -q "Verdict: NOT-EQUIVALENT" $(1)/eqcheck.log
 equivalence = rm -rf $(5) && mkdir -p $(5)/in && \
 	gatesyn ref --top $(1) $(addprefix --lib ,$(call equiv_libs,$(7))) $(addprefix --blackbox ,$(8)) \
 		--remove-port scan_out --findings $(5)/in/ref.found -o $(5)/in/ref.v $$(cat $(2)) > $(5)/ref.log 2>&1 \
