@@ -97,7 +97,7 @@ top-equiv-cases: $(TOP)/final/tir_top.odb $(TOP)/synth/tir_top.v
 			$(call layout,$$case,$$work/edit.log,$$work,$(TOP_SDC)) || exit 1; \
 		if ( $(call equivalence,tir_top,$(TOP)/synth/files.f,$(TOP)/synth,$$work/tir_top.odb,$$work/equiv,$(TOP_EQUIV_CLOCKS),$(TOP_MEMORY_LIBS),tir_lane) ) > $$work/make.log 2>&1; then \
 			echo "$$name: the equivalence passed a bad netlist"; exit 1; fi; \
-		if ! grep -q "$(equiv_differs)" $$work/equiv/eqcheck.log; then \
+		if ! $(call equiv_found_difference,$$work/equiv); then \
 			echo "$$name: the equivalence stopped without finding a difference"; exit 1; fi; \
 		echo "$$name: the equivalence finds a difference"; \
 	done

@@ -19,16 +19,13 @@ What it ran, in order:
 Results
 -------
 
-The layouts came out the same as the last session's: the lane's GDS has the same sha256
+The layouts came out the same as those of the earlier runs: the lane's GDS has the same sha256
 (57449c45), and the top's sign-off figures equal those of ``top_signoff_3`` to the last digit.
 The top's GDS has sha256 87fb0b9e.
 
-Equivalence::
-
-    [info] [eqcheck] Verdict: EQUIVALENT (exit 0) ...                (tir_lane, stitched placement)
-    [info] [eqcheck] Verdict: EQUIVALENT (exit 0) ... boxes, compared at their pins alone: 18
-                                                                      (tir_top, final netlist)
-    sum_carry_inverted: the equivalence finds a difference
+Equivalence passed on the lane's stitched placement and on the top's final netlist, and the
+top's bad netlist gave a difference, as required (verdict lines in the tools notes, section
+Log excerpts).
 
 Sign-off, last lines of each run::
 
