@@ -125,6 +125,17 @@ bench keeps it as an option of ``reset_core`` (``+core_release=5``), which fails
 of the sign-off bench uses the default release of 3 pin cycles, which passes. The design review
 lists it as T8.
 
+Third run, at the last commit
+-----------------------------
+
+``make signoff`` ran once more on a clean clone of commit 8fcc649 (``make_signoff_3``), after
+the bench option for the short core release, the top's timing views and a change to the tools'
+make include, which made every stage of both levels run again. It passed in 35 minutes 31
+seconds: SIGNOFF PASS on both levels with the figures above, both equivalences and the top's
+bad-netlist test as before, and every own check with the same figures. The lane's GDS again
+has sha256 57449c45. The top's GDS came out as 805ce599, because the top's stream writes time
+stamps into the file, which the lane's does not; its sign-off figures are unchanged.
+
 The top's rtl check
 -------------------
 

@@ -27,3 +27,5 @@ drc_seed_3,tir_top,final (drc only),,,,,0,,drc on other windows drawn by seed 3 
 drc_seed_4,tir_top,final (drc only),,,,,0,,drc on other windows drawn by seed 4 (188 of 940): PASS
 make_signoff_2,tir_lane,final (whole sign-off),35.8,0.0,11.1,0,0,3317.6,make signoff on a clean clone of eb5f6e5 after three bench checks: SIGNOFF PASS; mutants 28 of 30 and 19 of 20
 make_signoff_2,tir_top,final (whole sign-off),74.7,0.0,10.9,10,0,5729.0,same run: SIGNOFF PASS; mutants 29 of 30 and 19 of 20
+make_signoff_3,tir_lane,final (whole sign-off),35.8,0.0,11.1,0,0,3317.6,make signoff on a clean clone of 8fcc649 with every stage rebuilt: SIGNOFF PASS; GDS sha256 57449c45
+make_signoff_3,tir_top,final (whole sign-off),74.7,0.0,10.9,10,0,5729.0,same run: SIGNOFF PASS; GDS sha256 805ce599 (the top's stream writes time stamps)

@@ -13,13 +13,13 @@ a top (`tir_top`) with eight coefficient banks and a two-clock output FIFO.
 
 ## Targets and results
 
-Figures come from the run `make_signoff_1` in [runs/runs.csv](runs/runs.csv): `make signoff`
-on a clean clone of commit fc6841a, which rebuilt every stage of both levels, ran the sign-off
-command on each and then the own checks. `make_signoff_2`, on a clean clone of eb5f6e5 after
-three checks joined the bench, gave the same figures and verdicts, and the mutant counts of
-the lane below ([runs/make_signoff.rst](runs/make_signoff.rst),
-[runs/own_checks.rst](runs/own_checks.rst)). Memory timing views are typical only, so every
-figure that rests on them is an estimate.
+Figures come from `make signoff` on clean clones, recorded in [runs/runs.csv](runs/runs.csv)
+and [runs/make_signoff.rst](runs/make_signoff.rst): `make_signoff_3` on commit 8fcc649 rebuilt
+every stage of both levels, proved both netlists equal to the RTL, ran the sign-off command on
+each level and the own checks ([runs/own_checks.rst](runs/own_checks.rst)), and passed. The
+earlier runs `make_signoff_1` (fc6841a) and `make_signoff_2` (eb5f6e5) gave the same figures;
+the lane's mutant counts below changed at the second. Memory timing views are typical only, so
+every figure that rests on them is an estimate.
 
 | Target | Specification | Measured |
 |---|---|---|
@@ -49,10 +49,11 @@ The RTL is frozen at commit 9e353ec (`TAPS` = 3). At freeze the lane is 50.652 x
 (5,525 um2, height over width 2.15), sized for 62% at placement, and the top is
 470.016 x 194.400 um (91,371 um2) with 9.0 um channels.
 
-- tir_lane: signed off. The sign-off runs of `make_signoff_1` and `make_signoff_2` gave SIGNOFF PASS (27 checks
+- tir_lane: signed off. The sign-off runs of `make_signoff_1` to `make_signoff_3` gave
+  SIGNOFF PASS (27 checks
   passed, the rest had nothing to judge), on a GDS identical to that of the earlier passing
   run `tir_lane_signoff_5`.
-- tir_top: signed off. The same two runs gave SIGNOFF PASS (30 checks passed; frozen,
+- tir_top: signed off. The same three runs gave SIGNOFF PASS (30 checks passed; frozen,
   antenna, rebuilt and faults had nothing to judge). The `rtl` check cannot pair the sum unit's
   eight stored carries (`u_sum.partial_carry`) on the whole top, though it passes the sum unit
   alone; those eight are listed as not paired, the check then proves every output register
@@ -103,7 +104,7 @@ sign-off command's early checks on both levels.
 own checks on the routed databases, `make lane-equiv` and `make top-equiv` prove each level's
 netlist equal to the RTL, and `make signoff` rebuilds both levels from a clean checkout, runs
 both equivalences, the sign-off command on each level and the own checks (about 55 minutes
-with 8 threads).
+with 8 threads when every stage is rebuilt).
 
 Tools needed: the sign-off command `signoff`, which judges the design and is the project's
 sign-off (only its SIGNOFF PASS counts as signed off); synthesis, place and route, simulation
