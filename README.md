@@ -103,7 +103,7 @@ sign-off command's early checks on both levels.
 (GDS, LEF, Liberty, netlist, SPEF, SDC) under `build/handoff/`, `make checks` runs the project's
 own checks on the routed databases, `make lane-equiv` and `make top-equiv` prove each level's
 netlist equal to the RTL, and `make signoff` rebuilds both levels from a clean checkout, runs
-both equivalences, the sign-off command on each level and the own checks (about 55 minutes
+both equivalences, the sign-off command on each level and the own checks (35 to 55 minutes
 with 8 threads when every stage is rebuilt).
 
 Tools needed: the sign-off command `signoff`, which judges the design and is the project's
