@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 56000
+cells = 38000
 
 [[timing.clock]]
 name = "core_clk"
@@ -32,3 +32,7 @@ top_supply_layer = "M6"
 
 [limits]
 ir_drop_pct = 1.0
+
+[[goal]]
+figure = "die_area_um2"
+max = 5526

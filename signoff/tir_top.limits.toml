@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 32000
+cells = 43000
 
 [[timing.clock]]
 name = "core_clk"
@@ -77,3 +77,7 @@ macro_mw.fakeregfile_128x64 = 6.0
 [[goal]]
 figure = "bench_samples_per_cycle"
 min = 8.0
+
+[[goal]]
+figure = "die_area_um2"
+max = 91372
