@@ -7,7 +7,10 @@ recomputed its budgets, and reported only faults that they could show with a fai
 Rows R1 to R11 come from that review. The plan was then changed in the ways that the review
 asked for, and the changed plan was reviewed again in the same way, which gave rows S1 to S5.
 Rows T1 to T8 are hazards found in the behaviour that the RTL settled, when the
-documents were brought up to the design as built. Every fix below is part of *Caspian-TIR
+documents were brought up to the design as built. T4, T5, T7 and T8 were fixed in the RTL
+after freeze. The changed ring rules and the buffer's overrun check were then reviewed again
+in the same way, from the statement of work and the documents alone, which gave rows U1 to
+U15. Every fix below is part of *Caspian-TIR
 specification*, *Caspian-TIR interface* or *Caspian-TIR integration notes*.
 
 Bench runs are named by their ``+test`` argument. Flow runs are the sign-off command's checks
@@ -187,27 +190,35 @@ and the project's own scripts.
        answered busy, and the go is taken three cycles later and writes the old data register
        to the new word.
      - medium
-     - None in the ring, which has no backpressure. Requests that use one node's channel go
-       3 ring cycles apart or wait for their answers, and a host sends again from the first
-       busy answer.
-     - ``coef`` (bank words streamed 3 ring cycles apart, and sent again from a busy answer)
+     - None in the ring, which has no backpressure. Since the write rules of T5, core-side
+       reads and writes go to a node one at a time, each repeated until it is answered ok or
+       in reset, and only settings are streamed.
+     - ``coef`` (every bank word written one request at a time and read back)
    * - T4
      - A read of a status register answered busy starts a fetch whose value the node holds
        until the next request for it. A host that leaves that busy answer unretried and reads
        the same register much later is answered ok at once with the old value, and can miss
        an overflow that came in between.
      - low
-     - None in the node, where holding the value is what lets a retry succeed. The host sends
-       any other request to the node first when it comes back after a pause.
-     - not run yet
+     - Fixed after RTL freeze. A held value is dropped 255 ring cycles after the read that
+       started its fetch, and by a core or ring reset, so a later read fetches again.
+     - ``ring`` (a shadow coefficient fetched and then changed by an update: read again 239
+       ring cycles after the fetch it returns the held value, 261 cycles after it is answered
+       busy and then returns the new value)
    * - T5
      - A write answered ok in the last ring cycles before a core reset reaches the node can
        be lost in the core, so an ``UPDATE`` or a bank command answered ok never runs.
      - low
-     - None. Settings come back with the replay and coefficients with the reload. The host
-       repeats a command that it sent just before a core reset.
-     - ``reset_core`` (settings read back after the reset). The lost command itself is not
-       provoked.
+     - Fixed after RTL freeze. A core-side write is answered busy and carried to the core, and
+       the same write sent again is answered ok only once the core has carried it out. A core
+       reset that meets such a write marks the node, and the first core-side write after the
+       replay is answered in reset and changes nothing, so the host starts its sequence again
+       (row U1).
+     - ``reset_core`` (an ``UPDATE`` of all lanes and a bank command in each of the last 8 ring
+       cycles before a core reset, 16 resets: every ok answer matches an update or bank write
+       that ran, every in-reset answer one that did not, and no update runs twice; 8 seeds in
+       ``make bench-sweeps``). That a bank write ran exactly once cannot be seen through the
+       ring, since it is idempotent.
    * - T6
      - An arm that falls between the markers of one multiframe makes the leading lanes wait
        a whole multiframe, so an attempt fails and ``ALIGN_FAILS`` counts it although the
@@ -221,22 +232,130 @@ and the project's own scripts.
        read, so the write pointer runs further ahead than the read side's view of it, and one
        overwritten pair can leave the elastic buffer as valid before the overflow flag.
      - low
-     - None in the design. The overflow limit sits one entry above the fill that a drift of
-       one recovered-clock cycle reaches, which holds for any frequency-locked recovered clock;
-       a clock at twice its rate is outside the PHY's specification. The flag, the restart and
-       the realignment still follow.
-     - ``reset_lane`` with ``+seed=4`` (one output group differs from the model); the default
-       seed of the bench does not provoke it
+     - Fixed after RTL freeze. Each entry carries the lap bit of the write pointer, checked
+       against the reading pointer as the entry is read and one cycle later, and the entry
+       leaves the buffer two cycles after its read, with its valid low if either check
+       failed. A failure counts as an overflow, and the specification gives what the lane
+       and the top then do.
+     - ``reset_lane`` (one lane's recovered clock at twice its rate for 8, 16 and 64 cycles in
+       mid-traffic, and 10 missing words: the flag set, the groups lost only from the failed
+       entry's samples on, output back at a multiframe start after one realignment; 24 seeds in
+       ``make bench-sweeps``). The failure recorded at freeze with ``+seed=4`` was not seen again
+       when the bench at freeze was rerun on the frozen buffer, so the fix rests on the
+       reasoning above and on these runs.
    * - T8
      - A core reset whose pin rises for 4 or 5 core cycles and then falls again, so that the
        lanes see the first reset end for 2 or more cycles. Lane 0 answers busy to requests
        taken about 35 and 45 ns into the second reset, where the interface promises in reset
-       from 2 to 3 ``ring_clk`` cycles after the reset reaches the node. The cause has not been
-       traced in the RTL.
+       from 2 to 3 ``ring_clk`` cycles after the reset reaches the node.
      - low
-     - None at RTL freeze. A busy answer changes nothing, like an in-reset answer, and the host
-       sends the request again. The promise of the interface is not met in this case.
-     - ``reset_core`` with ``+core_release=5`` fails (busy answers 34.1 and 44.1 ns into the
-       second reset at the default seed; also seen on 3 seeds with 4 or 5). The default
-       release of 3 pin cycles, which the lanes see as one, passes, as does a second reset 7
-       cycles after the first (no ok answer before the replay ends)
+     - Fixed after RTL freeze. The node's hold request cannot rise again until the echo of
+       the last one has gone, so the ring side saw no hold in between. The core side's
+       pending reset is now synchronized into ``ring_clk`` on its own, and the node answers
+       in reset while it is high.
+     - ``reset_core`` (pin released for 1 to 8, 12, 20 and 40 core cycles between two resets:
+       every answer of every node inside the second reset is in reset, and the first ok comes
+       within the interface's bound; 8 seeds in ``make bench-sweeps``)
+   * - U1
+     - A host writes the bank window and a core reset comes after the node has carried
+       ``BANK_CMD`` to the core but before the repeat is answered ok. The reset clears the
+       window registers and drops the held result, and the repeat after the replay would carry
+       the go again and write zeros to bank 0 word 0.
+     - high
+     - A core reset that meets a core-side write not yet answered ok marks the node. The first
+       request after the replay clears the mark, and a core-side write is then answered in reset
+       and changes nothing, so the host starts the sequence again from ``BANK_ADDR``.
+     - ``reset_core`` (commands against a reset: after an in-reset answer, bank 0 word 0 keeps
+       its value)
+   * - U2
+     - ``UPDATE`` is answered ok, and a core reset that the host's requests do not meet then
+       stops the update with the lanes partly written. With ``CONTROL.run`` clear no reload
+       follows, and ``UPDATE`` and ``STATUS.4`` read as after a good update.
+     - medium
+     - None in the design. The ok answer is true, and a later core reset clears core state as
+       always. The interface states that a host sees such a reset only in in-reset answers or in
+       ``STATUS.6``, and the integration notes list it.
+     - not run
+   * - U3
+     - With held results dropped 31 ring cycles after their transfer, a host that repeats later
+       than that starts a new transfer on every repeat and never gets an ok, and an ``UPDATE``
+       runs again each time.
+     - high
+     - Results are held for 255 ring cycles, and the interface makes a repeat within that time a
+       rule for the host.
+     - ``ring`` (held value at 239 ring cycles, a new fetch at 261)
+   * - U4
+     - A stream of core-side reads to one node starts a new fetch with each read taken 3 cycles
+       after the last, so no read is ever answered ok.
+     - medium
+     - Core-side reads, like core-side writes, go to a node one at a time, and streams carry
+       settings only.
+     - every bench run (reads of core-side registers go one at a time)
+   * - U5
+     - Row T3 and the ``coef`` run still streamed the bank window, which under the new write
+       rules either repeats the go or never gets an ok.
+     - medium
+     - T3 and the bench changed: the window is written one request at a time.
+     - ``coef``
+   * - U6
+     - The interface said that a request 3 cycles after another is taken, and also that any
+       write is refused while a write returns, in the same cycle.
+     - medium
+     - Stated as the node does it: in the third cycle only a core-side write is refused, and a
+       setting write is taken.
+     - not run as a case of its own
+   * - U7
+     - The held value was said to come from the last read answered busy, but a busy read that
+       finds the channel occupied starts no fetch.
+     - low
+     - The value is the one that the read that started the fetch asked for.
+     - not run as a case of its own
+   * - U8
+     - The documents dropped a held value only at a request answered in reset, so a value
+       fetched before a short core reset could be returned after it.
+     - low
+     - The node drops every held result at a core or ring reset, as the interface now says.
+     - not run as a case of its own
+   * - U9
+     - A ring reset during a core-side transfer loses the answer, while the transfer still acts
+       in the core, and the host's repeat after the replay acts again with default settings.
+     - low
+     - Stated in the interface: the host writes the settings again before it repeats a command.
+     - not run
+   * - U10
+     - A repeat of ``UPDATE`` carried just after a core reset with ``CONTROL.run`` set can meet
+       the reload and is rejected, setting ``STATUS.4``.
+     - low
+     - Stated in the interface: the host writes ``UPDATE`` again once the reload has ended.
+     - not run
+   * - U11
+     - The specification said that a lane reset sets the write pointer to zero at once, a jump
+       of several Gray bits that the read side could see as an overflow.
+     - medium
+     - The text now says what the buffer does: the write side freezes its pointer and clears it
+       only once the read side holds, and a lane reset sets no sticky bit.
+     - ``reset_lane`` (lane resets in mid-traffic); that no sticky bit is set is not checked
+   * - U12
+     - The start fill was given as 4 to 6 at the first read, which does not follow from the
+       handshake order.
+     - low
+     - The read side starts at the first seen fill of 4 (5 if the synchronizer steps over 4), a
+       true fill of 5 or 6.
+     - not run as a case of its own
+   * - U13
+     - The second lap check was said to use the read pointer, which has moved on by then.
+     - low
+     - It uses bit 3 of the pointer that read the entry, as the RTL does.
+     - ``reset_lane`` (fast recovered clock for 8, 16 and 64 cycles)
+   * - U14
+     - An entry was given as 25 bits, without its lap bit.
+     - low
+     - 26 bits.
+     - none needed
+   * - U15
+     - The interface gave no outcome for a buffer overflow or underflow.
+     - low
+     - A row under Where requests meet gives the flags, ``lane_ready``, ``ps_valid``, the
+       restart, the missing groups and the possible count in ``ALIGN_FAILS``.
+     - ``reset_lane``
+

@@ -462,7 +462,7 @@ Ring word
      - done, and a read response carries the value
    * - 1
      - busy
-     - nothing done, retry
+     - not done yet, send the same request again
    * - 2
      - in reset
      - the node's core side is in reset, nothing done
@@ -489,25 +489,47 @@ of two requests for one node is the same at the node as at ``ring_in``. The cycl
 from the request that starts the rule.
 
 - A request that the node carries to the core takes its channel. These are a write of a
-  setting or a core-side register answered ok, and a read of a core-side register that starts
-  a fetch. Another such request for the same node sent 1 or 2 cycles later is answered busy
-  and changes nothing, and one sent 3 or more cycles later is taken.
+  setting answered ok, a write of a core-side register that starts a transfer, and a read of
+  a core-side register that starts a fetch. Another such request for the same node sent 1 or
+  2 cycles later is answered busy and changes nothing, and one sent 3 or more cycles later is
+  taken.
 - Reads of settings and constants, writes of constants and every access to an unmapped address
   never need the channel and are answered at once.
+- Every transfer returns in exactly the third cycle after the request that started it.
 - A fetch is served in the core, and from the fourth cycle after the fetching request the
   node holds the value until the next request for that node, which drops it. If that request
   is a read of the same address, it is answered ok with the value. A write or a read of
-  another address sent in the third cycle drops the value as well. A host that waits for the
-  busy answer before it retries therefore needs exactly two requests for a core-side
-  register.
+  another address sent in the third cycle drops the value as well.
+- A write of a core-side register is answered busy and carried to the core, where it acts
+  once. From the fourth cycle after that request the node holds the fact that the core
+  carried it out, and the next request for that node drops it. If that request is the same
+  write (same address and data), it is answered ok and is not carried to the core again. A
+  write of a core-side register sent in the third cycle is answered busy and changes
+  nothing. A write of a setting in that cycle is taken.
+- A held value or a held write is dropped 255 cycles after the request that started its
+  transfer, and by a core or ring reset. A later read fetches again, and a later write acts
+  again. The host repeats a core-side request within 255 cycles of the first, or it never
+  gets an ok.
+- A core reset that meets a core-side write that has not been answered ok (in its transfer,
+  or held as carried out) marks the node. The first request for the node after its replay
+  clears the mark, and if it is a write of a core-side register, it is answered in reset and
+  changes nothing. The reset cleared what the write relied on (the bank window registers,
+  for example), so the host starts its sequence again rather than repeat the write.
+- A host that waits for the busy answer before it sends again therefore needs exactly two
+  requests for a core-side register, read or write. An ok answer to a write means that the
+  core has carried it out, and an in-reset answer means that a core reset came, whatever an
+  earlier transfer did.
 - After a write of a setting answered ok, a read of that setting returns the new value from the
   next cycle on. The working copy in the core takes the value at the fifth ``core_clk`` edge
   after the ``ring_clk`` edge that took the write.
 
 A host that streams requests to one node without waiting for their answers checks every
 answer. A request taken after a busy one has overtaken it, so the host sends again from the
-first busy request. Writes to one node 3 cycles apart are all taken while no fetch is
-outstanding.
+first busy request. Writes of settings to one node 3 cycles apart are all taken while no
+fetch is outstanding. A busy answer to a core-side request can mean that its transfer is on
+its way, so the host sends core-side reads and writes to a node one at a time: it repeats
+each, with no other request to that node in between, until the answer is ok or in reset.
+Streams to one node carry settings and reads of settings only.
 
 Node rules
 ~~~~~~~~~~
@@ -523,17 +545,26 @@ Each node answers the requests for it by the first rule that applies.
      - Effect
    * - any, the node's core side in reset or its channel still held
      - in reset
-     - none
+     - none, and the held value or write is dropped
    * - any, the node's settings replay not finished
      - busy
      - none
+   * - write of a core-side register, the node marked by a core reset
+     - in reset
+     - none, and the mark is cleared
    * - write of a setting, channel idle
      - ok
      - master copy written (bits outside its width read 0), the write is carried to the core
-   * - write of a core-side register, channel idle
+   * - write of a core-side register, the same write held as carried out
      - ok
+     - none
+   * - write of a core-side register, channel idle and no core-side write returning
+     - busy
      - the write is carried to the core, where a read-only register ignores it
-   * - write of a setting or a core-side register, channel occupied
+   * - write of a setting, channel occupied
+     - busy
+     - none
+   * - write of a core-side register, channel occupied or a core-side write returning
      - busy
      - none
    * - write of a constant or of an unmapped address
@@ -555,11 +586,10 @@ Each node answers the requests for it by the first rule that applies.
      - ok
      - data 0
 
-Every request for a node drops the value held there, after the rule above has used it. The
-held value is the register's value in the core cycle that served the fetch, which came from
-the last read of that address answered busy. A host that comes back to a core-side register
-after a pause, having left a busy answer unretried, sends any other request to that node
-first, so that it gets a fresh value.
+Every request for a node drops the value or write held there, and the mark of a core reset
+once the replay has ended, after the rule above has used them. The held value is the
+register's value in the core cycle that served the fetch, which the read that started the
+fetch asked for, at most 255 ring cycles before the ok answer.
 
 The channel holds one transaction at a time, and a write is applied in the core before the
 node takes another transaction, so a read that follows a write to the same node sees the
@@ -745,9 +775,17 @@ Lane registers (hop ``k+1``)
      - ``r`` = 0 to 11, same layout, shadow set
 
 The coefficient registers have no reset and hold no defined value until the first update.
-With the top's release timing ``DESKEW`` reads 5 to 29. ``MF_LEN`` values outside its legal
-range are stored and not supported. Addresses 0x01C to 0x01F and 0x02C to 0x02F, like every
-address not listed, are unmapped.
+With the top's release timing ``DESKEW`` reads 5 to 29. Addresses 0x01C to 0x01F and 0x02C to
+0x02F, like every address not listed, are unmapped.
+
+A value of ``MF_LEN`` outside its legal range is a host error. It is stored as written, and
+the lane checks its markers against it as against a legal value: once aligned, it expects
+each marker exactly ``MF_LEN`` samples after the previous one. Markers come with receive
+words and so fall on even samples, so with an odd ``MF_LEN`` no marker falls on a boundary
+after the first. After each alignment such a lane stays aligned from its marker sample up to
+the first marker or boundary that disagrees, which is the shorter of ``MF_LEN`` and the
+marker spacing. It then sets ``STATUS.4`` and drops its aligned state, and the top realigns.
+Only the whole groups in that span reach the acquisition port.
 
 Bank window
 -----------
@@ -854,6 +892,14 @@ Where requests meet
        whose fourth cycle finds fewer than 3 free words, as the write side counts them, is
        dropped whole and counted. The next group that finds room is written whole, with
        ``acq_first`` on its first word. Words are never lost from inside a group.
+   * - recovered clock that runs fast or slow beyond one cycle of drift
+     - The lane's buffer overflows or underflows, and an overwritten entry is never passed
+       on. ``STATUS.2`` or ``STATUS.3`` of the lane is set, ``lane_ready`` and the lane's
+       ``ps_valid`` fall, and the buffer restarts as after a reset. The top writes no group
+       that holds a sample from the failed entry on, re-arms once every lane is ready, and
+       output resumes with the first whole group of a multiframe after the new alignment.
+       The groups in between are missing and not counted, and ``ALIGN_FAILS`` may count one
+       attempt.
    * - acquisition reset during backpressure
      - The FIFO is flushed with the partial group, and groups are dropped and counted until
        the write side's hold ends.
@@ -864,9 +910,27 @@ Where requests meet
    * - two requests for one node that both need the channel, 1 or 2 cycles apart
      - The second is answered busy and changes nothing. A later request that is taken has
        overtaken it.
-   * - request answered ok just before a core reset
-     - A transfer taken in the last few ring cycles before the node answers in reset can be
-       lost in the core. Settings come back with the replay, and a command must be sent again.
+   * - write answered ok, and a core reset
+     - A write of a core-side register is answered ok only after the core has carried it
+       out, so no ok answer is lost. A setting written just before a core reset comes back
+       with the replay. A core-side write whose transfer or held result meets the reset is
+       answered in reset while the reset lasts and once more after the replay, and the host
+       starts its sequence again.
+   * - read or write answered busy and left without a repeat
+     - The node drops the held result at the next request for it, or 255 ring cycles after
+       the transfer started. A later read fetches a current value, and a later write acts
+       again.
+   * - core reset after a core-side write was answered ok
+     - The write acted, and the reset then clears the core state as always (an update
+       stops, the bank window registers clear). A host sees the reset only in in-reset
+       answers, which come for 2 to 3 ring cycles after the reset reaches the node, or in
+       ``STATUS.6``, which is low until the replay ends.
+   * - ring reset during a core-side transfer
+     - The answer is lost, and the transfer still acts in the core. Settings return to their
+       defaults, so the host writes them again before it repeats a command.
+   * - repeat of ``UPDATE`` carried just after a core reset with ``CONTROL.run`` set
+     - The reload that follows the reset may be running. The update is then rejected and
+       sets ``STATUS.4``, and the host writes ``UPDATE`` again once the reload has ended.
    * - write of ``OFFSET`` while aligned
      - The new offset applies from a sample that the write does not define.
    * - write of ``MF_LEN`` while aligned
@@ -916,9 +980,12 @@ released is free.
      - The core domain of the top and all lanes is held and the FIFO is flushed.
        ``acq_valid`` falls within 6 ``acq_clk`` cycles. Every node answers in reset from 2 to
        3 ``ring_clk`` cycles after the reset reaches it, a few ``core_clk`` cycles after the pin
-       falls.
+       falls. This holds too for a reset that comes back while the node is still ending the
+       previous one or replaying.
      - Nodes answer in reset until 2 to 3 ``ring_clk`` cycles after the reset has ended at the
-       node, then busy for their replay (7 ring cycles in a lane, 50 in the top). The top then
+       node and its hold handshake has closed (up to 6 ``core_clk`` cycles), then busy for
+       their replay (7 ring cycles in a lane, 50 in the top). A reset that comes back within
+       that time holds the node in reset again at once. The top then
        reloads the coefficients if ``CONTROL.run`` is set and arms alignment. ``acq_valid``
        stays low until the first whole group written after that.
    * - ``rst_ring_n``

@@ -26,8 +26,14 @@ Levels
 The lane is hardened once and placed eight times. The top instantiates it with no parameter
 override, so the tap count of the polyphase branches is the package constant ``TAPS``, and
 it is 3. At the first synthesis the lane came to 13,310 cells with two taps and about 19,200
-with three. Three taps bring the lane nearest its planned size, and they add image rejection
-without changing the throughput.
+with three. Three taps bring the lane nearest its first planned size of 28,000, and they add
+image rejection without changing the throughput.
+
+The first plan of 28,000 cells a lane and 16,000 at the top was corrected at RTL freeze to
+the measured sizes. The function is complete, so nothing was padded or cut. The figures
+below are from the sign-off runs of ``make_signoff_3`` (commit 8fcc649). The whole engine
+places about 207,000 cells (eight lanes of 20,912 and the top's 39,912, taps and fill
+apart), against the first estimate of about 240,000.
 
 .. list-table::
    :header-rows: 1
@@ -41,15 +47,21 @@ without changing the throughput.
    * - lane partition
      - ``tir_lane``
      - ``u_lane_0`` to ``u_lane_7``
-     - 28,000 cells
-     - about 19,200 cells synthesized and 20,000 placed, at ``TAPS = 3``
+     - 19,000 cells (first plan 28,000)
+     - 18,905 cells synthesized and 20,912 placed, at ``TAPS = 3``
    * - top
      - ``tir_top``
      - 1
-     - 16,000 cells
-     - about 21,400 cells synthesized, the ten memories included, plus the eight lanes
+     - 21,400 cells with its 18 macros (first plan 16,000)
+     - 21,390 cells synthesized with the ten memories and the eight lanes counted as cells,
+       39,912 placed
 
-The planned sizes overestimated the lane and underestimated the top. The top's room went to
+The locked cell limit of each level is a ceiling of twice its planned size (38,000 for the
+lane, 43,000 for the top), because synthesis settings alone move the count by half. The
+outlines at RTL freeze are locked as goals on die area: 5,526 um2 for the lane (50.652 x
+109.080 um) and 91,372 um2 for the top (470.016 x 194.400 um).
+
+The first plan overestimated the lane and underestimated the top. The top's room went to
 these parts:
 
 - the estimator, with 16 accumulators and 16 results of 40 bits (1,280 flops) and a line of
@@ -195,7 +207,8 @@ registered at the lane pin, ``core_rst`` and ``ring_rst`` included.
 Elastic buffer
 ~~~~~~~~~~~~~~
 
-An entry holds one receive word, which is two samples and the marker flag (25 bits). The
+An entry holds one receive word, which is two samples and the marker flag, and the lap bit
+described below (26 bits). The
 write side writes an entry on every ``rx_valid`` at the ``lane_rclk`` rate. Its Gray-coded
 write pointer (4 bits) is synchronized into ``core_clk``. The read side starts when it sees
 4 to 6 entries, and from then on reads one entry every second core cycle whatever the
@@ -207,8 +220,9 @@ recovered-clock cycle of drift, and never the timing of the samples at the read 
 read pointer never crosses into ``lane_rclk``, so both limits are judged on the read side, on
 the seen fill (the synchronized write pointer minus the read pointer) at each read.
 
-- The synchronized pointer is one or two writes late, so the true fill at the first read is 4
-  to 6 entries.
+- The synchronized pointer is one or two writes late. The read side is released before the
+  writer has written two entries, so it starts at the first seen fill of 4 (5 if the
+  synchronizer steps over 4), and the true fill at the first read is 5 or 6 entries.
 - In steady operation the seen fill at a read is 4, and one recovered-clock cycle of drift in
   either direction moves it to 3 or 5.
 - Seen fills of 1 to 6 are accepted. A seen fill of 7 is the first that can hide an
@@ -217,14 +231,40 @@ the seen fill (the synchronized write pointer minus the read pointer) at each re
 - The read side starts only at a seen fill of 4 to 6, so a buffer that is already too full
   when it comes out of reset does not start.
 
+The seen fill lags the writer by up to two writes, so a recovered clock that runs fast (a
+PHY's clock can run at up to twice its rate for a few tens of cycles while its CDR relocks)
+can overwrite an unread entry while the seen fill still shows 5 or 6. Each entry therefore
+also holds the lap bit of the write pointer that wrote it (bit 3), and the read side checks
+it twice against bit 3 of the read pointer that read the entry: as the entry is read, and
+one cycle later, when a write that raced the read has settled. An entry that fails either check was
+overwritten, and it counts as an overflow. The entry is passed on two cycles after its read,
+with ``running`` low if it failed, so an overwritten entry never leaves the buffer as valid.
+A false alarm needs a full buffer, which is itself an overflow.
+
 Overflow and underflow are sticky status bits, cleared by a ring write of 1 or by a core
-reset. Either one drops the aligned state and restarts the buffer as a reset does.
+reset. Either one stops the read side at once and restarts the buffer as a reset does:
+
+- The entry that failed and every later one are not passed on, so ``lane_ready`` and the
+  deskew unit's input valid fall from the entry that failed.
+- The read side raises its request. Both pointers return to zero, the words in the buffer
+  and every word that arrives until the write side's hold ends are dropped, and reading
+  starts again at a seen fill of 4 or 5.
+- The lane's aligned state drops, so ``ps_valid`` falls and the top writes no group that
+  holds a sample from the failed entry on. The samples that were still in the deskew line
+  are lost with it.
+- Once every lane is ready again the top re-arms, and output resumes with the first whole
+  group of a multiframe after the new alignment. Every group in between is missing from
+  the port and is not counted in ``GROUP_DROPS``. The re-arm can fall between the lanes'
+  markers, so ``ALIGN_FAILS`` may count one failed attempt.
 
 The two sides are reset together by a handshake. Each side raises a request level on its own
 reset, and the read side also on an overflow or underflow, and each side echoes the other's
-request back. A side holds its pointer at zero while it sees its own request, the other
-side's request or the echo of its own. Both pointers are therefore zero before either moves
-again, however short the reset was. ``lane_ready`` is high while the buffer is running and
+request back. A side stops while it sees its own request, the other side's request or the
+echo of its own. The read side clears its pointer at once. The write side freezes its Gray
+pointer and clears it only once it sees the read side's request or the echo of its own,
+when the read side is known to hold, because a jump to zero is not a Gray step. Both
+pointers are therefore zero before either moves again, however short the reset was, and a
+lane reset sets no sticky bit. ``lane_ready`` is high while the buffer is running and
 the lane's settings have been replayed.
 
 Deskew and alignment
@@ -677,6 +717,13 @@ figures below are those of the first floorplan, sized from the scan netlist at `
      - 50.652 x 109.080 um
    * - utilization after placement, with the buffers that placement adds
      - 62.8%
+
+The die was frozen at this size at RTL freeze. The changes after freeze (the buffer's
+overrun check and the ring node's write rules) added about 2% of cell area, which would have
+put the placed utilization at 64.5% on the first core. The core was therefore widened inside
+the frozen die, to 49.572 x 108.000 um (918 sites by 400 rows) with 0.54 um between die and
+core, which brings the placed utilization back to about 62%. The pins stay on the die edge,
+and the 0.54 um margin still keeps cells clear of the top's channels.
 
 The PHY pins (``lane_rclk``, ``rst_lane_n``, ``rx_*``, 28 pins) are on the south edge and all
 others (362 pins) on the north edge, on M5. At two M5 tracks (0.096 um) a pin the north pins

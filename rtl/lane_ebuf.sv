@@ -45,7 +45,7 @@ module lane_ebuf
   endfunction
 
   // WRITE SIDE
-  logic [24:0]      entries [ENTRIES];
+  logic [25:0]      entries [ENTRIES];   // lap, marker, later sample, earlier sample
   logic [PTR_W-1:0] write_pointer;
   logic [PTR_W-1:0] write_pointer_next;
   logic [PTR_W-1:0] write_gray;
@@ -68,7 +68,7 @@ module lane_ebuf
 
   always_ff @(posedge lane_rclk) begin
     if (write_now) begin
-      entries[write_pointer[2:0]] <= {wr_marker, wr_data};
+      entries[write_pointer[2:0]] <= {write_pointer[3], wr_marker, wr_data};
     end
   end
 
@@ -102,28 +102,36 @@ module lane_ebuf
   logic             read_now;
   logic             overflow_now;
   logic             underflow_now;
+  logic             read_running;      // reading at the fixed rate
+  logic             read_upper;
+  logic [25:0]      read_entry;
+  logic [PTR_W-1:0] read_last;         // the pointer that read read_entry
+  logic             lap_again;         // the entry's lap one cycle after the read
+  logic             overrun_now;
+  logic             held_running;
+  logic             held_upper;
 
   assign read_hold = core_rst | core_request | core_sees_lane | core_echo;
   assign read_fill = gray_to_binary(write_gray_seen) - read_pointer;
-  assign start_now = !running & !read_hold & (read_fill >= START_FILL) & (read_fill < OVERFLOW_FILL);
-  assign read_now = running ? rd_upper : start_now;
-  assign overflow_now = running & rd_upper & !read_hold & (read_fill >= OVERFLOW_FILL) & (read_fill < NEGATIVE_FILL);
-  assign underflow_now = running & rd_upper & !read_hold & ((read_fill == '0) | (read_fill >= NEGATIVE_FILL));
+  assign start_now = !read_running & !read_hold & (read_fill >= START_FILL) & (read_fill < OVERFLOW_FILL);
+  assign read_now = read_running ? read_upper : start_now;
+  assign overflow_now = (read_running & read_upper & !read_hold & (read_fill >= OVERFLOW_FILL) & (read_fill < NEGATIVE_FILL)) | overrun_now;
+  assign underflow_now = read_running & read_upper & !read_hold & ((read_fill == '0) | (read_fill >= NEGATIVE_FILL));
 
   always_ff @(posedge core_clk) begin
     if (read_hold | overflow_now | underflow_now) begin
-      running <= 1'b0;
+      read_running <= 1'b0;
     end else if (start_now) begin
-      running <= 1'b1;
+      read_running <= 1'b1;
     end
   end
 
   // one read every second cycle from the start, whatever the pointers say
   always_ff @(posedge core_clk) begin
     if (read_hold | overflow_now | underflow_now) begin
-      rd_upper <= 1'b0;
-    end else if (running | start_now) begin
-      rd_upper <= !read_now;
+      read_upper <= 1'b0;
+    end else if (read_running | start_now) begin
+      read_upper <= !read_now;
     end
   end
 
@@ -137,7 +145,43 @@ module lane_ebuf
 
   always_ff @(posedge core_clk) begin
     if (read_now) begin
-      rd_entry <= entries[read_pointer[2:0]];
+      read_entry <= entries[read_pointer[2:0]];
+    end
+  end
+
+  // OVERRUN CHECK
+  // The seen fill lags the writer, so a writer that runs fast can overwrite an entry before
+  // the fill shows it. Every entry carries the lap of the write pointer that wrote it. The
+  // lap is read with the entry and once more one cycle later, when a write that raced the
+  // read has settled, and the entry is passed on only if both equal the read pointer's lap.
+  // Reads come every second cycle, so the cycle after a read has read_upper low and the
+  // check falls in the next, with read_upper high.
+  assign read_last = read_pointer - 1'b1;
+
+  always_ff @(posedge core_clk) begin
+    if (read_running & !read_upper) begin
+      lap_again <= entries[read_last[2:0]][25];
+    end
+  end
+
+  assign overrun_now = read_upper & held_running & !read_hold & ((read_entry[25] != read_last[3]) | (lap_again != read_last[3]));
+
+  // OUTPUT STAGES
+  // Two cycles behind the read, so that an entry that fails the check never leaves as valid.
+  // The entry is copied once, at the end of its check, and serves both of its samples.
+  always_ff @(posedge core_clk) begin
+    held_running <= read_running & !read_hold & !overrun_now;
+    held_upper <= read_upper;
+  end
+
+  always_ff @(posedge core_clk) begin
+    running <= held_running & !overrun_now;
+    rd_upper <= held_upper;
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (read_upper) begin
+      rd_entry <= read_entry[24:0];
     end
   end
 

@@ -89,7 +89,9 @@ module tir_ring_node
 
   logic [3:0]              status;
   logic [31:0]             read_data;
-  logic                    write_accept;     // a ring write that goes to the core
+  logic                    write_accept;     // a setting write, answered ok and carried to the core
+  logic                    write_issue;      // a core-side write, answered busy and carried to the core
+  logic                    write_repeat;     // the same write again, once the core has carried it out
   logic                    fetch_issue;
   logic [RING_W-1:0]       response;
   logic [RING_W-1:0]       forward;
@@ -97,6 +99,7 @@ module tir_ring_node
   logic                    request_toggle;
   logic                    ack_seen;         // ack_toggle in ring_clk
   logic                    hold_seen;        // hold_request in ring_clk
+  logic                    pending_seen;     // hold_pending in ring_clk
   logic                    hold_echo;
   logic                    core_held;
   logic                    channel_idle;
@@ -104,6 +107,12 @@ module tir_ring_node
   logic                    fetch_done;
   logic                    held_valid;
   logic                    drop_held;
+  logic                    writing;
+  logic                    write_done;
+  logic                    done_valid;       // the core carried out the write in the channel
+  logic [7:0]              result_age;       // ring cycles since the transfer was sent
+  logic                    result_live;
+  logic                    write_lost;       // a core reset met a core-side write not yet answered ok
   logic                    replay_pending;
   logic [INDEX_BITS-1:0]   replay_index;
   logic                    replay_step;
@@ -126,6 +135,7 @@ module tir_ring_node
   logic                    ack_toggle;
   logic                    capture;
   logic                    action;           // the captured transfer is carried out
+  logic                    core_done;        // the last transfer was carried out, not dropped by a hold
   logic                    core_write;
   logic                    core_last;
   logic [ADDRESS_BITS-1:0] core_address;
@@ -184,30 +194,43 @@ module tir_ring_node
   end
 
   // REQUEST DECISION
-  assign core_held = hold_seen | hold_echo;
+  // The node also answers in reset while the core side is in a reset that it has not yet
+  // announced, which covers a core reset that comes back before the last hold has ended.
+  assign core_held = hold_seen | hold_echo | pending_seen;
   assign channel_idle = (request_toggle == ack_seen);
+  assign result_live = (result_age != '1);
+  assign write_repeat = done_valid & result_live & channel_write & (in_address == 10'(channel_address)) & (in_data == channel_data);
 
+  // A core-side write is answered ok only when it is sent again after the core has carried
+  // it out. While the write that started it is still closing, a repeat is answered busy and
+  // not sent, so a command never runs twice for one ok.
   always_comb begin
     status = RING_ST_OK;
     read_data = '0;
     write_accept = 1'b0;
+    write_issue = 1'b0;
     fetch_issue = 1'b0;
     if (core_held) begin
       status = RING_ST_IN_RESET;
     end else if (replay_pending) begin
       status = RING_ST_BUSY;
+    end else if (write_lost & in_write & core_hit & !(|setting_hit)) begin
+      status = RING_ST_IN_RESET;
     end else if (in_write) begin
-      if (|(setting_hit & writable) | core_hit) begin
+      if (|(setting_hit & writable)) begin
         if (channel_idle) begin
           write_accept = in_target;
         end else begin
           status = RING_ST_BUSY;
         end
+      end else if (core_hit & !write_repeat) begin
+        status = RING_ST_BUSY;
+        write_issue = in_target & channel_idle & !writing;
       end
     end else if (|setting_hit) begin
       read_data = setting_read;
     end else if (core_hit) begin
-      if (held_valid & (in_address == 10'(channel_address))) begin
+      if (held_valid & result_live & (in_address == 10'(channel_address))) begin
         read_data = channel_data;
       end else begin
         status = RING_ST_BUSY;
@@ -266,8 +289,9 @@ module tir_ring_node
   end
 
   // CHANNEL, RING SIDE
-  assign send = write_accept | fetch_issue | replay_issue;
+  assign send = write_accept | write_issue | fetch_issue | replay_issue;
   assign fetch_done = fetching & channel_idle & !core_held;
+  assign write_done = writing & channel_idle & !core_held;
 
   always_ff @(posedge ring_clk) begin
     if (send) begin
@@ -282,7 +306,7 @@ module tir_ring_node
   always_ff @(posedge ring_clk) begin
     if (replay_issue) begin
       channel_data <= replay_value;
-    end else if (write_accept) begin
+    end else if (write_accept | write_issue) begin
       channel_data <= in_data;
     end else if (fetch_done) begin
       channel_data <= core_data;
@@ -320,15 +344,63 @@ module tir_ring_node
     end
   end
 
+  always_ff @(posedge ring_clk) begin
+    if (ring_rst | core_held) begin
+      writing <= 1'b0;
+    end else if (write_issue) begin
+      writing <= 1'b1;
+    end else if (channel_idle) begin
+      writing <= 1'b0;
+    end
+  end
+
+  // A result is kept for 255 ring cycles after its transfer was sent, so that a host that
+  // comes back much later gets a new fetch or a new write.
+  always_ff @(posedge ring_clk) begin
+    if (ring_rst) begin
+      result_age <= '1;
+    end else if (send) begin
+      result_age <= '0;
+    end else if (result_live) begin
+      result_age <= result_age + 1'b1;
+    end
+  end
+
+  // core_done is taken only once the acknowledge has returned, and it changes only with the
+  // acknowledge or while the channel is busy.
   assign drop_held = in_target & (in_write | (in_address != 10'(channel_address)));
 
   always_ff @(posedge ring_clk) begin
     if (ring_rst | core_held) begin
       held_valid <= 1'b0;
     end else if (fetch_done) begin
-      held_valid <= !drop_held;
+      held_valid <= core_done & !drop_held;
     end else if (in_target) begin
       held_valid <= 1'b0;
+    end
+  end
+
+  // The repeat of a core-side write that a core reset met is answered in reset once, after the
+  // replay, and not carried out: the reset cleared what the write relied on, so the host must
+  // start its sequence again. The first request for the node after the replay clears the
+  // flag, whatever it is.
+  always_ff @(posedge ring_clk) begin
+    if (ring_rst) begin
+      write_lost <= 1'b0;
+    end else if (core_held & (writing | done_valid)) begin
+      write_lost <= 1'b1;
+    end else if (in_target & !replay_pending) begin
+      write_lost <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge ring_clk) begin
+    if (ring_rst | core_held) begin
+      done_valid <= 1'b0;
+    end else if (write_done) begin
+      done_valid <= core_done & !in_target;
+    end else if (in_target) begin
+      done_valid <= 1'b0;
     end
   end
 
@@ -372,6 +444,18 @@ module tir_ring_node
       action <= 1'b0;
     end else begin
       action <= capture;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (core_hold) begin
+      if (request_seen != ack_toggle) begin
+        core_done <= 1'b0;
+      end
+    end else if (capture) begin
+      core_done <= 1'b0;
+    end else if (action) begin
+      core_done <= 1'b1;
     end
   end
 
@@ -462,6 +546,12 @@ module tir_ring_node
     .clk (ring_clk),
     .d   (hold_request),
     .q   (hold_seen)
+  );
+
+  tir_sync u_pending_sync (
+    .clk (ring_clk),
+    .d   (hold_pending),
+    .q   (pending_seen)
   );
 
 endmodule

@@ -60,14 +60,14 @@ reason = "the elastic buffer's reset handshake: each side's reset request is syn
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ring.u_node.request_toggle", "u_ring.u_node.ack_toggle", "u_ring.u_node.hold_request", "u_ring.u_node.hold_echo"]
-reason = "the ring node's channel between ring_clk and core_clk: request and acknowledge toggles, and the core reset's hold request and its echo"
+from = ["u_ring.u_node.request_toggle", "u_ring.u_node.ack_toggle", "u_ring.u_node.hold_request", "u_ring.u_node.hold_echo", "u_ring.u_node.hold_pending"]
+reason = "the ring node's channel between ring_clk and core_clk: request and acknowledge toggles, the core reset's hold request and its echo, and the core side's reset that is not yet announced"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_ebuf.entries"]
-to = ["u_ebuf.rd_entry"]
-reason = "elastic-buffer words, read only once the synchronized write pointer shows four entries, and then at the fixed rate two entries behind the writer"
+to = ["u_ebuf.read_entry", "u_ebuf.lap_again"]
+reason = "elastic-buffer words, read only once the synchronized write pointer shows four entries, and then at the fixed rate two entries behind the writer; the lap bit is read again one cycle later, after a write that raced the read has settled, so that an overwritten entry is never passed on"
 
 [[crossing]]
 scheme = "qualified"
@@ -77,9 +77,16 @@ reason = "the ring node's transaction word, held from the request toggle until t
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_ring.u_node.core_data"]
-to = ["u_ring.u_node.channel_data"]
-reason = "read data fetched in core_clk, held until the next request, and taken in ring_clk once the synchronized acknowledge toggle matches the request"
+from = ["u_ring.u_node.core_data", "u_ring.u_node.core_done"]
+to = ["u_ring.u_node.channel_data", "u_ring.u_node.held_valid", "u_ring.u_node.done_valid"]
+reason = "read data fetched in core_clk and the flag that the transfer was carried out, both changed only with the acknowledge toggle or while the channel is busy, held until the next request, and taken in ring_clk once the synchronized acknowledge toggle matches the request"
+
+# A bench whose design is the lane itself, for inputs that the top never gives and outputs that
+# it does not show: late releases, the restart after an underflow, and lane_ready after a replay.
+[[extra_bench]]
+top = "tir_lane_tb"
+files = ["tb/tir_lane_tb.sv"]
+plusargs = ["+seed=1", "+seed=2"]
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -57,8 +57,8 @@ reason = "the output FIFO's flush handshake: the write side's hold and the read 
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ring.u_node.request_toggle", "u_ring.u_node.ack_toggle", "u_ring.u_node.hold_request", "u_ring.u_node.hold_echo"]
-reason = "the top ring node's channel between ring_clk and core_clk: request and acknowledge toggles, and the core reset's hold request and its echo"
+from = ["u_ring.u_node.request_toggle", "u_ring.u_node.ack_toggle", "u_ring.u_node.hold_request", "u_ring.u_node.hold_echo", "u_ring.u_node.hold_pending"]
+reason = "the top ring node's channel between ring_clk and core_clk: request and acknowledge toggles, the core reset's hold request and its echo, and the core side's reset that is not yet announced"
 
 [[crossing]]
 scheme = "qualified"
@@ -68,9 +68,9 @@ reason = "the top ring node's transaction word, held from the request toggle unt
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_ring.u_node.core_data"]
-to = ["u_ring.u_node.channel_data"]
-reason = "read data fetched in core_clk, held until the next request, and taken in ring_clk once the synchronized acknowledge toggle matches the request"
+from = ["u_ring.u_node.core_data", "u_ring.u_node.core_done"]
+to = ["u_ring.u_node.channel_data", "u_ring.u_node.held_valid", "u_ring.u_node.done_valid"]
+reason = "read data fetched in core_clk and the flag that the transfer was carried out, both changed only with the acknowledge toggle or while the channel is busy, held until the next request, and taken in ring_clk once the synchronized acknowledge toggle matches the request"
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -146,6 +146,13 @@ package tir_model_pkg;
     longint unchecked_groups;
     string error_text;
 
+    // RESTART OF THE OUTPUT AFTER A LANE LOSES ITS BUFFER
+    bit restart_expected;
+    longint restart_from;                       // first sample index that may be lost
+    longint resume_from;
+    longint resume_by;
+    longint restart_gap_index;                  // first group that went missing
+
     // ESTIMATOR RESULTS
     longint est_gain [LANES];
     longint est_phase [LANES];
@@ -177,6 +184,7 @@ package tir_model_pkg;
       swaps = 0;
       tolerate_until = 0;
       unchecked_groups = 0;
+      restart_expected = 0;
       flush_cache();
     endfunction
 
@@ -435,6 +443,36 @@ package tir_model_pkg;
       return 0;
     endfunction
 
+    // The next gap must start at a group that holds restart_from or a later sample, and output
+    // must come back with the first group of a multiframe from resume_from to resume_by.
+    function void expect_restart(longint from, longint earliest, longint latest);
+      restart_expected = 1;
+      restart_from = from;
+      resume_from = earliest;
+      resume_by = latest;
+    endfunction
+
+    function bit restart_fits(longint found);
+      restart_expected = 0;
+      restart_gap_index = next_index;
+      if (next_index + GROUP_CYCLES <= restart_from) begin
+        error_text = $sformatf("group at sample index %0d missing, but only groups that reach sample index %0d may be lost",
+                               next_index, restart_from);
+        return 0;
+      end
+      if (!is_marker(found)) begin
+        error_text = $sformatf("output resumed at sample index %0d, %0d samples into a multiframe", found,
+                               floor_mod(found, mf_len));
+        return 0;
+      end
+      if (found < resume_from || found > resume_by) begin
+        error_text = $sformatf("output resumed at sample index %0d, expected a multiframe start from %0d to %0d", found,
+                               resume_from, resume_by);
+        return 0;
+      end
+      return 1;
+    endfunction
+
     // Checks one received group against the sample indexes up to high, the newest that can
     // have reached the output. Returns 0 with error_text set on a mismatch.
     function bit check_group(group_t seen, longint high);
@@ -475,6 +513,9 @@ package tir_model_pkg;
         return 1;
       end
       if (gap_allowed && search(seen, next_index + GROUP_CYCLES, high, found)) begin
+        if (restart_expected && !restart_fits(found)) begin
+          return 0;
+        end
         if (gap_is_drop) begin
           drop_groups += (found - next_index) / GROUP_CYCLES;
         end else begin
@@ -491,7 +532,9 @@ package tir_model_pkg;
     endfunction
 
     // A group cut short by a reset: the words that did arrive must be those expected.
-    function bit check_partial(group_t seen, int words);
+    // Output that resumed inside an allowed gap can be cut by a reset before its first whole
+    // group, so the partial group may start later than the next index expected.
+    function bit check_partial(group_t seen, int words, longint high);
       if (!locked) begin
         return 1;
       end
@@ -500,6 +543,13 @@ package tir_model_pkg;
       end
       if (pending_mask != '0 && group_matches(seen, next_index, pending_mask, words)) begin
         return 1;
+      end
+      if (gap_allowed) begin
+        for (longint i = next_index + GROUP_CYCLES; i <= high; i += GROUP_CYCLES) begin
+          if (group_matches(seen, i, '0, words)) begin
+            return 1;
+          end
+        end
       end
       error_text = $sformatf("partial group of %0d words: %s", words, describe_mismatch(seen, next_index));
       return 0;

@@ -72,7 +72,7 @@ module tir_tb;
   int acq_period_ps = 1176;
   int ring_period_ps = 10000;
   int max_errors = 5;
-  longint watchdog_cycles = 100000;
+  longint watchdog_cycles = 200000;
   int errors = 0;
   bit clocks_on = 0;
   bit ended = 0;
@@ -587,21 +587,52 @@ module tir_tb;
     return address >= TOP_UPDATE;
   endfunction
 
+  function automatic bit lane_core_side(logic [9:0] address);
+    return address == LANE_STATUS || address == LANE_DESKEW ||
+           (address >= LANE_COEF_ACTIVE && address < LANE_COEF_ACTIVE + 10'(COEFS / 2)) ||
+           (address >= LANE_COEF_SHADOW && address < LANE_COEF_SHADOW + 10'(COEFS / 2));
+  endfunction
+
+  function automatic bit ring_retryable(int status);
+    return status == RING_ST_BUSY || (ring_retry_reset && (status == RING_ST_IN_RESET || status == RING_LOST));
+  endfunction
+
+  // A core-side write is sent again in the fourth ring cycle, when the node already holds it as
+  // carried out, and after that once per answer until one is ok. The node drops a held write at
+  // the next request for it, and the bench follows every write that it leaves without a repeat
+  // by a read, so the first send never finds the same write held and the early repeat cannot
+  // carry out a command twice.
   task automatic ring_write(int hop, logic [9:0] address, logic [31:0] data);
     int status;
+    int first_status;
     logic [31:0] read_data;
+    int first;
+    int again;
+    bit core_side;
+    core_side = hop == 0 ? top_core_side(address) : lane_core_side(address);
     for (int attempt = 0; attempt < RING_TRIES; attempt++) begin
-      ring_access(hop, RING_OP_WRITE, address, data, status, read_data);
+      if (attempt == 0 && core_side) begin
+        first = ring_post(hop, RING_OP_WRITE, address, data);
+        while (!ring_sent.exists(first) || ring_cycle < ring_sent[first] + 4) begin
+          @(negedge ring_clk);
+        end
+        again = ring_post(hop, RING_OP_WRITE, address, data);
+        ring_wait(first, first_status, read_data);
+        ring_wait(again, status, read_data);
+        if (first_status != RING_ST_OK && !ring_retryable(first_status)) begin
+          fail($sformatf("ring: write hop %0d address 0x%03h answered %s", hop, address, status_name(first_status)));
+          return;
+        end
+      end else begin
+        ring_access(hop, RING_OP_WRITE, address, data, status, read_data);
+      end
       if (status == RING_ST_OK) begin
         if (hop == 0) begin
           top_transactions++;
         end
         return;
       end
-      if (status == RING_ST_BUSY) begin
-        continue;
-      end
-      if (ring_retry_reset && (status == RING_ST_IN_RESET || status == RING_LOST)) begin
+      if (ring_retryable(status)) begin
         continue;
       end
       fail($sformatf("ring: write hop %0d address 0x%03h answered %s", hop, address, status_name(status)));
@@ -710,7 +741,7 @@ module tir_tb;
         for (int w = 0; w < acq_word_count; w++) begin
           partial[128 * w +: 128] = acq_words[w];
         end
-        if (!model.check_partial(partial, acq_word_count)) begin
+        if (!model.check_partial(partial, acq_word_count, min_src_index())) begin
           fail($sformatf("output: %s", model.error_text));
         end
       end
@@ -1069,24 +1100,21 @@ module tir_tb;
       stream_flush();
     endtask
 
-    // Top-node writes go out as a stream, STREAM_SPACING ring cycles apart, which the node's
-    // channel serves without a busy answer. After a busy answer the stream is sent again,
-    // more slowly, from the entry before the busy one: a go that overtook a busy BANK_ADDR
-    // write lands on the previous word, and later words may have reused the data register
-    // that the busy write missed.
+    // Settings of the top node go out as a stream, STREAM_SPACING ring cycles apart, which the
+    // node's channel serves without a busy answer. After a busy answer the stream is sent again,
+    // more slowly, from the first busy write. Core-side writes, the bank window among them, go
+    // one at a time, each repeated until it is answered ok.
     logic [9:0] stream_address [$];
     logic [31:0] stream_data [$];
-    int stream_entry [$];
     bit entry_bank [$];
     int entry_lane [$];
     int entry_word [$];
     logic [63:0] entry_data [$];
     int stream_redone = 0;
 
-    function automatic void stream_push(logic [9:0] address, logic [31:0] data, int entry);
+    function automatic void stream_push(logic [9:0] address, logic [31:0] data);
       stream_address.push_back(address);
       stream_data.push_back(data);
-      stream_entry.push_back(entry);
     endfunction
 
     function automatic void top_queue(logic [9:0] address, logic [31:0] data);
@@ -1105,65 +1133,78 @@ module tir_tb;
       model.bank_known[lane][word] = 1;
     endfunction
 
-    function automatic void build_stream(int first);
+    function automatic void build_stream();
       logic [63:0] data;
       stream_address.delete();
       stream_data.delete();
-      stream_entry.delete();
-      if (first > 0) begin
-        bank_data_known = 0;
-      end
-      for (int e = first; e < entry_bank.size(); e++) begin
+      for (int e = 0; e < entry_bank.size(); e++) begin
         if (!entry_bank[e]) begin
-          stream_push(10'(entry_word[e]), entry_data[e][31:0], e);
+          stream_push(10'(entry_word[e]), entry_data[e][31:0]);
           continue;
         end
         data = entry_data[e];
-        stream_push(TOP_BANK_ADDR, {21'd0, 3'(entry_lane[e]), 8'(entry_word[e])}, e);
+        stream_push(TOP_BANK_ADDR, {21'd0, 3'(entry_lane[e]), 8'(entry_word[e])});
         if (!bank_data_known || bank_lo_written != data[31:0]) begin
-          stream_push(TOP_BANK_DATA_LO, data[31:0], e);
+          stream_push(TOP_BANK_DATA_LO, data[31:0]);
         end
         if (!bank_data_known || bank_hi_written != data[63:32]) begin
-          stream_push(TOP_BANK_DATA_HI, data[63:32], e);
+          stream_push(TOP_BANK_DATA_HI, data[63:32]);
         end
-        stream_push(TOP_BANK_CMD, 32'h3, e);
+        stream_push(TOP_BANK_CMD, 32'h3);
         bank_lo_written = data[31:0];
         bank_hi_written = data[63:32];
         bank_data_known = 1;
       end
     endfunction
 
-    task automatic stream_flush();
+    task automatic stream_settings(int first, int last);
       int tickets [$];
       int redo_from;
       int status;
       int spacing;
       logic [31:0] data;
-      build_stream(0);
       spacing = STREAM_SPACING;
-      while (stream_address.size() > 0) begin
+      while (first < last) begin
         tickets.delete();
-        redo_from = entry_bank.size();
-        for (int i = 0; i < stream_address.size(); i++) begin
+        for (int i = first; i < last; i++) begin
           tickets.push_back(ring_post_paced(0, RING_OP_WRITE, stream_address[i], stream_data[i], spacing));
         end
+        redo_from = last;
         for (int i = 0; i < tickets.size(); i++) begin
           ring_wait(tickets[i], status, data);
           if (status == RING_ST_OK) begin
             top_transactions++;
           end else if (status == RING_ST_BUSY) begin
-            if (stream_entry[i] - 1 < redo_from) begin
-              redo_from = stream_entry[i] > 0 ? stream_entry[i] - 1 : 0;
-            end
+            redo_from = first + i < redo_from ? first + i : redo_from;
           end else begin
-            fail($sformatf("stream: write 0x%03h answered %s", stream_address[i], status_name(status)));
+            fail($sformatf("stream: write 0x%03h answered %s", stream_address[first + i], status_name(status)));
           end
         end
-        if (redo_from < entry_bank.size()) begin
-          stream_redone += entry_bank.size() - redo_from;
+        if (redo_from < last) begin
+          stream_redone += last - redo_from;
           spacing++;
         end
-        build_stream(redo_from);
+        first = redo_from;
+      end
+    endtask
+
+    task automatic stream_flush();
+      int first;
+      int last;
+      build_stream();
+      first = 0;
+      while (first < stream_address.size()) begin
+        last = first;
+        while (last < stream_address.size() && !top_core_side(stream_address[last])) begin
+          last++;
+        end
+        if (last > first) begin
+          stream_settings(first, last);
+        end else begin
+          top_write(stream_address[first], stream_data[first]);
+          last = first + 1;
+        end
+        first = last;
       end
       entry_bank.delete();
       entry_lane.delete();
@@ -1446,7 +1487,7 @@ module tir_tb;
       clear_sticky();
       wait_groups(16, 20000, "boot");
       expect_flow();
-      note($sformatf("output checked from sample index %0d, core cycle %0d, %0d bank words written again",
+      note($sformatf("output checked from sample index %0d, core cycle %0d, %0d stream writes sent again",
                      model.first_index, core_cycle, stream_redone));
     endtask
 
@@ -1487,38 +1528,86 @@ module tir_tb;
       check_clean();
     endtask
 
+    function automatic string delay_text(int delay [LANES]);
+      string text;
+      text = $sformatf("%0d", delay[0]);
+      for (int k = 1; k < LANES; k++) begin
+        text = $sformatf("%s %0d", text, delay[k]);
+      end
+      return text;
+    endfunction
+
     // RUN: DRIFT
+    // Every lane drifts by one recovered-clock cycle at its own time under the workload, some
+    // ahead and some behind. A buffer that slipped would restart and take its lane out of
+    // alignment, which leaves a gap in the output, so the output must run on without one.
     task automatic test_drift();
       int delay_before [LANES];
       int delay_after [LANES];
       int fails_before;
       int fails_after;
       longint drops;
+      bit [LANES-1:0] ahead;
+      longint groups_before;
+      longint index_before;
+      int resyncs_before;
+      int errors_before;
+      longint groups;
+      longint span;
       choose_lanes(16);
       choose_settings(1);
       start_clocks(64);
       boot(1);
       read_deskew(delay_before);
       read_align_fails(fails_before);
+      do begin
+        ahead = LANES'(rand32());
+      end while (ahead == '0 || ahead == '1);
+      groups_before = model.groups_checked;
+      index_before = model.next_index;
+      resyncs_before = model.resyncs;
+      errors_before = errors;
       for (int k = 0; k < LANES; k++) begin
-        start_drift(k, (k + rand_range(0, 1)) % 2 == 0 ? 1 : -1, 1);
+        start_drift(k, ahead[k] ? -1 : 1, 1);
         wait_core(rand_range(0, 200));
       end
-      note("each lane drifts by one recovered-clock cycle");
+      note($sformatf("lanes %b drift one recovered-clock cycle ahead, the others one behind", ahead));
       wait_drift_done(8000);
       wait_core(1000);
+
+      groups = model.groups_checked - groups_before;
+      span = model.next_index - index_before;
+      if (groups == 0 || span == 0) begin
+        fail("drift: no groups while the lanes drifted");
+      end else begin
+        $display("FIGURE samples_per_cycle %0.3f", 32.0 * groups / span);
+      end
+      note($sformatf("output equal to the model, %0d errors while drifting, %0d groups over %0d sample indexes",
+                     errors - errors_before, groups, span));
+      note($sformatf("%0d resynchronisations of the output, so no lane left lane_ready or alignment",
+                     model.resyncs - resyncs_before));
+      if (model.resyncs != resyncs_before) begin
+        fail("drift: the output was resynchronised");
+      end
       read_deskew(delay_after);
-      read_align_fails(fails_after);
+      note($sformatf("DESKEW %s before, %s after", delay_text(delay_before), delay_text(delay_after)));
       if (delay_after != delay_before) begin
         fail($sformatf("drift: DESKEW moved from %p to %p", delay_before, delay_after));
       end
+      read_align_fails(fails_after);
+      note($sformatf("ALIGN_FAILS %0d before, %0d after", fails_before, fails_after));
       if (fails_after != fails_before) begin
         fail($sformatf("drift: ALIGN_FAILS moved from %0d to %0d", fails_before, fails_after));
       end
       read_group_drops(drops);
+      note($sformatf("GROUP_DROPS %0d", drops));
       if (drops != 0) begin
         fail($sformatf("drift: GROUP_DROPS %0d", drops));
       end
+      all_lanes(JOB_READ_STATUS);
+      note($sformatf("lane STATUS %h %h %h %h %h %h %h %h, 03 is ready and aligned with no sticky bit",
+                     lane_result[0][7:0], lane_result[1][7:0], lane_result[2][7:0], lane_result[3][7:0],
+                     lane_result[4][7:0], lane_result[5][7:0], lane_result[6][7:0], lane_result[7][7:0]));
       check_clean();
     endtask
 
@@ -1585,6 +1674,53 @@ module tir_tb;
       check_deskew();
       read_align_fails(fails);
       note($sformatf("%s: aligned, ALIGN_FAILS %0d", what, fails));
+    endtask
+
+    // A multiframe length that the register stores but the interface rules out. The lane checks
+    // its markers against the stored length as against a legal one, so after each alignment
+    // lane 0 stays aligned up to the first marker or boundary that disagrees, the shorter of
+    // the length and the marker spacing, and only the whole groups in that span reach the port.
+    // It then sets its marker miss bit and the engine realigns. Markers start words, so they
+    // fall on even samples, and an odd length puts every boundary where no marker can be.
+    task automatic unsupported_frame(int length);
+      string what;
+      int resyncs;
+      longint groups_at [2];
+      longint expected;
+      logic [4:0] status;
+      what = $sformatf("MF_LEN %0d in lane 0", length);
+      expected = (length < model.mf_len ? length : model.mf_len) / GROUP_CYCLES;
+      note(what);
+      resyncs = model.resyncs;
+      expect_gap(0);
+      lane_write(0, LANE_MF_LEN, 32'(length));
+      for (int i = 0; i < 2; i++) begin
+        wait_resync(resyncs + i, 4000, what);
+        groups_at[i] = model.groups_checked;
+        if (!model.is_marker(model.resync_index)) begin
+          fail($sformatf("%s: output resumed at sample index %0d, not at a multiframe start", what,
+                         model.resync_index));
+        end
+      end
+      if (groups_at[1] - groups_at[0] != expected) begin
+        fail($sformatf("%s: %0d groups after an alignment, expected %0d", what, groups_at[1] - groups_at[0],
+                       expected));
+      end
+      note($sformatf("%s: %0d groups after an alignment", what, groups_at[1] - groups_at[0]));
+      all_lanes(JOB_READ_STATUS);
+      for (int k = 0; k < LANES; k++) begin
+        status = lane_result[k][4:0];
+        if (status[4] != (k == 0) || status[3:2] != '0) begin
+          fail($sformatf("%s: lane %0d STATUS 0x%02h", what, k, status));
+        end
+      end
+
+      // The length in use when the restore lands may still cost one more realignment.
+      lane_write(0, LANE_MF_LEN, 32'(model.mf_len));
+      wait_core(6 * model.mf_len);
+      lane_write(0, LANE_STATUS, 32'h10);
+      expect_flow();
+      wait_groups(16, 1000, {what, " restored"});
     endtask
 
     task automatic test_deskew();
@@ -1721,6 +1857,10 @@ module tir_tb;
       end
       clear_sticky();
       check_clean();
+
+      unsupported_frame(129);
+      unsupported_frame(63);
+      check_clean();
     endtask
 
     // RUN: RESET_CORE
@@ -1765,63 +1905,350 @@ module tir_tb;
       expect_flow();
     endtask
 
-    // A reset released for three core cycles at the pin, from one falling edge to another, leaves
-    // the synchronizer at the second edge and is asserted again before the third, so the lanes see
-    // it end for one cycle. The lane 0 node must then answer in reset to every request it takes
-    // from three ring cycles after the second assertion until the final release.
-    // +core_release=N holds the pin high for N cycles. At 4 or 5 the design answers busy inside
-    // the second reset, a listed miss (row T8 of the design review), so the default stays at 3.
-    task automatic core_reset_blip(string what);
-      int release_cycles;
+    // CORE RESET SEEN FROM THE RING
+    // Each edge of a core reset takes effect at a node within RESET_REACH core cycles of the pin:
+    // the synchronizer, the top's register, the lane's pin register and the node's own hold
+    // handshake. A node answers in reset from 3 ring cycles after that until 2 ring cycles after
+    // the end has taken effect, then busy for its replay, then ok.
+    localparam int RESET_REACH = 6;
+    localparam int TOP_REPLAY = 50;
+    localparam int LANE_REPLAY = 7;
+
+    // Judges a node's answer to a request that it took at a given time, against two core resets
+    // at the pin from fall[r] to rise[r]. Returns the answer expected, or an empty string.
+    function automatic string reset_answer_fault(int hop, realtime taken, realtime fall [2], realtime rise [2],
+                                                 int status);
+      realtime ring;
+      realtime reach;
+      int replay;
+      ring = ps(ring_period_ps);
+      reach = RESET_REACH * ps(core_period_ps);
+      replay = hop == 0 ? TOP_REPLAY : LANE_REPLAY;
+      for (int r = 0; r < 2; r++) begin
+        if (taken >= fall[r] + reach + 3 * ring && taken < rise[r] + 2 * ring) begin
+          return status == RING_ST_IN_RESET ? "" : "in reset";
+        end
+      end
+      if (taken >= rise[1] + reach + (3 + replay) * ring) begin
+        return status == RING_ST_OK ? "" : "ok";
+      end
+      if (taken >= rise[1] + (2 + replay) * ring) begin
+        return status != RING_ST_IN_RESET ? "" : "busy or ok";
+      end
+      if (taken >= rise[1] + reach + 3 * ring) begin
+        return status == RING_ST_BUSY ? "" : "busy";
+      end
+      if (taken >= fall[0] + reach + 3 * ring && status == RING_ST_OK) begin
+        return "in reset or busy";
+      end
+      return "";
+    endfunction
+
+    // Two core resets with the pin high for release_cycles core cycles between them, from one
+    // falling edge of core_clk to another. The second is held long enough for every node's hold
+    // handshake to finish, so that it is not stretched. One read a ring cycle goes to the nodes in
+    // turn, to the top in every second cycle, from the first assertion until the top's replay
+    // must be over.
+    task automatic core_reset_released(int release_cycles, string what);
+      realtime fall [2];
+      realtime rise [2];
       int tickets [$];
-      longint taken [$];
-      realtime second_start;
-      realtime second_end;
-      realtime taken_at;
+      int hops [$];
+      bit probing;
+      realtime taken;
       int status;
       logic [31:0] data;
-      int resyncs;
-      if (!$value$plusargs("core_release=%d", release_cycles)) begin
-        release_cycles = 3;
-      end
-      resyncs = model.resyncs;
-      expect_gap(0);
-      @(negedge core_clk);
-      rst_core_n = 1'b0;
-      acq_in_reset = 1;
-      bank_data_known = 0;
-      wait_core(rand_range(60, 120));
-      @(negedge core_clk);
-      rst_core_n = 1'b1;
-      repeat (release_cycles) @(negedge core_clk);
-      rst_core_n = 1'b0;
-      second_start = $realtime;
+      logic [31:0] expected;
+      string fault;
+      probing = 1;
       fork
-        wait_core(300);
-        for (int i = 0; i < 24; i++) begin
-          tickets.push_back(ring_post(1, RING_OP_READ, LANE_OFFSET, 32'(rand32())));
+        begin
+          @(negedge core_clk);
+          rst_core_n = 1'b0;
+          fall[0] = $realtime;
+          acq_in_reset = 1;
+          bank_data_known = 0;
+          wait_core(rand_range(40, 120));
+          @(negedge core_clk);
+          rst_core_n = 1'b1;
+          rise[0] = $realtime;
+          repeat (release_cycles) @(negedge core_clk);
+          rst_core_n = 1'b0;
+          fall[1] = $realtime;
+          wait_core(rand_range(120, 200));
+          @(negedge core_clk);
+          rst_core_n = 1'b1;
+          rise[1] = $realtime;
+          acq_in_reset = 0;
+          acq_reframe = 1;
+          wait_ring(TOP_REPLAY + 10);
+          probing = 0;
+        end
+        while (probing) begin
+          hops.push_back(hops.size() % 2 == 0 ? 0 : 1 + (hops.size() / 2) % LANES);
+          tickets.push_back(ring_post(hops[$], RING_OP_READ, hops[$] == 0 ? TOP_PHI + 1 : LANE_OFFSET, 32'(rand32())));
           @(negedge ring_clk);
         end
       join
-      @(negedge core_clk);
-      rst_core_n = 1'b1;
-      second_end = $realtime;
-      acq_in_reset = 0;
-      acq_reframe = 1;
       foreach (tickets[i]) begin
         while (ring_status[tickets[i]] == RING_PENDING) begin
           @(posedge ring_clk);
         end
-        taken.push_back(ring_sent[tickets[i]] + 2);
+        taken = ring_edge_time + (ring_sent[tickets[i]] + 1 + hops[i] - ring_cycle) * ps(ring_period_ps);
         ring_wait(tickets[i], status, data);
-        taken_at = ring_edge_time + (taken[i] - ring_cycle) * ps(ring_period_ps);
-        if (taken_at > second_start + 3 * ps(ring_period_ps) + 3 * ps(core_period_ps) && taken_at < second_end &&
-            status != RING_ST_IN_RESET) begin
-          fail($sformatf("%s, pin high %0d cycles: lane 0 OFFSET read taken at %0.3f ns, %0.1f ns into the second reset, answered %s",
-                         what, release_cycles, taken_at, taken_at - second_start, status_name(status)));
+        fault = reset_answer_fault(hops[i], taken, fall, rise, status);
+        if (fault != "") begin
+          fail($sformatf("%s, pin high %0d core cycles between resets: hop %0d read taken %0.1f ns after the second assertion, which lasted %0.1f ns, answered %s, expected %s",
+                         what, release_cycles, hops[i], taken - fall[1], rise[1] - fall[1], status_name(status), fault));
+        end
+        expected = hops[i] == 0 ? {16'(lane_phi[3]), 16'(lane_phi[2])} : 32'(lane_offset[hops[i] - 1]) & 32'hfff;
+        if (status == RING_ST_OK && data !== expected) begin
+          fail($sformatf("%s: hop %0d read 0x%08h, expected 0x%08h", what, hops[i], data, expected));
         end
       end
-      wait_resync(resyncs, 8000, what);
+    endtask
+
+    // +core_release=N runs the sweep with N alone.
+    task automatic core_reset_sweep();
+      int releases [$];
+      int release_cycles;
+      int resyncs;
+      releases = '{1, 2, 3, 4, 5, 6, 7, 8, 12, 20, 40};
+      if ($value$plusargs("core_release=%d", release_cycles)) begin
+        releases = '{release_cycles};
+      end
+      resyncs = model.resyncs;
+      expect_gap(0);
+      foreach (releases[i]) begin
+        core_reset_released(releases[i], "core reset release sweep");
+      end
+      wait_resync(resyncs, 8000, "core reset release sweep");
+      expect_flow();
+    endtask
+
+    // COMMANDS AGAINST A CORE RESET
+    // A command that the top node takes offset ring cycles before a core reset reaches it. It is
+    // sent again in the fourth ring cycle, when the node already holds it as carried out unless
+    // the reset came first, and after that once per answer until an answer is ok or in reset.
+    // After an in-reset answer the same write is sent again once the reset is over, and the
+    // first of these that the node takes after its replay must be answered in reset and do
+    // nothing. The command's own sequence then starts again.
+    // Each update of every lane comes with a new phi of lane 0, so that it rewrites the first
+    // shadow register of lane 0 in its first cycles and moves that value into the active set
+    // once it completes. A reset within 8 ring cycles of the go cuts the update before its swap.
+    // The bank command writes bank 0 word 0, which no lane's set uses.
+    logic [63:0] bank_zero;
+    bit bank_zero_known = 0;
+    logic [31:0] shadow_zero;                 // COEF_SHADOW_0 and COEF_ACTIVE_0 of lane 0
+    logic [31:0] active_zero;
+    int commands_in_reset;
+
+    task automatic command_against_reset(bit update, int offset);
+      string what;
+      logic [9:0] address;
+      logic [31:0] value;
+      logic [63:0] data;
+      logic [63:0] again_data;
+      logic [63:0] seen;
+      coef_set_t fresh;
+      logic [31:0] read_value;
+      logic [31:0] status_word;
+      realtime taken_first;
+      realtime delay;
+      realtime rise;
+      longint first_sent;
+      int first;
+      int ticket;
+      int answers [$];
+      int status;
+      logic [31:0] answer_data;
+      bit in_reset_seen;
+      what = $sformatf("%s taken %0d ring cycles before a core reset", update ? "UPDATE" : "BANK_CMD go", offset);
+      address = update ? TOP_UPDATE : TOP_BANK_CMD;
+      value = update ? 32'hff : 32'h3;
+
+      // The new phi changes lane 0's first shadow register. Bank 0 word 0 holds neither 0 nor the
+      // data of the command, nor that of its second sequence.
+      if (update) begin
+        do begin
+          lane_phi[0] = rand_range(-16000, 16000);
+          fresh = model.update_set(0, lane_sets[0], lane_phi[0]);
+        end while (fresh[31:0] == shadow_zero || fresh[31:0] == active_zero);
+        top_write(TOP_PHI, {16'(lane_phi[1]), 16'(lane_phi[0])});
+      end else begin
+        do begin
+          data = {rand32(), rand32()};
+          again_data = {rand32(), rand32()};
+        end while (data == '0 || again_data == '0 || data == again_data ||
+                   (bank_zero_known && (data == bank_zero || again_data == bank_zero)));
+        top_write(TOP_BANK_ADDR, 32'd0);
+        if (!bank_zero_known || bank_zero == '0) begin
+          bank_zero = ~data;
+          top_write(TOP_BANK_DATA_LO, bank_zero[31:0]);
+          top_write(TOP_BANK_DATA_HI, bank_zero[63:32]);
+          top_write(TOP_BANK_CMD, 32'h3);
+          bank_zero_known = 1;
+        end
+        top_write(TOP_BANK_DATA_LO, data[31:0]);
+        top_write(TOP_BANK_DATA_HI, data[63:32]);
+      end
+
+      // Posted between edges, the request leaves at the next falling edge of ring_clk and the top
+      // node takes it at the rising edge after that, so the reset can be timed from that edge.
+      @(posedge ring_clk);
+      #(ps(1000));
+      first_sent = ring_cycle;
+      taken_first = ring_edge_time + ps(ring_period_ps);
+      first = ring_post(0, RING_OP_WRITE, address, value);
+      if (offset == 0) begin
+        delay = ps(rand_range(0, 2 * core_period_ps));
+      end else begin
+        delay = ps(rand_range(0, ring_period_ps - 2 * core_period_ps));
+      end
+      fork
+        begin
+          #(taken_first + offset * ps(ring_period_ps) + delay - $realtime);
+          @(negedge core_clk);
+          rst_core_n = 1'b0;
+          acq_in_reset = 1;
+          bank_data_known = 0;
+          wait_core(rand_range(30, 80));
+          @(negedge core_clk);
+          rst_core_n = 1'b1;
+          rise = $realtime;
+          acq_in_reset = 0;
+          acq_reframe = 1;
+        end
+        begin
+          while (ring_cycle < first_sent + 4) begin
+            @(negedge ring_clk);
+          end
+          ticket = ring_post(0, RING_OP_WRITE, address, value);
+          if (ring_sent[first] != first_sent) begin
+            fail($sformatf("%s: bench sent the first request in ring cycle %0d, not %0d", what, ring_sent[first],
+                           first_sent));
+          end
+          ring_wait(first, status, answer_data);
+          answers.push_back(status);
+          for (int attempt = 0; attempt < 40; attempt++) begin
+            ring_wait(ticket, status, answer_data);
+            answers.push_back(status);
+            if (status != RING_ST_BUSY) begin
+              break;
+            end
+            ticket = ring_post(0, RING_OP_WRITE, address, value);
+          end
+        end
+      join
+      in_reset_seen = answers[$] == RING_ST_IN_RESET;
+      if (answers[0] != RING_ST_BUSY) begin
+        fail($sformatf("%s: first request answered %s, expected busy", what, status_name(answers[0])));
+      end
+      if (answers[$] != RING_ST_OK && !in_reset_seen) begin
+        fail($sformatf("%s: answers %p end neither ok nor in reset", what, answers));
+      end
+
+      // An ok answer ahead of the reset means that the core did the command ahead of it, and
+      // nothing may follow after the reset.
+      if (!in_reset_seen) begin
+        ring_retry_reset = 1;
+        expect_read(0, TOP_ID, ID_VALUE, what);
+        ring_retry_reset = 0;
+        if (update) begin
+          lane_read(0, LANE_COEF_SHADOW, read_value);
+          if (read_value !== fresh[31:0] && (offset >= 2 || read_value !== shadow_zero)) begin
+            fail($sformatf("%s: answered ok, but lane 0 COEF_SHADOW_0 reads 0x%08h after the reset, expected 0x%08h",
+                           what, read_value, fresh[31:0]));
+          end
+          shadow_zero = read_value;
+          expect_read(1, LANE_COEF_ACTIVE, active_zero, what);
+        end else begin
+          bank_read(0, 0, seen);
+          if (seen !== data) begin
+            fail($sformatf("%s: answered ok, but bank 0 word 0 reads 0x%016h after the reset, expected 0x%016h", what,
+                           seen, data));
+          end
+          bank_zero = seen;
+        end
+        return;
+      end
+
+      // The node is out of reset 3 ring cycles after the end of the reset has taken effect, and
+      // answers busy to the write until its replay is over.
+      commands_in_reset++;
+      if ($realtime < rise + RESET_REACH * ps(core_period_ps) + 3 * ps(ring_period_ps)) begin
+        #(rise + RESET_REACH * ps(core_period_ps) + 3 * ps(ring_period_ps) - $realtime);
+      end
+      for (int attempt = 0; attempt < 20; attempt++) begin
+        ring_access(0, RING_OP_WRITE, address, value, status, answer_data);
+        if (status != RING_ST_BUSY) begin
+          break;
+        end
+      end
+      if (status != RING_ST_IN_RESET) begin
+        fail($sformatf("%s: the same write after the replay answered %s, expected in reset", what, status_name(status)));
+      end
+
+      // The write answered in reset did nothing, and the sequence started again does its work once.
+      if (update) begin
+        lane_read(0, LANE_COEF_SHADOW, read_value);
+        if (read_value !== fresh[31:0] && read_value !== shadow_zero) begin
+          fail($sformatf("%s: lane 0 COEF_SHADOW_0 reads 0x%08h, expected 0x%08h or 0x%08h", what, read_value,
+                         shadow_zero, fresh[31:0]));
+        end
+        expect_read(1, LANE_COEF_ACTIVE, active_zero, what);
+        top_write(TOP_UPDATE, value);
+        wait_update_idle(what);
+        top_read(TOP_STATUS, status_word);
+        if (status_word[4]) begin
+          fail($sformatf("%s: STATUS 0x%08h shows a rejected update", what, status_word));
+        end
+        shadow_zero = fresh[31:0];
+        active_zero = fresh[31:0];
+        expect_read(1, LANE_COEF_SHADOW, shadow_zero, what);
+        expect_read(1, LANE_COEF_ACTIVE, active_zero, what);
+      end else begin
+        bank_read(0, 0, seen);
+        if (seen !== data && seen !== bank_zero) begin
+          fail($sformatf("%s: bank 0 word 0 reads 0x%016h after the write answered in reset, expected 0x%016h or 0x%016h",
+                         what, seen, data, bank_zero));
+        end
+        top_write(TOP_BANK_DATA_LO, again_data[31:0]);
+        top_write(TOP_BANK_DATA_HI, again_data[63:32]);
+        top_write(TOP_BANK_CMD, value);
+        bank_read(0, 0, seen);
+        if (seen !== again_data) begin
+          fail($sformatf("%s: bank 0 word 0 reads 0x%016h after the second sequence, expected 0x%016h", what, seen,
+                         again_data));
+        end
+        bank_zero = seen;
+      end
+    endtask
+
+    // The output is stopped, so that no reload follows the resets. A last update leaves every
+    // lane's shadow and active sets equal, and the output resumes with them.
+    task automatic commands_against_reset();
+      int resyncs;
+      resyncs = model.resyncs;
+      expect_gap(0);
+      control = '0;
+      top_write(TOP_CONTROL, control);
+      shadow_zero = model.coefs_now(0)[31:0];
+      active_zero = shadow_zero;
+      commands_in_reset = 0;
+      for (int offset = 0; offset < 8; offset++) begin
+        command_against_reset(1, offset);
+        command_against_reset(0, offset);
+      end
+      note($sformatf("commands against a core reset: %0d of 16 answered in reset and sent again", commands_in_reset));
+      for (int k = 0; k < LANES; k++) begin
+        model.set_coefs(k, model.update_set(k, lane_sets[k], lane_phi[k]), min_src_index());
+      end
+      top_write(TOP_UPDATE, 32'hff);
+      wait_update_idle("commands against a core reset");
+      control = CONTROL_RUN;
+      top_write(TOP_CONTROL, control);
+      wait_resync(resyncs, 8000, "commands against a core reset");
       expect_flow();
     endtask
 
@@ -1887,10 +2314,12 @@ module tir_tb;
       wait_core(rand_range(1000, 3000));
       core_reset(300, "core reset");
       wait_groups(100, 2000, "after core reset");
-      core_reset_blip("short core reset release");
-      wait_groups(100, 2000, "after the core reset released for one cycle");
+      core_reset_sweep();
+      wait_groups(100, 2000, "after the core reset release sweep");
       core_reset_twice("second core reset in the first one's handshake");
       wait_groups(100, 2000, "after the second core reset");
+      commands_against_reset();
+      wait_groups(100, 2000, "after commands against a core reset");
       check_settings_readback("after core reset");
       for (int k = 0; k < LANES; k++) begin
         start_drift(k, rand_range(0, 1) != 0 ? 1 : -1, 1);
@@ -2084,6 +2513,88 @@ module tir_tb;
       end
     endtask
 
+    // ELASTIC-BUFFER FAILURE
+    // A recovered clock at twice its rate for fast cycles overflows the lane's buffer, and a
+    // stream that holds back pause words underflows it. The lane loses its output from the
+    // entry that failed on, and with it the samples still in its delay line, which is its read
+    // delay plus one sample. Output comes back with the first group of a multiframe once the
+    // engine has realigned, within three multiframes of the lanes' pins, and the missing groups
+    // are not dropped groups.
+    int failure_fails;
+    longint failure_drops;
+    bit failure_counts = 0;
+
+    task automatic buffer_failure(int lane, int fast, int pause, string what);
+      logic [31:0] delay;
+      int fails;
+      longint drops;
+      int resyncs;
+      longint failed;
+      logic [4:0] status;
+      logic [4:0] expected;
+      if (!failure_counts) begin
+        read_align_fails(failure_fails);
+        read_group_drops(failure_drops);
+        failure_counts = 1;
+      end
+      lane_read(lane, LANE_DESKEW, delay);
+      wait_core(rand_range(0, 200));
+      resyncs = model.resyncs;
+      expect_gap(0);
+
+      // The word that a burst or pause changes first is the next one the source puts on
+      // rx_data. Before a burst the newest entry written is at most three words older, and
+      // the buffer holds no unread entry more than seven words older than that. A pause
+      // fails the entry of the first word it holds back, since every earlier one is read.
+      @(posedge lane_clk[lane]);
+      if (fast > 0) begin
+        failed = src_index[lane] - 6 - 2 * 7;
+        fast_cycles[lane] = fast;
+      end else begin
+        failed = src_index[lane];
+        pause_cycles[lane] = pause;
+      end
+      model.expect_restart(failed - longint'(delay) - 1, failed, longint'(1) << 62);
+      note($sformatf("%s in lane %0d from sample index %0d, read delay %0d", what, lane, src_index[lane], delay));
+      while (fast_cycles[lane] > 0 || pause_cycles[lane] > 0) begin
+        @(posedge core_clk);
+      end
+      src_index[lane] += 2 * pause - fast;
+      model.resume_by = min_src_index() + 3 * model.mf_len;
+      wait_resync(resyncs, 8000, what);
+      expect_flow();
+      if (model.restart_expected) begin
+        fail($sformatf("%s: output resumed without a gap", what));
+        model.restart_expected = 0;
+      end
+      note($sformatf("%s: output lost from sample index %0d, resumed at %0d", what, model.restart_gap_index,
+                     model.resync_index));
+
+      read_lane_status(lane, status);
+      expected = fast > 0 ? 5'b00111 : 5'b01011;
+      if (status != expected) begin
+        fail($sformatf("%s: lane %0d STATUS 0x%02h, expected 0x%02h", what, lane, status, expected));
+      end
+      lane_write(lane, LANE_STATUS, fast > 0 ? 32'h4 : 32'h8);
+      all_lanes(JOB_READ_STATUS);
+      for (int k = 0; k < LANES; k++) begin
+        if (lane_result[k][4:0] != 5'b00011) begin
+          fail($sformatf("%s: lane %0d STATUS 0x%02h, expected 0x03%s", what, k, lane_result[k][4:0],
+                         k == lane ? " after the sticky bit was cleared" : ""));
+        end
+      end
+      read_group_drops(drops);
+      if (drops != failure_drops) begin
+        fail($sformatf("%s: GROUP_DROPS went from %0d to %0d", what, failure_drops, drops));
+      end
+      read_align_fails(fails);
+      if (fails - failure_fails > 1) begin
+        fail($sformatf("%s: realignment took %0d attempts", what, fails - failure_fails + 1));
+      end
+      failure_drops = drops;
+      failure_fails = fails;
+    endtask
+
     task automatic test_reset_lane();
       int lane;
       int resyncs;
@@ -2118,45 +2629,13 @@ module tir_tb;
       realign_after_reset(rand_range(1, LANES - 2), "reset of a third lane after opposite drifts");
       realign_after_reset(rand_range(0, 1) != 0 ? LANES - 1 : 0, "reset of a drifted lane");
 
-      lane = rand_range(0, LANES - 1);
-      note($sformatf("lane %0d overflows", lane));
-      resyncs = model.resyncs;
-      expect_gap(0);
-      fast_cycles[lane] = 16;
-      while (fast_cycles[lane] > 0) begin
-        @(posedge core_clk);
-      end
-      src_index[lane] -= 16;
-      wait_resync(resyncs, 8000, "overflow");
-      expect_flow();
-      read_lane_status(lane, status);
-      if (!status[2]) begin
-        fail($sformatf("overflow: lane %0d STATUS 0x%02h has no overflow", lane, status));
-      end
-      lane_write(lane, LANE_STATUS, 32'h4);
-      read_lane_status(lane, status);
-      if (status[2]) begin
-        fail($sformatf("overflow: lane %0d overflow bit does not clear", lane));
-      end
-      wait_groups(100, 2000, "after overflow");
-
-      lane = rand_range(0, LANES - 1);
-      note($sformatf("lane %0d underflows", lane));
-      resyncs = model.resyncs;
-      expect_gap(0);
-      pause_cycles[lane] = 10;
-      while (pause_cycles[lane] > 0) begin
-        @(posedge core_clk);
-      end
-      src_index[lane] += 20;
-      wait_resync(resyncs, 8000, "underflow");
-      expect_flow();
-      read_lane_status(lane, status);
-      if (!status[3]) begin
-        fail($sformatf("underflow: lane %0d STATUS 0x%02h has no underflow", lane, status));
-      end
-      lane_write(lane, LANE_STATUS, 32'h8);
-      wait_groups(100, 2000, "after underflow");
+      // Twice the rate gains one entry every second fast cycle, and the seen fill climbs one read
+      // at a time. From the steady seen fill of 4 (3 or 5 in a lane that drifted), 8 fast cycles
+      // end at a seen fill of 7 or 8 and 16 pass 7 on the way up, so all three bursts overflow.
+      buffer_failure(rand_range(0, LANES - 1), 8, 0, "8 fast cycles");
+      buffer_failure(rand_range(0, LANES - 1), 16, 0, "16 fast cycles");
+      buffer_failure(rand_range(0, LANES - 1), 64, 0, "64 fast cycles");
+      buffer_failure(rand_range(0, LANES - 1), 0, 10, "10 missing words");
 
       // A lane that skips one word while aligned brings its markers two samples early. Its
       // shifted samples reach the output until its next marker shows the miss, so that the
@@ -2258,9 +2737,11 @@ module tir_tb;
     endtask
 
     // RUN: COEF
-    // The bank command follows the update command by three ring cycles, about 32 core cycles,
-    // when the update reads the bank of the third lane of its mask. The command names that
-    // bank, so it must wait until the update has left it.
+    // The bank command follows the update command by four ring cycles, about 42 core cycles,
+    // when the update reads the bank of the fourth lane of its mask. The command names that
+    // bank, so it must wait until the update has left it. Both writes are sent once without
+    // waiting for an answer. Each is answered busy and must act exactly once, since the first
+    // has closed when the second comes.
     task automatic bank_during_update(bit [LANES-1:0] mask, bit write, string what);
       int selected [$];
       int lane;
@@ -2277,7 +2758,7 @@ module tir_tb;
           lane_phi[k] = rand_range(-16000, 16000);
         end
       end
-      lane = selected[32 / (2 * COEF_WORDS)];
+      lane = selected[42 / (2 * COEF_WORDS)];
       do begin
         word = rand_range(0, 255);
       end while (word / 16 == lane_sets[lane]);
@@ -2294,13 +2775,13 @@ module tir_tb;
       stream_flush();
       bank_data_known = 0;
       expect_update(mask);
-      tickets[0] = ring_post_paced(0, RING_OP_WRITE, TOP_UPDATE, 32'(mask), 3);
-      tickets[1] = ring_post_paced(0, RING_OP_WRITE, TOP_BANK_CMD, write ? 32'h3 : 32'h1, 3);
+      tickets[0] = ring_post_paced(0, RING_OP_WRITE, TOP_UPDATE, 32'(mask), 1);
+      tickets[1] = ring_post_paced(0, RING_OP_WRITE, TOP_BANK_CMD, write ? 32'h3 : 32'h1, 4);
       for (int i = 0; i < 2; i++) begin
         ring_wait(tickets[i], status[i], answer);
       end
-      if (status[0] != RING_ST_OK || status[1] != RING_ST_OK) begin
-        fail($sformatf("%s: UPDATE and BANK_CMD three ring cycles apart answered %s and %s", what,
+      if (status[0] != RING_ST_BUSY || status[1] != RING_ST_BUSY) begin
+        fail($sformatf("%s: UPDATE and BANK_CMD four ring cycles apart answered %s and %s, expected busy twice", what,
                        status_name(status[0]), status_name(status[1])));
       end
       for (int attempt = 0; attempt < 100; attempt++) begin
@@ -2335,7 +2816,6 @@ module tir_tb;
       int tickets [$];
       int answer;
       logic [31:0] data;
-      int accepted;
       choose_lanes(16);
       choose_settings(1);
       start_clocks(MF_LEN_DEFAULT);
@@ -2392,23 +2872,16 @@ module tir_tb;
       while (!model.is_marker(model.last_index)) begin
         @(posedge acq_clk);
       end
+      // The two UPDATE writes are sent once, four ring cycles apart, so that the second reaches
+      // the core while the first update runs. Each is answered busy and acts once.
       expect_update(8'h01);
-      top_write(TOP_UPDATE, 32'h01);
-      for (int i = 0; i < 6; i++) begin
-        tickets.push_back(ring_post(0, RING_OP_WRITE, TOP_UPDATE, 32'hfe));
-        @(negedge ring_clk);
-      end
-      accepted = 0;
-      for (int i = 0; i < 6; i++) begin
+      tickets.push_back(ring_post_paced(0, RING_OP_WRITE, TOP_UPDATE, 32'h01, 1));
+      tickets.push_back(ring_post_paced(0, RING_OP_WRITE, TOP_UPDATE, 32'hfe, 4));
+      foreach (tickets[i]) begin
         ring_wait(tickets[i], answer, data);
-        if (answer == RING_ST_OK) begin
-          accepted++;
-        end else if (answer != RING_ST_BUSY) begin
-          fail($sformatf("second update: answered %s", status_name(answer)));
+        if (answer != RING_ST_BUSY) begin
+          fail($sformatf("second update: UPDATE write %0d answered %s, expected busy", i, status_name(answer)));
         end
-      end
-      if (accepted == 0) begin
-        fail("second update: no UPDATE write reached the core while the first update ran");
       end
       wait_update_idle("first update");
       top_read(TOP_STATUS, status);
@@ -2575,6 +3048,77 @@ module tir_tb;
       end
     endtask
 
+    // A value fetched for a read answered busy stays held until the next request for the node, or
+    // until HOLD_CYCLES ring cycles after the fetching read. The lane's shadow coefficients change
+    // under a held value when an update of that lane with a new phi follows the fetch. A read
+    // sent gap ring cycles after the fetch returns the value fetched while it is held, and
+    // fetches again once the hold is over.
+    localparam int HOLD_CYCLES = 255;
+
+    task automatic held_read(int lane, int gap, string what);
+      coef_set_t fetched;
+      coef_set_t changed;
+      int fetch;
+      int again;
+      longint fetch_sent;
+      longint gap_seen;
+      int status;
+      logic [31:0] data;
+      fetched = model.coefs_now(lane);
+      do begin
+        lane_phi[lane] = rand_range(-16000, 16000);
+        changed = model.update_set(lane, lane_sets[lane], lane_phi[lane]);
+      end while (changed[31:0] == fetched[31:0]);
+      write_phi();
+      expect_update(LANES'(1 << lane));
+
+      fetch = ring_post(lane + 1, RING_OP_READ, LANE_COEF_SHADOW, 32'(rand32()));
+      while (ring_status[fetch] == RING_PENDING) begin
+        @(posedge ring_clk);
+      end
+      fetch_sent = ring_sent[fetch];
+      ring_wait(fetch, status, data);
+      if (status != RING_ST_BUSY) begin
+        fail($sformatf("%s: lane %0d COEF_SHADOW_0 read answered %s, expected busy", what, lane, status_name(status)));
+      end
+      fork
+        top_write(TOP_UPDATE, 32'(1 << lane));
+        begin
+          while (ring_cycle < fetch_sent + gap) begin
+            @(negedge ring_clk);
+          end
+          again = ring_post(lane + 1, RING_OP_READ, LANE_COEF_SHADOW, 32'(rand32()));
+        end
+      join
+      while (ring_status[again] == RING_PENDING) begin
+        @(posedge ring_clk);
+      end
+      gap_seen = ring_sent[again] - fetch_sent;
+      ring_wait(again, status, data);
+      if (gap_seen < HOLD_CYCLES && (status != RING_ST_OK || data !== fetched[31:0])) begin
+        fail($sformatf("%s: lane %0d COEF_SHADOW_0 read %0d ring cycles after the fetch answered %s 0x%08h, expected ok 0x%08h as fetched",
+                       what, lane, gap_seen, status_name(status), data, fetched[31:0]));
+      end
+      if (gap_seen == HOLD_CYCLES) begin
+        fail($sformatf("%s: bench sent the read %0d ring cycles after the fetch", what, HOLD_CYCLES));
+      end
+      if (gap_seen > HOLD_CYCLES && status != RING_ST_BUSY) begin
+        fail($sformatf("%s: lane %0d COEF_SHADOW_0 read %0d ring cycles after the fetch answered %s 0x%08h, expected busy",
+                       what, lane, gap_seen, status_name(status), data));
+      end
+      expect_read(lane + 1, LANE_COEF_SHADOW, changed[31:0], what);
+      wait_update_idle(what);
+      wait_groups(50, 3000, what);
+    endtask
+
+    task automatic held_reads();
+      int lane;
+      lane = rand_range(0, LANES - 1);
+      held_read(lane, rand_range(16, HOLD_CYCLES - 5), "read inside the hold");
+      held_read((lane + rand_range(1, LANES - 1)) % LANES, rand_range(HOLD_CYCLES + 1, HOLD_CYCLES + 12),
+                "read after the hold");
+    endtask
+
     task automatic test_ring();
       int status;
       logic [31:0] junk;
@@ -2638,6 +3182,9 @@ module tir_tb;
         ring_access(hop, RING_OP_READ, 10'(rand32()), 32'(rand32()), status, data);
         ring_access(hop, RING_OP_WRITE, 10'(rand32()), 32'(rand32()), status, data);
       end
+
+      note("held read values against a register that changes under them");
+      held_reads();
 
       note("core reset: readback equals the settings in use");
       core_reset(250, "ring core reset");
