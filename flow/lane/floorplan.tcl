@@ -48,12 +48,14 @@ set width [expr {sqrt($core_area / $aspect_ratio)}]
 set taps [expr {$aspect_ratio * $width / $row_height * (2 + $width / (2.0 * $tap_distance))}]
 set core_area [expr {($cell_area + $taps * $tap_area) / ($core_utilization / 100.0)}]
 
-set width [expr {round(sqrt($core_area / $aspect_ratio) / $site_width) * $site_width}]
-set height [expr {round(2 * $row_height * round($aspect_ratio * $width / (2 * $row_height)) * 1000) / 1000.0}]
+# The outline was sized this way at RTL freeze and then frozen, so later changes show as
+# utilization instead of a new outline.
+lassign $frozen_core width height
 set die_width [expr {$width + 2 * $core_margin}]
 set die_height [expr {$height + 2 * $core_margin}]
-puts [format "cell area %.1f um2, core %.3f x %.3f um, die %.3f x %.3f um" \
-    $cell_area $width $height $die_width $die_height]
+puts [format "cell area %.1f um2, core %.3f x %.3f um (%.3f x %.3f um at %.1f %%), die %.3f x %.3f um" \
+    $cell_area $width $height [expr {sqrt($core_area / $aspect_ratio)}] [expr {$aspect_ratio * sqrt($core_area / $aspect_ratio)}] \
+    $core_utilization $die_width $die_height]
 
 initialize_floorplan -site $site \
     -die_area [list 0 0 $die_width $die_height] \

@@ -11,7 +11,8 @@ set synth_effort medium
 set site asap7sc7p5t
 set core_utilization 62.0             ;# percent, scan netlist and taps over the core
 set aspect_ratio 2.2                  ;# height over width
-set core_margin 1.08                  ;# um between die and core on every side
+set core_margin 0.54                  ;# um between die and core on every side
+set frozen_core {49.572 108.000}      ;# um, inside the outline of RTL freeze
 set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 25                   ;# um; the kit's limit is 30
 set port_buffer BUFx3_ASAP7_75t_SL

@@ -78,5 +78,7 @@ for info in list(layout.layer_infos()):
         drawn = layout.layer(info.layer, 0)
         top.shapes(drawn).insert(top.shapes(layout.layer(info)))
 
-layout.write(os.environ["STREAM_GDS"])
+save = pya.SaveLayoutOptions()
+save.gds2_write_timestamps = False
+layout.write(os.environ["STREAM_GDS"], save)
 print(f"{design}: {sum(1 for _ in top.each_inst())} instances, {layout.cells()} cells")
