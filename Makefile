@@ -11,7 +11,8 @@ LANE_HANDOFF := build/handoff/tir_lane
 
 .DELETE_ON_ERROR:
 .PHONY: all lane lane-synth $(addprefix lane-,$(LANE_STAGES)) lane-gds lane-eco-gds lane-views lane-image lane-check \
-	lane-check-cases lane-equiv lane-handoff handoff ci ci-flow ci-flow-cases clean-lane FORCE
+	lane-check-cases lane-equiv lane-handoff handoff handoff-manifest-record handoff-cases ci ci-flow ci-flow-cases \
+	clean-lane FORCE
 
 all: lane
 
@@ -107,13 +108,64 @@ LANE_HANDOFF_FILES := $(LANE)/final/tir_lane.gds $(LANE_VIEWS)/tir_lane.lef \
 	$(foreach corner,ss tt ff,$(LANE_VIEWS)/tir_lane_$(corner).lib) \
 	$(LANE)/final/tir_lane.v $(LANE)/final/tir_lane.spef constraints/tir_lane.func.sdc constraints/tir_lane.shift.sdc
 
-lane-handoff: $(LANE_HANDOFF_FILES)
+# The copies are checked against each other and against the routed DEF before their sums are
+# written, so that a folder with SHA256SUMS has passed.
+lane-handoff: $(LANE_HANDOFF_FILES) $(LANE)/final/tir_lane.def scripts/handoff_check.py
 	rm -rf $(LANE_HANDOFF)
 	mkdir -p $(LANE_HANDOFF)
-	cp $^ $(LANE_HANDOFF)/
+	cp $(LANE_HANDOFF_FILES) $(LANE_HANDOFF)/
+	python3 scripts/handoff_check.py tir_lane $(LANE_HANDOFF) $(LANE)/final/tir_lane.def
 	cd $(LANE_HANDOFF) && sha256sum * > SHA256SUMS
 
+# MANIFEST
+# Both levels' files with their sums, the checkout and the name of the run, and each level's LVS
+# verdict from its last sign-off run. Sign-off and release runs name themselves with RUN.
+RUN ?= local
+HANDOFF_MANIFEST := build/handoff/manifest.txt
+
 handoff: lane-handoff
+	python3 scripts/handoff_manifest.py --run $(RUN) --out $(HANDOFF_MANIFEST) tir_lane tir_top
+	cat $(HANDOFF_MANIFEST)
+
+handoff-manifest-record:
+	cp $(HANDOFF_MANIFEST) runs/handoff_manifest.txt
+
+# Each case edits one built view with sed, or removes it, and the cross-check of that level must
+# fail with the message that the case names. The unedited views of both levels must pass first.
+# A case that edits a sign-off report must stop the manifest instead.
+HANDOFF_CASES := build/handoff/cases
+HANDOFF_VIEWS = build/$(1)/views/$(1).lef $(foreach corner,ss tt ff,build/$(1)/views/$(1)_$(corner).lib) \
+	build/$(1)/final/$(1).def
+
+handoff-cases: $(call HANDOFF_VIEWS,tir_lane) $(call HANDOFF_VIEWS,tir_top) scripts/handoff_check.py
+	@rm -rf $(HANDOFF_CASES)
+	@for level in tir_lane tir_top; do \
+		python3 scripts/handoff_check.py $$level build/$$level/views build/$$level/final/$$level.def \
+			|| { echo "$$level: the built views fail"; exit 1; }; \
+	done
+	@for case in tests/cases/handoff/*.sed; do \
+		name=$$(basename $$case .sed); work=$(HANDOFF_CASES)/$$name; \
+		level=$$(sed -n 's/^# level: //p' $$case); edited=$$(sed -n 's/^# edits: //p' $$case); \
+		message=$$(sed -n 's/^# rejects: //p' $$case); \
+		[ -n "$$level" ] && [ -n "$$edited" ] && [ -n "$$message" ] || { echo "$$name: incomplete case"; exit 1; }; \
+		case $$edited in \
+		*/report.json) mkdir -p $$work/signoff/$$level $$work/handoff/$$level; \
+			ln -s $(CURDIR)/build/$$level/final/$$level.gds $$work/handoff/$$level/; \
+			sed -f $$case $$edited > $$work/signoff/$$level/report.json || exit 1; \
+			run="python3 scripts/handoff_manifest.py --run $$name --handoff $$work/handoff --signoff $$work/signoff \
+				--out $$work/manifest.txt $$level" ;; \
+		*) mkdir -p $$work; \
+			for view in $(call HANDOFF_VIEWS,$${level}); do ln -s $(CURDIR)/$$view $$work/ || exit 1; done; \
+			rm $$work/$$(basename $$edited) || exit 1; \
+			grep -q '^# removed$$' $$case || sed -f $$case $$edited > $$work/$$(basename $$edited) || exit 1; \
+			run="python3 scripts/handoff_check.py $$level $$work $$work/$$level.def" ;; \
+		esac; \
+		if $$run > $$work/check.log 2>&1; then \
+			echo "$$name: a bad input was accepted"; exit 1; fi; \
+		if ! grep -qF "$$message" $$work/check.log; then \
+			echo "$$name: rejected, but not with '$$message'"; cat $$work/check.log; exit 1; fi; \
+		echo "$$name: rejected with '$$message'"; \
+	done
 
 # PICTURE
 $(LANE_IMAGE): $(LANE)/final/tir_lane.def flow/common/image.tcl
@@ -217,14 +269,17 @@ FORCE:
 # SIGN-OFF
 # Both levels from the RTL to GDS and their views, equivalence of each level's netlist with the
 # RTL and its bad-netlist test, the sign-off command on the lane and then on the top (which reads
-# the lane's run), and the own checks. Every step runs even when an earlier one fails, and the
-# target fails if any of them did.
+# the lane's run), the hand-off, the own checks and the bench's seed sweeps. Every step runs even
+# when an earlier one fails, and the target fails if any of them did. The hand-off comes after the sign-off command
+# because its manifest takes each level's LVS verdict from that run.
 .PHONY: signoff
 signoff:
 	mkdir -p build && rm -f build/signoff.failed
-	$(MAKE) lane top handoff THREADS=$(THREADS) || touch build/signoff.failed
+	$(MAKE) lane top THREADS=$(THREADS) || touch build/signoff.failed
 	$(MAKE) lane-equiv top-equiv top-equiv-cases THREADS=$(THREADS) || touch build/signoff.failed
 	signoff run signoff/tir_lane.toml || touch build/signoff.failed
 	signoff run signoff/tir_top.toml || touch build/signoff.failed
-	$(MAKE) -k -j2 checks || touch build/signoff.failed
+	$(MAKE) handoff THREADS=$(THREADS) RUN=$(RUN) || touch build/signoff.failed
+	$(MAKE) -k -j2 checks handoff-cases || touch build/signoff.failed
+	$(MAKE) -k -j2 bench-sweeps || touch build/signoff.failed
 	test ! -e build/signoff.failed

@@ -128,10 +128,11 @@ TOP_HANDOFF_FILES := $(TOP)/final/tir_top.gds $(TOP)/views/tir_top.lef \
 	$(foreach corner,ss tt ff,$(TOP)/views/tir_top_$(corner).lib) $(TOP)/final/tir_top.v \
 	$(TOP)/final/tir_top.spef $(TOP_SDC) $(TOP_SHIFT_SDC)
 
-top-handoff: $(TOP_HANDOFF_FILES)
+top-handoff: $(TOP_HANDOFF_FILES) $(TOP)/final/tir_top.def scripts/handoff_check.py
 	rm -rf $(TOP_HANDOFF)
 	mkdir -p $(TOP_HANDOFF)
-	cp $^ $(TOP_HANDOFF)/
+	cp $(TOP_HANDOFF_FILES) $(TOP_HANDOFF)/
+	python3 scripts/handoff_check.py tir_top $(TOP_HANDOFF) $(TOP)/final/tir_top.def
 	cd $(TOP_HANDOFF) && sha256sum * > SHA256SUMS
 
 handoff: top-handoff
