@@ -893,8 +893,9 @@ Where requests meet
        dropped whole and counted. The next group that finds room is written whole, with
        ``acq_first`` on its first word. Words are never lost from inside a group.
    * - recovered clock that runs fast or slow beyond one cycle of drift
-     - The lane's buffer overflows or underflows, and an overwritten entry is never passed
-       on. ``STATUS.2`` or ``STATUS.3`` of the lane is set, ``lane_ready`` and the lane's
+     - The buffer accepts seen fills of 1 to 6, so a short burst can pass with no flag, and
+       how much lead is accepted depends on the write phase. Beyond that the lane's buffer
+       overflows or underflows, and an overwritten entry is never passed on. ``STATUS.2`` or ``STATUS.3`` of the lane is set, ``lane_ready`` and the lane's
        ``ps_valid`` fall, and the buffer restarts as after a reset. The top writes no group
        that holds a sample from the failed entry on, re-arms once every lane is ready, and
        output resumes with the first whole group of a multiframe after the new alignment.

@@ -20,6 +20,7 @@ module tir_lane_tb;
   int lane_phase_ps;
   bit phase_set = 0;
   int jump_ps = 0;
+  int fast_cycles = 0;                        // recovered-clock cycles at twice the rate
 
   // CLOCKS, RESETS AND PORTS
   logic core_clk = 1'b0;
@@ -33,6 +34,8 @@ module tir_lane_tb;
   logic rx_marker = 1'b0;
   logic dsk_arm = 1'b0;
   logic dsk_release = 1'b0;
+  logic ring_in_valid = 1'b0;
+  logic [RING_W-1:0] ring_in_data = '0;
   longint word_index = 0;                     // earlier sample of the next word
   int pause_words = 0;
 
@@ -68,8 +71,8 @@ module tir_lane_tb;
     .coef_swap_arm  (1'b0),
     .ring_clk       (ring_clk),
     .ring_rst       (ring_rst),
-    .ring_in_valid  (1'b0),
-    .ring_in_data   ('0),
+    .ring_in_valid  (ring_in_valid),
+    .ring_in_data   (ring_in_data),
     .ring_out_valid (ring_out_valid),
     .ring_out_data  (ring_out_data),
     .scan_en        (1'b0),
@@ -108,11 +111,19 @@ module tir_lane_tb;
     wait (phase_set);
     #(lane_phase_ps / 1000.0);
     forever begin
-      lane_rclk = 1'b1;
-      #(CORE_PS / 1000.0);
-      lane_rclk = 1'b0;
-      #((CORE_PS + jump_ps) / 1000.0);
-      jump_ps = 0;
+      if (fast_cycles > 0) begin
+        fast_cycles--;
+        lane_rclk = 1'b1;
+        #(CORE_PS / 2 / 1000.0);
+        lane_rclk = 1'b0;
+        #((CORE_PS - CORE_PS / 2) / 1000.0);
+      end else begin
+        lane_rclk = 1'b1;
+        #(CORE_PS / 1000.0);
+        lane_rclk = 1'b0;
+        #((CORE_PS + jump_ps) / 1000.0);
+        jump_ps = 0;
+      end
     end
   end
 
@@ -314,6 +325,440 @@ module tir_lane_tb;
     end
   endtask
 
+  // RING REQUESTS AT THE NODE
+  // The node takes a request with hop 0 at a rising edge of ring_clk and answers at that edge.
+  // Requests leave at falling edges, one a cycle, and each answer is kept with the time of the
+  // edge that took its request.
+  realtime answer_taken [$];
+  int answer_status [$];
+  int lane_offset = 0;                        // OFFSET as last written
+
+  task automatic ring_send(logic [1:0] op, logic [9:0] address, logic [31:0] data, int count);
+    realtime taken;
+    answer_taken.delete();
+    answer_status.delete();
+    for (int i = 0; i <= count; i++) begin
+      @(negedge ring_clk);
+      if (i > 0) begin
+        answer_taken.push_back(taken);
+        if (ring_out_valid !== 1'b1 || ring_out_data[47:46] !== (op | 2'b10) || ring_out_data[41:32] !== address) begin
+          fail($sformatf("ring: no answer to the request taken at %0.3f ns", taken));
+          answer_status.push_back(-1);
+        end else begin
+          answer_status.push_back(int'(ring_out_data[45:42]));
+        end
+      end
+      ring_in_valid = i < count;
+      ring_in_data = {op, 4'd0, address, data};
+      taken = $realtime + RING_PS / 2000.0;
+    end
+  endtask
+
+  task automatic ring_request(logic [1:0] op, logic [9:0] address, logic [31:0] data, output int status);
+    ring_send(op, address, data, 1);
+    status = answer_status[0];
+  endtask
+
+  function automatic string status_name(int status);
+    case (status)
+      RING_ST_OK: return "ok";
+      RING_ST_BUSY: return "busy";
+      RING_ST_IN_RESET: return "in reset";
+      RING_ST_NO_TARGET: return "no target";
+      default: return "no answer";
+    endcase
+  endfunction
+
+  // lane_ready rises after the last working copy of a replay is written, and the node's replay
+  // ends when that write returns, at most 3 ring cycles after the edge that carried it.
+  task automatic wait_ready(string what);
+    for (int i = 0; i < READY_LIMIT && lane_ready !== 1'b1; i++) begin
+      @(negedge core_clk);
+    end
+    if (lane_ready !== 1'b1) begin
+      fail($sformatf("%s: lane_ready still low %0d core cycles later", what, READY_LIMIT));
+    end
+    repeat (4) @(posedge ring_clk);
+  endtask
+
+  // FIRST IN-RESET ANSWER
+  // The pin register takes core_rst at edge S and the node one core cycle later, so the reset
+  // reaches the node at S or S + 1 core cycle. A request taken earlier than S + 2 R is answered
+  // as before the reset, and one taken from S + 3 R + 1 core cycle until the reset ends is
+  // answered in reset. OFFSET reads need no channel and are answered ok outside a reset.
+  task automatic reset_answer_start(int ring_offset);
+    realtime start;
+    realtime stop;
+    realtime ring;
+    string what;
+    what = $sformatf("core reset %0d core cycles after ring_clk", ring_offset);
+    ring = RING_PS / 1000.0;
+    wait_ready(what);
+    fork
+      ring_send(RING_OP_READ, 10'h000, 32'd0, 7);
+      begin
+        @(posedge ring_clk);
+        repeat (ring_offset + 1) @(negedge core_clk);
+        core_rst = 1'b1;
+        @(posedge core_clk);
+        start = $realtime;
+        repeat (48) @(negedge core_clk);
+        core_rst = 1'b0;
+        @(posedge core_clk);
+        stop = $realtime;
+      end
+    join
+    foreach (answer_taken[i]) begin
+      if (answer_taken[i] < start + 2 * ring - 0.001 && answer_status[i] != RING_ST_OK) begin
+        fail($sformatf("%s: OFFSET read taken %0.3f ns after the reset reached the pin register answered %s, expected ok",
+                       what, answer_taken[i] - start, status_name(answer_status[i])));
+      end
+      if (answer_taken[i] > start + 3 * ring + CORE_PS / 1000.0 + 0.001 && answer_taken[i] < stop &&
+          answer_status[i] != RING_ST_IN_RESET) begin
+        fail($sformatf("%s: OFFSET read taken %0.3f ns after the reset reached the pin register answered %s, expected in reset",
+                       what, answer_taken[i] - start, status_name(answer_status[i])));
+      end
+    end
+    foreach (answer_taken[i]) begin
+      if (answer_status[i] == RING_ST_IN_RESET) begin
+        note($sformatf("%s: first in-reset answer to the read taken %0.3f ns after the pin register", what,
+                       answer_taken[i] - start));
+        break;
+      end
+    end
+  endtask
+
+  // CORE-SIDE WRITE AGAINST A CORE RESET
+  // A STATUS write is answered busy and carried to the core, and a core reset reaches the pin
+  // register lead core cycles after the ring_clk edge that took the write, in its transfer or
+  // once the node holds it as carried out. The first repeat after the replay is answered in
+  // reset, and the next ones start the write again. Repeats go 4 ring cycles apart, when the
+  // node holds the write as carried out.
+  task automatic write_against_reset(int lead);
+    int status [3];
+    int first;
+    string what;
+    what = $sformatf("STATUS write %0d core cycles before a core reset", lead);
+    wait_ready(what);
+    fork
+      ring_request(RING_OP_WRITE, 10'h002, 32'd0, first);
+      begin
+        @(posedge ring_clk);
+        repeat (lead) @(negedge core_clk);
+        core_rst = 1'b1;
+        repeat (4) @(negedge core_clk);
+        core_rst = 1'b0;
+      end
+    join
+    if (first != RING_ST_BUSY) begin
+      fail($sformatf("%s: first write answered %s, expected busy", what, status_name(first)));
+    end
+    wait_ready(what);
+    for (int i = 0; i < 3; i++) begin
+      ring_request(RING_OP_WRITE, 10'h002, 32'd0, status[i]);
+      repeat (3) @(posedge ring_clk);
+    end
+    if (status[0] != RING_ST_IN_RESET || status[1] != RING_ST_BUSY || status[2] != RING_ST_OK) begin
+      fail($sformatf("%s: writes after the replay answered %s, %s and %s, expected in reset, busy and ok", what,
+                     status_name(status[0]), status_name(status[1]), status_name(status[2])));
+    end else begin
+      note($sformatf("%s: answered in reset once after the replay", what));
+    end
+  endtask
+
+  // SHORT CORE RESET SOON AFTER ANOTHER
+  // A reset of 2 core cycles at the pin, then one of a single cycle gap core cycles after it,
+  // anywhere from the first one's hold to the end of its replay. The second is announced as any
+  // reset: the request taken at the ring_clk edge from 2 to 3 ring cycles after it reached the
+  // node is answered in reset. The replay that follows is answered busy for its 7 ring cycles and
+  // then ok.
+  task automatic reset_in_handshake(int gap);
+    realtime second;
+    realtime ring;
+    int count;
+    int last_reset;
+    int busy;
+    bit announced;
+    string what;
+    what = $sformatf("core reset of one cycle %0d core cycles after one of two", gap);
+    ring = RING_PS / 1000.0;
+    wait_ready(what);
+    count = (gap + 4) * CORE_PS / RING_PS + 18;
+    fork
+      ring_send(RING_OP_READ, 10'h000, 32'd0, count);
+      begin
+        @(negedge core_clk);
+        core_rst = 1'b1;
+        repeat (2) @(negedge core_clk);
+        core_rst = 1'b0;
+        repeat (gap) @(negedge core_clk);
+        core_rst = 1'b1;
+        @(posedge core_clk);
+        second = $realtime;
+        @(negedge core_clk);
+        core_rst = 1'b0;
+      end
+    join
+    announced = 0;
+    last_reset = -1;
+    foreach (answer_taken[i]) begin
+      if (answer_taken[i] > second + 2 * ring && answer_taken[i] < second + 3 * ring + CORE_PS / 1000.0 &&
+          answer_status[i] == RING_ST_IN_RESET) begin
+        announced = 1;
+      end
+      if (answer_status[i] == RING_ST_IN_RESET) begin
+        last_reset = i;
+      end
+    end
+    busy = 0;
+    while (last_reset + 1 + busy < answer_status.size() && answer_status[last_reset + 1 + busy] == RING_ST_BUSY) begin
+      busy++;
+    end
+    if (!announced) begin
+      fail($sformatf("%s: no in-reset answer 2 to 3 ring cycles after the second reset", what));
+    end else if (last_reset + 1 + busy >= answer_status.size() || answer_status[last_reset + 1 + busy] != RING_ST_OK) begin
+      fail($sformatf("%s: no ok answer after the replay within %0d ring cycles", what, count));
+    end else if (busy != 7) begin
+      fail($sformatf("%s: %0d busy answers between in reset and ok, expected 7", what, busy));
+    end
+  endtask
+
+  // The lane's samples with OFFSET subtracted and saturated, as est_sample shows them.
+  function automatic logic [11:0] offset_sample(longint index, int offset);
+    int value;
+    value = int'($signed(sample(index))) - offset;
+    value = value > 2047 ? 2047 : value;
+    value = value < -2048 ? -2048 : value;
+    return 12'(value);
+  endfunction
+
+  // After the sweep the lane aligns again, and its marker sample shows the OFFSET that was written
+  // before the resets, so that the working copy equals the master copy.
+  task automatic resets_in_handshake();
+    int status;
+    bit released;
+    longint marker;
+    wait_ready("OFFSET write");
+    lane_offset = -213;
+    ring_request(RING_OP_WRITE, 10'h000, 32'(lane_offset) & 32'hfff, status);
+    if (status != RING_ST_OK) begin
+      fail($sformatf("OFFSET write answered %s", status_name(status)));
+      return;
+    end
+    for (int gap = 1; gap < 150; gap += 5) begin
+      reset_in_handshake(gap);
+    end
+    wait_ready("release after the short resets");
+    arm_and_release(12, "release after the short resets", released);
+    if (!released) begin
+      return;
+    end
+    repeat (TAPS + 5) @(negedge core_clk);
+    marker = word_index - word_index % MF;
+    if (ps_valid !== 1'b1 || est_sample !== offset_sample(marker, lane_offset)) begin
+      fail($sformatf("after the short resets: ps_valid %b est_sample %0d, expected the marker sample %0d less OFFSET %0d",
+                     ps_valid, est_sample, $signed(sample(marker)), lane_offset));
+    end else begin
+      note($sformatf("short resets after another: announced and replayed, OFFSET %0d in use after them", lane_offset));
+    end
+    lane_offset = 0;
+    ring_request(RING_OP_WRITE, 10'h000, 32'd0, status);
+    if (status != RING_ST_OK) begin
+      fail($sformatf("OFFSET write answered %s", status_name(status)));
+    end
+  endtask
+
+  // ELASTIC-BUFFER LAP CHECKS
+  // Samples are followed by their index modulo 4096, which est_sample gives back. The pin
+  // register takes a word at one lane_rclk edge and the buffer writes it at the next.
+  localparam int SAMPLE_INVERSE = 1149;       // 1237 * 1149 = 1 modulo 4096
+  localparam int BUFFER_ENTRIES = 8;
+  realtime word_written [2048];
+  bit pin_valid = 0;
+  int pin_word;
+  realtime core_edge;
+
+  function automatic int sample_index(logic [11:0] value);
+    return int'(((32'(value) - 5) * SAMPLE_INVERSE) % 4096);
+  endfunction
+
+  always @(posedge lane_rclk) begin
+    if (pin_valid) begin
+      word_written[pin_word] = $realtime;
+    end
+    pin_valid = rx_valid;
+    pin_word = sample_index(rx_data[11:0]) / 2;
+  end
+
+  always @(posedge core_clk) begin
+    core_edge = $realtime;
+  end
+
+  // The table holds the words of 4096 samples earlier too, so only the last 40 ns count.
+  function automatic bit written_before(int word, realtime limit);
+    realtime written;
+    written = word_written[(word % 2048 + 2048) % 2048];
+    return written < limit && written > limit - 40.0;
+  endfunction
+
+  // OUTPUT WATCH
+  // Every valid sample must follow the one before, and lane_ready must stay high when asked.
+  bit watching = 0;
+  bit watch_ready;
+  string watch_what;
+  int watch_last;
+  realtime watch_edge;
+  bit watch_fell;
+
+  task automatic watch(string what, bit ready);
+    watch_what = what;
+    watch_ready = ready;
+    watch_last = -1;
+    watch_fell = 0;
+    watching = 1;
+  endtask
+
+  always @(negedge core_clk) begin : output_watch
+    int index;
+    if (watching) begin
+      if (watch_ready && lane_ready !== 1'b1) begin
+        fail($sformatf("%s: lane_ready low after sample %0d", watch_what, watch_last));
+        watching = 0;
+      end else if (ps_valid === 1'b1 && watch_fell) begin
+        fail($sformatf("%s: ps_valid high again after sample %0d, with no arm since", watch_what, watch_last));
+        watching = 0;
+      end else if (ps_valid === 1'b1) begin
+        index = sample_index(est_sample);
+        if (watch_last >= 0 && index != (watch_last + 1) % 4096) begin
+          fail($sformatf("%s: sample %0d out after sample %0d", watch_what, index, watch_last));
+          watching = 0;
+        end
+        watch_last = index;
+        watch_edge = core_edge;
+      end else begin
+        watch_fell = 1;
+      end
+    end
+  end
+
+  // SEEN FILL OF 6
+  // After a restart each write lands in the second core cycle after a read. Five fast cycles
+  // put the writer 2.5 words further ahead: the seen fill becomes 6 and each write lands in the
+  // first cycle after a read. The write after the read of word w then replaces the entry of
+  // word w - 1 before the second lap check of word w, and the entry of word w only after it.
+  // No unread entry is overwritten, so the buffer must keep running with its output whole.
+  // Three missing words and one more fast cycle restore the fill and the phase.
+  task automatic lap_margin(string what);
+    watch(what, 1);
+    repeat (8) @(negedge core_clk);
+    @(posedge lane_rclk);
+    fast_cycles = 5;
+    repeat (64) @(negedge core_clk);
+    @(posedge lane_rclk);
+    pause_words = 3;
+    repeat (12) @(negedge core_clk);
+    @(posedge lane_rclk);
+    fast_cycles = 1;
+    repeat (32) @(negedge core_clk);
+    if (watching && watch_fell) begin
+      fail($sformatf("%s: ps_valid fell after sample %0d", what, watch_last));
+    end else if (watching) begin
+      note($sformatf("%s: output whole to sample %0d, lane_ready high", what, watch_last));
+    end
+    watching = 0;
+  endtask
+
+  // BURST AT TWICE THE RATE
+  // From the same start, the seen fill lags the burst, and the first entry to fail is one whose
+  // next write lands in the cycle after its read, so that only the second lap check sees it.
+  // The read of each entry lies delay + 9 cycles before its earlier sample leaves the lane: 2 to
+  // the buffer's output, 1 into the delay line, delay + 1 through it and 5 to the pins. An
+  // entry fails when the words written up to two core cycles before its read put the seen fill
+  // at 7, or when the word 8 later is written before the core edge after its read. The output
+  // must end delay + 1 samples before the failed entry.
+  task automatic lap_overrun(int late, int fast, string what);
+    int delay;
+    int last;
+    realtime last_edge;
+    realtime read_edge;
+    int seen;
+    bit lapped;
+    int failed;
+    int expected;
+    delay = late + TAPS - 1;
+    watch(what, 0);
+    repeat (8) @(negedge core_clk);
+    @(posedge lane_rclk);
+    fast_cycles = fast;
+    repeat (80) @(negedge core_clk);
+    if (!watching) begin
+      return;
+    end
+    watching = 0;
+    if (watch_last < 0) begin
+      fail($sformatf("%s: ps_valid low before the burst", what));
+      return;
+    end
+    if (!watch_fell) begin
+      fail($sformatf("%s: ps_valid still high after sample %0d", what, watch_last));
+      return;
+    end
+    last = watch_last;
+    last_edge = watch_edge;
+
+    // first entry that fails
+    failed = -1;
+    for (int n = last - last % 2 - 16; n <= last + 2 * delay + 16 && failed < 0; n += 2) begin
+      read_edge = last_edge + (n - last - delay - 9) * CORE_PS / 1000.0;
+      seen = 0;
+      for (int w = n / 2 - 4; w <= n / 2 + 16; w++) begin
+        if (written_before(w, read_edge - 2 * CORE_PS / 1000.0)) begin
+          seen = w + 1 - n / 2;
+        end
+      end
+      lapped = written_before(n / 2 + BUFFER_ENTRIES, read_edge + CORE_PS / 1000.0);
+      if (seen >= 7 || lapped) begin
+        failed = n;
+      end
+    end
+    if (failed < 0) begin
+      fail($sformatf("%s: no entry near sample %0d is overwritten", what, last));
+      return;
+    end
+    if (!lapped || seen >= 7) begin
+      fail($sformatf("%s: the entry of sample %0d fails on its seen fill of %0d, not on its lap check alone", what,
+                     failed, seen));
+    end
+    expected = ((failed - delay - 2) % 4096 + 4096) % 4096;
+    if (last != expected) begin
+      fail($sformatf("%s: last valid sample %0d, expected %0d, with the entry of sample %0d failing its lap check",
+                     what, last, expected, failed));
+    end else begin
+      note($sformatf("%s: last valid sample %0d, the entry of sample %0d fails its lap check", what, last, failed));
+    end
+  endtask
+
+  // Both cases start from a restart with the recovered clock's edges half a core cycle after
+  // those of core_clk, so that no write comes near a read edge.
+  task automatic lap_checks(int late);
+    int offset;
+    bit ready;
+    @(posedge lane_rclk);
+    offset = int'(($realtime - core_edge) * 1000.0);
+    underflow_restart(((CORE_PS / 2 - offset) % CORE_PS + CORE_PS) % CORE_PS);
+    aligned_release(late);
+    lap_margin($sformatf("seen fill of 6, L = %0d", late));
+    lap_overrun(late, 8, $sformatf("8 fast cycles, L = %0d", late));
+    ready = 0;
+    for (int i = 0; i < 200 && !ready; i++) begin
+      @(negedge core_clk);
+      ready = lane_ready === 1'b1;
+    end
+    if (!ready) begin
+      fail("8 fast cycles: lane_ready does not come back within 200 core cycles");
+    end
+  endtask
+
   task automatic end_run();
     if (ended) begin
       return;
@@ -363,6 +808,15 @@ module tir_lane_tb;
     for (int k = 0; k < 11; k++) begin
       core_reset_ready(k, 2 + k % 4);
     end
+    for (int k = 0; k < 9; k++) begin
+      reset_answer_start(k);
+    end
+    for (int k = 0; k < 6; k++) begin
+      write_against_reset(k);
+    end
+    write_against_reset(120);
+    resets_in_handshake();
+    lap_checks(1);
     end_run();
   end
 

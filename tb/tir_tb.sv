@@ -2595,6 +2595,46 @@ module tir_tb;
       failure_fails = fails;
     endtask
 
+    // LAP CHECK AT A SEEN FILL OF 6
+    // Straight after boot every buffer has just started at a seen fill of 4, with the
+    // synchronized pointer two core cycles late, so each write lands in the second core cycle
+    // after a read. Five fast cycles put the writer 2.5 words further ahead: the seen fill
+    // becomes 6 and each write lands in the first cycle after a read. The write after the read
+    // of word w then replaces the entry of word w - 1 before the second lap check of word w, and
+    // the entry of word w only after it. No unread entry is overwritten, so every lane must keep
+    // running with its output whole. Three missing words and one more fast cycle restore the
+    // fill and the phase at the pins.
+    task automatic lap_margin();
+      bit busy;
+      note("five fast cycles in every lane, to a seen fill of 6");
+      for (int k = 0; k < LANES; k++) begin
+        fast_cycles[k] = 5;
+      end
+      wait_core(64);
+      all_lanes(JOB_READ_STATUS);
+      for (int k = 0; k < LANES; k++) begin
+        if (lane_result[k][4:0] != 5'b00011) begin
+          fail($sformatf("seen fill of 6: lane %0d STATUS 0x%02h, expected 0x03", k, lane_result[k][4:0]));
+        end
+      end
+
+      // back to the fill and phase of the start
+      for (int k = 0; k < LANES; k++) begin
+        pause_cycles[k] = 3;
+      end
+      do begin
+        @(posedge core_clk);
+        busy = 0;
+        for (int k = 0; k < LANES; k++) begin
+          busy |= pause_cycles[k] > 0;
+        end
+      end while (busy);
+      for (int k = 0; k < LANES; k++) begin
+        fast_cycles[k] = 1;
+      end
+      wait_groups(16, 2000, "after the seen fill of 6");
+    endtask
+
     task automatic test_reset_lane();
       int lane;
       int resyncs;
@@ -2604,6 +2644,7 @@ module tir_tb;
       start_clocks(64);
       boot(1);
       wait_core(rand_range(1000, 2000));
+      lap_margin();
 
       lane = rand_range(1, LANES - 2);
       lane_reset((lane + rand_range(1, LANES - 1)) % LANES);
@@ -3119,6 +3160,45 @@ module tir_tb;
                 "read after the hold");
     endtask
 
+    // REPEATED CORE-SIDE WRITE
+    // The same write sent again after each answer is answered busy, ok, busy and ok. The ok drops
+    // the held write, so the third send starts a new transfer. STATUS written with 0 clears no
+    // bit, which leaves both transfers without effect. The nine nodes run side by side.
+    int repeats_done = 0;
+
+    task automatic repeated_write(int hop);
+      int expected [4];
+      int status;
+      logic [31:0] data;
+      logic [9:0] address;
+      expected = '{RING_ST_BUSY, RING_ST_OK, RING_ST_BUSY, RING_ST_OK};
+      address = hop == 0 ? TOP_STATUS : LANE_STATUS;
+      for (int i = 0; i < 4; i++) begin
+        ring_access(hop, RING_OP_WRITE, address, 32'd0, status, data);
+        if (status != expected[i]) begin
+          fail($sformatf("repeated write: hop %0d STATUS write %0d of 4 answered %s, expected %s", hop, i + 1,
+                         status_name(status), status_name(expected[i])));
+        end
+      end
+    endtask
+
+    task automatic repeated_writes();
+      int target;
+      target = repeats_done + LANES + 1;
+      for (int hop = 0; hop <= LANES; hop++) begin
+        fork
+          automatic int node = hop;
+          begin
+            repeated_write(node);
+            repeats_done++;
+          end
+        join_none
+      end
+      while (repeats_done < target) begin
+        @(posedge ring_clk);
+      end
+    endtask
+
     task automatic test_ring();
       int status;
       logic [31:0] junk;
@@ -3182,6 +3262,9 @@ module tir_tb;
         ring_access(hop, RING_OP_READ, 10'(rand32()), 32'(rand32()), status, data);
         ring_access(hop, RING_OP_WRITE, 10'(rand32()), 32'(rand32()), status, data);
       end
+
+      note("the same core-side write four times, hops 0 to 8");
+      repeated_writes();
 
       note("held read values against a register that changes under them");
       held_reads();
