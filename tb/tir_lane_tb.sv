@@ -381,6 +381,68 @@ module tir_lane_tb;
     repeat (4) @(posedge ring_clk);
   endtask
 
+  // CORE RESET PULSES
+  // A pulse runs beside the ring traffic of the task that starts it. The tasks call it rather
+  // than fork, since the simulator's coverage build does not take a fork inside a task here.
+  typedef enum int {PULSE_AT_RING, PULSE_AFTER_WRITE, PULSE_TWICE} pulse_t;
+
+  event pulse_go;
+  pulse_t pulse_kind;
+  int pulse_cycles;
+  bit pulse_busy = 0;
+  realtime pulse_start;
+  realtime pulse_stop;
+
+  initial begin : pulses
+    forever begin
+      @(pulse_go);
+      case (pulse_kind)
+        PULSE_AT_RING: begin
+          @(posedge ring_clk);
+          repeat (pulse_cycles + 1) @(negedge core_clk);
+          core_rst = 1'b1;
+          @(posedge core_clk);
+          pulse_start = $realtime;
+          repeat (48) @(negedge core_clk);
+          core_rst = 1'b0;
+          @(posedge core_clk);
+          pulse_stop = $realtime;
+        end
+        PULSE_AFTER_WRITE: begin
+          @(posedge ring_clk);
+          repeat (pulse_cycles) @(negedge core_clk);
+          core_rst = 1'b1;
+          repeat (4) @(negedge core_clk);
+          core_rst = 1'b0;
+        end
+        default: begin
+          @(negedge core_clk);
+          core_rst = 1'b1;
+          repeat (2) @(negedge core_clk);
+          core_rst = 1'b0;
+          repeat (pulse_cycles) @(negedge core_clk);
+          core_rst = 1'b1;
+          @(posedge core_clk);
+          pulse_start = $realtime;
+          @(negedge core_clk);
+          core_rst = 1'b0;
+        end
+      endcase
+      pulse_busy = 0;
+    end
+  end
+
+  task automatic start_pulse(pulse_t kind, int cycles);
+    pulse_kind = kind;
+    pulse_cycles = cycles;
+    pulse_busy = 1;
+    -> pulse_go;
+  endtask
+
+  task automatic wait_pulse();
+    wait (pulse_busy == 0);
+  endtask
+
   // FIRST IN-RESET ANSWER
   // The pin register takes core_rst at edge S and the node one core cycle later, so the reset
   // reaches the node at S or S + 1 core cycle. A request taken earlier than S + 2 R is answered
@@ -394,20 +456,11 @@ module tir_lane_tb;
     what = $sformatf("core reset %0d core cycles after ring_clk", ring_offset);
     ring = RING_PS / 1000.0;
     wait_ready(what);
-    fork
-      ring_send(RING_OP_READ, 10'h000, 32'd0, 7);
-      begin
-        @(posedge ring_clk);
-        repeat (ring_offset + 1) @(negedge core_clk);
-        core_rst = 1'b1;
-        @(posedge core_clk);
-        start = $realtime;
-        repeat (48) @(negedge core_clk);
-        core_rst = 1'b0;
-        @(posedge core_clk);
-        stop = $realtime;
-      end
-    join
+    start_pulse(PULSE_AT_RING, ring_offset);
+    ring_send(RING_OP_READ, 10'h000, 32'd0, 7);
+    wait_pulse();
+    start = pulse_start;
+    stop = pulse_stop;
     foreach (answer_taken[i]) begin
       if (answer_taken[i] < start + 2 * ring - 0.001 && answer_status[i] != RING_ST_OK) begin
         fail($sformatf("%s: OFFSET read taken %0.3f ns after the reset reached the pin register answered %s, expected ok",
@@ -440,16 +493,9 @@ module tir_lane_tb;
     string what;
     what = $sformatf("STATUS write %0d core cycles before a core reset", lead);
     wait_ready(what);
-    fork
-      ring_request(RING_OP_WRITE, 10'h002, 32'd0, first);
-      begin
-        @(posedge ring_clk);
-        repeat (lead) @(negedge core_clk);
-        core_rst = 1'b1;
-        repeat (4) @(negedge core_clk);
-        core_rst = 1'b0;
-      end
-    join
+    start_pulse(PULSE_AFTER_WRITE, lead);
+    ring_request(RING_OP_WRITE, 10'h002, 32'd0, first);
+    wait_pulse();
     if (first != RING_ST_BUSY) begin
       fail($sformatf("%s: first write answered %s, expected busy", what, status_name(first)));
     end
@@ -484,21 +530,10 @@ module tir_lane_tb;
     ring = RING_PS / 1000.0;
     wait_ready(what);
     count = (gap + 4) * CORE_PS / RING_PS + 18;
-    fork
-      ring_send(RING_OP_READ, 10'h000, 32'd0, count);
-      begin
-        @(negedge core_clk);
-        core_rst = 1'b1;
-        repeat (2) @(negedge core_clk);
-        core_rst = 1'b0;
-        repeat (gap) @(negedge core_clk);
-        core_rst = 1'b1;
-        @(posedge core_clk);
-        second = $realtime;
-        @(negedge core_clk);
-        core_rst = 1'b0;
-      end
-    join
+    start_pulse(PULSE_TWICE, gap);
+    ring_send(RING_OP_READ, 10'h000, 32'd0, count);
+    wait_pulse();
+    second = pulse_start;
     announced = 0;
     last_reset = -1;
     foreach (answer_taken[i]) begin
