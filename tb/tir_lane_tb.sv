@@ -331,16 +331,19 @@ module tir_lane_tb;
   // edge that took its request.
   realtime answer_taken [$];
   int answer_status [$];
+  logic [31:0] answer_data [$];
   int lane_offset = 0;                        // OFFSET as last written
 
   task automatic ring_send(logic [1:0] op, logic [9:0] address, logic [31:0] data, int count);
     realtime taken;
     answer_taken.delete();
     answer_status.delete();
+    answer_data.delete();
     for (int i = 0; i <= count; i++) begin
       @(negedge ring_clk);
       if (i > 0) begin
         answer_taken.push_back(taken);
+        answer_data.push_back(ring_out_data[31:0]);
         if (ring_out_valid !== 1'b1 || ring_out_data[47:46] !== (op | 2'b10) || ring_out_data[41:32] !== address) begin
           fail($sformatf("ring: no answer to the request taken at %0.3f ns", taken));
           answer_status.push_back(-1);
@@ -368,6 +371,19 @@ module tir_lane_tb;
       default: return "no answer";
     endcase
   endfunction
+
+  // A busy answer to a core-side request can mean that its transfer is on its way, so the
+  // request goes alone and is repeated until it is answered otherwise.
+  task automatic core_side_request(logic [1:0] op, logic [9:0] address, logic [31:0] data, output int status,
+                                   output logic [31:0] value);
+    status = RING_ST_BUSY;
+    for (int i = 0; i < 8 && status == RING_ST_BUSY; i++) begin
+      ring_send(op, address, data, 1);
+      status = answer_status[0];
+      value = answer_data[0];
+      repeat (3) @(posedge ring_clk);
+    end
+  endtask
 
   // lane_ready rises after the last working copy of a replay is written, and the node's replay
   // ends when that write returns, at most 3 ring cycles after the edge that carried it.
@@ -703,6 +719,25 @@ module tir_lane_tb;
     watching = 0;
   endtask
 
+  // first entry that fails
+  function automatic int first_failure(int last, realtime last_edge, int delay, output int seen, output bit lapped);
+    realtime read_edge;
+    for (int n = last - last % 2 - 16; n <= last + 2 * delay + 16; n += 2) begin
+      read_edge = last_edge + (n - last - delay - 9) * CORE_PS / 1000.0;
+      seen = 0;
+      for (int w = n / 2 - 4; w <= n / 2 + 16; w++) begin
+        if (written_before(w, read_edge - 2 * CORE_PS / 1000.0)) begin
+          seen = w + 1 - n / 2;
+        end
+      end
+      lapped = written_before(n / 2 + BUFFER_ENTRIES, read_edge + CORE_PS / 1000.0);
+      if (seen >= 7 || lapped) begin
+        return n;
+      end
+    end
+    return -1;
+  endfunction
+
   // BURST AT TWICE THE RATE
   // From the same start, the seen fill lags the burst, and the first entry to fail is one whose
   // next write lands in the cycle after its read, so that only the second lap check sees it.
@@ -715,7 +750,6 @@ module tir_lane_tb;
     int delay;
     int last;
     realtime last_edge;
-    realtime read_edge;
     int seen;
     bit lapped;
     int failed;
@@ -741,21 +775,7 @@ module tir_lane_tb;
     last = watch_last;
     last_edge = watch_edge;
 
-    // first entry that fails
-    failed = -1;
-    for (int n = last - last % 2 - 16; n <= last + 2 * delay + 16 && failed < 0; n += 2) begin
-      read_edge = last_edge + (n - last - delay - 9) * CORE_PS / 1000.0;
-      seen = 0;
-      for (int w = n / 2 - 4; w <= n / 2 + 16; w++) begin
-        if (written_before(w, read_edge - 2 * CORE_PS / 1000.0)) begin
-          seen = w + 1 - n / 2;
-        end
-      end
-      lapped = written_before(n / 2 + BUFFER_ENTRIES, read_edge + CORE_PS / 1000.0);
-      if (seen >= 7 || lapped) begin
-        failed = n;
-      end
-    end
+    failed = first_failure(last, last_edge, delay, seen, lapped);
     if (failed < 0) begin
       fail($sformatf("%s: no entry near sample %0d is overwritten", what, last));
       return;
@@ -773,8 +793,111 @@ module tir_lane_tb;
     end
   endtask
 
-  // Both cases start from a restart with the recovered clock's edges half a core cycle after
-  // those of core_clk, so that no write comes near a read edge.
+  // SEEN FILL OF 7
+  // One fast cycle more than for the seen fill of 6 moves each write into the cycle before a
+  // read. The write after the read of word w still replaces the entry of word w only after its
+  // second lap check, so no unread entry is overwritten, but the next read sees a fill of 7.
+  // That read must fail on its seen fill alone: STATUS.2 is set, the output ends as for an
+  // entry that failed its lap check, lane_ready falls and the buffer restarts.
+  task automatic fill_overflow(int late);
+    string what;
+    int status;
+    logic [31:0] value;
+    int delay;
+    int last;
+    bit fell;
+    int seen;
+    bit lapped;
+    int failed;
+    int expected;
+    bit ready;
+    what = $sformatf("seen fill of 7, L = %0d", late);
+    delay = late + TAPS - 1;
+
+    // sticky bits clear
+    core_side_request(RING_OP_WRITE, 10'h002, 32'h1c, status, value);
+    core_side_request(RING_OP_READ, 10'h002, 32'd0, status, value);
+    if (status != RING_ST_OK || value[3:2] !== 2'b00) begin
+      fail($sformatf("%s: STATUS read answered %s with %h before the case, expected ok with bits 3:2 clear", what,
+                     status_name(status), value));
+      return;
+    end
+
+    // seen fill of 6
+    aligned_release(late);
+    watch(what, 1);
+    repeat (8) @(negedge core_clk);
+    @(posedge lane_rclk);
+    fast_cycles = 5;
+    repeat (64) @(negedge core_clk);
+    if (!watching) begin
+      return;
+    end
+    if (watch_fell) begin
+      fail($sformatf("%s: ps_valid fell at the seen fill of 6 after sample %0d", what, watch_last));
+      watching = 0;
+      return;
+    end
+
+    // one more fast cycle
+    watch_ready = 0;
+    @(posedge lane_rclk);
+    fast_cycles = 1;
+    fell = 0;
+    for (int i = 0; i < 80; i++) begin
+      @(negedge core_clk);
+      fell |= lane_ready === 1'b0;
+    end
+    if (!watching) begin
+      return;
+    end
+    watching = 0;
+    if (!watch_fell) begin
+      fail($sformatf("%s: ps_valid still high after sample %0d", what, watch_last));
+      return;
+    end
+    last = watch_last;
+    failed = first_failure(last, watch_edge, delay, seen, lapped);
+    if (failed < 0) begin
+      fail($sformatf("%s: no entry near sample %0d reaches a seen fill of 7", what, last));
+      return;
+    end
+    if (lapped || seen != 7) begin
+      fail($sformatf("%s: the entry of sample %0d has a seen fill of %0d and is %0soverwritten, expected 7 and not", what,
+                     failed, seen, lapped ? "" : "not "));
+    end
+    expected = ((failed - delay - 2) % 4096 + 4096) % 4096;
+    if (last != expected) begin
+      fail($sformatf("%s: last valid sample %0d, expected %0d, with the entry of sample %0d at a seen fill of 7",
+                     what, last, expected, failed));
+    end
+    if (!fell) begin
+      fail($sformatf("%s: lane_ready stays high", what));
+    end
+
+    // restart and status
+    ready = 0;
+    for (int i = 0; i < 200 && !ready; i++) begin
+      @(negedge core_clk);
+      ready = lane_ready === 1'b1;
+    end
+    if (!ready) begin
+      fail($sformatf("%s: lane_ready does not come back within 200 core cycles", what));
+    end
+    core_side_request(RING_OP_READ, 10'h002, 32'd0, status, value);
+    if (status != RING_ST_OK || value[3:2] !== 2'b01) begin
+      fail($sformatf("%s: STATUS read answered %s with %h, expected ok with overflow and no underflow", what,
+                     status_name(status), value));
+    end else if (fell && ready && last == expected) begin
+      note($sformatf("%s: last valid sample %0d, the entry of sample %0d overflows, STATUS %h after the restart", what,
+                     last, failed, value));
+    end
+    core_side_request(RING_OP_WRITE, 10'h002, 32'h4, status, value);
+  endtask
+
+  // Every case starts from a restart with the recovered clock's edges half a core cycle after
+  // those of core_clk, so that no write comes near a read edge. The burst moves the recovered
+  // clock by whole core cycles, so the restart after it keeps that phase.
   task automatic lap_checks(int late);
     int offset;
     bit ready;
@@ -792,6 +915,7 @@ module tir_lane_tb;
     if (!ready) begin
       fail("8 fast cycles: lane_ready does not come back within 200 core cycles");
     end
+    fill_overflow(late);
   endtask
 
   task automatic end_run();
