@@ -271,14 +271,15 @@ FORCE:
 # RTL and its bad-netlist test, the sign-off command on the lane and then on the top (which reads
 # the lane's run), the hand-off, the own checks and the bench's seed sweeps. Every step runs even
 # when an earlier one fails, and the target fails if any of them did. The hand-off comes after the sign-off command
-# because its manifest takes each level's LVS verdict from that run.
+# because its manifest takes each level's LVS verdict from that run. SIGNOFF_ARGS=--release holds
+# both runs to the release bars.
 .PHONY: signoff
 signoff:
 	mkdir -p build && rm -f build/signoff.failed
 	$(MAKE) lane top THREADS=$(THREADS) || touch build/signoff.failed
 	$(MAKE) lane-equiv top-equiv top-equiv-cases THREADS=$(THREADS) || touch build/signoff.failed
-	signoff run signoff/tir_lane.toml || touch build/signoff.failed
-	signoff run signoff/tir_top.toml || touch build/signoff.failed
+	signoff run signoff/tir_lane.toml $(SIGNOFF_ARGS) || touch build/signoff.failed
+	signoff run signoff/tir_top.toml $(SIGNOFF_ARGS) || touch build/signoff.failed
 	$(MAKE) handoff THREADS=$(THREADS) RUN=$(RUN) || touch build/signoff.failed
 	$(MAKE) -k -j2 checks handoff-cases || touch build/signoff.failed
 	$(MAKE) -k -j2 bench-sweeps || touch build/signoff.failed
