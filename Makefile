@@ -270,9 +270,9 @@ FORCE:
 # Both levels from the RTL to GDS and their views, equivalence of each level's netlist with the
 # RTL and its bad-netlist test, the sign-off command on the lane and then on the top (which reads
 # the lane's run), the hand-off, the own checks and the bench's seed sweeps. Every step runs even
-# when an earlier one fails, and the target fails if any of them did. The hand-off comes after the sign-off command
-# because its manifest takes each level's LVS verdict from that run. SIGNOFF_ARGS=--release holds
-# both runs to the release bars.
+# when an earlier one fails, and the target fails if any of them did. The hand-off comes after
+# the sign-off command because its manifest takes each level's LVS verdict from that run.
+# SIGNOFF_ARGS=--release holds both runs to the release bars.
 .PHONY: signoff
 signoff:
 	mkdir -p build && rm -f build/signoff.failed
