@@ -359,3 +359,77 @@ and the project's own scripts.
        restart, the missing groups and the possible count in ``ALIGN_FAILS``.
      - ``reset_lane``
 
+
+Surviving mutants
+-----------------
+
+A surviving mutant gets a better test, or the argument that no port or register that the
+interface specifies can see it. The draw at freeze left five survivors. The draw of the RTL
+after the fixes above is a different one, and its survivors were answered the same way. Lane
+mutants are numbered in the lane's draw, top mutants in the top's. The lane bench is the
+lane's extra bench: it counts for the lane's mutants except at a release.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 36 52
+
+   * - Mutant
+     - Change
+     - Outcome
+   * - lane 24 (freeze)
+     - a deskew count bit stuck, so a release later than the line allows aligns at once
+     - Caught. The lane bench drives releases with ``L`` of 29, 1, 30 and 31 at the lane's
+       pins, which the interface allows and the top never gives, and checks that 30 and 31
+       leave ``ps_valid`` low.
+   * - lane 26 (freeze)
+     - no restart of the buffer after an underflow
+     - Caught. The specification now says what an underflow drops and when the buffer starts
+       again, and the lane bench checks that ``lane_ready`` stays low at least 13 core cycles
+       after a 4-word underflow.
+   * - lane 107 (freeze)
+     - the replay's last flag stuck, so ``lane_ready`` rises at the first replayed write
+     - Caught. The lane bench checks after eleven core resets that ``lane_ready`` rises no
+       earlier than the last replayed working copy can be written.
+   * - top 10 (both draws)
+     - lane 0's offset stage gives one valid pulse after a core reset
+     - Survives. The bench must not reach inside the design, and no port or register of the
+       top sees the pulse: the packer needs the valid of all lanes on four cycles in a row,
+       the estimator needs the aligned state, and alignment and swap read the lane's valid
+       only in states that a core reset leaves.
+   * - top 91 (freeze)
+     - a bit of lane 0's multiframe count inverted, which differs only for illegal lengths
+     - Caught. The interface now gives the outcome of an ``MF_LEN`` outside its range, and
+       ``deskew`` writes 129 and then 63 into lane 0 and counts the groups of each
+       alignment.
+   * - lane 1, 11 and top 25, 108 (after)
+     - a core-side write held as carried out again after its ok
+     - Caught. ``ring`` sends the same core-side write to every node four times, each after the
+       last answer, and requires busy, ok, busy, ok.
+   * - lane 14, 98 (after)
+     - the mark of a core reset never set
+     - Caught by the lane bench: a STATUS write met by a core reset gets in reset, busy and ok
+       for its repeats after the replay.
+   * - lane 105 (after)
+     - the pending-reset synchronizer with one stage
+     - Caught by the lane bench: no read taken before 2 ring cycles after the reset is answered
+       in reset.
+   * - lane 108 (after)
+     - a pending core reset forgotten before it is announced
+     - Caught by the lane bench: a one-cycle reset inside the last one's handshake is answered
+       in reset and followed by 7 busy answers of replay.
+   * - lane 19, 107 and top 27 (after)
+     - the lap check never firing, the fill limit never firing, the second lap check reading
+       the wrong entry
+     - Caught. The lane bench drives a burst that only the lap check stops and a seen fill of
+       7 with nothing overwritten, and ``reset_lane`` drives every lane to a seen fill of 6,
+       which must pass without a flag.
+   * - lane 104 (after)
+     - ``read_upper`` toggles while the buffer is not running
+     - Survives. It changes only the buffer's output entry while its valid is low. From the
+       start edge on both versions match, and the deskew unit takes no sample, marker or
+       alignment decision without the valid, so only ``ps_data`` and ``est_sample`` differ
+       while ``ps_valid`` is low, where the interface defines no value.
+   * - top 95 (after)
+     - the settings term of the mark's rule stuck
+     - Survives, and is equivalent. No node's settings address lies in its core-side ranges,
+       so the term is always true where the rule applies.

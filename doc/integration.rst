@@ -5,8 +5,8 @@ Caspian-TIR is delivered as one hard block, ``tir_top``, which contains the eigh
 lane partitions (``tir_lane``), eight coefficient banks and the two output FIFO macros. It
 takes the eight converter lanes of one oscilloscope input and gives 8.5 GS/s of corrected
 12-bit samples as 128-bit words to the acquisition memory. The chip places one block per
-input. Figures come from the signed-off build (the run ``make_signoff_1`` in the table of
-runs) unless they are marked otherwise.
+input. Figures come from the signed-off build of release 1.0 (the run ``make_signoff_5`` in
+the table of runs) unless they are marked otherwise.
 
 Views
 -----
@@ -37,6 +37,16 @@ the chip needs, and the lane's are delivered for reference and for flat timing.
        corner
    * - SDC
      - constraints for the functional mode and the shift mode
+   * - manifest
+     - generated list of the files above with their sizes and sha256, the commit, the run that
+       made them and each level's LVS verdict from that run
+
+The Liberty views model the functional mode only. The shift mode (every clock at 100 MHz,
+``scan_en`` high) is given by its SDC, and the chip times it flat with the netlist and SPEF
+or trusts the block's own sign-off, which timed both modes at SS and FF. ``make handoff``
+checks each level's LEF against its routed DEF (names, directions, layers and shapes of the
+pins, and the outline) and each Liberty view against the LEF, and fails on any difference.
+The sign-off command's LVS traced the GDS against the routed database of the same run.
 
 The memory timing views of the kit are typical only, so they carry a 10% derate, and every
 figure that rests on them is an estimate. The memories have no layout in the kit. The chip must
@@ -101,6 +111,35 @@ Clocks and resets
      - register ring
      -
 
+The clocks enter and reach their registers as follows. Insertion is the latest arrival at a
+register of the clock, counted flat through the top and the lanes from the pin, and skew the
+spread of those arrivals. The chip balances its own clock tree against these.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 25 25
+
+   * - Clock
+     - Pin
+     - Insertion and skew at SS
+     - Insertion and skew at FF
+   * - ``core_clk``
+     - west edge, M4
+     - 375.1 ps, 54.1 ps
+     - 247.4 ps, 43.7 ps
+   * - ``lane_rclk_k``
+     - south edge under lane ``k``, M5
+     - 94.2 ps, 2.2 ps
+     - 55.5 ps, 2.6 ps
+   * - ``acq_clk``
+     - north edge, M5
+     - 117.3 ps, 67.5 ps
+     - 68.4 ps, 40.5 ps
+   * - ``ring_clk``
+     - west edge, M4
+     - not balanced against the others
+     -
+
 The four clocks are asynchronous to each other inside the block. Each ``lane_rclk_k`` must be
 frequency-locked to half of ``core_clk``, with any phase, and may drift by one recovered-clock
 cycle in either direction from the moment its lane starts. No clock is divided inside the
@@ -119,7 +158,9 @@ interface*, section Resets at the ports.
 
 - At power-up every reset must be applied, and ``rst_ring_n`` and ``rst_core_n`` must be low
   together for at least one ``ring_clk`` cycle. The ring channels start in a known state only
-  when the two overlap.
+  when the two overlap (row T1 of the design review). The coefficient registers have no
+  reset, so ``CONTROL.run`` is set only after the first update (row T2, and the programming
+  sequence below).
 - A reset of a two-clock structure ends only while the clocks of both its sides run. A core
   reset therefore ends in the ring nodes only with ``ring_clk`` running, in the output FIFO
   only with ``acq_clk`` running, and in a lane's elastic buffer only with that lane's
@@ -133,10 +174,13 @@ The block has one supply, ``VDD`` and ``VSS``. Its supply pins are the M7 straps
 (0.544 um wide on a 10.8 um pitch), and the chip connects to them from M8. The block uses its
 3% of static IR drop from those pins down (2% in the top and 1% in the lanes), so the chip
 must bring the supply to the M7 straps within its own share. The signed-off build reads
-0.88% in the top and 0.44% in a lane. The sign-off power estimate of the whole block is
-171.9 mW at the typical corner, each lane counted at the 10.54 mW of its own run and the
-memories at 3 mW for each of the eight banks and 6 mW for each of the two FIFO macros; the
-activity comes from the bench without cell delays, so glitch power is left out.
+0.88% in the top and 0.33% in a lane. The sign-off power estimate of the whole block is
+154.2 mW at the typical corner, each lane counted at the 8.79 mW of its own run and the
+memories at 3 mW for each of the eight banks and 6 mW for each of the two FIFO macros. The
+activity is that of the bench's ``workload`` run on the final netlists without cell delays,
+so glitch power is left out. That run includes the power-up and the coefficient load, whose
+low activity takes the average below that of steady output (the run before the fixes after
+freeze, with a shorter load, read 171.9 mW).
 
 Routing
 -------
@@ -160,13 +204,13 @@ signed-off build.
      - Flops
    * - ``6k`` to ``6k+3``
      - ``core_clk``
-     - lane ``k``, 861 or 862 each
+     - lane ``k``, 869 or 870 each
    * - ``6k+4``
      - ``lane_rclk_k``
-     - lane ``k``'s receive side, 239
+     - lane ``k``'s receive side, 247
    * - ``6k+5``
      - ``ring_clk``
-     - lane ``k``'s ring node, 126
+     - lane ``k``'s ring node, 139
    * - 48 to 53
      - ``core_clk``
      - the top's core logic, 1,042 or 1,043 each
@@ -175,7 +219,7 @@ signed-off build.
      - the acquisition side, 300
    * - 55
      - ``ring_clk``
-     - the top's ring node, 590
+     - the top's ring node, 603
 
 Shift runs at 100 MHz with ``scan_en`` high, and the ports have 4.5 ns budgets in shift mode.
 The clock gates pass the clock while ``scan_en`` is high. A chain with an odd number of flops
@@ -190,16 +234,19 @@ The host reaches every register over the ring, with the word format and the answ
 ``k+1``, and every response comes back 10 ``ring_clk`` cycles after its request. The rules that
 shape host software are these.
 
-- A busy answer changed nothing, and the host sends the request again.
-- Requests that go through one node's channel (writes of settings and core-side registers,
-  and reads of core-side registers) must be 3 ring cycles apart, or each sent after the
-  previous answer. A request taken after a busy one has overtaken it, so a host that streams
-  sends again from the first busy answer.
-- A read of a core-side register is answered busy and starts a fetch, and the same read sent
-  again after that answer returns the value. When the host comes back to a register after a
-  pause without having retried, it sends any other request to that node first.
-- An in-reset answer means that the node's core side is in reset, and a no-target answer means
-  a hop above 8.
+- A busy answer means that the request is not done yet, and the host sends the same request
+  again.
+- Setting writes to one node may be streamed 3 ring cycles apart. A request taken after a
+  busy one has overtaken it, so a host that streams sends again from the first busy answer.
+- A read or write of a core-side register is answered busy and carried to the core, and the
+  same request sent again afterwards is answered ok, with the value for a read. An ok answer
+  to a write means that the core has carried it out. The host sends core-side requests to a
+  node one at a time, repeating each within 255 ring cycles and with no other request to
+  that node in between, until it is answered ok or in reset.
+- An in-reset answer means that the node's core side is or was in reset. After one, the host
+  starts its sequence again (a bank word from ``BANK_ADDR``, an update from its settings),
+  since the reset cleared what the request relied on. A no-target answer means a hop above
+  8.
 
 To bring the engine up:
 
@@ -209,11 +256,11 @@ To bring the engine up:
 2. Write ``OFFSET`` and ``MF_LEN`` of every lane. ``MF_LEN`` must match the converters'
    multiframe, or the lanes will report marker misses.
 3. Load the calibrated sets into the banks through the bank window. Each 64-bit word takes a
-   write of ``BANK_ADDR``, ``BANK_DATA_LO``, ``BANK_DATA_HI`` and ``BANK_CMD`` = 3. A set uses
-   words 0 to 5 and 8 to 13, so 16 sets for eight lanes are 1,536 words, about 0.2 ms when the
-   writes are streamed 3 ring cycles apart and 0.6 ms when each waits for its answer. A bank
-   command always ends before the node can take the next request, so the host need not poll
-   ``BANK_CMD``. It checks once at the end that ``STATUS.5`` is 0.
+   write of ``BANK_ADDR``, ``BANK_DATA_LO``, ``BANK_DATA_HI`` and ``BANK_CMD`` = 3, each one
+   at a time as above. A set uses words 0 to 5 and 8 to 13, so 16 sets for eight lanes are
+   1,536 words, about 1.2 ms when each request is repeated as soon as its busy answer
+   returns. A bank command always ends before the node can take the next request, so the
+   host need not poll ``BANK_CMD``. It checks once at the end that ``STATUS.5`` is 0.
 4. Write ``LANE_SETS`` and ``PHI_0`` to ``PHI_3``, and, for tracking, ``REF_PHASE_0`` to
    ``REF_PHASE_7``, ``EST_WINDOW`` and ``TRACK_SHIFT``. Leave ``CONTROL.run`` clear.
 5. Write ``UPDATE`` = 0xFF, read ``UPDATE`` until an ok answer shows bit 0 clear, and check that
@@ -227,8 +274,9 @@ then flows. Another set is selected by writing ``LANE_SETS`` or ``PHI`` and then
 All lanes swap at the same marker, so no output sample mixes two sets.
 
 After a core reset the engine replays its settings, reloads the coefficients from the banks
-(if ``run`` is set) and realigns by itself. The bank window registers are cleared, and a
-command that was answered ok just before the reset may not have run, so the host repeats it.
+(if ``run`` is set) and realigns by itself. The bank window registers are cleared. A command
+answered ok has run, but the reset may have stopped it (an update), so a host that must know
+watches ``STATUS.6``, which is low from the reset until the replay ends.
 After a ring reset every setting returns to its default and output stops, while the lanes keep
 their coefficients. The host repeats steps 2, 4 and 6, and step 5 if it wants another set. The
 banks keep their contents through both resets.
@@ -251,14 +299,22 @@ Known limits
   and the port carries no sample index to show the gap.
 - ``EST_WINDOW`` above 16 can wrap the estimator's accumulators on a full-scale input.
 - A ring reset stops the output until the host writes the settings again.
-- A core reset whose pin is released for 4 or 5 ``core_clk`` cycles and then asserted again
-  can draw busy answers from a lane about 35 to 45 ns into the second reset, where an in-reset
-  answer is promised. A busy answer changes nothing, so a host that sends again on busy is
-  not affected (row T8 of the design review).
 - ``ID``, like every register, is answered in reset while the core side is in reset.
-- Figures that rest on the memories' typical-only timing views are estimates.
-- The ``core_clk`` insertion, counted flat across the top and the lanes, is 408.4 ps at SS
-  against a limit of 595 ps, with 49 ps of skew (signed-off build).
-- The top's six ``core_clk`` scan chains hold 1,042 or 1,043 flops each (signed-off build), a
-  little above the guide of about 1,000; the ``acq_clk`` chain holds 300 and the ``ring_clk``
-  chain 590.
+- Figures that rest on the memories' typical-only timing views are estimates: the timing of
+  every path into and out of a bank or FIFO macro (derated by 10%), the hold margin of their
+  pins, and the power of the memories, which is assumed (3 mW a bank, 6 mW a FIFO macro).
+- Hold margins are small at the fast corner: 5.0 ps in the functional mode and 5.4 ps in the
+  shift mode when timed flat across the top and the lanes, and 2.5 ps in the top's shift mode
+  in its own sign-off. All are met.
+- The top's six ``core_clk`` scan chains hold 1,042 or 1,043 flops each, a little above the
+  guide of about 1,000; the ``acq_clk`` chain holds 300 and the ``ring_clk`` chain 603.
+- A core reset that comes after an ``UPDATE`` or a bank command was answered ok clears what the
+  command did, as it clears all core state. A host sees the reset only in in-reset answers or
+  in ``STATUS.6`` (row U2 of the design review).
+- Core-side requests go to a node one at a time and take two requests each, so loading all
+  banks takes about 1.2 ms. A host that repeats later than 255 ring cycles never gets an ok.
+- That a bank write ran exactly once cannot be seen through the ring, since writing a word
+  twice leaves the same contents. The bench checks it only for ``UPDATE``.
+- Two mutants of the sign-off's draw survive with an argument that no specified port or
+  register can see them (top 10 and lane 104), and one is equivalent (top 95), as listed in
+  the design review.

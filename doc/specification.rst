@@ -56,6 +56,9 @@ apart), against the first estimate of about 240,000.
      - 21,390 cells synthesized with the ten memories and the eight lanes counted as cells,
        39,912 placed
 
+The fixes after freeze moved these a little: ``make_signoff_5`` (commit fdc26e6) gives 19,535
+cells synthesized and 21,566 placed for the lane, and 21,574 and 39,599 for the top.
+
 The locked cell limit of each level is a ceiling of twice its planned size (38,000 for the
 lane, 43,000 for the top), because synthesis settings alone move the count by half. The
 outlines at RTL freeze are locked as goals on die area: 5,526 um2 for the lane (50.652 x
@@ -722,7 +725,8 @@ The die was frozen at this size at RTL freeze. The changes after freeze (the buf
 overrun check and the ring node's write rules) added about 2% of cell area, which would have
 put the placed utilization at 64.5% on the first core. The core was therefore widened inside
 the frozen die, to 49.572 x 108.000 um (918 sites by 400 rows) with 0.54 um between die and
-core, which brings the placed utilization back to about 62%. The pins stay on the die edge,
+core, which brings the placed utilization back to 62.3% (``make_signoff_5``). The pins stay on
+the die edge,
 and the 0.54 um margin still keeps cells clear of the top's channels.
 
 The PHY pins (``lane_rclk``, ``rst_lane_n``, ``rx_*``, 28 pins) are on the south edge and all

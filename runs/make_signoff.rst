@@ -163,3 +163,6 @@ The check's solver wrote no counterexample for these registers. Why the check ca
 the eight carries on the whole top was not found. The configuration now lists only those eight
 under ``[[retimed]]``, with the findings above as its reason, and ``make signoff`` runs the
 equivalence of the top's final netlist with its bad-netlist test beside it.
+
+The short core release of T8 was fixed after RTL freeze, with the other misses above; the
+runs that followed are recorded in *Changes after RTL freeze*.

@@ -29,3 +29,14 @@ make_signoff_2,tir_lane,final (whole sign-off),35.8,0.0,11.1,0,0,3317.6,make sig
 make_signoff_2,tir_top,final (whole sign-off),74.7,0.0,10.9,10,0,5729.0,same run: SIGNOFF PASS; mutants 29 of 30 and 19 of 20
 make_signoff_3,tir_lane,final (whole sign-off),35.8,0.0,11.1,0,0,3317.6,make signoff on a clean clone of 8fcc649 with every stage rebuilt: SIGNOFF PASS; GDS sha256 57449c45
 make_signoff_3,tir_top,final (whole sign-off),74.7,0.0,10.9,10,0,5729.0,same run: SIGNOFF PASS; GDS sha256 805ce599 (the top's stream writes time stamps)
+lane_dev_1,tir_lane,final (sign-off without bench groups),32.7,0.0,12.3,0,,3387.6,RTL after freeze with the outline sized from the new cell area: die 5633.4 um2 fails the die-area goal of 5526
+top_dev_1,tir_top,final (flow reports),59.2,,5.7,,,,top over lane_dev_1: die 473.472 x 196.560 um and 41548 cells; not judged further
+lane_dev_2,tir_lane,detail_place (floorplan check),,,,,,,die frozen at 50.652 x 109.080 um with the old core: utilization 64.04 % fails the check's 62 +- 2 %
+lane_dev_3,tir_lane,detail_place (floorplan check),,,,,,,one output stage of the buffer fewer: synthesis gave more area; utilization 64.54 % fails
+lane_dev_4,tir_lane,final (flow reports),22.7,,13.2,0,,,core widened to 49.572 x 108.000 um inside the frozen die: utilization 62.26 %; global route without overflow
+top_dev_2,tir_top,final (sign-off without bench groups),110.1,0.0,10.8,6,,5703.3,top over lane_dev_4: die back to 470.016 x 194.400 um; global route 6 tracks over on 6 edges; every group that ran passed but goals; which needs the bench's throughput
+make_signoff_4,tir_lane,final (whole sign-off),27.7,0.0,12.5,0,0,3403.4,make signoff on a clean clone of 83f0ec8 with every stage rebuilt: SIGNOFF FAIL on record alone (figures moved by the changes: cells 19535 synthesized and 21566 placed; bench cycles; power 8.79 mW)
+make_signoff_4,tir_top,final (whole sign-off),99.4,0.0,2.5,6,0,5679.6,same run: SIGNOFF FAIL on record and levels (the lane's FAIL); hold 2.5 ps is shift mode at FF; top-equiv-cases failed (the bad-netlist case found no inverter in front of the carry register)
+make_signoff_5,tir_lane,final (whole sign-off with release bars),27.7,0.0,12.5,0,0,3403.4,make signoff on a clean clone of fdc26e6 with SIGNOFF_ARGS=--release (layouts of make_signoff_4): SIGNOFF PASS; GDS sha256 35632f77; mutants 28 of 30 and 15 of 20 by the top-level bench
+make_signoff_5,tir_top,final (whole sign-off with release bars),99.4,0.0,2.5,6,0,5679.6,same run: SIGNOFF PASS; GDS sha256 ffd49f27; mutants 29 of 30 and 19 of 20; own checks; hand-off checks and seed sweeps all pass
+ci_5,both,through global placement (CI),,,,,,,make ci on a clean clone of 791bddd with an empty HOME: passed in 779 s; lane mutants 30 of 30 and 19 of 20 with the lane bench
