@@ -55,6 +55,17 @@ and its Liberty views against its LEF, and writes a manifest of every file with 
 sha256, the commit and the run. The manifest of the release build is kept as
 ``runs/handoff_manifest.txt``. The views themselves are built, not committed.
 
+The sign-off command's LVS traced each GDS against the routed database of the same run, and
+the manifest confirms by checksum that the hand-off GDS is the file it traced. The netlist is
+written from that same database, and its equivalence with the RTL is proved (``make
+lane-equiv``, ``make top-equiv``), but no check reads the hand-off netlist and the GDS
+together.
+
+``make_signoff_4`` ran on a fresh clone with an empty build folder and followed the README's
+``make signoff`` alone; ``make_signoff_5`` gave the same layouts and the figures of the README.
+Nothing beyond the README was needed on this machine, where ``FLOW_HOME`` is set; the README
+now names ``FLOW_HOME``, the build folder and ``THREADS``.
+
 Listed misses and known weaknesses
 ----------------------------------
 
