@@ -180,7 +180,7 @@ memories at 3 mW for each of the eight banks and 6 mW for each of the two FIFO m
 activity is that of the bench's ``workload`` run on the final netlists without cell delays,
 so glitch power is left out. That run includes the power-up and the coefficient load, whose
 low activity takes the average below that of steady output (the run before the fixes after
-freeze, with a shorter load, read 171.9 mW).
+freeze, ``make_signoff_3``, with a shorter load, read 171.9 mW).
 
 Routing
 -------
