@@ -145,6 +145,9 @@ What was not checked
 
 - That a bank write ran exactly once after the reset cases of T5: a second identical write
   leaves the same word, so the ring cannot show it.
-- The DRC of the sign-off command checks the windows it draws, not the whole die.
+- The DRC of the sign-off command checks the windows it draws, not the whole die (36 of the
+  lane's 55 and 188 of the top's 940). On the release build, ``--only drc --seed 2`` on both
+  levels and ``--seed 3`` on the top drew other windows and passed (``drc_seed_2_r1``,
+  ``drc_seed_3_r1``); windows that no seed drew were not checked.
 - Flat timing with the memories' real timing views: they are typical only, so paths into and
   out of them are estimates.

@@ -40,3 +40,6 @@ make_signoff_4,tir_top,final (whole sign-off),99.4,0.0,2.5,6,0,5679.6,same run: 
 make_signoff_5,tir_lane,final (whole sign-off with release bars),27.7,0.0,12.5,0,0,3403.4,make signoff on a clean clone of fdc26e6 with SIGNOFF_ARGS=--release (layouts of make_signoff_4): SIGNOFF PASS; GDS sha256 35632f77; mutants 28 of 30 and 15 of 20 by the top-level bench
 make_signoff_5,tir_top,final (whole sign-off with release bars),99.4,0.0,2.5,6,0,5679.6,same run: SIGNOFF PASS; GDS sha256 ffd49f27; mutants 29 of 30 and 19 of 20; own checks; hand-off checks and seed sweeps all pass
 ci_5,both,through global placement (CI),,,,,,,make ci on a clean clone of 791bddd with an empty HOME: passed in 779 s; lane mutants 30 of 30 and 19 of 20 with the lane bench
+drc_seed_2_r1,tir_lane,final (drc only),,,,,0,,drc of the release build on other windows drawn by seed 2 (36 of 55): PASS
+drc_seed_2_r1,tir_top,final (drc only),,,,,0,,drc of the release build on other windows drawn by seed 2 (188 of 940): PASS
+drc_seed_3_r1,tir_top,final (drc only),,,,,0,,drc of the release build on other windows drawn by seed 3 (188 of 940): PASS
