@@ -80,4 +80,4 @@ min = 8.0
 
 [[goal]]
 figure = "die_area_um2"
-max = 91372
+max = 79794
