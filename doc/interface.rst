@@ -693,7 +693,8 @@ Top registers (hop 0)
      - clear
      - 0x08
      - 0 aligned, 1 update busy, 2 bank busy, 3 reload pending, 4 update rejected (sticky),
-       5 bank command rejected (sticky), 6 settings replayed, and writing 1 clears 4 or 5
+       5 bank command rejected (sticky), 6 settings replayed, 7 output clipped (sticky), and
+       writing 1 clears 4, 5 or 7
    * - 0x031
      - ``ALIGN_FAILS``
      - core-side
@@ -709,6 +710,11 @@ Top registers (hop 0)
      - core-side
      - 0
      - 31:0 completed estimator windows
+   * - 0x034
+     - ``CLIP_COUNT``
+     - core-side
+     - 0
+     - 31:0 summed output words with a saturated sample, saturating
    * - 0x040 + ``2k``, 0x041 + ``2k``
      - ``EST_GAIN_k``
      - core-side
@@ -726,7 +732,8 @@ Top registers (hop 0)
      - tracking phi of lane ``2j`` (15:0) and lane ``2j+1`` (31:16)
 
 For a core-side register the default column gives its value after a core reset. Writes to
-``ALIGN_FAILS``, ``GROUP_DROPS``, ``EST_COUNT``, ``EST_*`` and ``PHI_TRACK_j`` change nothing.
+``ALIGN_FAILS``, ``GROUP_DROPS``, ``EST_COUNT``, ``CLIP_COUNT``, ``EST_*`` and ``PHI_TRACK_j``
+change nothing.
 Every address not listed is unmapped. ``ID`` is a constant of the ring side, but like every
 register it is answered in reset while the top's core side is in reset.
 
@@ -837,6 +844,22 @@ Each 40-bit result is read as two words, and the pair is not taken atomically. A
 ``EST_COUNT``, then the words, then ``EST_COUNT`` again, and reads again if the count changed.
 After a core reset every result and the count read 0 until the first window ends.
 
+Output clipping
+---------------
+
+The final add saturates each output sample to -2048 and 2047, and it registers with each
+summed word of eight samples a flag that at least one of them was saturated. A sample whose
+rounded sum is exactly 2047 or -2048 fits and is not flagged. The flag reaches the top's
+register block through one pipeline register, and a flagged word sets ``STATUS.7`` and
+increments ``CLIP_COUNT`` two core cycles after it leaves the final add (release 1.2 and
+later; release 1.1 has neither).
+
+Every word that the sum marks valid is counted, whether or not ``CONTROL.run`` is set, the
+lanes are aligned or the group reaches the FIFO. The count therefore does not depend on the
+acquisition side, and a dropped group's clipped words are counted too. ``CLIP_COUNT`` stops at
+2^32-1. ``STATUS.7`` stays set until the host writes 1 to it, and a host that wants the number
+of clipped words in a record reads ``CLIP_COUNT`` before and after it.
+
 Where requests meet
 -------------------
 
@@ -940,6 +963,31 @@ Where requests meet
        alignment, and the top realigns.
    * - write 1 to clear a sticky bit in the cycle of a new event
      - The bit stays set.
+   * - flagged word and a write of 1 to ``STATUS.7`` that act in the same core cycle
+     - ``STATUS.7`` stays set and the word is counted. A flagged word that acts one cycle
+       later sets the bit again after the clear.
+   * - flagged word with ``CLIP_COUNT`` at 2^32-1
+     - The count stays at 2^32-1 and ``STATUS.7`` is set.
+   * - read of ``CLIP_COUNT`` while flagged words arrive
+     - The read returns the count as it stood at the end of one core cycle of the fetch,
+       never a mix of two values. Words flagged after that cycle are in the next read.
+   * - write of ``CLIP_COUNT``
+     - Answered ok, and the count does not change.
+   * - core reset alone
+     - ``CLIP_COUNT`` and ``STATUS.7`` clear at the first ``core_clk`` edge of the reset, and a
+       flagged word still in the pipeline is lost. ``y_valid`` is low while the core is held,
+       so nothing is counted until the lanes are aligned again, and the first read after the
+       replay returns 0 unless a new word has clipped.
+   * - ring reset alone
+     - ``CLIP_COUNT`` and ``STATUS.7`` keep their values and counting goes on. Reads in the
+       reset are lost, and reads after the replay return the current values.
+   * - acquisition reset alone
+     - Counting goes on, because the count is taken at the sum. The groups dropped while the
+       write side is held are counted in ``GROUP_DROPS`` and their clipped words in
+       ``CLIP_COUNT``.
+   * - lane reset alone
+     - The lane's ``ps_valid`` falls, so no word is valid and none is counted until the
+       lanes are aligned again. ``CLIP_COUNT`` and ``STATUS.7`` keep their values.
    * - value held for a core-side read, and any other request to that node
      - The held value is dropped, and the next read of that address fetches again.
    * - 40-bit estimator result read across a window end

@@ -169,11 +169,17 @@ is the deskew output register of the lane.
    * - 8
      - top
      - final add of the two half sums with the rounding constant, and saturation to 12 bits,
-       the summed output ``y``
+       the summed output ``y``, with ``y_clip`` when any of its eight samples saturated
 
 The latency is 8 cycles, against a limit of 11. The other three cycles are kept for long
 paths that placement may show. ``est_sample``, ``ps_valid`` and ``ps_marker`` travel with the
 data, so all lane outputs of one cycle belong to the same sample ``n``.
+
+From release 1.2 the final add also registers ``y_clip`` with ``y_valid``, high when at least
+one sample of the word was saturated. The flag takes one more register beside the ring node's
+read multiplexer on the west side of the die, and then sets ``STATUS.7`` and increments
+``CLIP_COUNT`` (*Caspian-TIR interface*, section Output clipping). The flag is a side output
+and adds nothing to the latency of ``y``.
 
 Throughput is 8 output samples a core cycle whenever the lanes are aligned and the
 acquisition side keeps up. The testbench's workload counts the samples entering the output
@@ -367,7 +373,8 @@ Top
    * - ``top_align``
      - ``dsk_arm``, ``dsk_release``, aligned state and failure count
    * - ``top_sum``
-     - eight 8-way sums of the 20-bit partial sums, in two cycles
+     - eight 8-way sums of the 20-bit partial sums, in two cycles, and the clip flag of each
+       output word
    * - ``top_estimator``
      - residual-image estimator and the tracking integrator
    * - ``top_coef_update``
@@ -378,7 +385,8 @@ Top
    * - ``top_ofifo``
      - 128 x 128-bit two-clock FIFO and the acquisition output stage
    * - ``top_ring``
-     - the top's ring node, its registers and the bank window, and the ring return register
+     - the top's ring node, its registers and the bank window, the clip count and status bit,
+       and the ring return register
 
 Estimator and tracking
 ~~~~~~~~~~~~~~~~~~~~~~
