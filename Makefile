@@ -264,6 +264,8 @@ FORCE:
 
 -include flow/top.mk
 
+-include flow/eco.mk
+
 -include scripts/checks.mk
 
 # SIGN-OFF
