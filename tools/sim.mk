@@ -10,6 +10,7 @@ simulate_gates = poppy sim -f $(1) --top $(2) --seed 1 --threads 4 --cache $(4) 
 # BENCH FAIL, naming those seeds. Its first seed fills the sweep's cache, so make -j2 runs the
 # others two at a time.
 SWEEPS := build/sweeps
+SWEEP_BENCH ?= tb/bench.f
 RESET_LANE_SEEDS := $(shell seq 1 24)
 
 .PHONY: bench-sweeps sweep-reset-lane
@@ -27,10 +28,10 @@ sweep-reset-lane: $(foreach seed,$(RESET_LANE_SEEDS),$(SWEEPS)/reset_lane/seed$(
 
 $(SWEEPS)/reset_lane/seed1.log: FORCE
 	mkdir -p $(@D)
-	-$(call simulate,tb/bench.f +test=reset_lane +seed=1,tir_tb,$@,$(@D)/cache)
+	-$(call simulate,$(SWEEP_BENCH) +test=reset_lane +seed=1,tir_tb,$@,$(@D)/cache)
 
 $(SWEEPS)/reset_lane/seed%.log: $(SWEEPS)/reset_lane/seed1.log FORCE
-	-$(call simulate,tb/bench.f +test=reset_lane +seed=$*,tir_tb,$@,$(@D)/cache)
+	-$(call simulate,$(SWEEP_BENCH) +test=reset_lane +seed=$*,tir_tb,$@,$(@D)/cache)
 
 RESET_CORE_SEEDS := $(shell seq 1 8)
 
@@ -49,7 +50,7 @@ sweep-reset-core: $(foreach seed,$(RESET_CORE_SEEDS),$(SWEEPS)/reset_core/seed$(
 
 $(SWEEPS)/reset_core/seed1.log: FORCE
 	mkdir -p $(@D)
-	-$(call simulate,tb/bench.f +test=reset_core +seed=1,tir_tb,$@,$(@D)/cache)
+	-$(call simulate,$(SWEEP_BENCH) +test=reset_core +seed=1,tir_tb,$@,$(@D)/cache)
 
 $(SWEEPS)/reset_core/seed%.log: $(SWEEPS)/reset_core/seed1.log FORCE
-	-$(call simulate,tb/bench.f +test=reset_core +seed=$*,tir_tb,$@,$(@D)/cache)
+	-$(call simulate,$(SWEEP_BENCH) +test=reset_core +seed=$*,tir_tb,$@,$(@D)/cache)
