@@ -141,15 +141,22 @@ diff --git a/rtl/top_sum.sv b/rtl/top_sum.sv
        if (fits) begin
          rounded[p] = total[SAMPLE_W-1:0];
        end else if (total[KEEP_W-1]) begin
-@@ -115,9 +118,11 @@ module top_sum import tir_pkg::*; (
-     if (core_rst) begin
-       y_valid <= 1'b0;
-       y_marker <= 1'b0;
-+      y_clip <= 1'b0;
-     end else begin
-       y_valid <= all_valid;
-       y_marker <= all_valid & all_marker;
-+      y_clip <= all_valid & (|saturated);
+@@ -121,4 +124,18 @@ module top_sum import tir_pkg::*; (
      end
    end
  
++  // Each sample's flag is registered beside its own final add, and only their OR leaves, so
++  // that no wide OR follows the adders in this cycle.
++  logic [PHASES-1:0] sample_clip;
++
++  always_ff @(posedge core_clk) begin
++    if (core_rst) begin
++      sample_clip <= '0;
++    end else begin
++      sample_clip <= all_valid ? saturated : '0;
++    end
++  end
++
++  assign y_clip = |sample_clip;
++
+ endmodule

@@ -76,27 +76,136 @@ $(ECO)/start/tir_top.odb: $(TOP)/final/tir_top.odb
 	mkdir -p $(@D)
 	ln -sf $(CURDIR)/$< $@
 
-$(ECO)/eco/inputs.sha: FORCE | $(ECO)/start/tir_top.odb
+$(ECO)/final/inputs.sha: FORCE | $(ECO)/start/tir_top.odb
 	@$(call top_stamp,$(TOP)/final/tir_top.odb $(ECO_PATCH)/patch.tcl flow/top/eco.tcl flow/common/scan.tcl \
 		$(TOP_SDC) $(TOP_COMMON) $(TOP_LANE_FILES) $(TOP_SCENES) flow/top/reports.tcl,DESIGN MACROS SCAN REPAIR ROUTING ROUTE FILL)
 
-$(ECO)/eco/tir_top.odb: $(ECO)/eco/inputs.sha $(ECO_PATCH)/patch.tcl $(ECO)/start/tir_top.odb
+$(ECO)/final/tir_top.odb: $(ECO)/final/inputs.sha $(ECO_PATCH)/patch.tcl $(ECO)/start/tir_top.odb
 	rm -f $@
 	ECO_PATCH=$(ECO_PATCH)/patch.tcl LANE_VIEWS=$(TOP_LANE_VIEWS) SHIFT_SDC=$(TOP_SHIFT_SDC) ROUTER_SETTINGS=tools/top_repair.tcl \
-		$(call layout,flow/top/eco.tcl,$(ECO)/eco/eco.log,$(ECO),$(TOP_SDC))
+		$(call layout,flow/top/eco.tcl,$(ECO)/final/eco.log,$(ECO),$(TOP_SDC))
 
-$(ECO)/eco/tir_top.def $(ECO)/eco/tir_top.v $(ECO)/eco/tir_top.spef: $(ECO)/eco/tir_top.odb
+$(ECO)/final/tir_top.def $(ECO)/final/tir_top.v $(ECO)/final/tir_top.spef: $(ECO)/final/tir_top.odb
 
 .PHONY: eco-patch eco-layout
 eco-patch: $(ECO_PATCH)/patch.tcl
-eco-layout: $(ECO)/eco/tir_top.odb
+eco-layout: $(ECO)/final/tir_top.odb
 
 # GDS
-$(ECO)/eco/tir_top.gds: $(ECO)/eco/tir_top.def $(TOP_LANE_GDS) $(TOP_LANE_VIEWS)/tir_lane.lef flow/top/stream.py
+$(ECO)/final/tir_top.gds: $(ECO)/final/tir_top.def $(TOP_LANE_GDS) $(TOP_LANE_VIEWS)/tir_lane.lef flow/top/stream.py
 	PLATFORM_DIR=$(PLATFORM_DIR) STREAM_DESIGN=tir_top STREAM_DEF=$< STREAM_GDS=$@ STREAM_BLOCKS=$(TOP_LANE_GDS) \
 		STREAM_BLOCK_LEFS="$(TOP_LANE_VIEWS)/tir_lane.lef $(foreach memory,$(TOP_MEMORIES),$(PLATFORM_DIR)/lef/$(memory).lef)" \
 		STREAM_EMPTY="$(TOP_MEMORIES)" \
-		klayout -zz -r flow/top/stream.py > $(ECO)/eco/stream.log 2>&1 || { tail -20 $(ECO)/eco/stream.log; exit 1; }
+		klayout -zz -r flow/top/stream.py > $(ECO)/final/stream.log 2>&1 || { tail -20 $(ECO)/final/stream.log; exit 1; }
 
-eco-gds: $(ECO)/eco/tir_top.gds
+eco-gds: $(ECO)/final/tir_top.gds
 .PHONY: eco-gds
+
+# FROZEN TABLE
+# The sign-off's exceptions follow from the ECO stage. make eco-frozen writes them into the
+# committed table, and eco-frozen-check fails when the committed table is not the one that the
+# last ECO run gives.
+ECO_FROZEN := signoff/tir_top_eco.frozen.toml
+eco_frozen = python3 scripts/eco_frozen.py --start $(TOP)/final/tir_top.def --removed $(ECO)/final/removed.txt \
+	--patch $(ECO_PATCH)/patch.json --out $(1)
+
+.PHONY: eco-frozen eco-frozen-check
+eco-frozen: $(ECO)/final/tir_top.odb
+	$(call eco_frozen,$(ECO_FROZEN))
+
+eco-frozen-check: $(ECO)/final/tir_top.odb
+	$(call eco_frozen,$(ECO)/frozen.toml)
+	cmp $(ECO)/frozen.toml $(ECO_FROZEN) || { echo "$(ECO_FROZEN) is not the table of this ECO run: make eco-frozen"; exit 1; }
+
+# EQUIVALENCE
+# The ECO's final netlist against the patched RTL, as for release 1.1's top. Each bad netlist,
+# of both case folders, must fail with a difference.
+$(ECO)/equiv/report.json: $(ECO)/final/tir_top.odb $(ECO)/synth/tir_top.v tools/equiv_job.yaml tools/equiv_netlist.tcl
+	$(call equivalence,tir_top,$(ECO)/synth/files.f,$(ECO)/synth,$(ECO)/final/tir_top.odb,$(ECO)/equiv,$(TOP_EQUIV_CLOCKS),$(TOP_MEMORY_LIBS),tir_lane)
+
+eco-equiv: $(ECO)/equiv/report.json
+
+eco-equiv-cases: $(ECO)/final/tir_top.odb $(ECO)/synth/tir_top.v
+	@for case in tests/cases/equiv/*.tcl tests/cases/equiv_eco/*.tcl; do \
+		name=$$(basename $$case .tcl); work=$(ECO)/equiv_cases/$$name; \
+		rm -rf $$work && mkdir -p $$work && \
+		CASE_DB=$(ECO)/final/tir_top.odb CASE_OUT=$$work/tir_top.odb \
+			$(call layout,$$case,$$work/edit.log,$$work,$(TOP_SDC)) || exit 1; \
+		if ( $(call equivalence,tir_top,$(ECO)/synth/files.f,$(ECO)/synth,$$work/tir_top.odb,$$work/equiv,$(TOP_EQUIV_CLOCKS),$(TOP_MEMORY_LIBS),tir_lane) ) > $$work/make.log 2>&1; then \
+			echo "$$name: the equivalence passed a bad netlist"; exit 1; fi; \
+		if ! $(call equiv_found_difference,$$work/equiv); then \
+			echo "$$name: the equivalence stopped without finding a difference"; exit 1; fi; \
+		echo "$$name: the equivalence finds a difference"; \
+	done
+
+# VIEWS AND HAND-OFF
+# The ECO top is handed off in place of release 1.1's, under the same names.
+$(ECO)/views/tir_top.lef: $(ECO)/final/tir_top.odb flow/top/abstract.tcl
+	mkdir -p $(@D)
+	LANE_VIEWS=$(TOP_LANE_VIEWS) $(call layout,flow/top/abstract.tcl,$(ECO)/views/abstract.log,$(ECO),$(TOP_SDC))
+
+$(ECO)/views/views.sdc: $(TOP_SDC)
+	mkdir -p $(@D)
+	grep -v '^set_driving_cell' $< > $@
+
+$(ECO)/views/tir_top_%.lib: $(ECO)/final/tir_top.odb $(ECO)/final/tir_top.spef flow/top/timing_view.tcl \
+		$(ECO)/views/views.sdc $(TOP_LANE_VIEWS)/tir_lane_%.lib
+	CORNER=$(shell echo $* | tr a-z A-Z) LANE_VIEWS=$(TOP_LANE_VIEWS) \
+		ROUTER_SETTINGS=tools/top_repair.tcl $(call layout,flow/top/timing_view.tcl,$(ECO)/views/timing_$*.log,$(ECO),$(ECO)/views/views.sdc)
+
+ECO_HANDOFF_FILES := $(ECO)/final/tir_top.gds $(ECO)/views/tir_top.lef \
+	$(foreach corner,ss tt ff,$(ECO)/views/tir_top_$(corner).lib) $(ECO)/final/tir_top.v \
+	$(ECO)/final/tir_top.spef $(TOP_SDC) $(TOP_SHIFT_SDC)
+
+eco-handoff: $(ECO_HANDOFF_FILES) $(ECO)/final/tir_top.def scripts/handoff_check.py
+	rm -rf $(TOP_HANDOFF)
+	mkdir -p $(TOP_HANDOFF)
+	cp $(ECO_HANDOFF_FILES) $(TOP_HANDOFF)/
+	python3 scripts/handoff_check.py tir_top $(TOP_HANDOFF) $(ECO)/final/tir_top.def
+	cd $(TOP_HANDOFF) && sha256sum * > SHA256SUMS
+
+# PICTURE
+ECO_IMAGE := doc/images/tir_top_eco.png
+
+$(ECO_IMAGE): $(ECO)/final/tir_top.def flow/top/image.tcl
+	mkdir -p $(@D) $(ECO)/image
+	LANE_VIEWS=$(TOP_LANE_VIEWS) IMAGE_DEF=$< IMAGE_FILE=$@ \
+		$(call openroad,flow/top/image.tcl,$(ECO)/image/image.log)
+
+# RELEASE 1.1 TOP
+# make top must still build release 1.1's top unchanged, so its GDS is held to the recorded sum.
+top-frozen-check: $(TOP)/final/tir_top.gds
+	sha256sum -c eco/release_1_1_top.sha256
+
+.PHONY: eco-equiv eco-equiv-cases eco-handoff eco-views top-frozen-check eco
+eco-views: $(ECO)/views/tir_top.lef $(foreach corner,ss tt ff,$(ECO)/views/tir_top_$(corner).lib)
+eco: eco-layout eco-gds $(ECO_IMAGE)
+
+# CLIP COUNT PROOF
+# The top node's count and STATUS.7, proved on the patched top_ring with both clocks free.
+ECO_PROOF := $(ECO)/proof
+ECO_PROOF_FILES := $(addprefix $(ECO_SRC)/rtl/,tir_pkg.sv tir_sync.sv tir_ring_node.sv top_ring.sv) \
+	eco/proof/clip_props.sv eco/proof/clip.sby
+
+.PHONY: eco-proof eco-proof-cases
+
+eco-proof: $(ECO_SRC)/patched
+	rm -rf $(ECO_PROOF)/pass && mkdir -p $(ECO_PROOF)/pass
+	cp $(ECO_PROOF_FILES) $(ECO_PROOF)/pass/
+	cd $(ECO_PROOF)/pass && sby -f clip.sby > clip.log 2>&1 || { tail -20 clip.log; exit 1; }
+	grep -q 'DONE (PASS' $(ECO_PROOF)/pass/clip.log
+
+# Each case takes one rule out of a copy of top_ring, and the proof must fail on that rule.
+# $(1) case, $(2) sed expression, $(3) assertion
+define eco_proof_case
+	rm -rf $(ECO_PROOF)/$(1) && mkdir -p $(ECO_PROOF)/$(1)
+	cp $(ECO_PROOF_FILES) $(ECO_PROOF)/$(1)/
+	sed -i $(2) $(ECO_PROOF)/$(1)/top_ring.sv
+	! cmp -s $(ECO_SRC)/rtl/top_ring.sv $(ECO_PROOF)/$(1)/top_ring.sv
+	cd $(ECO_PROOF)/$(1) && ! sby -f clip.sby > clip.log 2>&1
+	grep -q 'failed assertion .*u_clip_props\.$(3) ' $(ECO_PROOF)/$(1)/clip.log
+endef
+
+eco-proof-cases: $(ECO_SRC)/patched
+	$(call eco_proof_case,saturation,"s/clip_seen && (clip_count != '1)/clip_seen/",count_saturated)
+	$(call eco_proof_case,priority,"s/end else if (clip_seen) begin/end else if (clip_seen \&\& !clip_clear) begin/",sticky_set)

@@ -136,8 +136,6 @@ top-handoff: $(TOP_HANDOFF_FILES) $(TOP)/final/tir_top.def scripts/handoff_check
 	python3 scripts/handoff_check.py tir_top $(TOP_HANDOFF) $(TOP)/final/tir_top.def
 	cd $(TOP_HANDOFF) && sha256sum * > SHA256SUMS
 
-handoff: top-handoff
-
 # PICTURE
 $(TOP_IMAGE): $(TOP)/final/tir_top.def flow/top/image.tcl
 	mkdir -p $(@D) $(TOP)/image

@@ -121,7 +121,8 @@ check-slvt: $(SLVT)/slvt.tsv
 # The kit's cell models, renamed for every threshold flavour, in a file of the build folder.
 SIM := $(CHECKS)/sim
 SIM_MODELS := rtl/models/fakeram_256x64.sv rtl/models/fakeregfile_128x64.sv
-TOP_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/tir_top.json"))["files"]))')
+TOP_CHECK_DESIGN ?= designs/tir_top.json
+TOP_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(TOP_CHECK_DESIGN)"))["files"]))')
 
 $(SIM)/cells.v: scripts/cell_models.py
 	mkdir -p $(@D)
@@ -135,7 +136,7 @@ figures_of = { echo "$(hash) $(3)"; sed -n 's/^FIGURE\t//p' $(1); } > $(2)
 # tir_top from reset, as RTL and as the netlists of both levels.
 RESET := $(CHECKS)/reset
 
-$(RESET)/rtl.tsv: scripts/reset_tb.sv $(SIM_MODELS) designs/tir_top.json $(TOP_RTL_FILES)
+$(RESET)/rtl.tsv: scripts/reset_tb.sv $(SIM_MODELS) $(TOP_CHECK_DESIGN) $(TOP_RTL_FILES)
 	mkdir -p $(@D)
 	printf '%s\n' $(TOP_RTL_FILES) $(SIM_MODELS) $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
 		scripts/reset_tb.sv > $(@D)/rtl.f

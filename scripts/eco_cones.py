@@ -8,6 +8,7 @@ import gzip
 import json
 import random
 import re
+import subprocess
 import sys
 from collections import defaultdict
 
@@ -267,6 +268,95 @@ class Simulation:
         return self.values[net]
 
 
+class Term:
+    """A Boolean expression in SMT-LIB, built by the same operators as the simulation."""
+
+    def __init__(self, text):
+        self.text = text
+
+    def __and__(self, other):
+        return Term(f'(and {self.text} {term(other).text})')
+
+    def __or__(self, other):
+        return Term(f'(or {self.text} {term(other).text})')
+
+    def __xor__(self, other):
+        if other is MASK:
+            return Term(f'(not {self.text})')
+        return Term(f'(xor {self.text} {term(other).text})')
+
+    __rand__ = __and__
+    __ror__ = __or__
+    __rxor__ = __xor__
+
+
+def term(value):
+    if isinstance(value, Term):
+        return value
+    return Term('true' if value else 'false')
+
+
+class Formula:
+    """The logic behind nets of one netlist as SMT-LIB definitions over shared source names."""
+
+    def __init__(self, netlist, functions, constants, prefix, sources):
+        self.netlist = netlist
+        self.functions = functions
+        self.constants = constants
+        self.prefix = prefix
+        self.sources = sources
+        self.names = {}
+        self.lines = []
+
+    def net(self, net):
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in self.names:
+                stack.pop()
+                continue
+            stop = self.netlist.source(current)
+            if stop:
+                if stop[0] == 'port' and stop[1] in self.constants:
+                    self.names[current] = 'true' if self.constants[stop[1]] else 'false'
+                else:
+                    key = repr(stop)
+                    if key not in self.sources:
+                        self.sources[key] = f's{len(self.sources)}'
+                    self.names[current] = self.sources[key]
+                stack.pop()
+                continue
+            name, pin = self.netlist.driver[current]
+            inputs = list(self.netlist.inputs(name))
+            missing = [n for _, n in inputs if n not in self.names]
+            if missing:
+                stack.extend(missing)
+                continue
+            master = self.netlist.instances[name][0]
+            value = self.functions[master][pin]({p: Term(self.names[n]) for p, n in inputs})
+            label = f'{self.prefix}{len(self.names)}'
+            self.lines.append(f'(define-fun {label} () Bool {term(value).text})')
+            self.names[current] = label
+            stack.pop()
+        return self.names[net]
+
+
+def proved_equal(new, layout, functions, constants, new_net, layout_net, inverted):
+    """Whether the solver shows the two nets equal, or complementary, for every source value."""
+    sources = {}
+    left = Formula(new, functions, constants, 'n', sources)
+    right = Formula(layout, functions, constants, 'l', sources)
+    a = left.net(new_net)
+    b = right.net(layout_net)
+    relation = f'(= {a} {b})' if not inverted else f'(= {a} (not {b}))'
+    text = '\n'.join([f'(declare-const {name} Bool)' for name in sources.values()] + left.lines + right.lines
+                     + [f'(assert (not {relation}))', '(check-sat)'])
+    answer = subprocess.run(['z3', '-in', '-T:60'], input=text, capture_output=True, text=True).stdout.strip()
+    if answer not in ('sat', 'unsat'):
+        sys.exit(f'the solver gave no answer for {new_net} against {layout_net}: {answer}')
+    return answer == 'unsat'
+
+
 def layout_matches(layout, simulation):
     """Layout nets by value, and by the value of their complement."""
     found = {}
@@ -378,6 +468,7 @@ def main():
         simulation = Simulation(new, functions, constants)
         pending = [new_endpoints[e] for e in changed]
         seen = set()
+        refuted = 0
         while pending:
             net = pending.pop()
             if net in seen or new.source(net):
@@ -385,9 +476,14 @@ def main():
             seen.add(net)
             value = simulation.value(net)
             if value is not None and value in matches:
-                reused[net] = matches[value]
-                continue
+                layout_net, inverted = matches[value]
+                if proved_equal(new, layout, functions, constants, net, layout_net, inverted):
+                    reused[net] = matches[value]
+                    continue
+                refuted += 1
             pending += [n for _, n in new.inputs(new.driver[net][0])]
+
+        print(f'{len(reused)} nets proved equal to nets of the layout, {refuted} that simulation matched refuted')
 
     gates = set()
     for endpoint in changed:

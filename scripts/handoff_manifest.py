@@ -20,7 +20,7 @@ def git(*arguments):
     return subprocess.run(["git", *arguments], capture_output=True, text=True, check=True).stdout
 
 
-def lvs_lines(level, folder, config_folder, signoff_folder):
+def lvs_lines(level, design, folder, config_folder, signoff_folder):
     # The files that the run compared are those that the configuration names and the run's
     # report lists among its inputs, so that a configuration changed since the run is caught.
     files = tomllib.loads((config_folder / f"{level}.toml").read_text())["files"]
@@ -36,7 +36,7 @@ def lvs_lines(level, folder, config_folder, signoff_folder):
         if path not in report["inputs"]:
             sys.exit(f"{report_path}: the run did not read {path}, which signoff/{level}.toml names")
 
-    gds = folder / f"{level}.gds"
+    gds = folder / f"{design}.gds"
     same_gds = sha256(gds) == report["inputs"][files["gds"]]
     same_database = Path(database).exists() and sha256(database) == report["inputs"][database]
     return [
@@ -44,7 +44,7 @@ def lvs_lines(level, folder, config_folder, signoff_folder):
         f"LVS compared    {files['gds']} with the database in {database}",
         f"GDS             {'same file' if same_gds else 'NOT the file'} that LVS compared "
         f"(sha256 {report['inputs'][files['gds']][:16]})",
-        f"Netlist         {level}.v is not an input of LVS, which holds the GDS to the database; "
+        f"Netlist         {design}.v is not an input of LVS, which holds the GDS to the database; "
         f"the build's {Path(database).name} is {'the one' if same_database else 'NOT the one'} it read "
         f"(sha256 {report['inputs'][database][:16]})",
     ]
@@ -57,7 +57,7 @@ def main():
     parser.add_argument("--signoff", type=Path, default=Path("build/signoff"))
     parser.add_argument("--config", type=Path, default=Path("signoff"))
     parser.add_argument("--out", type=Path, required=True)
-    parser.add_argument("levels", nargs="+")
+    parser.add_argument("levels", nargs="+", help="sign-off configuration, or CONFIGURATION=DESIGN where they differ")
     arguments = parser.parse_args()
     if not arguments.run or any(character.isspace() for character in arguments.run):
         sys.exit(f"run name '{arguments.run}' must be one word")
@@ -78,14 +78,16 @@ def main():
     ]
 
     # LEVELS
-    for level in arguments.levels:
-        folder = arguments.handoff / level
+    for entry in arguments.levels:
+        level, _, design = entry.partition("=")
+        design = design or level
+        folder = arguments.handoff / design
         views = sorted(path for path in folder.iterdir() if path.is_file() and path.name != "SHA256SUMS")
         if not views:
             sys.exit(f"{folder}: no hand-off files")
-        lines += ["", level, ""]
+        lines += ["", design if design == level else f"{design}, signed off as {level}", ""]
         try:
-            lines += lvs_lines(level, folder, arguments.config, arguments.signoff)
+            lines += lvs_lines(level, design, folder, arguments.config, arguments.signoff)
         except (OSError, KeyError, ValueError) as error:
             sys.exit(f"{level}: cannot read the sign-off run: {error}")
         lines += ["", f"{'File':<24} {'Bytes':>11}  sha256"]

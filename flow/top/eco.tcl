@@ -5,7 +5,7 @@ source [file join [file dirname [info script]] scenes.tcl]
 source [file join [file dirname [info script]] .. common scan.tcl]
 source [file join [file dirname [info script]] .. common reports.tcl]
 source [file join [file dirname [info script]] reports.tcl]
-set stage eco
+set stage final
 set stage_dir $::env(RESULTS_DIR)/$stage
 file mkdir $stage_dir
 source $::env(ECO_PATCH)
@@ -14,7 +14,19 @@ set db [ord::get_db]
 set eco_hold_margin 5                 ;# ps; the frozen layout keeps what it had
 set frozen [dict create]
 foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED"} { dict set frozen [$inst getName] 1 }
+    if {[$inst getPlacementStatus] eq "PLACED"} { dict set frozen [$inst getName] [$inst getLocation] }
+}
+
+# Cells of the frozen layout that stand elsewhere than at the start, after the named step
+proc report_moved {step} {
+    set moved {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {![dict exists $::frozen $name] || [string match FILLER* $name]} continue
+        if {[$inst getLocation] ne [dict get $::frozen $name]} { lappend moved $name }
+    }
+    puts "eco: after $step, [llength $moved] cells of the frozen layout have moved [lrange $moved 0 4]"
+    return [llength $moved]
 }
 remove_fillers
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $layer_adjustment
@@ -142,13 +154,12 @@ proc pin_center {inst} {
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 # The count and the sticky bit sit by the ring node's read multiplexer, whose output registers
-# are core_data, and the flag register by the sum's output registers. The pipeline register of
-# the flag between them is left to settle.
+# are core_data. The sum's flags settle by the adders that feed them, and the pipeline register of
+# the word's flag between the two.
 set anchors {
     u_ring.clip_count*      u_ring.u_node.core_data*
     u_ring.clip_clear*      u_ring.u_node.core_data*
     u_ring.output_clipped*  u_ring.u_node.core_data*
-    u_sum.y_clip*           u_sum.y_valid*
 }
 proc centroid {pattern} {
     set sum_x 0.0
@@ -220,20 +231,18 @@ foreach inst $added {
     $inst setPlacementStatus PLACED
 }
 
-# Every cell of the frozen layout stays where it is: only new cells move while they are legalized.
-proc legalize_new_cells {} {
-    set block [ord::get_db_block]
-    set locked {}
-    foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $::frozen [$inst getName]]} {
-            $inst setPlacementStatus LOCKED
-            lappend locked $inst
+# Every cell of the frozen layout stays where it is, locked while new cells are placed and
+# repaired: repair makes room for its buffers by moving neighbours, whatever their don't-touch.
+proc lock_frozen_cells {status} {
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[dict exists $::frozen [$inst getName]] && [$inst getPlacementStatus] in {PLACED LOCKED}} {
+            $inst setPlacementStatus $status
         }
     }
-    detailed_placement
-    foreach inst $locked { $inst setPlacementStatus PLACED }
 }
-legalize_new_cells
+lock_frozen_cells LOCKED
+detailed_placement
+report_moved "the first legalization"
 
 # CLOCK AND SCAN
 # A new register takes the clock net and the scan enable net of the nearest register of its
@@ -332,12 +341,16 @@ foreach net $held_nets { $net setDoNotTouch 1 }
 puts "eco: repair may change [dict size $new_nets] nets; [llength $held_cells] cells and [llength $held_nets] nets are held"
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $eco_hold_margin
-legalize_new_cells
+report_moved "repair_design"
+repair_timing -setup -setup_margin $setup_margin -skip_cell_moves
+repair_timing -hold -hold_margin $eco_hold_margin -skip_cell_moves
+report_moved "repair_timing"
+detailed_placement
 check_placement
+if {[report_moved "the second legalization"]} { error "cells of the frozen layout have moved" }
 foreach inst $held_cells { $inst setDoNotTouch 0 }
 foreach net $held_nets { $net setDoNotTouch 0 }
+lock_frozen_cells PLACED
 global_route -end_incremental -congestion_report_file $stage_dir/congestion_repaired.rpt
 
 # ROUTING

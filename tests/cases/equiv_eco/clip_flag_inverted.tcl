@@ -1,0 +1,22 @@
+# The equivalence must find a difference.
+read_db $::env(CASE_DB)
+
+# An inverter goes in front of the D pin of phase 0's clip flag, which the ECO added to the sum.
+set block [ord::get_db_block]
+set flop [$block findInst {u_sum.sample_clip[0]$_SDFF_PP0_}]
+if {$flop == "NULL"} { error "no register u_sum.sample_clip\[0\] in the database" }
+set data [$flop findITerm D]
+set net [$data getNet]
+if {$net == "NULL"} { error "the register's D pin is not connected" }
+set master [[ord::get_db] findMaster INVx1_ASAP7_75t_R]
+set inverter [odb::dbInst_create $block $master case_clip_inverter]
+set inverted [odb::dbNet_create $block case_clip_inverted]
+$data disconnect
+[$inverter findITerm A] connect $net
+[$inverter findITerm Y] connect $inverted
+$data connect $inverted
+lassign [$flop getLocation] x y
+$inverter setLocation $x $y
+$inverter setPlacementStatus PLACED
+puts "[$flop getName]: D now through [$inverter getName] from [$net getName]"
+write_db $::env(CASE_OUT)
