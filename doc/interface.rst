@@ -847,18 +847,22 @@ After a core reset every result and the count read 0 until the first window ends
 Output clipping
 ---------------
 
-The final add saturates each output sample to -2048 and 2047, and it registers with each
-summed word of eight samples a flag that at least one of them was saturated. A sample whose
-rounded sum is exactly 2047 or -2048 fits and is not flagged. The flag reaches the top's
-register block through one pipeline register, and a flagged word sets ``STATUS.7`` and
-increments ``CLIP_COUNT`` two core cycles after it leaves the final add (release 1.2 and
-later; release 1.1 has neither).
+The final add saturates each output sample to -2048 and 2047, and it registers with each summed
+word a flag for each of its eight samples that was saturated. A word is flagged when any of its
+samples is. A sample whose rounded sum is exactly 2047 or -2048 fits and is not flagged. The
+word's flag reaches the top's register block through one pipeline register, and a flagged word
+sets ``STATUS.7`` and increments ``CLIP_COUNT`` two core cycles after it leaves the final add
+(release 1.2 and later; release 1.1 has neither).
 
-Every word that the sum marks valid is counted, whether or not ``CONTROL.run`` is set, the
-lanes are aligned or the group reaches the FIFO. The count therefore does not depend on the
-acquisition side, and a dropped group's clipped words are counted too. ``CLIP_COUNT`` stops at
-2^32-1. ``STATUS.7`` stays set until the host writes 1 to it, and a host that wants the number
-of clipped words in a record reads ``CLIP_COUNT`` before and after it.
+Every word that the sum marks valid is counted, whether or not ``CONTROL.run`` is set or the
+group reaches the FIFO. The count therefore does not depend on the acquisition side, and a
+dropped group's clipped words are counted too. ``CLIP_COUNT`` stops at 2^32-1. ``STATUS.7``
+stays set until the host writes 1 to it, and a host that wants the number of clipped words in a
+record reads ``CLIP_COUNT`` before and after it.
+
+The lanes can align before the first coefficient update, and words summed then use whatever
+the coefficient registers held, so they may clip. A host therefore reads ``CLIP_COUNT`` as its
+base and writes 1 to ``STATUS.7`` after its first update.
 
 Where requests meet
 -------------------
@@ -972,10 +976,11 @@ Where requests meet
      - The read returns the count as it stood at the end of one core cycle of the fetch,
        never a mix of two values. Words flagged after that cycle are in the next read.
    * - write of ``CLIP_COUNT``
-     - Answered ok, and the count does not change.
+     - Answered as any core-side write, and the count does not change.
    * - core reset alone
-     - ``CLIP_COUNT`` and ``STATUS.7`` clear at the first ``core_clk`` edge of the reset, and a
-       flagged word still in the pipeline is lost. ``y_valid`` is low while the core is held,
+     - ``CLIP_COUNT`` and ``STATUS.7`` clear while the core is held, from the first
+       ``core_clk`` edge after the reset passes its synchronizer, and a flagged word still in
+       the pipeline is lost. ``y_valid`` is low while the core is held,
        so nothing is counted until the lanes are aligned again, and the first read after the
        replay returns 0 unless a new word has clipped.
    * - ring reset alone

@@ -169,17 +169,19 @@ is the deskew output register of the lane.
    * - 8
      - top
      - final add of the two half sums with the rounding constant, and saturation to 12 bits,
-       the summed output ``y``, with ``y_clip`` when any of its eight samples saturated
+       the summed output ``y``, and beside each sample's add a flag that it saturated
 
 The latency is 8 cycles, against a limit of 11. The other three cycles are kept for long
 paths that placement may show. ``est_sample``, ``ps_valid`` and ``ps_marker`` travel with the
 data, so all lane outputs of one cycle belong to the same sample ``n``.
 
-From release 1.2 the final add also registers ``y_clip`` with ``y_valid``, high when at least
-one sample of the word was saturated. The flag takes one more register beside the ring node's
-read multiplexer on the west side of the die, and then sets ``STATUS.7`` and increments
-``CLIP_COUNT`` (*Caspian-TIR interface*, section Output clipping). The flag is a side output
-and adds nothing to the latency of ``y``.
+From release 1.2 the final add also registers, beside each sample's add, a flag that the sample
+was saturated, cleared while ``y_valid`` would be low. Their OR, ``y_clip``, is the flag of the
+word. It takes one more register beside the ring node's read multiplexer on the west side of the
+die, and then sets ``STATUS.7`` and increments ``CLIP_COUNT`` (*Caspian-TIR interface*, section
+Output clipping). Only the one bit crosses the die, and nothing is added behind the adders of
+cycle 8 but the flags' own gates. The flags are side outputs and add nothing to the latency of
+``y``.
 
 Throughput is 8 output samples a core cycle whenever the lanes are aligned and the
 acquisition side keeps up. The testbench's workload counts the samples entering the output
