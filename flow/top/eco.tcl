@@ -44,7 +44,7 @@ proc eco_net {reference} {
             if {$net eq "NULL"} { set net [odb::dbNet_create $block "eco_net$name"] }
             return $net
         }
-        port { return [port_net $name] }
+        port { return [port_source $name] }
         layout {
             foreach candidate [list $name [escaped $name]] {
                 set net [$block findNet $candidate]
@@ -59,6 +59,18 @@ proc eco_net {reference} {
         }
     }
     error "unknown source $reference"
+}
+
+# Logic reads an input port behind the port's own buffer, as every other load does.
+proc port_source {name} {
+    set net [port_net $name]
+    foreach iterm [$net getITerms] {
+        set cell [$iterm getInst]
+        if {[$iterm isInputSignal] && [string match BUF* [[$cell getMaster] getName]]} {
+            return [output_net $cell Y]
+        }
+    }
+    return $net
 }
 
 proc escaped {name} {
