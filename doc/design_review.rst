@@ -14,7 +14,11 @@ U15. Row U16 answers a later question on the lap check, worked cycle by cycle th
 and timed on the signed-off lane. The changes of release 1.1 (the sum added in pairs and
 halves, clock gates on the memories, the narrower top and its repair settings) were reviewed
 the same way, from the statement of work and the documents alone, which gave rows U17 to U20.
-Every fix below is part of *Caspian-TIR
+The output clip indication of release 1.2 (per-sample clip flags at the final add, ``STATUS.7``
+and ``CLIP_COUNT``) was reviewed from the statement of work, the plan, the specification's new
+rows and the RTL patch, by a reviewer who had no part in the change, which gave rows V1 to V7.
+The reviewer also ran block-level tests of the patched sum and ring node of its own, outside the
+project. Every fix below is part of *Caspian-TIR
 specification*, *Caspian-TIR interface* or *Caspian-TIR integration notes*.
 
 Bench runs are named by their ``+test`` argument. Flow runs are the sign-off command's checks
@@ -440,6 +444,65 @@ and the project's own scripts.
      - Fixed in the specification's outline and targets tables and in the integration notes'
        outline.
      - none needed
+   * - V1
+     - ``CLIP_COUNT`` can only be cleared by a core reset and stops at 2^32-1. With 1% of the
+       summed words clipping it gets there after about 404 s (4.04 s if every word clips), and
+       from then on a host that reads it before and after a record sees a difference of 0.
+     - medium
+     - None in the RTL, because the change asks for a count that saturates like
+       ``GROUP_DROPS``. The interface now gives the time to saturate and says that a count at
+       2^32-1 gives no difference, so the host uses ``STATUS.7`` then, or a core reset.
+     - the proof of the count (``count_saturated``, and a copy without the limit that fails
+       it)
+   * - V2
+     - The row for a flagged word with ``CLIP_COUNT`` at 2^32-1 cannot be reached from the
+       ports in a simulation (4.3 x 10^9 core cycles), so a mutant of the limit would survive
+       every bench run.
+     - low
+     - The limit is proved instead of simulated, on the patched ``top_ring`` with both clocks
+       free, and the proof is seen to fail on a copy without the limit.
+     - ``make eco-proof`` and ``make eco-proof-cases``
+   * - V3
+     - The engine has no record boundary, and two fetches of one node lie at least 3 ring
+       cycles apart, so the difference of two reads of ``CLIP_COUNT`` also holds words
+       outside the record, dropped groups and words summed while ``CONTROL.run`` is clear.
+     - low
+     - The interface says that the difference counts every valid word between the two
+       fetches, and is an upper bound for the record.
+     - ``coef`` and ``ring``, which check exact counts between checkpoints where no word is
+       valid
+   * - V4
+     - Output clipping said that words count whether or not the lanes are aligned, while the
+       reset rows say that nothing counts until the lanes are aligned again. ``y_valid`` needs
+       all eight lanes aligned, so the second is right.
+     - low
+     - The sentence was corrected before the patch was laid out: a word counts when the sum
+       marks it valid, whatever ``CONTROL.run`` and the FIFO do.
+     - ``reset_lane``, which checks that no word counts while the lanes realign
+   * - V5
+     - The outcome for a flagged word that acts one cycle before a clear of ``STATUS.7`` was
+       missing. The reviewer's run left the bit at 0 with the word counted.
+     - low
+     - Row added to Where requests meet. The cycle in which a ring write of ``STATUS`` acts
+       is not tied to the ports, so the bench sweeps a clipping word across the clear instead.
+     - ``ring`` (one clipping word swept from 24 samples before to 104 after a clear, the bit
+       flipping exactly once, the count rising by one each time)
+   * - V6
+     - The core reset row said that the count and the bit clear at the first ``core_clk``
+       edge of the reset. The top registers its synchronized reset once more, so they clear
+       one edge later. Nothing differs at the ports.
+     - low
+     - Wording corrected: they clear while the core is held, from the first edge after the
+       reset has passed its synchronizer.
+     - ``reset_core`` (count 0 and ``STATUS.7`` 0 at the first read after the replay)
+   * - V7
+     - Stitched by location, the ECO's new registers beside the read multiplexer join the
+       chain that passes it, which grows past the others.
+     - low
+     - None: each new register follows its nearest register of the same clock, so no scan
+       wire crosses the die, and the chains stay within 4% of each other. The Scan table of
+       the specification gives the lengths after the ECO.
+     - the scan shift simulation through every chain and its flop count, on the ECO top
 
 
 Surviving mutants

@@ -856,9 +856,12 @@ sets ``STATUS.7`` and increments ``CLIP_COUNT`` two core cycles after it leaves 
 
 Every word that the sum marks valid is counted, whether or not ``CONTROL.run`` is set or the
 group reaches the FIFO. The count therefore does not depend on the acquisition side, and a
-dropped group's clipped words are counted too. ``CLIP_COUNT`` stops at 2^32-1. ``STATUS.7``
-stays set until the host writes 1 to it, and a host that wants the number of clipped words in a
-record reads ``CLIP_COUNT`` before and after it.
+dropped group's clipped words are counted too. ``STATUS.7`` stays set until the host writes 1
+to it. The difference of two reads of ``CLIP_COUNT`` counts every flagged word between the two
+fetches, which lie at least 3 ring cycles apart, so for a record it is an upper bound.
+``CLIP_COUNT`` stops at 2^32-1, which takes about 4 s if every word clips and about 400 s if
+one in a hundred does, and only a core reset clears it. Once it has stopped, two reads give no
+difference, and the host goes by ``STATUS.7``.
 
 The lanes can align before the first coefficient update, and words summed then use whatever
 the coefficient registers held, so they may clip. A host therefore reads ``CLIP_COUNT`` as its
@@ -970,6 +973,8 @@ Where requests meet
    * - flagged word and a write of 1 to ``STATUS.7`` that act in the same core cycle
      - ``STATUS.7`` stays set and the word is counted. A flagged word that acts one cycle
        later sets the bit again after the clear.
+   * - flagged word that acts one cycle before a write of 1 to ``STATUS.7``
+     - The word is counted and the bit is cleared.
    * - flagged word with ``CLIP_COUNT`` at 2^32-1
      - The count stays at 2^32-1 and ``STATUS.7`` is set.
    * - read of ``CLIP_COUNT`` while flagged words arrive
