@@ -29,3 +29,18 @@ tir_top,setup_slack_ns,0.044122
 tir_top,synth_cells,22687
 tir_top,timed_endpoints,33242
 tir_top,wire_length_um,487098
+tir_top_eco,bench_cycles,51411
+tir_top_eco,bench_samples_per_cycle,8
+tir_top_eco,cell_area_um2,5137.42
+tir_top_eco,core_area_um2,78533.2
+tir_top_eco,die_area_um2,79793
+tir_top_eco,excepted_endpoints,508
+tir_top_eco,exceptions,24
+tir_top_eco,hold_slack_ns,0.009733
+tir_top_eco,max_delays_ns,1.47
+tir_top_eco,period_ns,0.941176
+tir_top_eco,power_mw,170.818
+tir_top_eco,setup_slack_ns,0.033169
+tir_top_eco,synth_cells,22694
+tir_top_eco,timed_endpoints,33414
+tir_top_eco,wire_length_um,515548
