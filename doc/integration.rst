@@ -5,8 +5,11 @@ Caspian-TIR is delivered as one hard block, ``tir_top``, which contains the eigh
 lane partitions (``tir_lane``), eight coefficient banks and the two output FIFO macros. It
 takes the eight converter lanes of one oscilloscope input and gives 8.5 GS/s of corrected
 12-bit samples as 128-bit words to the acquisition memory. The chip places one block per
-input. Figures come from the signed-off build of release 1.1 (the run ``make_signoff_7`` in
-the table of runs) unless they are marked otherwise.
+input. Figures come from the signed-off build of release 1.2 (the run ``make_signoff_9`` in
+the table of runs) unless they are marked otherwise. Release 1.2 is release 1.1 with the output
+clip indication added by an ECO on the routed top: the outline, pins, supply pins, clock tree
+and every cell of release 1.1 stay where they were, so the views differ only in the netlist,
+the cells and wires that the ECO added, and the timing that follows.
 
 Views
 -----
@@ -56,7 +59,7 @@ the same size and pins before tape-out.
 Outline and pins
 ----------------
 
-The block measures 439.776 x 181.440 um (79,793 um2) in release 1.1, against 470.016 x
+The block measures 439.776 x 181.440 um (79,793 um2) in releases 1.1 and 1.2, against 470.016 x
 194.400 um in release 1.0. Its width follows from the lanes and the 4.644 um channels between
 them, its height from the lanes, the sum band above them (90 rows, its top edge on the
 2.16 um macro grid, 24.84 um) and the north band of banks and FIFO. The lanes stand in order
@@ -177,11 +180,11 @@ The block has one supply, ``VDD`` and ``VSS``. Its supply pins are the M7 straps
 3% of static IR drop from those pins down (2% in the top and 1% in the lanes), so the chip
 must bring the supply to the M7 straps within its own share.
 
-Power is taken over the throughput window of the bench's ``workload`` run (35,348 to
-44,757 ns, 10,000 core cycles of steady output at 8 samples a cycle), on the final netlists
-without cell delays, so glitch power is left out. At that power the signed-off build reads a
-static drop of 1.26% in the top (at the FIFO macros) and 0.42% in a lane. The sign-off power
-of the whole block in that window is 170.7 mW at the typical corner:
+Power is taken over the throughput window of the bench's ``workload`` run (36,712 to
+46,121 ns in the bench of release 1.2, 10,000 core cycles of steady output at 8 samples a
+cycle), on the final netlists without cell delays, so glitch power is left out. At that power
+the signed-off build reads a static drop of 1.26% in the top (at the FIFO macros) and 0.42% in
+a lane. The sign-off power of the whole block in that window is 170.8 mW at the typical corner:
 
 .. list-table::
    :header-rows: 1
@@ -195,10 +198,10 @@ of the whole block in that window is 170.7 mW at the typical corner:
      - 10.2
    * - memories, assumed by the specification (3 mW a bank, 6 mW a FIFO macro)
      - 36.0
-   * - the top's own cells (clock 3.1, registers 8.6, logic 7.5)
-     - 19.2
+   * - the top's own cells (clock 3.1, registers 8.7, logic 7.6)
+     - 19.4
    * - total
-     - 170.7
+     - 170.8
 
 The memory figures count twice on purpose: the sign-off adds the specification's assumed
 power to what the memories' typical views give, so the memories' share is an upper estimate.
@@ -236,7 +239,7 @@ signed-off build.
      - lane ``k``'s ring node, 139
    * - 48 to 53
      - ``core_clk``
-     - the top's core logic, 1,052 or 1,053 each
+     - the top's core logic, 1,053, 1,061, 1,060, 1,078, 1,052 and 1,052
    * - 54
      - ``acq_clk``
      - the acquisition side, 300
@@ -304,6 +307,13 @@ After a ring reset every setting returns to its default and output stops, while 
 their coefficients. The host repeats steps 2, 4 and 6, and step 5 if it wants another set. The
 banks keep their contents through both resets.
 
+From release 1.2 the host also watches the output for clipping. After the first update it
+reads ``CLIP_COUNT`` as its base and writes 0x80 to ``STATUS`` to clear ``STATUS.7``, since the
+words summed before that may have clipped on whatever the coefficient registers held. A set
+``STATUS.7`` then means that at least one output sample was saturated since the last clear,
+and the growth of ``CLIP_COUNT`` is an upper bound on the clipped words in between. The count
+stops at 2^32-1 (about 4 s if every word clips) until the next core reset.
+
 The host watches ``GROUP_DROPS`` for acquisition overruns, and each lane's ``STATUS`` for buffer
 overflow, underflow and marker misses. A drop or a miss is recovered by the engine itself, and
 writing 1 clears a sticky bit. A 40-bit estimator result is read as ``EST_COUNT``, the two
@@ -327,15 +337,16 @@ Known limits
   every path into and out of a bank or FIFO macro (derated by 10%), the hold margin of their
   pins, and the power of the memories, which adds the specification's assumption (3 mW a
   bank, 6 mW a FIFO macro) to their typical views.
-- Hold margins are small at the fast corner in the shift mode: 1.0 ps when timed flat across
-  the top and the lanes (a lane's first scan flop behind its ``scan_in`` port) and 3.0 ps in
-  the top's own sign-off. The functional mode has 13.5 ps flat and 12.2 ps in the sign-off.
-  All are met.
+- Hold margins are small at the fast corner in the shift mode: 0.9 ps when timed flat across
+  the top and the lanes (a lane's first scan flop behind its ``scan_in`` port). The top's own
+  sign-off reads 9.7 ps in both modes, and the functional mode has 12.8 ps flat. All are met.
 - Crosstalk delay is not analyzed. The sign-off times setup and hold from extracted parasitics
   without the delay that switching neighbours add, and the router does not buffer nets against
   it, so the margins above are the only allowance.
-- The top's six ``core_clk`` scan chains hold 1,052 or 1,053 flops each, a little above the
+- The top's six ``core_clk`` scan chains hold 1,052 to 1,078 flops each, a little above the
   guide of about 1,000; the ``acq_clk`` chain holds 300 and the ``ring_clk`` chain 603.
+- ``CLIP_COUNT`` stops at 2^32-1 after about 4 s of words that all clip, and only a core reset
+  clears it.
 - A core reset that comes after an ``UPDATE`` or a bank command was answered ok clears what the
   command did, as it clears all core state. A host sees the reset only in in-reset answers or
   in ``STATUS.6`` (row U2 of the design review).

@@ -5,6 +5,101 @@ Each release is named by the commit whose design files (RTL, constraints, layout
 sign-off configuration and bench) a clean clone built and signed off. Later commits of a
 release change only documents and run records.
 
+Release 1.2
+-----------
+
+Release 1.2 is commit 8fd2d4a, which the run ``make_signoff_9`` built from a clean clone and
+signed off. It adds an output clip
+indication to the top, as a functional ECO on the routed top of release 1.1:
+
+- Beside each sample's final add a flag is registered when the sample saturated. Their OR, the
+  word's flag, crosses the die in one bit to a pipeline register beside the ring node's read
+  multiplexer.
+- A flagged word sets ``STATUS.7`` (sticky, cleared by writing 1) and increments
+  ``CLIP_COUNT`` at 0x034 (32 bits, saturating), two core cycles after it leaves the final
+  add. Output data, latency and throughput are those of release 1.1.
+
+The frozen RTL, constraints, bench and flow scripts are unchanged, and ``make top`` still builds
+release 1.1's top with the GDS that release 1.1 signed off, which ``make signoff`` checks. The
+RTL, model and bench changes are patches in ``eco/``, applied by make to a copy. The ECO stage
+(``flow/top/eco.tcl``) adds the patch's cells to release 1.1's routed top with every cell of
+that top locked, and routes incrementally. Its own sign-off configuration
+(``signoff/tir_top_eco.toml``) holds the same limits, a ``[frozen]`` table against release
+1.1's final database and goals on the ECO's size.
+
+Sign-off
+~~~~~~~~
+
+``make signoff THREADS=8 RUN=make_signoff_9 SIGNOFF_ARGS=--release`` ran on a clean clone of
+commit 8fd2d4a, so both sign-off runs were held to the release bars. Its
+layouts came from ``clean12_base``, which had rebuilt both levels of release 1.1 from a clean
+clone with an empty build folder and reproduced their GDS (lane 35632f77, top 62df71b6), and
+from ``make_signoff_8``, the same clone at commit fd29360, which applied the ECO (top GDS
+543303ba). That run passed every step but the ECO's equivalence cases (below); the two commits
+after it add an equivalence case, list the miss of another and add the layout picture.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Level
+     - Verdict
+   * - ``tir_lane``
+     - SIGNOFF PASS, 28 checks passed (frozen, macros, antenna, rebuilt, levels and faults had
+       nothing to judge). The lane of release 1.0, with the same GDS and figures: setup
+       +27.7 ps, hold +12.5 ps, static IR drop 0.42%, 13.15 mW at TT in the throughput window.
+   * - ``tir_top_eco``
+     - SIGNOFF PASS, 31 checks passed (antenna, rebuilt and faults had nothing to judge).
+       Setup +33.2 ps, hold +9.7 ps (FF, both modes), static IR drop 1.26%, 170.8 mW at TT
+       in the throughput window with the lanes and the assumed memory power, 32,944 cells
+       placed in 439.776 x 181.440 um. Frozen against release 1.1's final top: no port, pin,
+       outline or clock-tree change but the 43 new registers, no cell moved or resized, 635
+       cells swept, 1,368 added and 4,098 nets rerouted, within the ECO's goals of 1,500 cells
+       and 4,500 nets.
+
+In the same run the lane's and the ECO top's netlists were proved equal to their RTL, the ECO
+top's three bad netlists were rejected with a difference each, the hand-off views
+of the lane and the ECO top were checked against each other and their 11 bad views rejected,
+every own check passed on the ECO top and failed on each of its nine bad inputs, the proof of
+the clip count passed and failed on its two bad copies, and the seed sweeps of ``reset_lane``
+(24 seeds) and ``reset_core`` (8) passed on the patched bench. ``runs/release_1_2.rst`` holds
+the ECO's runs and its before-and-after table.
+
+Not checked
+~~~~~~~~~~~
+
+- Crosstalk delay, as in release 1.1: the margins at sign-off are the only allowance for it.
+- Glitch power: the activity comes from a simulation without cell delays.
+- The memories' timing and power come from typical-only views and assumed figures, so every
+  figure that rests on them is an estimate.
+- No check reads the hand-off netlist and the GDS together. The sign-off's LVS traced each GDS
+  against the routed database of the same run, and the netlist is written from that database
+  and proved equal to the RTL.
+- The saturation of ``CLIP_COUNT`` at 2^32-1 is proved on the patched RTL of ``top_ring`` and
+  not simulated, since it takes 2^32 clipped words.
+
+Listed misses and known weaknesses
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- ``signoff/pending`` lists one miss of the project's own tests. The equivalence case that
+  inverts phase 0's clip flag in the ECO top ended with no answer (exit 2) in
+  ``make_signoff_8``, so the check rejected the netlist but did not show the difference. It
+  found the difference in ``make_signoff_9`` and when the case ran alone. The checker's search is not repeatable on this
+  netlist, whose flag reaches a compared pin only through five registers and the ring node.
+- Two mutants of the sign-off's draw survive the patched bench, top 9 and top 95, the same two
+  as in release 1.1 and outside the patch's lines; the design review gives their arguments.
+- ``CLIP_COUNT`` saturates after about 4 s of words that all clip, and only a core reset clears
+  it (row V1). The change asked for a saturating count.
+- The top's six ``core_clk`` scan chains hold 1,052 to 1,078 flops, against about 1,000 in the
+  plan: the ECO's 43 registers joined the chains of their nearest registers.
+- Hold in the shift mode at FF is thin when timed flat across the top and the lanes (0.9 ps, a
+  lane's first scan flop behind its ``scan_in`` port). The top's own sign-off reads 9.7 ps.
+- The 470 ps crossing of the ring node's read data into ``ring_clk`` keeps 28.1 ps flat in the
+  shift mode, against 68.7 ps for the worst shift path of release 1.1: the ECO rebuilt the read
+  multiplexer and the capture of its data.
+- The earlier weaknesses stand: row U2, a bank write that ran exactly once cannot be seen
+  through the ring, and the T7 failure recorded at freeze was not seen again.
+
 Release 1.1
 -----------
 

@@ -907,7 +907,10 @@ chain (54) and one ``ring_clk`` chain (55).
      - 590
 
 The top's ``core_clk`` chains are about 9% above the guide of 1,000 flops. A seventh chain
-would need a new port pair.
+would need a new port pair. The ECO of release 1.2 put each of its 43 new registers on the chain
+of its nearest ungated ``core_clk`` register, right after it, with the chain ports unchanged, so
+that the top's ``core_clk`` chains of the routed release 1.2 top hold 1,053, 1,061, 1,060,
+1,078, 1,052 and 1,052 flops (chains 48 to 53).
 
 Scan ports stand in the RTL with their outputs tied low. Flops are swapped for scan flops after
 the floorplan and stitched by location after the first global placement. The ASAP7 scan flop

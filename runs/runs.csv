@@ -65,3 +65,14 @@ make_signoff_6,tir_lane,final (whole sign-off with release bars),27.7,0.0,12.5,0
 make_signoff_6,tir_top,final (whole sign-off with release bars),44.1,0.0,3.0,10,0,5062.2,same run: SIGNOFF PASS; GDS sha256 62df71b6; own checks and sweeps pass; make checks-cases stopped at the reset case's export (ODB-0390) and failed the run
 make_signoff_7,tir_lane,final (whole sign-off with release bars),27.7,0.0,12.5,0,0,3403.4,make signoff on a clean clone of 995d8c8 with the layouts of make_signoff_6 (62 minutes): SIGNOFF PASS; release 1.1
 make_signoff_7,tir_top,final (whole sign-off with release bars),44.1,0.0,3.0,10,0,5062.2,same run: SIGNOFF PASS; GDS sha256 62df71b6; equivalences; hand-off and its bad views; own checks and their nine bad inputs; seed sweeps all pass
+clean12_base,tir_lane,final (make lane top top-frozen-check),,,,,,,clean clone of 3f3692c with an empty build folder: release 1.1's lane rebuilt with GDS sha256 35632f77
+clean12_base,tir_top,final (make lane top top-frozen-check),,,,,,,same run: release 1.1's top rebuilt with GDS sha256 62df71b6; top-frozen-check passes
+eco_a,tir_top_eco,eco (stopped in detailed route),,,,,,,structural patch with whole cones (560 endpoints; 3379 cells added; 2613 removed); repair ran on the whole top and resized 6014 cells of release 1.1; stopped
+eco_b,tir_top_eco,eco (final stage reports),-74.8,,12.0,,0,,same patch with frozen cells and nets don't-touch; flag copy of the final add misses the cycle (u_sum.y_clip)
+eco_c,tir_top_eco,eco (final stage reports),28.2,,-42.3,,0,,reuse by simulation (55 endpoints; 610 cells); ring_clk hold missed at endpoints fed by reused nets that repair could not touch
+eco_d,tir_top_eco,eco (final stage reports),27.3,,6.4,,0,,endpoint nets repairable; sign-off subset: slack passes (setup +37.3 hold +2.4); frozen: 7 cells of release 1.1 moved; equivalence NOT-EQUIVALENT at u_lane_0.ring_in_data[42] (false reuse of an address decode)
+eco_e,tir_top_eco,eco (final stage reports),-40.1,,9.9,,0,,every reuse proved by the solver (145 refuted; 132 endpoints; 854 cells); equivalence passes; frozen cells moved by repair (25) until locked; word flag behind the final adders misses
+eco_f,tir_top_eco,eco (whole sign-off),36.8,0.0,9.9,,0,5138.8,per-sample flags; whole sign-off fails electrical only (34 ring_in_data ports meet new logic without their buffer)
+eco_g,tir_top_eco,eco (whole sign-off with --record),33.2,0.0,9.7,,0,5137.4,port sources behind their buffers: SIGNOFF PASS (30 checks); 1368 cells added; 635 removed; 4098 nets rerouted; record row written
+make_signoff_8,tir_lane,final (whole sign-off with release bars),27.7,0.0,12.5,0,0,3403.4,make signoff on the clean clone at fd29360 (layouts of clean12_base): SIGNOFF PASS
+make_signoff_8,tir_top_eco,eco (whole sign-off with release bars),33.2,0.0,9.7,,0,5137.4,same run: SIGNOFF PASS (31 checks); ECO GDS sha256 543303ba; one ECO equivalence case ended INCONCLUSIVE (exit 2) and failed the run; all else passed
