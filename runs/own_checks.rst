@@ -1,42 +1,42 @@
 Own checks on the routed databases
 ==================================
 
-``make -k -j2 checks`` ran as a step of ``make_signoff_7`` (a clean clone of commit 995d8c8,
-on the layouts of ``make_signoff_6``, which rebuilt every stage from a clean clone of 66d7576),
-on the final lane and top databases that the sign-off runs of the same run judged. Every
-check passed. The lines below are the checks' own output, unedited.
+``make -k -j2 checks`` ran as a step of ``make_signoff_9`` (a clean clone of commit 8fd2d4a,
+release 1.2), on the final lane database and the ECO top's final database that the sign-off
+runs of the same run judged. Every check passed. The lines below are the checks' own output,
+unedited.
 
 ::
 
     PASS channel_width 4.6 um at u_lane_0 to u_lane_1 (limit 10 um, 0 of 17 miss), on tir_top final
     PASS clock_insertion_acq_clk 110.2 ps at SS acq_clk (limit 350 ps, 0 of 2 miss), on tir_lane final, tir_top final
-    PASS clock_insertion_core_clk 377.9 ps at SS core_clk (limit 595 ps, 0 of 2 miss), on tir_lane final, tir_top final
+    PASS clock_insertion_core_clk 379.2 ps at SS core_clk (limit 595 ps, 0 of 2 miss), on tir_lane final, tir_top final
     PASS clock_insertion_lane_rclk 94.1 ps at SS lane_rclk_3 (limit 350 ps, 0 of 18 miss), on tir_lane final, tir_top final
     PASS clock_skew_acq_clk 57.8 ps at SS acq_clk (limit 80 ps, 0 of 2 miss), on tir_lane final, tir_top final
-    PASS clock_skew_core_clk 64 ps at SS core_clk (limit 100 ps, 0 of 2 miss), on tir_lane final, tir_top final
+    PASS clock_skew_core_clk 64.7 ps at SS core_clk (limit 100 ps, 0 of 2 miss), on tir_lane final, tir_top final
     PASS clock_skew_lane_rclk 2.6 ps at FF lane_rclk (limit 80 ps, 0 of 18 miss), on tir_lane final, tir_top final
     PASS clock_trees 0 levels at SS, without a tree: none (limit 0 levels, 0 of 4 miss), on tir_lane final, tir_top final
-    PASS flat_hold_func 13.5 ps at FF core_clk, u_estimator.hold_prev[12]$_DFF_P_/D, 0 endpoints fail, total 0 ps (limit at least 0 ps, 0 of 2 miss), on tir_lane final, tir_top final, clocks propagated
-    PASS flat_hold_shift 1 ps at FF core_clk, u_lane_0/u_fir.g_phase[7].partial_sum[1]$_DFF_P_/SI, 0 endpoints fail, total 0 ps (limit at least 0 ps, 0 of 2 miss), on tir_lane final, tir_top final, clocks propagated
+    PASS flat_hold_func 12.8 ps at FF core_clk, u_packer.y_delay[1][68]$_DFF_P_/SI, 0 endpoints fail, total 0 ps (limit at least 0 ps, 0 of 2 miss), on tir_lane final, tir_top final, clocks propagated
+    PASS flat_hold_shift 0.9 ps at FF core_clk, u_lane_0/u_fir.g_phase[7].partial_sum[1]$_DFF_P_/SI, 0 endpoints fail, total 0 ps (limit at least 0 ps, 0 of 2 miss), on tir_lane final, tir_top final, clocks propagated
     PASS flat_setup_func 23 ps at SS core_clk, u_lane_3/u_fir.g_phase[4].g_tap[0].product[27]$_DFF_P_/D, 0 endpoints fail, total 0 ps (limit at least 0 ps, 0 of 2 miss), on tir_lane final, tir_top final, clocks propagated
-    PASS flat_setup_shift 68.7 ps at SS core_clk, u_ring.u_node.core_data[7]$_DFFE_PP_/D, 0 endpoints fail, total 0 ps (limit at least 0 ps, 0 of 2 miss), on tir_lane final, tir_top final, clocks propagated
+    PASS flat_setup_shift 28.1 ps at SS ring_clk, u_ring.u_node.channel_data[8]$_DFFE_PP_/D, 0 endpoints fail, total 0 ps (limit at least 0 ps, 0 of 2 miss), on tir_lane final, tir_top final, clocks propagated
     PASS gray_delay_tir_lane 123.6 ps at SS write_gray bit 3 (limit 470 ps, 0 of 8 miss), on tir_lane final
     PASS gray_delay_tir_top 143.4 ps at SS read_gray bit 1 (limit 470 ps, 0 of 32 miss), on tir_top final
     PASS gray_skew_tir_lane 12 ps at SS write_gray (limit 120 ps, 0 of 2 miss), on tir_lane final
     PASS gray_skew_tir_top 22.3 ps at SS read_gray (limit 120 ps, 0 of 4 miss), on tir_top final
-    PASS latency_cycles 8 cycles at u_lane_0 to u_sum.y[63]$_DFF_P_ (limit 11 cycles, 0 of 8 miss), on tir_lane final, tir_top final
+    PASS latency_cycles 8 cycles at u_lane_0 to u_sum.y[38]$_DFF_P_ (limit 11 cycles, 0 of 8 miss), on tir_lane final, tir_top final
     PASS reset_unknown_outputs 0 outputs at in reset (limit 0 outputs, 0 of 4 miss), on RTL, netlists tir_lane final and tir_top final
     PASS scan_broken_chains 0 chains at tir_lane, chains all shift (limit 0 chains, 0 of 2 miss), on tir_lane final, netlists tir_lane final and tir_top final
     PASS scan_unchained_flops 0 flops at tir_lane, 3865 of 3865 scan flops in working chains (limit 0 flops, 0 of 2 miss), on tir_lane final, netlists tir_lane final and tir_top final
     PASS slvt_share 19 % at tir_lane, 4097 of 21566 cells (limit 32 %, 0 of 3 miss), on tir_lane final, tir_top final
 
-The seed sweeps of the same run (``make bench-sweeps``) printed::
+The seed sweeps of the same run (``make bench-sweeps`` on the patched bench) printed::
 
     reset_lane passed for seeds 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16 17 18 19 20 21 22 23 24
     reset_core passed for seeds 1 2 3 4 5 6 7 8
 
-The own checks' bad-input cases of the same run (``make checks-cases``) each failed their
-check as expected::
+The own checks' bad-input cases of the same run (``make checks-cases``, on the ECO top) each
+failed their check as expected::
 
     sync_stage_far: case fails gray_skew_tir_lane as expected
     sum_registers_far: case fails flat_setup_func as expected
@@ -74,48 +74,47 @@ Lane (``tir_lane`` final)::
     write_gray   3     58.3      5.2      4.6  u_ebuf.write_gray[3]$_DFFE_PP_ -> u_ebuf.u_write_gray_sync.stage[0][3]$_DFF_P_
     write_gray skew 4.3 ps
 
-Top (``tir_top`` final)::
+Top (the ECO top, ``tir_top_eco`` final)::
 
     corner SS, tir_top final, clocks propagated
     delay: pointer register clock pin to first stage data pin; rise, fall: arrival at the first stage less its clock arrival (ps)
     pointer    bit    delay     rise     fall  source -> first stage
-    write_gray   0    122.2    390.1    386.1  u_ofifo.write_gray[0]$_DFF_P_ -> u_ofifo.u_write_ptr_sync.stage[0][0]$_DFF_P_
-    write_gray   1    124.8    392.7    388.7  u_ofifo.write_gray[1]$_DFF_P_ -> u_ofifo.u_write_ptr_sync.stage[0][1]$_DFF_P_
-    write_gray   2    122.3    389.7    385.7  u_ofifo.write_gray[2]$_DFF_P_ -> u_ofifo.u_write_ptr_sync.stage[0][2]$_DFF_P_
-    write_gray   3    126.5    394.3    390.4  u_ofifo.write_gray[3]$_DFF_P_ -> u_ofifo.u_write_ptr_sync.stage[0][3]$_DFF_P_
-    write_gray   4    121.9    389.6    385.4  u_ofifo.write_gray[4]$_DFF_P_ -> u_ofifo.u_write_ptr_sync.stage[0][4]$_DFF_P_
-    write_gray   5    126.4    394.0    390.1  u_ofifo.write_gray[5]$_DFF_P_ -> u_ofifo.u_write_ptr_sync.stage[0][5]$_DFF_P_
-    write_gray   6    118.2    386.4    382.5  u_ofifo.write_gray[6]$_DFF_P_ -> u_ofifo.u_write_ptr_sync.stage[0][6]$_DFF_P_
-    write_gray   7    118.2    386.4    382.5  u_ofifo.write_gray[7]$_DFF_P_ -> u_ofifo.u_write_ptr_sync.stage[0][7]$_DFF_P_
+    write_gray   0    122.2    390.9    386.9  u_ofifo.write_gray[0]$_DFF_P_ -> u_ofifo.u_write_ptr_sync.stage[0][0]$_DFF_P_
+    write_gray   1    124.8    393.6    389.6  u_ofifo.write_gray[1]$_DFF_P_ -> u_ofifo.u_write_ptr_sync.stage[0][1]$_DFF_P_
+    write_gray   2    122.3    390.6    386.5  u_ofifo.write_gray[2]$_DFF_P_ -> u_ofifo.u_write_ptr_sync.stage[0][2]$_DFF_P_
+    write_gray   3    126.5    395.1    391.2  u_ofifo.write_gray[3]$_DFF_P_ -> u_ofifo.u_write_ptr_sync.stage[0][3]$_DFF_P_
+    write_gray   4    121.9    390.4    386.2  u_ofifo.write_gray[4]$_DFF_P_ -> u_ofifo.u_write_ptr_sync.stage[0][4]$_DFF_P_
+    write_gray   5    126.4    394.8    391.0  u_ofifo.write_gray[5]$_DFF_P_ -> u_ofifo.u_write_ptr_sync.stage[0][5]$_DFF_P_
+    write_gray   6    118.2    387.3    383.3  u_ofifo.write_gray[6]$_DFF_P_ -> u_ofifo.u_write_ptr_sync.stage[0][6]$_DFF_P_
+    write_gray   7    118.2    387.2    383.3  u_ofifo.write_gray[7]$_DFF_P_ -> u_ofifo.u_write_ptr_sync.stage[0][7]$_DFF_P_
     write_gray skew 11.8 ps
-    read_gray    0    133.0   -135.3   -141.8  u_ofifo.read_gray[0]$_SDFFE_PP0P_ -> u_ofifo.u_read_ptr_sync.stage[0][0]$_DFF_P_
-    read_gray    1    143.4   -124.6   -129.6  u_ofifo.read_gray[1]$_SDFFE_PP0P_ -> u_ofifo.u_read_ptr_sync.stage[0][1]$_DFF_P_
-    read_gray    2    134.0   -134.1   -140.5  u_ofifo.read_gray[2]$_SDFFE_PP0P_ -> u_ofifo.u_read_ptr_sync.stage[0][2]$_DFF_P_
-    read_gray    3    128.8   -139.3   -144.9  u_ofifo.read_gray[3]$_SDFFE_PP0P_ -> u_ofifo.u_read_ptr_sync.stage[0][3]$_DFF_P_
-    read_gray    4    127.1   -141.1   -146.9  u_ofifo.read_gray[4]$_SDFFE_PP0P_ -> u_ofifo.u_read_ptr_sync.stage[0][4]$_DFF_P_
-    read_gray    5    129.0   -138.5   -144.0  u_ofifo.read_gray[5]$_SDFFE_PP0P_ -> u_ofifo.u_read_ptr_sync.stage[0][5]$_DFF_P_
-    read_gray    6    134.8   -132.5   -138.0  u_ofifo.read_gray[6]$_SDFFE_PP0P_ -> u_ofifo.u_read_ptr_sync.stage[0][6]$_DFF_P_
-    read_gray    7    133.5   -134.5   -138.2  u_ofifo.read_gray[7]$_SDFFE_PP0P_ -> u_ofifo.u_read_ptr_sync.stage[0][7]$_DFF_P_
+    read_gray    0    133.0   -136.1   -142.6  u_ofifo.read_gray[0]$_SDFFE_PP0P_ -> u_ofifo.u_read_ptr_sync.stage[0][0]$_DFF_P_
+    read_gray    1    143.4   -125.4   -130.4  u_ofifo.read_gray[1]$_SDFFE_PP0P_ -> u_ofifo.u_read_ptr_sync.stage[0][1]$_DFF_P_
+    read_gray    2    134.0   -134.9   -141.3  u_ofifo.read_gray[2]$_SDFFE_PP0P_ -> u_ofifo.u_read_ptr_sync.stage[0][2]$_DFF_P_
+    read_gray    3    128.8   -140.1   -145.7  u_ofifo.read_gray[3]$_SDFFE_PP0P_ -> u_ofifo.u_read_ptr_sync.stage[0][3]$_DFF_P_
+    read_gray    4    127.1   -141.9   -147.8  u_ofifo.read_gray[4]$_SDFFE_PP0P_ -> u_ofifo.u_read_ptr_sync.stage[0][4]$_DFF_P_
+    read_gray    5    129.0   -139.3   -144.9  u_ofifo.read_gray[5]$_SDFFE_PP0P_ -> u_ofifo.u_read_ptr_sync.stage[0][5]$_DFF_P_
+    read_gray    6    134.8   -133.4   -138.8  u_ofifo.read_gray[6]$_SDFFE_PP0P_ -> u_ofifo.u_read_ptr_sync.stage[0][6]$_DFF_P_
+    read_gray    7    133.5   -135.3   -139.0  u_ofifo.read_gray[7]$_SDFFE_PP0P_ -> u_ofifo.u_read_ptr_sync.stage[0][7]$_DFF_P_
     read_gray  skew 22.3 ps
     corner FF, tir_top final, clocks propagated
     delay: pointer register clock pin to first stage data pin; rise, fall: arrival at the first stage less its clock arrival (ps)
     pointer    bit    delay     rise     fall  source -> first stage
-    write_gray   0     55.5    229.9    229.4  u_ofifo.write_gray[0]$_DFF_P_ -> u_ofifo.u_write_ptr_sync.stage[0][0]$_DFF_P_
-    write_gray   1     56.6    231.1    230.6  u_ofifo.write_gray[1]$_DFF_P_ -> u_ofifo.u_write_ptr_sync.stage[0][1]$_DFF_P_
-    write_gray   2     55.5    229.4    229.0  u_ofifo.write_gray[2]$_DFF_P_ -> u_ofifo.u_write_ptr_sync.stage[0][2]$_DFF_P_
-    write_gray   3     57.4    231.7    231.1  u_ofifo.write_gray[3]$_DFF_P_ -> u_ofifo.u_write_ptr_sync.stage[0][3]$_DFF_P_
-    write_gray   4     55.3    229.6    229.2  u_ofifo.write_gray[4]$_DFF_P_ -> u_ofifo.u_write_ptr_sync.stage[0][4]$_DFF_P_
-    write_gray   5     57.5    232.0    231.4  u_ofifo.write_gray[5]$_DFF_P_ -> u_ofifo.u_write_ptr_sync.stage[0][5]$_DFF_P_
-    write_gray   6     53.9    229.4    229.1  u_ofifo.write_gray[6]$_DFF_P_ -> u_ofifo.u_write_ptr_sync.stage[0][6]$_DFF_P_
-    write_gray   7     53.9    229.4    229.1  u_ofifo.write_gray[7]$_DFF_P_ -> u_ofifo.u_write_ptr_sync.stage[0][7]$_DFF_P_
+    write_gray   0     55.5    230.4    230.0  u_ofifo.write_gray[0]$_DFF_P_ -> u_ofifo.u_write_ptr_sync.stage[0][0]$_DFF_P_
+    write_gray   1     56.6    231.6    231.1  u_ofifo.write_gray[1]$_DFF_P_ -> u_ofifo.u_write_ptr_sync.stage[0][1]$_DFF_P_
+    write_gray   2     55.5    229.9    229.5  u_ofifo.write_gray[2]$_DFF_P_ -> u_ofifo.u_write_ptr_sync.stage[0][2]$_DFF_P_
+    write_gray   3     57.4    232.2    231.6  u_ofifo.write_gray[3]$_DFF_P_ -> u_ofifo.u_write_ptr_sync.stage[0][3]$_DFF_P_
+    write_gray   4     55.3    230.1    229.7  u_ofifo.write_gray[4]$_DFF_P_ -> u_ofifo.u_write_ptr_sync.stage[0][4]$_DFF_P_
+    write_gray   5     57.5    232.6    232.0  u_ofifo.write_gray[5]$_DFF_P_ -> u_ofifo.u_write_ptr_sync.stage[0][5]$_DFF_P_
+    write_gray   6     53.9    229.9    229.6  u_ofifo.write_gray[6]$_DFF_P_ -> u_ofifo.u_write_ptr_sync.stage[0][6]$_DFF_P_
+    write_gray   7     53.9    229.9    229.6  u_ofifo.write_gray[7]$_DFF_P_ -> u_ofifo.u_write_ptr_sync.stage[0][7]$_DFF_P_
     write_gray skew 3.1 ps
-    read_gray    0     62.0   -112.7   -113.6  u_ofifo.read_gray[0]$_SDFFE_PP0P_ -> u_ofifo.u_read_ptr_sync.stage[0][0]$_DFF_P_
-    read_gray    1     66.5   -108.0   -109.3  u_ofifo.read_gray[1]$_SDFFE_PP0P_ -> u_ofifo.u_read_ptr_sync.stage[0][1]$_DFF_P_
-    read_gray    2     62.4   -112.1   -113.1  u_ofifo.read_gray[2]$_SDFFE_PP0P_ -> u_ofifo.u_read_ptr_sync.stage[0][2]$_DFF_P_
-    read_gray    3     60.1   -114.5   -115.6  u_ofifo.read_gray[3]$_SDFFE_PP0P_ -> u_ofifo.u_read_ptr_sync.stage[0][3]$_DFF_P_
-    read_gray    4     59.1   -115.6   -116.3  u_ofifo.read_gray[4]$_SDFFE_PP0P_ -> u_ofifo.u_read_ptr_sync.stage[0][4]$_DFF_P_
-    read_gray    5     60.2   -114.8   -115.9  u_ofifo.read_gray[5]$_SDFFE_PP0P_ -> u_ofifo.u_read_ptr_sync.stage[0][5]$_DFF_P_
-    read_gray    6     62.6   -111.7   -112.8  u_ofifo.read_gray[6]$_SDFFE_PP0P_ -> u_ofifo.u_read_ptr_sync.stage[0][6]$_DFF_P_
-    read_gray    7     62.9   -112.4   -113.6  u_ofifo.read_gray[7]$_SDFFE_PP0P_ -> u_ofifo.u_read_ptr_sync.stage[0][7]$_DFF_P_
+    read_gray    0     62.0   -113.2   -114.2  u_ofifo.read_gray[0]$_SDFFE_PP0P_ -> u_ofifo.u_read_ptr_sync.stage[0][0]$_DFF_P_
+    read_gray    1     66.5   -108.5   -109.8  u_ofifo.read_gray[1]$_SDFFE_PP0P_ -> u_ofifo.u_read_ptr_sync.stage[0][1]$_DFF_P_
+    read_gray    2     62.4   -112.7   -113.6  u_ofifo.read_gray[2]$_SDFFE_PP0P_ -> u_ofifo.u_read_ptr_sync.stage[0][2]$_DFF_P_
+    read_gray    3     60.1   -115.0   -116.1  u_ofifo.read_gray[3]$_SDFFE_PP0P_ -> u_ofifo.u_read_ptr_sync.stage[0][3]$_DFF_P_
+    read_gray    4     59.1   -116.1   -116.8  u_ofifo.read_gray[4]$_SDFFE_PP0P_ -> u_ofifo.u_read_ptr_sync.stage[0][4]$_DFF_P_
+    read_gray    5     60.2   -115.3   -116.4  u_ofifo.read_gray[5]$_SDFFE_PP0P_ -> u_ofifo.u_read_ptr_sync.stage[0][5]$_DFF_P_
+    read_gray    6     62.6   -112.2   -113.3  u_ofifo.read_gray[6]$_SDFFE_PP0P_ -> u_ofifo.u_read_ptr_sync.stage[0][6]$_DFF_P_
+    read_gray    7     62.9   -112.9   -114.1  u_ofifo.read_gray[7]$_SDFFE_PP0P_ -> u_ofifo.u_read_ptr_sync.stage[0][7]$_DFF_P_
     read_gray  skew 8.3 ps
-

@@ -76,3 +76,5 @@ eco_f,tir_top_eco,eco (whole sign-off),36.8,0.0,9.9,,0,5138.8,per-sample flags; 
 eco_g,tir_top_eco,eco (whole sign-off with --record),33.2,0.0,9.7,,0,5137.4,port sources behind their buffers: SIGNOFF PASS (30 checks); 1368 cells added; 635 removed; 4098 nets rerouted; record row written
 make_signoff_8,tir_lane,final (whole sign-off with release bars),27.7,0.0,12.5,0,0,3403.4,make signoff on the clean clone at fd29360 (layouts of clean12_base): SIGNOFF PASS
 make_signoff_8,tir_top_eco,eco (whole sign-off with release bars),33.2,0.0,9.7,,0,5137.4,same run: SIGNOFF PASS (31 checks); ECO GDS sha256 543303ba; one ECO equivalence case ended INCONCLUSIVE (exit 2) and failed the run; all else passed
+make_signoff_9,tir_lane,final (whole sign-off with release bars),27.7,0.0,12.5,0,0,3403.4,make signoff on the clean clone at 8fd2d4a (layouts of clean12_base and make_signoff_8): SIGNOFF PASS; release 1.2
+make_signoff_9,tir_top_eco,eco (whole sign-off with release bars),33.2,0.0,9.7,,0,5137.4,same run: SIGNOFF PASS (31 checks); ECO GDS sha256 543303ba; equivalences and their three bad netlists; hand-off and its bad views; own checks and their nine bad inputs; clip count proof; seed sweeps all pass
