@@ -86,8 +86,8 @@ release 1.1's routed top. A reviewer who had no part in the change worked cases 
   The equivalence case that inverts phase 0's clip flag in the ECO top ended with no answer
   (exit 2) in `make_signoff_8`, rejecting the netlist without showing the difference, and
   found the difference in `make_signoff_9` and when run alone; the checker's search is not
-  repeatable there. The second ECO case, in the ring node's rebuilt logic, and release 1.1's
-  case found theirs in both runs.
+  repeatable there. The second ECO case, in the ring node's rebuilt logic, was added after
+  `make_signoff_8`; it and release 1.1's case found their differences in `make_signoff_9`.
 - Mutants that survive the patched bench: top 9 (a one-cycle valid pulse inside lane 0 that no
   specified port or register sees) and top 95 (equivalent), as in release 1.1; none in the
   patch's own lines. The lane's survivor 104 stands as in release 1.1.
