@@ -275,6 +275,8 @@ FORCE:
 
 -include flow/eco.mk
 
+-include flow/spares.mk
+
 -include scripts/checks.mk
 
 # SIGN-OFF

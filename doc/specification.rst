@@ -801,6 +801,180 @@ north edge, on M5.
 
 Top signals route on M1 to M7 and lane signals on M1 to M6.
 
+Spare cells
+~~~~~~~~~~~
+
+From release 1.3 both levels hold groups of spare cells, so that a fix found after the masks
+are made needs new metal masks only. The spares are added by a stage of their own on each
+level's routed database, with every cell of the earlier release locked and unsized, and they
+change no function.
+
+A group holds the kinds that the control logic of both levels is built from. We counted the
+cells in the fan-in cones of the control registers of release 1.0's routed lane (1,074
+registers of the ring node, elastic buffer, deskew, receive and pin registers; 2,863 gates)
+and of release 1.2's routed top (3,040 registers of the ring node, FIFO, packer, align and
+update units; 9,927 gates), with ``scripts/control_cells.py`` (``make spare-usage``). Of those
+gates 90% (lane) and 88% (top) are RVT, and every register of both levels is an
+``SDFHx1``, nearly all RVT. The spares are therefore RVT, in the drive that the control logic
+uses for each kind. Where a kind is not used (the 3-input NAND and NOR, ``AOI22``), it takes the
+x1 drive of the other simple gates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 10 30 34
+
+   * - Cell (``_ASAP7_75t_R``)
+     - In a group
+     - Used in control cones, lane / top
+     - Instance suffix
+   * - ``INVx1``
+     - 2
+     - 799 / 2,810
+     - ``inv_a``, ``inv_b``
+   * - ``INVx2``
+     - 1
+     - 53 / 300
+     - ``inv2``
+   * - ``BUFx2``
+     - 1
+     - 313 / 207
+     - ``buf``
+   * - ``NAND2x1``, ``NOR2x1``
+     - 1 each
+     - 10 / 123, 17 / 125
+     - ``nand2``, ``nor2``
+   * - ``NAND3x1``, ``NOR3x1``
+     - 1 each
+     - 0 / 0, 0 / 2
+     - ``nand3``, ``nor3``
+   * - ``AOI21x1``, ``OAI21x1``
+     - 1 each
+     - 4 / 34, 41 / 29
+     - ``aoi21``, ``oai21``
+   * - ``AOI22x1``, ``OAI22x1``
+     - 1 each
+     - 0 / 7, 237 / 278
+     - ``aoi22``, ``oai22``
+   * - ``XOR2x2``
+     - 1
+     - 35 / 77 (``XOR2x1``: 2 / 1)
+     - ``xor2``
+   * - ``AO22x1``
+     - 1
+     - 0 / 34
+     - ``ao22``
+   * - ``SDFHx1``
+     - 1
+     - every register
+     - ``flop``
+   * - ``TIEHIx1``, ``TIELOx1``
+     - 1 each
+     -
+     - ``tiehi``, ``tielo``
+
+That is 15 spare gates and 2 tie cells, 7.344 um of row and 1.983 um2 a group. The kit has no
+2-input multiplexer cell. ``AO22x1`` with one of the group's inverters on the select makes one,
+as synthesis builds its multiplexers from AO cells. An XNOR is the ``XOR2x2`` with an inverter.
+
+Inputs are tied, outputs are left open, and every spare is don't-touch. Each input goes to the
+level that turns the cell's series stack off, which leaks least: the inputs of ``NOR2x1``,
+``NOR3x1``, ``OAI21x1`` and ``OAI22x1`` to the group's ``TIEHIx1`` (12 pins), and every other
+input, the flop's ``CLK``, ``D``, ``SE`` and ``SI`` included, to its ``TIELOx1`` (26 pins, about
+25 fF with the wire against the cell's limit of 46 fF). An unused spare flop is therefore in no
+scan chain and has no clock edge.
+
+Reach and grid
+^^^^^^^^^^^^^^
+
+A fix through a spare adds the wire out to the spare and back, about twice the spare's
+distance from the path. We allow that detour 25 ps at SS, less than the worst setup slack of
+either level at sign-off (lane +27.7 ps, top +33.2 ps), so that the wiring of a fix never
+breaks a path that meets today on its own. The spare's x1 output drives the detour. By the
+kit's SS tables an x1 RVT gate at 20 ps input slew slows by 6.4 ps per fF, and the platform's
+signal wire has 0.173 fF and 32.3 ohm per um. A detour of L um then costs
+6.4 x 0.173 x L ps plus 0.0323 x L x (0.087 L + 0.9) ps for the wire itself, which reaches
+25 ps at L = 21 um. A spare must therefore lie within 10.5 um (Manhattan) of the path. A
+group's cells stand within 2 um of the group's grid point, which leaves 8.5 um for the grid.
+
+The grid points form a checkerboard (every second point of a rectangular grid, alternate rows
+shifted by one pitch), whose farthest point lies one pitch away, half the count of a square grid
+of the same reach. The outer points stand 1 um inside the core. At the top, a point that falls
+inside a memory or a lane by more than half a pitch is dropped, and one nearer the macro's edge
+moves to that edge. Distances below are from every placed cell of the earlier release's
+layout to its nearest grid point.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Item
+     - Lane
+     - Top
+   * - grid (columns by rows), pitch
+     - 7 x 11, 7.93 x 10.60 um
+     - 53 x 23, 8.39 x 8.06 um
+   * - groups and cells
+     - 39 groups, 663 cells
+     - 320 groups, 5,440 cells
+   * - area, against the outline
+     - 77.3 um2, 1.4% of 5,525 um2
+     - 634.6 um2, 0.8% of 79,793 um2
+   * - cell to nearest point, 99% within and largest
+     - 9.2 and 10.1 um
+     - 8.2 and 9.6 um
+   * - detour of a fix at the largest distance, with the 2 um spread
+     - 24.3 um, 29 ps
+     - 23.3 um, 28 ps
+
+The lane limits its count. The specification holds its utilization to 62% with a tolerance of
+2 points, measured after placement (cells and taps over the core), and release 1.0 placed it at
+62.32%. A grid with the top's reach would take about 60 groups (9 x 13 points, 59 groups) and
+119 um2, which would put the lane at 64.5%. We take 39 groups instead, which count as 1.44
+points and bring the placed figure to 63.76%. The next denser checkerboard, 7 x 13 (46 groups),
+would reach 64.02%. The price is reach: a fix at the lane's farthest cell may spend up to 29 ps
+on its detour, 4 ps over the budget, and 1% of the lane's cells lie beyond 9.2 um of a group.
+The routed lane's utilization (with the clock tree, hold buffers and repair) rises from 64.12%
+to 65.56% by the same area; the tolerance was never applied to that figure.
+
+The top has no utilization target. Its 5,440 spare cells bring its placed count from 32,944 to
+38,384, below the limit of 43,000.
+
+Names and claiming a spare
+^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Groups are numbered from the south-west, row by row, and a cell is named
+``spare_g<group>_<suffix>`` (``spare_g007_nand2``), with its tie nets ``spare_g<group>_hi`` and
+``spare_g<group>_lo``. Every spare is found by the query ``spare_*``. A spare counts as unused
+while each of its inputs is on its group's tie net and its output is open. The spare stage
+writes a map of every spare (instance, cell, location, group point), which goes with the
+hand-off views.
+
+A later metal-only ECO claims a spare by moving its inputs from the tie nets to the nets of
+the fix and connecting its output, and then routes only the nets that it changed. The cell
+keeps its name, and from then on every check treats it as ordinary logic. Base layers (cells and
+their places, fill included) stay as they are, which that ECO's sign-off holds by its frozen
+base layers.
+
+A claimed spare flop needs three things:
+
+- a clock, from the leaf net of the nearest register of the wanted clock. It adds one sink to a
+  leaf that drives about 20, which the clock checks then see in insertion and skew.
+- a reset, if it has one. Registers here reset synchronously, so the reset goes in front of
+  ``D`` through a spare gate (``NOR2x1`` or ``AOI21x1`` with the inverted data).
+- scan. It joins the chain of its nearest register of the same clock right after it, with the
+  scan enable from that register, as release 1.2's ECO did with its new registers. A flop left
+  out of scan is listed as a miss of the scan check.
+
+Release 1.2's ECO found no room near the top ring node's read multiplexer and legalized 234 of
+its cells more than 12 rows away. A metal-only fix moves no cell, so it needs only a spare of
+the right kind within reach, which the grid gives everywhere but the few cells listed above.
+
+Unused spares are seen by every check. The equivalence checks see logic that drives nothing.
+LVS compares them with the netlist, which holds them. The scan shift simulation counts every
+scan flop, but an unused spare flop by name only, after checking that its output is open and its
+inputs tied. The four-state reset simulation runs the netlists with their spares, whose unknown
+outputs reach nothing. Their tie nets are short and checked for antennas as every other net.
+
 Clock plan
 ----------
 
