@@ -18,7 +18,12 @@ The output clip indication of release 1.2 (per-sample clip flags at the final ad
 and ``CLIP_COUNT``) was reviewed from the statement of work, the plan, the specification's new
 rows and the RTL patch, by a reviewer who had no part in the change, which gave rows V1 to V7.
 The reviewer also ran block-level tests of the patched sum and ring node of its own, outside the
-project. Every fix below is part of *Caspian-TIR
+project. The spare cell plan of release 1.3 (the specification's Spare cells) was reviewed from
+the statement of work, the specification, the interface and the RTL, by a reviewer who had no
+part in it and read no flow script or run, which gave rows W1 to W15. The reviewer worked fixes
+in the top ring node's read multiplexer, ``STATUS.7`` and ``CLIP_COUNT``, the sum, the packer,
+the output FIFO's flags, the lane's ring node and its elastic buffer through the plan gate by
+gate. Every fix below is part of *Caspian-TIR
 specification*, *Caspian-TIR interface* or *Caspian-TIR integration notes*.
 
 Bench runs are named by their ``+test`` argument. Flow runs are the sign-off command's checks
@@ -503,7 +508,114 @@ and the project's own scripts.
        wire crosses the die, and the chains stay within 4% of each other. The Scan table of
        the specification gives the lengths after the ECO.
      - the scan shift simulation through every chain and its flop count, on the ECO top
-
+   * - W1
+     - A likely next fix lies by the top ring node's read multiplexer, where release 1.2's ECO
+       found no room. The plan measured distances to grid points, not to placed spares, so a
+       group pushed 12 rows off its point there would cost 27.5 ps.
+     - high
+     - Groups now go to the nearest free place within 4 um of their point, and the reach is
+       measured from every logic cell to every cell of its nearest placed group. The ring
+       node's cells reach a full group within 10.9 um (26.0 ps), 1 ps over the budget, and
+       the specification lists that figure for each likely unit.
+     - the reach report of the spare stages (``make spare-reach``), probes ``u_ring.*`` and the
+       others
+   * - W2
+     - 14.5% of the lane lay beyond the 8.5 um left for the grid, not the 1% given, because 9.2 um
+       was quoted against no limit.
+     - medium
+     - The lane's groups leave out the 3-input NAND and NOR, which its control logic does not
+       use, so 46 groups (7 x 13) fit the same utilization (63.75% placed). 96.8% of the lane's
+       cells reach every kind of a group within 10.5 um; the other 3.2% are listed with their
+       largest detour, 29.7 ps.
+     - the lane's reach report
+   * - W3
+     - The budget charges the whole detour to the spare's x1 output, but the path's own driver
+       takes the first leg. Behind an xp33 driver a detour would cost 42 ps.
+     - medium
+     - None in the grid: synthesis bars every xp cell, and neither netlist holds one, so every
+       driver is x1 or stronger and the x1 slope bounds both legs. The specification now says
+       so, and gives the budget with the 5% derate (26 ps).
+     - a search of both final netlists for xp cells (none)
+   * - W4
+     - A group has one flop, and the next group lies 16 um away, so a fix with two registers
+       at one place costs 44 ps. Release 1.2's change (43 registers) could not be made from these
+       spares.
+     - medium
+     - None in the plan: the spares serve small fixes. The specification states that a group
+       serves a fix of a few gates and at most one register, and that a change of release 1.2's
+       size needs base layers.
+     - none needed
+   * - W5
+     - A claimed flop clocked from a gated leaf gets no edge during the domain's reset, so its
+       synchronous reset never acts.
+     - medium
+     - The claiming rule takes the clock from the nearest register that no clock gate drives, as
+       release 1.2's ECO did.
+     - the four-state reset simulation of the ECO that claims a flop
+   * - W6
+     - A claimed flop that is a synchronizer's first stage, joined after the last flop of a
+       chain, ends that chain on a first stage.
+     - low
+     - The claiming rule puts such a flop after a register that is not the last of its chain.
+     - the sign-off's crossing check of the ECO that claims it
+   * - W7
+     - Fill must come out for the spares, which a frozen placement check could count, and the
+       router reroutes neighbours of new nets. Claimed cells must lose their don't-touch.
+     - medium
+     - The frozen check compares cells and connections and passes with fill replaced. The
+       neighbours that the router moved are counted by the sign-off (``nets_rerouted``) and
+       bounded by a goal. The claiming rule now lifts the don't-touch first.
+     - sign-off ``frozen`` and ``goals`` on both spare levels
+   * - W8
+     - The lane's 63.76% was arithmetic, measured by no run, and the CI floorplan check reads the
+       placement database, which the spares never change.
+     - low
+     - The reach report computes the placement figure from the placement database and adds the
+       spares' area (63.75%).
+     - the lane's reach report
+   * - W9
+     - The plan had no hold rule for a claimed path.
+     - low
+     - The specification now gives one: the group's ``BUFx2`` or an inverter pair in series,
+       about 18 ps at FF each; beyond that the fix needs base layers.
+     - the sign-off of the ECO that claims spares (hold at FF)
+   * - W10
+     - The kinds table covered 53% and 41% of the cone gates; the rest was not described.
+     - low
+     - The usage report lists every kind and drive and sums to all cone gates. The other kinds
+       are built from the group's at the cost of an inverter or a gate, as the specification
+       now says.
+     - ``make spare-usage``
+   * - W11
+     - No spare flop has an asynchronous reset, so a fix inside a reset synchronizer has none.
+     - low
+     - None: such a fix needs base layers, as the specification now states.
+     - none needed
+   * - W12
+     - The rule for an unused spare (inputs tied, output open) marks every tie cell as used.
+     - low
+     - Tie cells are not spares and are counted apart.
+     - none needed
+   * - W13
+     - The own checks that accept spares by name had no bad input.
+     - low
+     - Each has a case: a functional flop left out of its chain under a spare's name (scan), a
+       spare flop whose output reaches a control output (four-state reset), and a spare gate
+       that takes over a functional net (equivalence).
+     - ``make checks-cases`` and the equivalence cases of the spare levels
+   * - W14
+     - About 77 top points fell in the channels between lanes, which hold no top logic, at a
+       cost of about 1,300 cells.
+     - low
+     - A point with no room within 4 um is dropped: 97 of the top's 738 points, in the
+       channels and along the lanes' top edge.
+     - the top's spare stage report (``points.rpt``)
+   * - W15
+     - The top's 28 ps largest detour went unmentioned; the 46 fF tie limit belongs to the x1
+       gates, not the tie cells; two tie levels are not the least leaking ones (0.2 nW a group).
+     - low
+     - Wording corrected. The tie levels stay, since the difference does not matter.
+     - none needed
 
 Surviving mutants
 -----------------

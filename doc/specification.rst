@@ -809,99 +809,109 @@ are made needs new metal masks only. The spares are added by a stage of their ow
 level's routed database, with every cell of the earlier release locked and unsized, and they
 change no function.
 
-A group holds the kinds that the control logic of both levels is built from. We counted the
-cells in the fan-in cones of the control registers of release 1.0's routed lane (1,074
-registers of the ring node, elastic buffer, deskew, receive and pin registers; 2,863 gates)
-and of release 1.2's routed top (3,040 registers of the ring node, FIFO, packer, align and
-update units; 9,927 gates), with ``scripts/control_cells.py`` (``make spare-usage``). Of those
-gates 90% (lane) and 88% (top) are RVT, and every register of both levels is an
-``SDFHx1``, nearly all RVT. The spares are therefore RVT, in the drive that the control logic
-uses for each kind. Where a kind is not used (the 3-input NAND and NOR, ``AOI22``), it takes the
-x1 drive of the other simple gates.
+A group holds the kinds that the control logic is built from. We counted the cells in the
+fan-in cones of the control registers of release 1.0's routed lane (1,074 registers of the ring
+node, elastic buffer, deskew, receive and pin registers; 2,863 gates) and of release 1.2's
+routed top (3,040 registers of the ring node, FIFO, packer, align and update units; 9,927
+gates), with ``scripts/control_cells.py`` (``make spare-usage``, whose report lists every kind
+and drive). Of those gates 90% (lane) and 88% (top) are RVT, and every register of both levels
+is an ``SDFHx1``, nearly all RVT. Synthesis bars the kit's xp cells, so no level holds a drive
+below x1. The spares are therefore RVT, in the drive that the control logic uses for each kind,
+and x1 where a kind is little used. The lane's control logic uses no 3-input NAND or NOR, so the
+lane's groups leave them out.
 
 .. list-table::
    :header-rows: 1
-   :widths: 26 10 30 34
+   :widths: 26 12 28 34
 
    * - Cell (``_ASAP7_75t_R``)
-     - In a group
+     - A group, top / lane
      - Used in control cones, lane / top
      - Instance suffix
    * - ``INVx1``
-     - 2
+     - 2 / 2
      - 799 / 2,810
      - ``inv_a``, ``inv_b``
    * - ``INVx2``
-     - 1
+     - 1 / 1
      - 53 / 300
      - ``inv2``
    * - ``BUFx2``
-     - 1
+     - 1 / 1
      - 313 / 207
      - ``buf``
    * - ``NAND2x1``, ``NOR2x1``
-     - 1 each
+     - 1 / 1 each
      - 10 / 123, 17 / 125
      - ``nand2``, ``nor2``
    * - ``NAND3x1``, ``NOR3x1``
-     - 1 each
+     - 1 / 0 each
      - 0 / 0, 0 / 2
      - ``nand3``, ``nor3``
    * - ``AOI21x1``, ``OAI21x1``
-     - 1 each
+     - 1 / 1 each
      - 4 / 34, 41 / 29
      - ``aoi21``, ``oai21``
    * - ``AOI22x1``, ``OAI22x1``
-     - 1 each
+     - 1 / 1 each
      - 0 / 7, 237 / 278
      - ``aoi22``, ``oai22``
    * - ``XOR2x2``
-     - 1
+     - 1 / 1
      - 35 / 77 (``XOR2x1``: 2 / 1)
      - ``xor2``
    * - ``AO22x1``
-     - 1
+     - 1 / 1
      - 0 / 34
      - ``ao22``
    * - ``SDFHx1``
-     - 1
+     - 1 / 1
      - every register
      - ``flop``
    * - ``TIEHIx1``, ``TIELOx1``
-     - 1 each
+     - 1 / 1 each
      -
      - ``tiehi``, ``tielo``
 
-That is 15 spare gates and 2 tie cells, 7.344 um of row and 1.983 um2 a group. The kit has no
-2-input multiplexer cell. ``AO22x1`` with one of the group's inverters on the select makes one,
-as synthesis builds its multiplexers from AO cells. An XNOR is the ``XOR2x2`` with an inverter.
+A top group has 15 spare gates and 2 tie cells in 7.344 um of row (1.983 um2), and a lane group
+13 and 2 in 6.156 um (1.662 um2). The kit has no 2-input multiplexer cell. ``AO22x1`` with one
+of the group's inverters on the select makes one, as synthesis builds its multiplexers from AO
+cells. An XNOR is the ``XOR2x2`` with an inverter. The other kinds of the cones (``AO32x1``,
+``OA332x1``, ``OR2x2`` and the like) are built from these at the cost of an inverter or a gate.
 
-Inputs are tied, outputs are left open, and every spare is don't-touch. Each input goes to the
-level that turns the cell's series stack off, which leaks least: the inputs of ``NOR2x1``,
-``NOR3x1``, ``OAI21x1`` and ``OAI22x1`` to the group's ``TIEHIx1`` (12 pins), and every other
-input, the flop's ``CLK``, ``D``, ``SE`` and ``SI`` included, to its ``TIELOx1`` (26 pins, about
-25 fF with the wire against the cell's limit of 46 fF). An unused spare flop is therefore in no
-scan chain and has no clock edge.
+Inputs are tied, outputs are left open, and every spare is don't-touch. The inputs of
+``NOR2x1``, ``NOR3x1``, ``OAI21x1`` and ``OAI22x1`` go to the group's ``TIEHIx1`` and every other
+input, the flop's ``CLK``, ``D``, ``SE`` and ``SI`` included, to its ``TIELOx1`` (26 pins and
+about 21 fF at the top, 23 pins in the lane). An unused spare flop is therefore in no scan chain
+and has no clock edge.
 
 Reach and grid
 ^^^^^^^^^^^^^^
 
 A fix through a spare adds the wire out to the spare and back, about twice the spare's
 distance from the path. We allow that detour 25 ps at SS, less than the worst setup slack of
-either level at sign-off (lane +27.7 ps, top +33.2 ps), so that the wiring of a fix never
-breaks a path that meets today on its own. The spare's x1 output drives the detour. By the
-kit's SS tables an x1 RVT gate at 20 ps input slew slows by 6.4 ps per fF, and the platform's
-signal wire has 0.173 fF and 32.3 ohm per um. A detour of L um then costs
-6.4 x 0.173 x L ps plus 0.0323 x L x (0.087 L + 0.9) ps for the wire itself, which reaches
-25 ps at L = 21 um. A spare must therefore lie within 10.5 um (Manhattan) of the path. A
-group's cells stand within 2 um of the group's grid point, which leaves 8.5 um for the grid.
+either level at sign-off (lane +27.7 ps, top +33.2 ps), so that the wiring of a fix does not on
+its own break a path that meets today. The spare's own delay belongs to the fix and is not in
+the budget. The whole detour is charged at the slope of an x1 output, the weakest drive in
+either level, which covers the leg that the path's own driver takes. By the kit's SS tables an
+x1 RVT gate at 20 ps input slew slows by 6.4 ps per fF, and the platform's signal wire has
+0.173 fF and 32.3 ohm per um. A detour of L um then costs 6.4 x 0.173 x L ps plus
+0.0323 x L x (0.087 L + 0.9) ps for the wire itself, which reaches 25 ps at L = 21 um (26 ps
+with sign-off's 5% derate). A fix needs a spare of each kind it uses within 10.5 um (Manhattan)
+of its path, so a group counts by its farthest cell.
 
 The grid points form a checkerboard (every second point of a rectangular grid, alternate rows
 shifted by one pitch), whose farthest point lies one pitch away, half the count of a square grid
-of the same reach. The outer points stand 1 um inside the core. At the top, a point that falls
-inside a memory or a lane by more than half a pitch is dropped, and one nearer the macro's edge
-moves to that edge. Distances below are from every placed cell of the earlier release's
-layout to its nearest grid point.
+of the same reach. The outer points stand 1 um inside the core. At the top, a point inside a
+memory or a lane by more than half a pitch is dropped, and one nearer the macro's edge moves
+just outside it. Each group then goes to the nearest place within 4 um of its point whose
+window of 4.3 um by 8 rows has twice the group's area free, else the group's area, and a point
+with neither is dropped (in the top's channels between lanes and along the lanes' top edge,
+which have no rows or no room). The placer puts the cells on the free sites nearest that place,
+with every other cell locked, and the stage fails if a cell lands more than 4.5 um from it.
+``scripts/spare_sites.py`` places the points and ``scripts/spare_reach.py`` measures the reach
+from every logic cell of the earlier layout to every cell of its nearest group. The figures
+below are those of the spare stages of ``spares_a`` (``make spares spare-reach``).
 
 .. list-table::
    :header-rows: 1
@@ -911,69 +921,96 @@ layout to its nearest grid point.
      - Lane
      - Top
    * - grid (columns by rows), pitch
-     - 7 x 11, 7.93 x 10.60 um
-     - 53 x 23, 8.39 x 8.06 um
+     - 7 x 13, 7.93 x 8.83 um
+     - 59 x 25, 7.52 x 7.39 um
+   * - points, kept
+     - 46, 46
+     - 738, 289 (352 in macros, 97 without room)
    * - groups and cells
-     - 39 groups, 663 cells
-     - 320 groups, 5,440 cells
+     - 46 groups, 690 cells
+     - 289 groups, 4,913 cells
    * - area, against the outline
-     - 77.3 um2, 1.4% of 5,525 um2
-     - 634.6 um2, 0.8% of 79,793 um2
-   * - cell to nearest point, 99% within and largest
-     - 9.2 and 10.1 um
-     - 8.2 and 9.6 um
-   * - detour of a fix at the largest distance, with the 2 um spread
-     - 24.3 um, 29 ps
-     - 23.3 um, 28 ps
+     - 76.5 um2, 1.4% of 5,525 um2
+     - 573.1 um2, 0.7% of 79,793 um2
+   * - group moved from its point, largest; cell from its group's place, largest
+     - 3.9 um; 3.1 um
+     - 3.9 um; 4.1 um
+   * - reach to every kind of the nearest group: median, 99%, largest
+     - 7.3, 11.1, 12.3 um
+     - 6.4, 10.0, 11.8 um
+   * - logic cells within 10.5 um
+     - 96.8%
+     - 99.6%
+   * - detour at 99% of cells and at the largest reach
+     - 26.5 and 29.7 ps
+     - 23.8 and 28.4 ps
 
 The lane limits its count. The specification holds its utilization to 62% with a tolerance of
 2 points, measured after placement (cells and taps over the core), and release 1.0 placed it at
-62.32%. A grid with the top's reach would take about 60 groups (9 x 13 points, 59 groups) and
-119 um2, which would put the lane at 64.5%. We take 39 groups instead, which count as 1.44
-points and bring the placed figure to 63.76%. The next denser checkerboard, 7 x 13 (46 groups),
-would reach 64.02%. The price is reach: a fix at the lane's farthest cell may spend up to 29 ps
-on its detour, 4 ps over the budget, and 1% of the lane's cells lie beyond 9.2 um of a group.
-The routed lane's utilization (with the clock tree, hold buffers and repair) rises from 64.12%
-to 65.56% by the same area; the tolerance was never applied to that figure.
+62.32%. With the spares counted, the placement figure becomes 63.75%, measured by the reach
+report from the placement database. A grid of the top's reach would take about 60 lane groups
+and put the lane at 64.2% or more, outside the tolerance, so we take 46 groups without the
+3-input gates instead. The price is reach: 3.2% of the lane's cells have a detour over the
+budget, up to 29.7 ps, 4.7 ps over. At the top 0.4% do, up to 28.4 ps. The routed lane's
+utilization (with the clock tree, hold buffers and repair) rises from 64.12% to 65.55% by the
+same area; the tolerance was never applied to that figure. The top has no utilization target,
+and its spares bring its placed count from 32,944 to 37,857 cells, below the limit of 43,000.
 
-The top has no utilization target. Its 5,440 spare cells bring its placed count from 32,944 to
-38,384, below the limit of 43,000.
+Reach at the units where a fix is most likely (largest reach of the unit's cells, and its
+detour): the top ring node 10.9 um and 26.0 ps, the sum 9.6 um and 22.9 ps, the packer
+11.0 um and 26.4 ps, the output FIFO 10.6 um and 25.3 ps; in the lane the elastic buffer
+10.4 um and 24.8 ps, the ring node 11.2 um and 26.9 ps, deskew 11.6 um and 27.8 ps. Release
+1.2's ECO found no room near the top ring node's read multiplexer and legalized 234 of its cells
+more than 12 rows away. A metal-only fix moves no cell, and the groups there stand within the
+figures above.
+
+A group serves a fix of a few gates and at most one register. The next group lies one pitch
+or more away (8 to 16 um), so a second register at one place, or a fix that needs two of a
+kind, spends 35 ps or more on its detour. A change the size of release 1.2's (43 registers and
+about 900 gates) needs base layers again. No spare flop has an asynchronous reset, so a fix
+inside a reset synchronizer needs base layers too.
 
 Names and claiming a spare
 ^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 Groups are numbered from the south-west, row by row, and a cell is named
 ``spare_g<group>_<suffix>`` (``spare_g007_nand2``), with its tie nets ``spare_g<group>_hi`` and
-``spare_g<group>_lo``. Every spare is found by the query ``spare_*``. A spare counts as unused
-while each of its inputs is on its group's tie net and its output is open. The spare stage
-writes a map of every spare (instance, cell, location, group point), which goes with the
-hand-off views.
+``spare_g<group>_lo``. Every spare is found by the query ``spare_*``. A spare gate counts as
+unused while each of its inputs is on its group's tie net and its output is open. Tie cells are
+not spares and are counted apart. A group whose place lies in a fence (the lane's
+recovered-clock and partial-sum bands) joins the fence's cells, so that it serves them. The spare
+stage writes a map of every spare (group, instance, cell, location, orientation and the group's
+place), which goes with the hand-off views.
 
-A later metal-only ECO claims a spare by moving its inputs from the tie nets to the nets of
-the fix and connecting its output, and then routes only the nets that it changed. The cell
-keeps its name, and from then on every check treats it as ordinary logic. Base layers (cells and
-their places, fill included) stay as they are, which that ECO's sign-off holds by its frozen
-base layers.
+A later metal-only ECO claims a spare by lifting its don't-touch, moving its inputs from the tie
+nets to the nets of the fix and connecting its output, and then routes the nets that it changed.
+The router also reroutes some neighbours of those nets, as it did here (the sign-off counts
+them). The cell keeps its name, and from then on every check treats it as ordinary logic. Cells
+and their places stay as they are, which that ECO's sign-off holds by its frozen base layers.
 
 A claimed spare flop needs three things:
 
-- a clock, from the leaf net of the nearest register of the wanted clock. It adds one sink to a
-  leaf that drives about 20, which the clock checks then see in insertion and skew.
+- a clock, from the leaf net of the nearest register of the wanted clock that no clock gate
+  drives, so that a synchronous reset sees edges while the domain is in reset. It adds one sink
+  to a leaf that drives about 20, which the clock checks then see in insertion and skew.
 - a reset, if it has one. Registers here reset synchronously, so the reset goes in front of
   ``D`` through a spare gate (``NOR2x1`` or ``AOI21x1`` with the inverted data).
 - scan. It joins the chain of its nearest register of the same clock right after it, with the
-  scan enable from that register, as release 1.2's ECO did with its new registers. A flop left
-  out of scan is listed as a miss of the scan check.
+  scan enable from that register, as release 1.2's ECO did with its new registers. A first
+  synchronizer stage never ends a chain, so such a flop follows a register that is not the last
+  of its chain. A flop left out of scan is listed as a miss of the scan check.
 
-Release 1.2's ECO found no room near the top ring node's read multiplexer and legalized 234 of
-its cells more than 12 rows away. A metal-only fix moves no cell, so it needs only a spare of
-the right kind within reach, which the grid gives everywhere but the few cells listed above.
+A new path through spares that misses hold at FF takes the group's ``BUFx2`` or an inverter
+pair in series, about 18 ps at FF and 32 ps at SS each. Where setup cannot give that, the fix
+needs a delay cell and base layers.
 
 Unused spares are seen by every check. The equivalence checks see logic that drives nothing.
 LVS compares them with the netlist, which holds them. The scan shift simulation counts every
 scan flop, but an unused spare flop by name only, after checking that its output is open and its
 inputs tied. The four-state reset simulation runs the netlists with their spares, whose unknown
-outputs reach nothing. Their tie nets are short and checked for antennas as every other net.
+outputs reach nothing. Their tie nets are short and checked for antennas as every other net,
+though the kit's LEFs carry no antenna data. Their leakage is about 1.5 nW a group at TT, so
+power and IR drop do not move.
 
 Clock plan
 ----------

@@ -121,7 +121,7 @@ $(TOP_SPARE_VIEWS)/tir_top_%.lib: $(TOP_SPARES)/final/tir_top.odb $(TOP_SPARES)/
 .PHONY: top-spares top-spares-views spares
 top-spares: $(TOP_SPARES)/final/tir_top.gds
 top-spares-views: $(TOP_SPARE_VIEWS)/tir_top.lef $(foreach corner,ss tt ff,$(TOP_SPARE_VIEWS)/tir_top_$(corner).lib)
-spares: lane-spares lane-spares-views top-spares top-spares-views
+spares: lane-spares lane-spares-views top-spares top-spares-views spare-images
 
 # REACH
 # From every logic cell of the earlier layout to the farthest cell of its nearest group, with the
@@ -138,3 +138,41 @@ $(TOP_SPARES)/final/reach.txt: $(TOP_SPARES)/final/spares.tsv $(ECO)/final/tir_t
 
 .PHONY: spare-reach
 spare-reach: $(LANE_SPARES)/final/reach.txt $(TOP_SPARES)/final/reach.txt
+
+# EARLIER RELEASES
+# The lane of release 1.0 (unchanged in 1.1 and 1.2), the top of release 1.1 and the ECO top of
+# release 1.2 are rebuilt from their own sources and held to the sums that their releases signed off.
+.PHONY: release-sums-check
+release-sums-check: $(LANE)/final/tir_lane.gds $(LANE)/views/tir_lane.lef $(TOP)/final/tir_top.gds $(ECO)/final/tir_top.gds
+	sha256sum -c eco/release_1_0_lane.sha256 eco/release_1_1_top.sha256 eco/release_1_2_top.sha256
+
+# EQUIVALENCE
+# Each spare level's final netlist against its RTL: the lane's, and the patched RTL of release 1.2
+# for the top, with the lane a black box as before.
+$(LANE_SPARES)/equiv/report.json: $(LANE_SPARES)/final/tir_lane.odb $(LANE)/synth/tir_lane.v tools/equiv_job.yaml tools/equiv_netlist.tcl
+	$(call equivalence,tir_lane,$(LANE)/synth/files.f,$(LANE)/synth,$(LANE_SPARES)/final/tir_lane.odb,$(LANE_SPARES)/equiv,core_clk$(comma) lane_rclk$(comma) ring_clk)
+
+$(TOP_SPARES)/equiv/report.json: $(TOP_SPARES)/final/tir_top.odb $(ECO)/synth/tir_top.v tools/equiv_job.yaml tools/equiv_netlist.tcl
+	$(call equivalence,tir_top,$(ECO)/synth/files.f,$(ECO)/synth,$(TOP_SPARES)/final/tir_top.odb,$(TOP_SPARES)/equiv,$(TOP_EQUIV_CLOCKS),$(TOP_MEMORY_LIBS),tir_lane)
+
+.PHONY: spares-equiv
+spares-equiv: $(LANE_SPARES)/equiv/report.json $(TOP_SPARES)/equiv/report.json
+
+# PICTURES
+# Each spare level with its spare cells highlighted.
+LANE_SPARE_IMAGE := doc/images/tir_lane_spares.png
+TOP_SPARE_IMAGE := doc/images/tir_top_spares.png
+
+$(LANE_SPARE_IMAGE): $(LANE_SPARES)/final/tir_lane.def flow/common/spare_image.tcl
+	mkdir -p $(@D) $(LANE_SPARES)/image
+	IMAGE_DEF=$< IMAGE_FILE=$@ IMAGE_RESOLUTION=0.0625 \
+		$(call openroad,flow/common/spare_image.tcl,$(LANE_SPARES)/image/image.log)
+
+$(TOP_SPARE_IMAGE): $(TOP_SPARES)/final/tir_top.def flow/common/spare_image.tcl $(LANE_SPARE_VIEWS)/tir_lane.lef
+	mkdir -p $(@D) $(TOP_SPARES)/image
+	IMAGE_DEF=$< IMAGE_FILE=$@ IMAGE_RESOLUTION=0.25 \
+		IMAGE_LEFS="$(LANE_SPARE_VIEWS)/tir_lane.lef $(foreach memory,$(TOP_MEMORIES),$(PLATFORM_DIR)/lef/$(memory).lef)" \
+		$(call openroad,flow/common/spare_image.tcl,$(TOP_SPARES)/image/image.log)
+
+.PHONY: spare-images
+spare-images: $(LANE_SPARE_IMAGE) $(TOP_SPARE_IMAGE)

@@ -41,7 +41,7 @@ def main():
 
     groups = collections.defaultdict(list)
     area = 0.0
-    spares = list(csv.DictReader(open(args.spare_map), delimiter='\t'))
+    spares = list(csv.DictReader((line for line in open(args.spare_map) if not line.startswith('#')), delimiter='\t'))
     for spare in spares:
         width, height = sizes[spare['cell']]
         area += width * height

@@ -22,7 +22,7 @@ detailed_placement
 foreach inst $added { $inst setDoNotTouch 1 }
 foreach inst $frozen { $inst setPlacementStatus PLACED }
 set spread [spare_spread $added]
-write_spare_map $stage_dir/spares.tsv $added
+write_spare_map $stage_dir/spares.tsv $added flow/top/spares.tcl
 puts [format "spares: %d cells added, each within %.2f um of its group's centre" [llength $added] $spread]
 if {$spread > $spare_spread_limit} { error "a spare stands farther than $spare_spread_limit um from its group's centre" }
 global_connect
