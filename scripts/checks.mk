@@ -155,22 +155,28 @@ check-reset: $(RESET)/rtl.tsv $(RESET)/gates.tsv
 
 # SCAN SHIFT
 # Every chain of the stitched lane and top. The flop count is every scan flop of the netlists,
-# each lane copy counted.
+# each lane copy counted, but the unused spares. Each count's log lists the spares taken for
+# ordinary logic.
 SCAN := $(CHECKS)/scan
-scan_flops = grep -cE '^ *SDF\w+_ASAP7' $(1)
+SPARE_LEFS := $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+# $(1) netlist, $(2) count file
+scan_flops = python3 scripts/spare_cells.py --flops $(addprefix --lef ,$(SPARE_LEFS)) $(1) > $(2) 2> $(2).log \
+	|| { cat $(2).log; exit 1; }
 
-$(SCAN)/tir_lane.tsv: scripts/scan_tb.sv $(SIM)/cells.v $(LANE_SOURCE)
+$(SCAN)/tir_lane.tsv: scripts/scan_tb.sv scripts/spare_cells.py $(SIM)/cells.v $(LANE_SOURCE)
 	mkdir -p $(@D)
+	$(call scan_flops,$(CHECK_VIEWS)/tir_lane/netlist.v,$(@D)/tir_lane.flops)
 	printf '%s\n' $(SIM)/cells.v $(CHECK_VIEWS)/tir_lane/netlist.v scripts/scan_tb.sv > $(@D)/tir_lane.f
-	-$(call simulate_gates,$(@D)/tir_lane.f +flops=$$($(call scan_flops,$(CHECK_VIEWS)/tir_lane/netlist.v)),scan_lane_tb,$(@D)/tir_lane.log,$(SIM)/cache)
+	-$(call simulate_gates,$(@D)/tir_lane.f +flops=$$(cat $(@D)/tir_lane.flops),scan_lane_tb,$(@D)/tir_lane.log,$(SIM)/cache)
 	$(call figures_of,$(@D)/tir_lane.log,$@,tir_lane $(shell sed -n 's/^stage //p' $(LANE_SOURCE)))
 
-$(SCAN)/tir_top.tsv: scripts/scan_tb.sv $(SIM)/cells.v $(SIM_MODELS) $(LANE_SOURCE) $(TOP_SOURCE)
+$(SCAN)/tir_top.tsv: scripts/scan_tb.sv scripts/spare_cells.py $(SIM)/cells.v $(SIM_MODELS) $(LANE_SOURCE) $(TOP_SOURCE)
 	mkdir -p $(@D)
+	$(call scan_flops,$(CHECK_VIEWS)/tir_lane/netlist.v,$(@D)/tir_top.lane.flops)
+	$(call scan_flops,$(CHECK_VIEWS)/tir_top/netlist.v,$(@D)/tir_top.flops)
 	printf '%s\n' $(SIM)/cells.v $(SIM_MODELS) $(CHECK_VIEWS)/tir_lane/netlist.v $(CHECK_VIEWS)/tir_top/netlist.v \
 		scripts/scan_tb.sv > $(@D)/tir_top.f
-	-$(call simulate_gates,$(@D)/tir_top.f +flops=$$(( $$($(call scan_flops,$(CHECK_VIEWS)/tir_top/netlist.v)) \
-		+ 8 * $$($(call scan_flops,$(CHECK_VIEWS)/tir_lane/netlist.v)) )),scan_top_tb,$(@D)/tir_top.log,$(SIM)/cache)
+	-$(call simulate_gates,$(@D)/tir_top.f +flops=$$(( $$(cat $(@D)/tir_top.flops) + 8 * $$(cat $(@D)/tir_top.lane.flops) )),scan_top_tb,$(@D)/tir_top.log,$(SIM)/cache)
 	$(call figures_of,$(@D)/tir_top.log,$@,netlists tir_lane $(shell sed -n 's/^stage //p' $(LANE_SOURCE)) and tir_top $(shell sed -n 's/^stage //p' $(TOP_SOURCE)))
 
 check-scan: $(SCAN)/tir_lane.tsv $(SCAN)/tir_top.tsv
@@ -213,11 +219,13 @@ checks-cases: $(LANE_SOURCE) $(TOP_SOURCE) $(SIM)/cells.v
 				scripts/reset_tb.sv > $$work/gates.f; \
 			$(call simulate_gates,$$work/gates.f,reset_tb,$$work/gates.log,$(SIM)/cache); \
 			$(call figures_of,$$work/gates.log,$$work/gates.tsv,$$name) ;; \
-		scan_sim) printf '%s\n' $(SIM)/cells.v $$views/tir_lane/netlist.v scripts/scan_tb.sv > $$work/scan.f; \
-			$(call simulate_gates,$$work/scan.f +flops=$$($(call scan_flops,$$views/tir_lane/netlist.v)),scan_lane_tb,$$work/scan.log,$(SIM)/cache); \
-			$(call figures_of,$$work/scan.log,$$work/scan.tsv,$$name) ;; \
+		scan_sim) ( $(call scan_flops,$$views/tir_lane/netlist.v,$$work/scan.flops) ) \
+			&& printf '%s\n' $(SIM)/cells.v $$views/tir_lane/netlist.v scripts/scan_tb.sv > $$work/scan.f \
+			&& { $(call simulate_gates,$$work/scan.f +flops=$$(cat $$work/scan.flops),scan_lane_tb,$$work/scan.log,$(SIM)/cache); \
+				$(call figures_of,$$work/scan.log,$$work/scan.tsv,$$name); } ;; \
 		esac || { echo "$$name: the $$check check did not run"; status=1; continue; }; \
 		$(judge) $$work/*.tsv $$bad > $$work/verdict; result=$$?; \
 		sed -n 's/^case/'$$name': case/p' $$work/verdict; \
 		[ $$result -eq 0 ] || status=1; \
 	done; exit $$status
+
