@@ -229,3 +229,35 @@ checks-cases: $(LANE_SOURCE) $(TOP_SOURCE) $(SIM)/cells.v
 		[ $$result -eq 0 ] || status=1; \
 	done; exit $$status
 
+# SPARE EQUIVALENCE CASES
+# Each bad netlist of tests/cases/equiv_spares edits the final database of a spare level, and the
+# equivalence with its RTL, as make spares-equiv runs it, must find a difference. Databases and
+# synthesis folders are read as they are, so that the rule never starts the flow.
+.PHONY: equiv-spares-cases
+SPARE_LANE_DB ?= $(LANE_SPARES)/final/tir_lane.odb
+SPARE_TOP_DB ?= $(TOP_SPARES)/final/tir_top.odb
+EQUIV_SPARE_CASES := $(wildcard tests/cases/equiv_spares/*.tcl)
+
+equiv-spares-cases:
+	@[ -n "$(EQUIV_SPARE_CASES)" ] || { echo "no cases in tests/cases/equiv_spares"; exit 1; }
+	@status=0; for case in $(EQUIV_SPARE_CASES); do \
+		name=$$(basename $$case .tcl); level=$$(sed -n 's/^# edits: //p' $$case); \
+		work=$(CHECKS)/equiv_spares/$$name; rm -rf $$work && mkdir -p $$work; \
+		case $$level in \
+		tir_lane) db=$(SPARE_LANE_DB); sdc=$(LANE_SDC) ;; \
+		tir_top) db=$(SPARE_TOP_DB); sdc=$(TOP_SDC) ;; \
+		*) echo "$$name: the case names no level"; status=1; continue ;; \
+		esac; \
+		( CASE_DB=$$db CASE_OUT=$$work/$$level.odb $(call layout,$$case,$$work/edit.log,$$work,$$sdc) ) \
+			|| { echo "$$name: the edit failed"; status=1; continue; }; \
+		if [ $$level = tir_lane ]; then \
+			( $(call equivalence,tir_lane,$(LANE)/synth/files.f,$(LANE)/synth,$$work/$$level.odb,$$work/equiv,core_clk$(comma) lane_rclk$(comma) ring_clk) ) \
+				> $$work/make.log 2>&1; \
+		else \
+			( $(call equivalence,tir_top,$(ECO)/synth/files.f,$(ECO)/synth,$$work/$$level.odb,$$work/equiv,$(TOP_EQUIV_CLOCKS),$(TOP_MEMORY_LIBS),tir_lane) ) \
+				> $$work/make.log 2>&1; \
+		fi; result=$$?; \
+		if [ $$result -eq 0 ]; then echo "$$name: the equivalence passed a bad netlist"; status=1; \
+		elif $(call equiv_found_difference,$$work/equiv); then echo "$$name: the equivalence finds a difference"; \
+		else echo "$$name: the equivalence stopped without finding a difference"; status=1; fi; \
+	done; exit $$status
