@@ -12,7 +12,7 @@ CHECKS := build/checks
 CHECK_VIEWS := $(CHECKS)/views
 LANE_CHECK_DEF ?= $(firstword $(wildcard build/tir_lane/final/tir_lane.def) build/tir_lane/detail_place/tir_lane.def)
 TOP_CHECK_DEF ?= $(firstword $(wildcard build/tir_top/final/tir_top.def) build/tir_top/detail_place/tir_top.def)
-CHECK_LANE_VIEWS := build/tir_lane/views
+CHECK_LANE_VIEWS ?= build/tir_lane/views
 PENDING := signoff/pending
 judge = python3 scripts/judge.py
 level_def = $(if $(filter tir_lane,$(1)),$(LANE_CHECK_DEF),$(TOP_CHECK_DEF))
@@ -33,9 +33,9 @@ export_level = mkdir -p $(3) && CHECK_LEVEL=$(1) CHECK_DEF=$(2) CHECK_OUT=$(3) L
 	$(call openroad,scripts/export_level.tcl,$(3)/export.log) || { tail -5 $(3)/export.log; exit 1; }
 
 # The databases are read as they are, so that a check never starts the flow. Each stamp is
-# rewritten only when its database's path or content changes.
+# rewritten only when its database's path or content changes, or the lane views that the top reads.
 $(CHECK_VIEWS)/%/def.sha: FORCE
-	@mkdir -p $(@D) && { echo $(call level_def,$*); sha256sum < $(call level_def,$*); } > $@.new && \
+	@mkdir -p $(@D) && { echo $(call level_def,$*) $(CHECK_LANE_VIEWS); sha256sum < $(call level_def,$*); } > $@.new && \
 		if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 .SECONDARY: $(CHECK_VIEWS)/tir_lane/def.sha $(CHECK_VIEWS)/tir_top/def.sha
