@@ -119,13 +119,13 @@ lane-handoff: $(LANE_HANDOFF_FILES) $(LANE)/final/tir_lane.def scripts/handoff_c
 
 # MANIFEST
 # Both levels' files with their sums, the checkout and the name of the run, and each level's LVS
-# verdict from its last sign-off run. Sign-off and release runs name themselves with RUN. The top
-# of release 1.2 is the ECO top, signed off as tir_top_eco.
+# verdict from its last sign-off run. Sign-off and release runs name themselves with RUN. The
+# levels of release 1.3 are the spare levels, signed off as tir_lane_spares and tir_top_spares.
 RUN ?= local
 HANDOFF_MANIFEST := build/handoff/manifest.txt
 
-handoff: lane-handoff eco-handoff
-	python3 scripts/handoff_manifest.py --run $(RUN) --out $(HANDOFF_MANIFEST) tir_lane tir_top_eco=tir_top
+handoff: lane-spares-handoff top-spares-handoff
+	python3 scripts/handoff_manifest.py --run $(RUN) --out $(HANDOFF_MANIFEST) tir_lane_spares=tir_lane tir_top_spares=tir_top
 	cat $(HANDOFF_MANIFEST)
 
 handoff-manifest-record:
@@ -134,23 +134,25 @@ handoff-manifest-record:
 # Each case edits one built view with sed, or removes it, and the cross-check of that level must
 # fail with the message that the case names. The unedited views of both levels must pass first.
 # A case that edits a sign-off report must stop the manifest instead.
-# The top's views are those of the ECO top; a case names release 1.1's folder, which stands for it.
+# The views are those of the spare levels; a case names release 1.0's and 1.1's folders, which
+# stand for them.
 HANDOFF_CASES := build/handoff/cases
-HANDOFF_TOP_BUILD ?= build/tir_top_eco
-handoff_build = $(if $(filter tir_top,$(1)),$(HANDOFF_TOP_BUILD),build/$(1))
+HANDOFF_LANE_BUILD ?= build/tir_lane_spares
+HANDOFF_TOP_BUILD ?= build/tir_top_spares
+handoff_build = $(if $(filter tir_top,$(1)),$(HANDOFF_TOP_BUILD),$(HANDOFF_LANE_BUILD))
 HANDOFF_VIEWS = $(call handoff_build,$(1))/views/$(1).lef \
 	$(foreach corner,ss tt ff,$(call handoff_build,$(1))/views/$(1)_$(corner).lib) $(call handoff_build,$(1))/final/$(1).def
 
 handoff-cases: $(call HANDOFF_VIEWS,tir_lane) $(call HANDOFF_VIEWS,tir_top) scripts/handoff_check.py
 	@rm -rf $(HANDOFF_CASES)
-	@python3 scripts/handoff_check.py tir_lane build/tir_lane/views build/tir_lane/final/tir_lane.def \
+	@python3 scripts/handoff_check.py tir_lane $(HANDOFF_LANE_BUILD)/views $(HANDOFF_LANE_BUILD)/final/tir_lane.def \
 		|| { echo "tir_lane: the built views fail"; exit 1; }
 	@python3 scripts/handoff_check.py tir_top $(HANDOFF_TOP_BUILD)/views $(HANDOFF_TOP_BUILD)/final/tir_top.def \
 		|| { echo "tir_top: the built views fail"; exit 1; }
 	@for case in tests/cases/handoff/*.sed; do \
 		name=$$(basename $$case .sed); work=$(HANDOFF_CASES)/$$name; \
 		level=$$(sed -n 's/^# level: //p' $$case); \
-		edited=$$(sed -n 's/^# edits: //p' $$case | sed 's|^build/tir_top/|$(HANDOFF_TOP_BUILD)/|'); \
+		edited=$$(sed -n 's/^# edits: //p' $$case | sed 's|^build/tir_top/|$(HANDOFF_TOP_BUILD)/|; s|^build/tir_lane/|$(HANDOFF_LANE_BUILD)/|'); \
 		message=$$(sed -n 's/^# rejects: //p' $$case); \
 		[ -n "$$level" ] && [ -n "$$edited" ] && [ -n "$$message" ] || { echo "$$name: incomplete case"; exit 1; }; \
 		case $$edited in \
@@ -160,7 +162,7 @@ handoff-cases: $(call HANDOFF_VIEWS,tir_lane) $(call HANDOFF_VIEWS,tir_top) scri
 			run="python3 scripts/handoff_manifest.py --run $$name --handoff $$work/handoff --signoff $$work/signoff \
 				--out $$work/manifest.txt $$level" ;; \
 		*) mkdir -p $$work; \
-			dir=build/$$level; [ $$level = tir_top ] && dir=$(HANDOFF_TOP_BUILD); \
+			dir=$(HANDOFF_LANE_BUILD); [ $$level = tir_top ] && dir=$(HANDOFF_TOP_BUILD); \
 			for view in $$dir/views/$$level.lef $$dir/views/$${level}_ss.lib $$dir/views/$${level}_tt.lib \
 				$$dir/views/$${level}_ff.lib $$dir/final/$$level.def; do ln -s $(CURDIR)/$$view $$work/ || exit 1; done; \
 			rm $$work/$$(basename $$edited) || exit 1; \
@@ -254,7 +256,8 @@ ci-flow-cases: $(LANE)/scan_swap/tir_lane.odb $(LANE)/global_place/tir_lane.odb
 
 # Sign-off groups that need no layout on both levels (the lane's bench is the top's, run through
 # lane 0), the lane's flow to global placement with its checks and equivalence, the tests of those
-# checks, and the early sign-off of each level on what CI built.
+# checks, the early sign-off of each level on what CI built, and the lock and design groups of the
+# spare levels.
 CI_CORES ?= 12
 ci: ci-flow ci-flow-cases lane-check-cases top-synth eco-synth
 	signoff run signoff/tir_top_eco.toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) --out build/ci/tir_top_eco
@@ -263,6 +266,8 @@ ci: ci-flow ci-flow-cases lane-check-cases top-synth eco-synth
 	signoff run signoff/tir_lane.toml --early $(LANE)/scan_stitch/tir_lane.def -j $(CI_CORES) --out build/ci/tir_lane.early
 	signoff run signoff/tir_top.toml --early build/tir_top/synth/tir_top.v -j $(CI_CORES) --out build/ci/tir_top.early
 	signoff run signoff/tir_top_eco.toml --early build/tir_top_eco/synth/tir_top.v -j $(CI_CORES) --out build/ci/tir_top_eco.early
+	signoff run signoff/tir_lane_spares.toml --only lock,design -j $(CI_CORES) --out build/ci/tir_lane_spares
+	signoff run signoff/tir_top_spares.toml --only lock,design -j $(CI_CORES) --out build/ci/tir_top_spares
 
 lane: lane-final lane-gds lane-views lane-image lane-check
 
@@ -280,27 +285,30 @@ FORCE:
 -include scripts/checks.mk
 
 # SIGN-OFF
-# Release 1.2. Both levels of release 1.1 from the RTL to GDS, with the top held to its recorded
-# GDS, then the ECO on that top and its views. Equivalence of the lane's and the ECO top's
-# netlists with their RTL and the bad-netlist tests, the sign-off command on the lane and then on
-# the ECO top (which reads the lane's run), the hand-off, the own checks on the ECO top, the
-# proof of the clip count and the patched bench's seed sweeps. Release 1.1's top is not signed off
-# again: its GDS equals the one that release 1.1 signed off. Every step runs even when an earlier
-# one fails, and the target fails if any of them did. SIGNOFF_ARGS=--release holds both runs to
-# the release bars.
-ECO_CHECK_VARS := TOP_CHECK_DEF=$(ECO)/final/tir_top.def TOP_CHECK_DESIGN=designs/tir_top_eco.json
+# Release 1.3. Both levels of release 1.1 from the RTL to GDS and the ECO top of release 1.2, each
+# held to its recorded GDS, then the spare stages on the lane and on the ECO top and their views.
+# Equivalence of both spare levels' netlists with their RTL and the bad-netlist tests, the sign-off
+# command on the spare lane and then on the spare top (which reads the spare lane's run), the
+# hand-off, the own checks on the spare levels, the proof of the clip count and the patched bench's
+# seed sweeps. The sign-offs of the lane (release 1.0), the top (release 1.1) and the ECO top
+# (release 1.2) are not run again: their GDS equal the ones that those releases signed off. Every
+# step runs even when an earlier one fails, and the target fails if any of them did.
+# SIGNOFF_ARGS=--release holds both runs to the release bars.
+SPARE_CHECK_VARS := LANE_CHECK_DEF=$(LANE_SPARES)/final/tir_lane.def TOP_CHECK_DEF=$(TOP_SPARES)/final/tir_top.def \
+	CHECK_LANE_VIEWS=$(LANE_SPARE_VIEWS) TOP_CHECK_DESIGN=designs/tir_top_eco.json
 
 .PHONY: signoff
 signoff:
 	mkdir -p build && rm -f build/signoff.failed
 	$(MAKE) lane top THREADS=$(THREADS) || touch build/signoff.failed
-	$(MAKE) top-frozen-check || touch build/signoff.failed
-	$(MAKE) eco eco-views eco-frozen-check THREADS=$(THREADS) || touch build/signoff.failed
-	$(MAKE) lane-equiv eco-equiv eco-equiv-cases THREADS=$(THREADS) || touch build/signoff.failed
-	signoff run signoff/tir_lane.toml $(SIGNOFF_ARGS) || touch build/signoff.failed
-	signoff run signoff/tir_top_eco.toml $(SIGNOFF_ARGS) || touch build/signoff.failed
+	$(MAKE) eco eco-views THREADS=$(THREADS) || touch build/signoff.failed
+	$(MAKE) release-sums-check || touch build/signoff.failed
+	$(MAKE) spares spare-reach THREADS=$(THREADS) || touch build/signoff.failed
+	$(MAKE) spares-equiv spares-equiv-cases THREADS=$(THREADS) || touch build/signoff.failed
+	signoff run signoff/tir_lane_spares.toml $(SIGNOFF_ARGS) || touch build/signoff.failed
+	signoff run signoff/tir_top_spares.toml $(SIGNOFF_ARGS) || touch build/signoff.failed
 	$(MAKE) handoff THREADS=$(THREADS) RUN=$(RUN) || touch build/signoff.failed
-	$(MAKE) -k -j2 checks checks-cases handoff-cases $(ECO_CHECK_VARS) || touch build/signoff.failed
+	$(MAKE) -k -j2 checks checks-cases handoff-cases $(SPARE_CHECK_VARS) || touch build/signoff.failed
 	$(MAKE) -k eco-proof eco-proof-cases || touch build/signoff.failed
 	$(MAKE) -k -j2 bench-sweeps SWEEP_BENCH=$(ECO_SRC)/tb/bench.f || touch build/signoff.failed
 	test ! -e build/signoff.failed

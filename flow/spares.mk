@@ -35,11 +35,11 @@ $(LANE_SPARES)/start/tir_lane.odb: $(LANE)/final/tir_lane.odb
 	mkdir -p $(@D)
 	ln -sf $(CURDIR)/$< $@
 
-$(LANE_SPARES)/final/inputs.sha: FORCE | $(LANE_SPARES)/start/tir_lane.odb
-	@$(call stamp,$(LANE)/final/tir_lane.odb flow/lane/spares.tcl flow/common/spares.tcl $(LANE_FLOW_SDC) \
-		$(FLOW_COMMON) flow/common/reports.tcl,DESIGN ROUTING FILL)
+$(LANE_SPARES)/final/inputs.sha: FORCE | $(LANE_SPARES)/start/tir_lane.odb $(LANE_SPARES)/points.txt
+	@$(call stamp,$(LANE)/final/tir_lane.odb $(LANE_SPARES)/points.txt flow/lane/spares.tcl flow/common/spares.tcl \
+		$(LANE_FLOW_SDC) $(FLOW_COMMON) flow/common/reports.tcl,DESIGN ROUTING FILL)
 
-$(LANE_SPARES)/final/tir_lane.odb: $(LANE_SPARES)/final/inputs.sha $(LANE_SPARES)/start/tir_lane.odb $(LANE_SPARES)/points.txt
+$(LANE_SPARES)/final/tir_lane.odb: $(LANE_SPARES)/final/inputs.sha $(LANE_SPARES)/start/tir_lane.odb
 	rm -f $@
 	SPARE_POINTS=$(LANE_SPARES)/points.txt $(call layout,flow/lane/spares.tcl,$(LANE_SPARES)/final/spares.log,$(LANE_SPARES),$(LANE_FLOW_SDC))
 
@@ -84,12 +84,11 @@ $(TOP_SPARES)/points.txt: $(ECO)/final/tir_top.def scripts/spare_sites.py $(LANE
 
 TOP_SPARE_LANE_FILES := $(LANE_SPARE_VIEWS)/tir_lane.lef $(LANE_SPARE_VIEWS)/tir_lane_ss.lib $(LANE_SPARE_VIEWS)/tir_lane_ff.lib
 
-$(TOP_SPARES)/final/inputs.sha: FORCE | $(TOP_SPARES)/start/tir_top.odb
-	@$(call top_stamp,$(ECO)/final/tir_top.odb flow/top/spares.tcl flow/common/spares.tcl $(TOP_SDC) $(TOP_COMMON) \
+$(TOP_SPARES)/final/inputs.sha: FORCE | $(TOP_SPARES)/start/tir_top.odb $(TOP_SPARES)/points.txt
+	@$(call top_stamp,$(ECO)/final/tir_top.odb $(TOP_SPARES)/points.txt flow/top/spares.tcl flow/common/spares.tcl $(TOP_SDC) $(TOP_COMMON) \
 		$(TOP_SPARE_LANE_FILES) flow/top/scenes.tcl flow/common/reports.tcl $(TOP_SHIFT_SDC) flow/top/reports.tcl,DESIGN MACROS ROUTING ROUTE FILL)
 
-$(TOP_SPARES)/final/tir_top.odb: $(TOP_SPARES)/final/inputs.sha $(TOP_SPARES)/start/tir_top.odb $(TOP_SPARE_LANE_FILES) \
-		$(TOP_SPARES)/points.txt
+$(TOP_SPARES)/final/tir_top.odb: $(TOP_SPARES)/final/inputs.sha $(TOP_SPARES)/start/tir_top.odb $(TOP_SPARE_LANE_FILES)
 	rm -f $@
 	SPARE_POINTS=$(TOP_SPARES)/points.txt LANE_VIEWS=$(LANE_SPARE_VIEWS) SHIFT_SDC=$(TOP_SHIFT_SDC) ROUTER_SETTINGS=tools/top_repair.tcl \
 		$(call layout,flow/top/spares.tcl,$(TOP_SPARES)/final/spares.log,$(TOP_SPARES),$(TOP_SDC))
@@ -176,3 +175,32 @@ $(TOP_SPARE_IMAGE): $(TOP_SPARES)/final/tir_top.def flow/common/spare_image.tcl 
 
 .PHONY: spare-images
 spare-images: $(LANE_SPARE_IMAGE) $(TOP_SPARE_IMAGE)
+
+# HAND-OFF
+# What chip integration takes of each spare level: the files of release 1.0 and 1.2's hand-off,
+# from the spare stages, and the spare map.
+LANE_SPARES_HANDOFF_FILES := $(LANE_SPARES)/final/tir_lane.gds $(LANE_SPARE_VIEWS)/tir_lane.lef \
+	$(foreach corner,ss tt ff,$(LANE_SPARE_VIEWS)/tir_lane_$(corner).lib) \
+	$(LANE_SPARES)/final/tir_lane.v $(LANE_SPARES)/final/tir_lane.spef constraints/tir_lane.func.sdc constraints/tir_lane.shift.sdc
+TOP_SPARES_HANDOFF_FILES := $(TOP_SPARES)/final/tir_top.gds $(TOP_SPARE_VIEWS)/tir_top.lef \
+	$(foreach corner,ss tt ff,$(TOP_SPARE_VIEWS)/tir_top_$(corner).lib) $(TOP_SPARES)/final/tir_top.v \
+	$(TOP_SPARES)/final/tir_top.spef $(TOP_SDC) $(TOP_SHIFT_SDC)
+
+# $(1) level, $(2) files, $(3) build folder
+spares_handoff = rm -rf build/handoff/$(1) && mkdir -p build/handoff/$(1) && cp $(2) build/handoff/$(1)/ && \
+	cp $(3)/final/spares.tsv build/handoff/$(1)/$(1).spares.tsv && \
+	python3 scripts/handoff_check.py $(1) build/handoff/$(1) $(3)/final/$(1).def && \
+	cd build/handoff/$(1) && sha256sum * > SHA256SUMS
+
+.PHONY: lane-spares-handoff top-spares-handoff
+lane-spares-handoff: $(LANE_SPARES_HANDOFF_FILES) $(LANE_SPARES)/final/tir_lane.def $(LANE_SPARES)/final/spares.tsv scripts/handoff_check.py
+	$(call spares_handoff,tir_lane,$(LANE_SPARES_HANDOFF_FILES),$(LANE_SPARES))
+
+top-spares-handoff: $(TOP_SPARES_HANDOFF_FILES) $(TOP_SPARES)/final/tir_top.def $(TOP_SPARES)/final/spares.tsv scripts/handoff_check.py
+	$(call spares_handoff,tir_top,$(TOP_SPARES_HANDOFF_FILES),$(TOP_SPARES))
+
+# The spare maps are committed under runs/ from the last spare stages.
+.PHONY: spare-maps-record
+spare-maps-record: $(LANE_SPARES)/final/spares.tsv $(TOP_SPARES)/final/spares.tsv
+	cp $(LANE_SPARES)/final/spares.tsv runs/tir_lane.spares.tsv
+	cp $(TOP_SPARES)/final/spares.tsv runs/tir_top.spares.tsv

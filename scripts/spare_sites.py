@@ -55,6 +55,7 @@ def main():
     parser.add_argument('--rows', type=int, required=True)
     parser.add_argument('--group-area', type=float, required=True, help='um2 of one group')
     parser.add_argument('--search', type=float, default=4.0, help='um, farthest a point may move')
+    parser.add_argument('--reach', type=float, default=10.5, help='um; a group with no logic cell this near is dropped')
     parser.add_argument('--points', required=True, help='output: one group centre a line, in um')
     parser.add_argument('--report', required=True)
     args = parser.parse_args()
@@ -121,13 +122,15 @@ def main():
 
     # Each group goes to the nearest place whose window holds at least twice its area free, else to
     # the nearest that holds its area. A point with neither within the search distance (in a channel
-    # between macros) is dropped.
+    # between macros) is dropped, and so is a group that no logic cell of the level would reach.
     steps = np.arange(-args.search, args.search + 1e-9, ROW)
     offsets = sorted(((dx, dy) for dx in steps for dy in steps if abs(dx) + abs(dy) <= args.search + 1e-9),
                      key=lambda o: abs(o[0]) + abs(o[1]))
     centres = []
     moves = []
     dropped = 0
+    idle = 0
+    cells_xy = np.array(logic)
     with open(args.points, 'w') as out:
         for x, y in kept:
             best = None
@@ -142,16 +145,18 @@ def main():
             if best is None:
                 dropped += 1
                 continue
+            if not np.any(np.abs(cells_xy[:, 0] - best[0]) + np.abs(cells_xy[:, 1] - best[1]) <= args.reach):
+                idle += 1
+                continue
             centres.append(best)
             moves.append(abs(best[0] - x) + abs(best[1] - y))
             out.write(f'{best[0]:.3f} {best[1]:.3f} {x:.3f} {y:.3f}\n')
 
     points = np.array(centres)
-    cells_xy = np.array(logic)
     distance = np.min(np.abs(cells_xy[:, None, 0] - points[None, :, 0]) + np.abs(cells_xy[:, None, 1] - points[None, :, 1]), axis=1)
     with open(args.report, 'w') as out:
         out.write(f'grid\t{args.columns} x {args.rows}, pitch {pitch_x:.2f} x {pitch_y:.2f} um\n')
-        out.write(f'groups\t{len(centres)} of {len(grid)} grid points, {len(grid) - len(kept)} dropped in macros, {dropped} without room\n')
+        out.write(f'groups\t{len(centres)} of {len(grid)} grid points, {len(grid) - len(kept)} dropped in macros, {dropped} without room, {idle} with no logic cell within reach\n')
         out.write(f'group_move_um\tlargest {max(moves):.2f}, mean {np.mean(moves):.2f}\n')
         out.write(f'cells_measured\t{len(cells_xy)}\n')
         out.write(f'cell_to_group_um\tmedian {np.median(distance):.2f}, 99% {np.percentile(distance, 99):.2f}, largest {distance.max():.2f}\n')

@@ -94,8 +94,8 @@ stage = "layout"
 reason = "scan flops are swapped after the floorplan and stitched by location after global placement"
 
 # SPARES
-# Every cell, net and wire of release 1.2's routed top stays. The spare stage adds 289 groups of 15
-# spare gates and 2 tie cells, all named spare_*, and their 578 tie nets. Fill is taken out and put
+# Every cell, net and wire of release 1.2's routed top stays. The spare stage adds 255 groups of 15
+# spare gates and 2 tie cells, all named spare_*, and their 510 tie nets. Fill is taken out and put
 # back around them.
 [frozen]
 start = "build/tir_top_eco/final/tir_top.def"
@@ -103,12 +103,12 @@ keep = ["ports", "netlist", "logic", "placement", "clock_tree", "pins", "pin_ord
 except = ["spare_*"]
 reason = "spare cells and the tie cells that hold their inputs, added after routing for metal-only fixes, with their tie nets"
 
-# Set from the plan before the run: 289 groups of 17 cells, nothing of release 1.2 moved, resized
+# Set from the plan before the run: 255 groups of 17 cells, nothing of release 1.2 moved, resized
 # or removed. Each tie net stays inside its group, and the router may reroute neighbours of the new
-# cells, so the bound is ten times the 578 new nets.
+# cells, so the bound is ten times the 510 new nets.
 [[goal]]
 figure = "cells_added"
-max = 4913
+max = 4335
 
 [[goal]]
 figure = "cells_moved"
@@ -124,4 +124,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 5780
+max = 5100
