@@ -14,6 +14,21 @@ tir_lane,setup_slack_ns,0.027665
 tir_lane,synth_cells,19535
 tir_lane,timed_endpoints,15930
 tir_lane,wire_length_um,107675
+tir_lane_spares,bench_cycles,48350
+tir_lane_spares,bench_samples_per_cycle,8
+tir_lane_spares,cell_area_um2,3479.85
+tir_lane_spares,core_area_um2,5353.78
+tir_lane_spares,die_area_um2,5525.12
+tir_lane_spares,excepted_endpoints,470
+tir_lane_spares,exceptions,24
+tir_lane_spares,hold_slack_ns,0.012547
+tir_lane_spares,max_delays_ns,1.47
+tir_lane_spares,period_ns,0.941176
+tir_lane_spares,power_mw,13.1497
+tir_lane_spares,setup_slack_ns,0.027683
+tir_lane_spares,synth_cells,19535
+tir_lane_spares,timed_endpoints,15930
+tir_lane_spares,wire_length_um,108125
 tir_top,bench_cycles,48350
 tir_top,bench_samples_per_cycle,8
 tir_top,cell_area_um2,5062.18
