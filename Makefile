@@ -1,4 +1,5 @@
 include tools/tools.mk
+include tools/extra.mk
 
 LANE := build/tir_lane
 LANE_SDC := constraints/tir_lane.func.sdc
@@ -75,8 +76,7 @@ $(LANE)/eco/tir_lane.def $(LANE)/eco/tir_lane.v $(LANE)/eco/tir_lane.spef: $(LAN
 # GDS
 # Streamed from the DEF with the kit's cell layouts, the cells kept as instances.
 $(LANE)/%/tir_lane.gds: $(LANE)/%/tir_lane.def flow/common/stream.py
-	PLATFORM_DIR=$(PLATFORM_DIR) STREAM_DESIGN=tir_lane STREAM_DEF=$< STREAM_GDS=$@ \
-		klayout -zz -r flow/common/stream.py > $(@D)/stream.log 2>&1 || { tail -20 $(@D)/stream.log; exit 1; }
+	STREAM_DESIGN=tir_lane STREAM_DEF=$< STREAM_GDS=$@ $(call stream,flow/common/stream.py,$(@D)/stream.log)
 
 lane-gds: $(LANE)/final/tir_lane.gds
 lane-eco-gds: $(LANE)/eco/tir_lane.gds

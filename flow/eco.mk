@@ -43,16 +43,13 @@ ECO_PATCH := $(ECO)/patch
 ECO_BLACK_BOXES := $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib $(TOP_MEMORY_LIBS) $(TOP_LANE_VIEWS)/tir_lane_ss.lib
 top_rtl_only = $(filter-out %/tir_lane.sv %/lane_rx.sv %/lane_ebuf.sv %/lane_deskew.sv %/lane_offset.sv %/lane_fir.sv %/lane_ring.sv,$(1))
 
-# $(1) RTL files, $(2) output
-elaborate = mkdir -p $(@D) && yosys -q -l $(2:.json=.log) \
-	-p "$(foreach view,$(ECO_BLACK_BOXES),read_liberty -lib $(view);) read_slang $(call top_rtl_only,$(1)) --top tir_top; \
-	hierarchy -top tir_top; proc; flatten; opt_clean; write_json $(2)"
+$(ECO_PATCH)/frozen.json: $(TOP_RTL) $(ECO_BLACK_BOXES) tools/extra.mk
+	mkdir -p $(@D)
+	$(call elaborate,tir_top,$(ECO_BLACK_BOXES),$(call top_rtl_only,$(TOP_RTL)),$@)
 
-$(ECO_PATCH)/frozen.json: $(TOP_RTL) $(ECO_BLACK_BOXES)
-	$(call elaborate,$(TOP_RTL),$@)
-
-$(ECO_PATCH)/patched.json: $(ECO_SRC)/patched $(ECO_BLACK_BOXES)
-	$(call elaborate,$(ECO_RTL),$@)
+$(ECO_PATCH)/patched.json: $(ECO_SRC)/patched $(ECO_BLACK_BOXES) tools/extra.mk
+	mkdir -p $(@D)
+	$(call elaborate,tir_top,$(ECO_BLACK_BOXES),$(call top_rtl_only,$(ECO_RTL)),$@)
 
 $(ECO_PATCH)/changes.txt: $(ECO_PATCH)/frozen.json $(ECO_PATCH)/patched.json $(ECO)/synth/tir_top.v scripts/eco_changes.py
 	python3 scripts/eco_changes.py $(ECO_PATCH)/frozen.json $(ECO_PATCH)/patched.json \
@@ -67,7 +64,7 @@ $(ECO_PATCH)/patch.tcl: $(ECO_PATCH)/changes.txt $(TOP)/synth/tir_top.v $(ECO)/s
 		scripts/eco_cones.py
 	python3 scripts/eco_cones.py $(TOP)/synth/tir_top.v $(ECO)/synth/tir_top.v --changes $< \
 		--registers $(ECO)/synth/registers.tsv $(addprefix --lef ,$(ECO_LEFS)) \
-		--layout $(TOP)/final/tir_top.v $(addprefix --liberty ,$(SLOW_LIBS)) --hold scan_en=0 \
+		--layout $(TOP)/final/tir_top.v $(addprefix --liberty ,$(SLOW_LIBS)) --hold scan_en=0 --solver "$(solver)" \
 		--out $(ECO_PATCH)/patch.json --tcl $@ | tee $(ECO_PATCH)/patch.txt
 
 # ECO STAGE
@@ -76,11 +73,13 @@ $(ECO)/start/tir_top.odb: $(TOP)/final/tir_top.odb
 	mkdir -p $(@D)
 	ln -sf $(CURDIR)/$< $@
 
-$(ECO)/final/inputs.sha: FORCE | $(ECO)/start/tir_top.odb
+# The patch counts by its content alone, so that a patch step that writes the same patch again
+# leaves the layout as it is.
+$(ECO)/final/inputs.sha: FORCE | $(ECO)/start/tir_top.odb $(ECO_PATCH)/patch.tcl
 	@$(call top_stamp,$(TOP)/final/tir_top.odb $(ECO_PATCH)/patch.tcl flow/top/eco.tcl flow/common/scan.tcl \
 		$(TOP_SDC) $(TOP_COMMON) $(TOP_LANE_FILES) $(TOP_SCENES) flow/top/reports.tcl,DESIGN MACROS SCAN REPAIR ROUTING ROUTE FILL)
 
-$(ECO)/final/tir_top.odb: $(ECO)/final/inputs.sha $(ECO_PATCH)/patch.tcl $(ECO)/start/tir_top.odb
+$(ECO)/final/tir_top.odb: $(ECO)/final/inputs.sha $(ECO)/start/tir_top.odb
 	rm -f $@
 	ECO_PATCH=$(ECO_PATCH)/patch.tcl LANE_VIEWS=$(TOP_LANE_VIEWS) SHIFT_SDC=$(TOP_SHIFT_SDC) ROUTER_SETTINGS=tools/top_repair.tcl \
 		$(call layout,flow/top/eco.tcl,$(ECO)/final/eco.log,$(ECO),$(TOP_SDC))
@@ -93,10 +92,9 @@ eco-layout: $(ECO)/final/tir_top.odb
 
 # GDS
 $(ECO)/final/tir_top.gds: $(ECO)/final/tir_top.def $(TOP_LANE_GDS) $(TOP_LANE_VIEWS)/tir_lane.lef flow/top/stream.py
-	PLATFORM_DIR=$(PLATFORM_DIR) STREAM_DESIGN=tir_top STREAM_DEF=$< STREAM_GDS=$@ STREAM_BLOCKS=$(TOP_LANE_GDS) \
+	STREAM_DESIGN=tir_top STREAM_DEF=$< STREAM_GDS=$@ STREAM_BLOCKS=$(TOP_LANE_GDS) \
 		STREAM_BLOCK_LEFS="$(TOP_LANE_VIEWS)/tir_lane.lef $(foreach memory,$(TOP_MEMORIES),$(PLATFORM_DIR)/lef/$(memory).lef)" \
-		STREAM_EMPTY="$(TOP_MEMORIES)" \
-		klayout -zz -r flow/top/stream.py > $(ECO)/final/stream.log 2>&1 || { tail -20 $(ECO)/final/stream.log; exit 1; }
+		STREAM_EMPTY="$(TOP_MEMORIES)" $(call stream,flow/top/stream.py,$(ECO)/final/stream.log)
 
 eco-gds: $(ECO)/final/tir_top.gds
 .PHONY: eco-gds
@@ -136,7 +134,7 @@ eco-equiv-cases: $(ECO)/final/tir_top.odb $(ECO)/synth/tir_top.v
 			echo "$$name: the equivalence passed a bad netlist"; exit 1; fi; \
 		if ! $(call equiv_found_difference,$$work/equiv); then \
 			if grep -q "^equiv_case_$$name " signoff/pending; then \
-				echo "$$name: listed miss, the equivalence failed without finding a difference ($$(tail -1 $$work/equiv/eqcheck.log | sed 's/.*Verdict: //' | cut -c1-60))"; \
+				echo "$$name: listed miss, the equivalence failed without finding a difference ($$($(call equiv_verdict,$$work/equiv) | cut -c1-60))"; \
 				continue; fi; \
 			echo "$$name: the equivalence stopped without finding a difference"; exit 1; fi; \
 		echo "$$name: the equivalence finds a difference"; \
@@ -196,8 +194,8 @@ ECO_PROOF_FILES := $(addprefix $(ECO_SRC)/rtl/,tir_pkg.sv tir_sync.sv tir_ring_n
 eco-proof: $(ECO_SRC)/patched
 	rm -rf $(ECO_PROOF)/pass && mkdir -p $(ECO_PROOF)/pass
 	cp $(ECO_PROOF_FILES) $(ECO_PROOF)/pass/
-	cd $(ECO_PROOF)/pass && sby -f clip.sby > clip.log 2>&1 || { tail -20 clip.log; exit 1; }
-	grep -q 'DONE (PASS' $(ECO_PROOF)/pass/clip.log
+	$(call prove,$(ECO_PROOF)/pass,clip.sby,clip.log) || { tail -20 $(ECO_PROOF)/pass/clip.log; exit 1; }
+	$(call proof_passed,$(ECO_PROOF)/pass/clip.log)
 
 # Each case takes one rule out of a copy of top_ring, and the proof must fail on that rule.
 # $(1) case, $(2) sed expression, $(3) assertion
@@ -206,8 +204,8 @@ define eco_proof_case
 	cp $(ECO_PROOF_FILES) $(ECO_PROOF)/$(1)/
 	sed -i $(2) $(ECO_PROOF)/$(1)/top_ring.sv
 	! cmp -s $(ECO_SRC)/rtl/top_ring.sv $(ECO_PROOF)/$(1)/top_ring.sv
-	cd $(ECO_PROOF)/$(1) && ! sby -f clip.sby > clip.log 2>&1
-	grep -q 'failed assertion .*u_clip_props\.$(3) ' $(ECO_PROOF)/$(1)/clip.log
+	! $(call prove,$(ECO_PROOF)/$(1),clip.sby,clip.log)
+	$(call proof_failed_on,$(ECO_PROOF)/$(1)/clip.log,u_clip_props\.$(3))
 endef
 
 eco-proof-cases: $(ECO_SRC)/patched

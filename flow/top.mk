@@ -71,10 +71,9 @@ TOP_LANE_GDS := build/tir_lane/final/tir_lane.gds
 TOP_MEMORIES := fakeram_256x64 fakeregfile_128x64
 
 $(TOP)/final/tir_top.gds: $(TOP)/final/tir_top.def $(TOP_LANE_GDS) $(TOP_LANE_VIEWS)/tir_lane.lef flow/top/stream.py
-	PLATFORM_DIR=$(PLATFORM_DIR) STREAM_DESIGN=tir_top STREAM_DEF=$< STREAM_GDS=$@ STREAM_BLOCKS=$(TOP_LANE_GDS) \
+	STREAM_DESIGN=tir_top STREAM_DEF=$< STREAM_GDS=$@ STREAM_BLOCKS=$(TOP_LANE_GDS) \
 		STREAM_BLOCK_LEFS="$(TOP_LANE_VIEWS)/tir_lane.lef $(foreach memory,$(TOP_MEMORIES),$(PLATFORM_DIR)/lef/$(memory).lef)" \
-		STREAM_EMPTY="$(TOP_MEMORIES)" \
-		klayout -zz -r flow/top/stream.py > $(TOP)/final/stream.log 2>&1 || { tail -20 $(TOP)/final/stream.log; exit 1; }
+		STREAM_EMPTY="$(TOP_MEMORIES)" $(call stream,flow/top/stream.py,$(TOP)/final/stream.log)
 
 top-gds: $(TOP)/final/tir_top.gds
 

@@ -24,8 +24,7 @@ checks: check-gray check-flat check-clocks check-latency check-channels check-sl
 # $(8) 0 to skip the parasitics
 measure = mkdir -p $(6) && CHECK_PARASITICS=$(if $(8),$(8),1) CHECK_VIEWS=$(7) CHECK_LEVEL=$(2) CHECK_CORNER=$(3) CHECK_MODE=$(4) CHECK_FLAT=$(5) \
 	CHECK_OUT=$(6) LANE_VIEWS=$(CHECK_LANE_VIEWS) PLATFORM_DIR=$(PLATFORM_DIR) \
-	sta -no_init -threads 4 -exit scripts/$(1).tcl > $(6)/$(1).$(2).$(4).$(3).log 2>&1 \
-	|| { grep -E '^Error' $(6)/$(1).$(2).$(4).$(3).log; exit 1; }
+	$(call sta_run,scripts/$(1).tcl,$(6)/$(1).$(2).$(4).$(3).log)
 
 # NETLISTS AND PARASITICS
 # $(1) level, $(2) DEF, $(3) output folder

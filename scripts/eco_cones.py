@@ -8,6 +8,7 @@ import gzip
 import json
 import random
 import re
+import shlex
 import subprocess
 import sys
 from collections import defaultdict
@@ -341,7 +342,7 @@ class Formula:
         return self.names[net]
 
 
-def proved_equal(new, layout, functions, constants, new_net, layout_net, inverted):
+def proved_equal(solver, new, layout, functions, constants, new_net, layout_net, inverted):
     """Whether the solver shows the two nets equal, or complementary, for every source value."""
     sources = {}
     left = Formula(new, functions, constants, 'n', sources)
@@ -351,7 +352,7 @@ def proved_equal(new, layout, functions, constants, new_net, layout_net, inverte
     relation = f'(= {a} {b})' if not inverted else f'(= {a} (not {b}))'
     text = '\n'.join([f'(declare-const {name} Bool)' for name in sources.values()] + left.lines + right.lines
                      + [f'(assert (not {relation}))', '(check-sat)'])
-    answer = subprocess.run(['z3', '-in', '-T:60'], input=text, capture_output=True, text=True).stdout.strip()
+    answer = subprocess.run(solver, input=text, capture_output=True, text=True).stdout.strip()
     if answer not in ('sat', 'unsat'):
         sys.exit(f'the solver gave no answer for {new_net} against {layout_net}: {answer}')
     return answer == 'unsat'
@@ -426,9 +427,12 @@ def main():
     parser.add_argument('--layout', help='the netlist of the frozen layout, whose logic is reused')
     parser.add_argument('--liberty', action='append', default=[], help='cell functions, for reuse')
     parser.add_argument('--hold', action='append', default=[], help='PORT=VALUE held in functional mode')
+    parser.add_argument('--solver', help='command line of an SMT-LIB solver that reads standard input')
     parser.add_argument('--out', required=True)
     parser.add_argument('--tcl', help='the same patch as Tcl lists, for the layout script')
     args = parser.parse_args()
+    if args.layout and not args.solver:
+        parser.error('--layout needs --solver')
     sys.setrecursionlimit(100000)
 
     directions = read_directions(args.lef)
@@ -461,6 +465,7 @@ def main():
     # Nets of the new cones that the layout computes already
     reused = {}
     if args.layout:
+        solver = shlex.split(args.solver)
         functions = read_functions(args.liberty)
         constants = {hold.split('=')[0]: int(hold.split('=')[1]) for hold in args.hold}
         layout = Netlist(args.layout, directions)
@@ -477,7 +482,7 @@ def main():
             value = simulation.value(net)
             if value is not None and value in matches:
                 layout_net, inverted = matches[value]
-                if proved_equal(new, layout, functions, constants, net, layout_net, inverted):
+                if proved_equal(solver, new, layout, functions, constants, net, layout_net, inverted):
                     reused[net] = matches[value]
                     continue
                 refuted += 1
