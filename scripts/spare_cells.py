@@ -281,11 +281,14 @@ counted = [name for name in flops if name in reasons or name not in groups]
 
 # REPORT
 # The list or the count goes to the output, the summary and every spare in use to the log.
-print(f"{module}: {len(groups)} spare cells, {len(unused)} unused; {len(counted)} of {len(flops)} "
-      f"scan flops counted", file=sys.stderr)
+gates = [name for name in groups if name not in ties]
+print(f"{module}: {len(gates)} spare gates and flops, {sum(name in unused for name in gates)} unused; "
+      f"{len(ties)} tie cells, {sum(name in unused for name in ties)} serving unused spares alone; "
+      f"{len(counted)} of {len(flops)} scan flops counted", file=sys.stderr)
 for name, reason in sorted(reasons.items()):
     print(f"{name} is ordinary logic: {reason}", file=sys.stderr)
 if args.flops:
     print(len(counted))
 else:
-    print("\n".join(unused))
+    for name in unused:
+        print(name)
