@@ -304,7 +304,9 @@ signoff:
 	$(MAKE) eco eco-views THREADS=$(THREADS) || touch build/signoff.failed
 	$(MAKE) release-sums-check || touch build/signoff.failed
 	$(MAKE) spares spare-reach THREADS=$(THREADS) || touch build/signoff.failed
-	$(MAKE) spares-equiv spares-equiv-cases THREADS=$(THREADS) || touch build/signoff.failed
+	$(MAKE) spares-equiv equiv-spares-cases THREADS=$(THREADS) || touch build/signoff.failed
+	$(MAKE) eco-equiv-cases EQUIV_CASE_DB=$(TOP_SPARES)/final/tir_top.odb EQUIV_CASE_WORK=$(TOP_SPARES)/equiv_cases \
+		THREADS=$(THREADS) || touch build/signoff.failed
 	signoff run signoff/tir_lane_spares.toml $(SIGNOFF_ARGS) || touch build/signoff.failed
 	signoff run signoff/tir_top_spares.toml $(SIGNOFF_ARGS) || touch build/signoff.failed
 	$(MAKE) handoff THREADS=$(THREADS) RUN=$(RUN) || touch build/signoff.failed

@@ -907,11 +907,12 @@ memory or a lane by more than half a pitch is dropped, and one nearer the macro'
 just outside it. Each group then goes to the nearest place within 4 um of its point whose
 window of 4.3 um by 8 rows has twice the group's area free, else the group's area, and a point
 with neither is dropped (in the top's channels between lanes and along the lanes' top edge,
-which have no rows or no room). The placer puts the cells on the free sites nearest that place,
+which have no rows or no room), as is a group that no logic cell lies within 10.5 um of. The
+placer puts the cells on the free sites nearest that place,
 with every other cell locked, and the stage fails if a cell lands more than 4.5 um from it.
 ``scripts/spare_sites.py`` places the points and ``scripts/spare_reach.py`` measures the reach
 from every logic cell of the earlier layout to every cell of its nearest group. The figures
-below are those of the spare stages of ``spares_a`` (``make spares spare-reach``).
+below are those of the spare stages of ``spares_b`` (``make spares spare-reach``).
 
 .. list-table::
    :header-rows: 1
@@ -925,13 +926,13 @@ below are those of the spare stages of ``spares_a`` (``make spares spare-reach``
      - 59 x 25, 7.52 x 7.39 um
    * - points, kept
      - 46, 46
-     - 738, 289 (352 in macros, 97 without room)
+     - 738, 255 (352 in macros, 97 without room, 34 with no logic near)
    * - groups and cells
      - 46 groups, 690 cells
-     - 289 groups, 4,913 cells
+     - 255 groups, 4,335 cells
    * - area, against the outline
      - 76.5 um2, 1.4% of 5,525 um2
-     - 573.1 um2, 0.7% of 79,793 um2
+     - 505.6 um2, 0.6% of 79,793 um2
    * - group moved from its point, largest; cell from its group's place, largest
      - 3.9 um; 3.1 um
      - 3.9 um; 4.1 um
@@ -954,7 +955,7 @@ and put the lane at 64.2% or more, outside the tolerance, so we take 46 groups w
 budget, up to 29.7 ps, 4.7 ps over. At the top 0.4% do, up to 28.4 ps. The routed lane's
 utilization (with the clock tree, hold buffers and repair) rises from 64.12% to 65.55% by the
 same area; the tolerance was never applied to that figure. The top has no utilization target,
-and its spares bring its placed count from 32,944 to 37,857 cells, below the limit of 43,000.
+and its spares bring its placed count from 32,944 to 37,279 cells, below the limit of 43,000.
 
 Reach at the units where a fix is most likely (largest reach of the unit's cells, and its
 detour): the top ring node 10.9 um and 26.0 ps, the sum 9.6 um and 22.9 ps, the packer

@@ -47,8 +47,7 @@ $(LANE_SPARES)/final/tir_lane.def $(LANE_SPARES)/final/tir_lane.v $(LANE_SPARES)
 	$(LANE_SPARES)/final/spares.tsv: $(LANE_SPARES)/final/tir_lane.odb
 
 $(LANE_SPARES)/final/tir_lane.gds: $(LANE_SPARES)/final/tir_lane.def flow/common/stream.py
-	PLATFORM_DIR=$(PLATFORM_DIR) STREAM_DESIGN=tir_lane STREAM_DEF=$< STREAM_GDS=$@ \
-		klayout -zz -r flow/common/stream.py > $(@D)/stream.log 2>&1 || { tail -20 $(@D)/stream.log; exit 1; }
+	STREAM_DESIGN=tir_lane STREAM_DEF=$< STREAM_GDS=$@ $(call stream,flow/common/stream.py,$(@D)/stream.log)
 
 # The spare lane's views. Its abstract must be release 1.0's, byte for byte, since the top and
 # chip integration place it by that LEF.
@@ -84,11 +83,11 @@ $(TOP_SPARES)/points.txt: $(ECO)/final/tir_top.def scripts/spare_sites.py $(LANE
 
 TOP_SPARE_LANE_FILES := $(LANE_SPARE_VIEWS)/tir_lane.lef $(LANE_SPARE_VIEWS)/tir_lane_ss.lib $(LANE_SPARE_VIEWS)/tir_lane_ff.lib
 
-$(TOP_SPARES)/final/inputs.sha: FORCE | $(TOP_SPARES)/start/tir_top.odb $(TOP_SPARES)/points.txt
+$(TOP_SPARES)/final/inputs.sha: FORCE | $(TOP_SPARES)/start/tir_top.odb $(TOP_SPARES)/points.txt $(TOP_SPARE_LANE_FILES)
 	@$(call top_stamp,$(ECO)/final/tir_top.odb $(TOP_SPARES)/points.txt flow/top/spares.tcl flow/common/spares.tcl $(TOP_SDC) $(TOP_COMMON) \
 		$(TOP_SPARE_LANE_FILES) flow/top/scenes.tcl flow/common/reports.tcl $(TOP_SHIFT_SDC) flow/top/reports.tcl,DESIGN MACROS ROUTING ROUTE FILL)
 
-$(TOP_SPARES)/final/tir_top.odb: $(TOP_SPARES)/final/inputs.sha $(TOP_SPARES)/start/tir_top.odb $(TOP_SPARE_LANE_FILES)
+$(TOP_SPARES)/final/tir_top.odb: $(TOP_SPARES)/final/inputs.sha $(TOP_SPARES)/start/tir_top.odb
 	rm -f $@
 	SPARE_POINTS=$(TOP_SPARES)/points.txt LANE_VIEWS=$(LANE_SPARE_VIEWS) SHIFT_SDC=$(TOP_SHIFT_SDC) ROUTER_SETTINGS=tools/top_repair.tcl \
 		$(call layout,flow/top/spares.tcl,$(TOP_SPARES)/final/spares.log,$(TOP_SPARES),$(TOP_SDC))
@@ -97,10 +96,9 @@ $(TOP_SPARES)/final/tir_top.def $(TOP_SPARES)/final/tir_top.v $(TOP_SPARES)/fina
 	$(TOP_SPARES)/final/spares.tsv: $(TOP_SPARES)/final/tir_top.odb
 
 $(TOP_SPARES)/final/tir_top.gds: $(TOP_SPARES)/final/tir_top.def $(LANE_SPARES)/final/tir_lane.gds $(LANE_SPARE_VIEWS)/tir_lane.lef flow/top/stream.py
-	PLATFORM_DIR=$(PLATFORM_DIR) STREAM_DESIGN=tir_top STREAM_DEF=$< STREAM_GDS=$@ STREAM_BLOCKS=$(LANE_SPARES)/final/tir_lane.gds \
+	STREAM_DESIGN=tir_top STREAM_DEF=$< STREAM_GDS=$@ STREAM_BLOCKS=$(LANE_SPARES)/final/tir_lane.gds \
 		STREAM_BLOCK_LEFS="$(LANE_SPARE_VIEWS)/tir_lane.lef $(foreach memory,$(TOP_MEMORIES),$(PLATFORM_DIR)/lef/$(memory).lef)" \
-		STREAM_EMPTY="$(TOP_MEMORIES)" \
-		klayout -zz -r flow/top/stream.py > $(@D)/stream.log 2>&1 || { tail -20 $(@D)/stream.log; exit 1; }
+		STREAM_EMPTY="$(TOP_MEMORIES)" $(call stream,flow/top/stream.py,$(@D)/stream.log)
 
 TOP_SPARE_VIEWS := $(TOP_SPARES)/views
 

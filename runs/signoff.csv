@@ -59,3 +59,18 @@ tir_top_eco,setup_slack_ns,0.033169
 tir_top_eco,synth_cells,22694
 tir_top_eco,timed_endpoints,33414
 tir_top_eco,wire_length_um,515548
+tir_top_spares,bench_cycles,51411
+tir_top_spares,bench_samples_per_cycle,8
+tir_top_spares,cell_area_um2,5643.06
+tir_top_spares,core_area_um2,78533.2
+tir_top_spares,die_area_um2,79793
+tir_top_spares,excepted_endpoints,508
+tir_top_spares,exceptions,24
+tir_top_spares,hold_slack_ns,0.009631
+tir_top_spares,max_delays_ns,1.47
+tir_top_spares,period_ns,0.941176
+tir_top_spares,power_mw,170.837
+tir_top_spares,setup_slack_ns,0.033072
+tir_top_spares,synth_cells,22694
+tir_top_spares,timed_endpoints,33414
+tir_top_spares,wire_length_um,518197
