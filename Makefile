@@ -303,7 +303,7 @@ signoff:
 	$(MAKE) lane top THREADS=$(THREADS) || touch build/signoff.failed
 	$(MAKE) eco eco-views THREADS=$(THREADS) || touch build/signoff.failed
 	$(MAKE) release-sums-check || touch build/signoff.failed
-	$(MAKE) spares spare-reach THREADS=$(THREADS) || touch build/signoff.failed
+	$(MAKE) spares spare-reach spare-maps-check THREADS=$(THREADS) || touch build/signoff.failed
 	$(MAKE) spares-equiv equiv-spares-cases THREADS=$(THREADS) || touch build/signoff.failed
 	$(MAKE) eco-equiv-cases EQUIV_CASE_DB=$(TOP_SPARES)/final/tir_top.odb EQUIV_CASE_WORK=$(TOP_SPARES)/equiv_cases \
 		THREADS=$(THREADS) || touch build/signoff.failed

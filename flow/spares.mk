@@ -202,3 +202,8 @@ top-spares-handoff: $(TOP_SPARES_HANDOFF_FILES) $(TOP_SPARES)/final/tir_top.def 
 spare-maps-record: $(LANE_SPARES)/final/spares.tsv $(TOP_SPARES)/final/spares.tsv
 	cp $(LANE_SPARES)/final/spares.tsv runs/tir_lane.spares.tsv
 	cp $(TOP_SPARES)/final/spares.tsv runs/tir_top.spares.tsv
+
+.PHONY: spare-maps-check
+spare-maps-check: $(LANE_SPARES)/final/spares.tsv $(TOP_SPARES)/final/spares.tsv
+	cmp $(LANE_SPARES)/final/spares.tsv runs/tir_lane.spares.tsv || { echo "runs/tir_lane.spares.tsv is not this build's map: make spare-maps-record"; exit 1; }
+	cmp $(TOP_SPARES)/final/spares.tsv runs/tir_top.spares.tsv || { echo "runs/tir_top.spares.tsv is not this build's map: make spare-maps-record"; exit 1; }
