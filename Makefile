@@ -156,11 +156,13 @@ handoff-cases: $(call HANDOFF_VIEWS,tir_lane) $(call HANDOFF_VIEWS,tir_top) scri
 		message=$$(sed -n 's/^# rejects: //p' $$case); \
 		[ -n "$$level" ] && [ -n "$$edited" ] && [ -n "$$message" ] || { echo "$$name: incomplete case"; exit 1; }; \
 		case $$edited in \
-		*/report.json) mkdir -p $$work/signoff/$$level $$work/handoff/$$level; \
-			ln -s $(CURDIR)/build/$$level/final/$$level.gds $$work/handoff/$$level/; \
-			sed -f $$case $$edited > $$work/signoff/$$level/report.json || exit 1; \
+		*/report.json) config=$$(basename $$(dirname $$edited)); \
+			dir=$(HANDOFF_LANE_BUILD); [ $$level = tir_top ] && dir=$(HANDOFF_TOP_BUILD); \
+			mkdir -p $$work/signoff/$$config $$work/handoff/$$level; \
+			ln -s $(CURDIR)/$$dir/final/$$level.gds $$work/handoff/$$level/; \
+			sed -f $$case $$edited > $$work/signoff/$$config/report.json || exit 1; \
 			run="python3 scripts/handoff_manifest.py --run $$name --handoff $$work/handoff --signoff $$work/signoff \
-				--out $$work/manifest.txt $$level" ;; \
+				--out $$work/manifest.txt $$config=$$level" ;; \
 		*) mkdir -p $$work; \
 			dir=$(HANDOFF_LANE_BUILD); [ $$level = tir_top ] && dir=$(HANDOFF_TOP_BUILD); \
 			for view in $$dir/views/$$level.lef $$dir/views/$${level}_ss.lib $$dir/views/$${level}_tt.lib \

@@ -1,4 +1,4 @@
 # level: tir_lane
-# edits: build/signoff/tir_lane/report.json
+# edits: build/signoff/tir_lane_spares/report.json
 # rejects: report.json: no LVS verdict
 s/^  "lvs": {/  "lvs_left_out": {/
