@@ -5,11 +5,12 @@ Caspian-TIR is delivered as one hard block, ``tir_top``, which contains the eigh
 lane partitions (``tir_lane``), eight coefficient banks and the two output FIFO macros. It
 takes the eight converter lanes of one oscilloscope input and gives 8.5 GS/s of corrected
 12-bit samples as 128-bit words to the acquisition memory. The chip places one block per
-input. Figures come from the signed-off build of release 1.2 (the run ``make_signoff_9`` in
-the table of runs) unless they are marked otherwise. Release 1.2 is release 1.1 with the output
-clip indication added by an ECO on the routed top: the outline, pins, supply pins, clock tree
-and every cell of release 1.1 stay where they were, so the views differ only in the netlist,
-the cells and wires that the ECO added, and the timing that follows.
+input. Figures come from the signed-off build of release 1.3 (the run ``make_signoff_10`` in
+the table of runs) unless they are marked otherwise. Release 1.3 is release 1.2 with spare cells
+added to both levels for metal-only fixes: the outline, pins, supply pins, clock tree, function
+and every cell and wire of release 1.2 stay, so the views differ only in the spare cells, their
+tie nets, a few rerouted wires and the timing that follows. Release 1.2 added the output clip
+indication by an ECO on the routed top of release 1.1.
 
 Views
 -----
@@ -40,6 +41,9 @@ the chip needs, and the lane's are delivered for reference and for flat timing.
        corner
    * - SDC
      - constraints for the functional mode and the shift mode
+   * - spare map
+     - every spare cell of the level (group, instance, cell, location, orientation and the
+       group's place), ``tir_lane.spares.tsv`` and ``tir_top.spares.tsv``
    * - manifest
      - generated list of the files above with their sizes and sha256, the commit, the run that
        made them and each level's LVS verdict from that run
@@ -252,6 +256,28 @@ The clock gates pass the clock while ``scan_en`` is high. A chain with an odd nu
 inverts the data, because the scan flop has only an inverted output. In functional mode
 ``scan_en`` and every ``scan_in`` must be held low.
 
+Spare cells
+-----------
+
+Each lane holds 46 groups of spare cells and the top 255, for a fix made in metal alone. A top
+group has two ``INVx1``, an ``INVx2``, a ``BUFx2``, ``NAND2x1``, ``NOR2x1``, ``NAND3x1``,
+``NOR3x1``, ``AOI21x1``, ``OAI21x1``, ``AOI22x1``, ``OAI22x1``, ``XOR2x2``, ``AO22x1`` and an
+``SDFHx1`` scan flop, all RVT, and a ``TIEHIx1`` and ``TIELOx1`` that hold their inputs. A lane
+group has the same without the 3-input gates. Cells are named ``spare_g<group>_<kind>`` and are
+found by the query ``spare_*``; the spare maps give every one with its place. Outputs are open,
+and an unused flop has its clock, data, scan input and scan enable tied low, so it is in no
+chain and never toggles. The chip's own checks need no entry for them: the netlists hold them,
+LVS matches them, and the block's equivalence runs prove the netlists with them.
+
+To claim a spare, lift its don't-touch, move its inputs from the group's tie nets to the nets of
+the fix, connect its output, and route only the changed nets; no cell moves. A claimed flop
+takes its clock from the leaf of the nearest register of that clock that no clock gate drives,
+its synchronous reset through a spare gate in front of ``D``, and joins the scan chain of that
+register right after it. The specification's Spare cells gives the reach of a group (a complete
+group within 10.5 um of 96.8% of the lane's logic cells and 99.6% of the top's, for a detour of
+at most 25 ps at SS), the rules for hold and scan, and the size of fix a group serves (a few
+gates and one register).
+
 Programming
 -----------
 
@@ -339,7 +365,7 @@ Known limits
   bank, 6 mW a FIFO macro) to their typical views.
 - Hold margins are small at the fast corner in the shift mode: 0.9 ps when timed flat across
   the top and the lanes (a lane's first scan flop behind its ``scan_in`` port). The top's own
-  sign-off reads 9.7 ps in both modes, and the functional mode has 12.8 ps flat. All are met.
+  sign-off reads 9.6 ps (FF, shift mode), and the functional mode has 12.8 ps flat. All are met.
 - Crosstalk delay is not analyzed. The sign-off times setup and hold from extracted parasitics
   without the delay that switching neighbours add, and the router does not buffer nets against
   it, so the margins above are the only allowance.
@@ -354,6 +380,9 @@ Known limits
   banks takes about 1.2 ms. A host that repeats later than 255 ring cycles never gets an ok.
 - That a bank write ran exactly once cannot be seen through the ring, since writing a word
   twice leaves the same contents. The bench checks it only for ``UPDATE``.
+- The spares serve small fixes: a few gates and one register at a place. 3.2% of the lane's
+  logic cells and 0.4% of the top's have no complete group within the 25 ps detour budget
+  (largest detours 29.7 ps and 28.4 ps). No spare flop has an asynchronous reset.
 - Two mutants of the sign-off's draw survive with an argument that no specified port or
   register can see them (top 9, numbered 10 in earlier draws, and lane 104), and one is
   equivalent (top 95), as listed in the design review.

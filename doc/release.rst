@@ -5,6 +5,84 @@ Each release is named by the commit whose design files (RTL, constraints, layout
 sign-off configuration and bench) a clean clone built and signed off. Later commits of a
 release change only documents and run records.
 
+Release 1.3
+-----------
+
+Release 1.3 is commit 8ba9128, which the run ``make_signoff_10`` built from a clean clone
+with an empty build folder and signed off. It adds spare cells to both levels for metal-only
+fixes and changes no function:
+
+- Each lane holds 46 groups of 13 spare gates (two ``INVx1``, ``INVx2``, ``BUFx2``, ``NAND2x1``,
+  ``NOR2x1``, ``AOI21x1``, ``OAI21x1``, ``AOI22x1``, ``OAI22x1``, ``XOR2x2``, ``AO22x1`` and an
+  ``SDFHx1`` scan flop) with a tie-high and a tie-low cell, and the top 255 groups that add
+  ``NAND3x1`` and ``NOR3x1``. Their inputs are tied, their outputs open, and each unused flop has
+  no clock edge and is in no chain.
+- The groups stand on a checkerboard grid derived from a 25 ps detour budget, moved onto free
+  sites. 96.8% of the lane's logic cells and 99.6% of the top's have a complete group within
+  10.5 um. The lane's count is held by its utilization tolerance (63.75% placed, with the
+  spares counted).
+- Cells are named ``spare_g<group>_<kind>``, and each level's spare map goes with its hand-off
+  views. The specification's Spare cells says how a later ECO claims a spare.
+
+The RTL, constraints, bench, proof and the flow scripts of releases 1.0 to 1.2 are unchanged,
+and ``make`` still builds the lane of release 1.0, the top of release 1.1 and the ECO top of
+release 1.2 with the GDS that those releases signed off, which ``make signoff`` checks. The
+spare stages (``flow/lane/spares.tcl``, ``flow/top/spares.tcl``) run on those final databases
+with every earlier cell locked and unsized. Their sign-off configurations
+(``signoff/tir_lane_spares.toml``, ``signoff/tir_top_spares.toml``) include the locked limits and
+hold a ``[frozen]`` table against the earlier final database, whose only exception is the
+spares and their tie cells, and goals set from the plan: no cell moved, resized or removed, at
+most 690 and 4,335 cells added and at most 920 and 5,100 nets rerouted.
+
+Sign-off
+~~~~~~~~
+
+``make signoff THREADS=8 RUN=make_signoff_10 SIGNOFF_ARGS=--release`` ran on a clean clone of
+commit 8ba9128 with an empty build folder, so both sign-off runs were held to the release bars.
+It rebuilt the lane, release 1.1's top and release 1.2's ECO top with their recorded GDS
+(lane 35632f77, top 62df71b6, ECO top 543303ba), ran both spare stages and signed off the spare
+levels. The sign-offs of release 1.0's lane, release 1.1's top and release 1.2's ECO top were
+not run again, since their GDS equal the ones signed off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Level
+     - Verdict
+   * - ``tir_lane_spares``
+     - SIGNOFF PASS, 29 checks passed (macros, antenna, rebuilt, levels and faults had nothing
+       to judge). Setup +27.7 ps, hold +12.5 ps, static IR drop 0.42%, 13.15 mW at TT in the
+       throughput window, 22,256 cells placed. Frozen against release 1.0's final lane: no
+       port, netlist, logic, placement, clock-tree, pin, pin-order or outline change but the
+       spares, 690 cells added, none moved, resized or removed, 117 nets rerouted. Its
+       abstract equals release 1.0's (sha256 903ffbbc).
+   * - ``tir_top_spares``
+     - SIGNOFF PASS, 31 checks passed (antenna, rebuilt and faults had nothing to judge).
+       Setup +33.1 ps, hold +9.6 ps (FF, shift mode), static IR drop 1.26%, 170.8 mW at TT in
+       the throughput window with the lanes and the assumed memory power, 37,279 cells placed
+       in 439.776 x 181.440 um. Frozen against release 1.2's final top in the same way: 4,335
+       cells added, none moved, resized or removed, 1,082 nets rerouted. It reads the spare
+       lane's views and GDS.
+
+In the same run both spare levels' netlists were proved equal to their RTL, and the bad
+netlists of the spare levels (two spare gates that take over a register's data net) and the
+top's earlier cases, run on the spare top, were rejected: each with a difference but the clip
+flag case, which ended with no answer again and stays a listed miss. The hand-off views of both
+spare levels were checked against each other and their 11 bad views rejected, every own check
+passed on the spare levels and failed on each of its 10 bad inputs, the proof of the clip count
+passed and failed on its two bad copies, and the seed sweeps of ``reset_lane`` (24 seeds) and
+``reset_core`` (8) passed on the patched bench. ``runs/release_1_3.rst`` holds the spare runs
+and the before-and-after table of both levels.
+
+Not checked
+~~~~~~~~~~~
+
+- No fix has been made through the spares, so their claiming rules rest on the review's cases.
+- 3.2% of the lane's logic cells and 0.4% of the top's have no complete group within the 25 ps
+  detour budget.
+- Crosstalk delay, glitch power and the memories' own timing and power, as in release 1.2.
+
 Release 1.2
 -----------
 

@@ -807,7 +807,8 @@ Spare cells
 From release 1.3 both levels hold groups of spare cells, so that a fix found after the masks
 are made needs new metal masks only. The spares are added by a stage of their own on each
 level's routed database, with every cell of the earlier release locked and unsized, and they
-change no function.
+change no function. Release 1.3 is commit 8ba9128, signed off by the run ``make_signoff_10``,
+whose spare stages gave the same layouts as ``spares_b`` below.
 
 A group holds the kinds that the control logic is built from. We counted the cells in the
 fan-in cones of the control registers of release 1.0's routed lane (1,074 registers of the ring

@@ -1,16 +1,15 @@
 Own checks on the routed databases
 ==================================
 
-``make -k -j2 checks`` ran as a step of ``make_signoff_9`` (a clean clone of commit 8fd2d4a,
-release 1.2), on the final lane database and the ECO top's final database that the sign-off
-runs of the same run judged. Every check passed. The lines below are the checks' own output,
-unedited.
+``make -k -j2 checks`` ran as a step of ``make_signoff_10`` (a clean clone of commit 8ba9128,
+release 1.3), on the spare lane's and the spare top's final databases that the sign-off runs of
+the same run judged. Every check passed. The lines below are the checks' own output, unedited.
 
 ::
 
     PASS channel_width 4.6 um at u_lane_0 to u_lane_1 (limit 10 um, 0 of 17 miss), on tir_top final
     PASS clock_insertion_acq_clk 110.2 ps at SS acq_clk (limit 350 ps, 0 of 2 miss), on tir_lane final, tir_top final
-    PASS clock_insertion_core_clk 379.2 ps at SS core_clk (limit 595 ps, 0 of 2 miss), on tir_lane final, tir_top final
+    PASS clock_insertion_core_clk 379.3 ps at SS core_clk (limit 595 ps, 0 of 2 miss), on tir_lane final, tir_top final
     PASS clock_insertion_lane_rclk 94.1 ps at SS lane_rclk_3 (limit 350 ps, 0 of 18 miss), on tir_lane final, tir_top final
     PASS clock_skew_acq_clk 57.8 ps at SS acq_clk (limit 80 ps, 0 of 2 miss), on tir_lane final, tir_top final
     PASS clock_skew_core_clk 64.7 ps at SS core_clk (limit 100 ps, 0 of 2 miss), on tir_lane final, tir_top final
@@ -19,23 +18,26 @@ unedited.
     PASS flat_hold_func 12.8 ps at FF core_clk, u_packer.y_delay[1][68]$_DFF_P_/SI, 0 endpoints fail, total 0 ps (limit at least 0 ps, 0 of 2 miss), on tir_lane final, tir_top final, clocks propagated
     PASS flat_hold_shift 0.9 ps at FF core_clk, u_lane_0/u_fir.g_phase[7].partial_sum[1]$_DFF_P_/SI, 0 endpoints fail, total 0 ps (limit at least 0 ps, 0 of 2 miss), on tir_lane final, tir_top final, clocks propagated
     PASS flat_setup_func 23 ps at SS core_clk, u_lane_3/u_fir.g_phase[4].g_tap[0].product[27]$_DFF_P_/D, 0 endpoints fail, total 0 ps (limit at least 0 ps, 0 of 2 miss), on tir_lane final, tir_top final, clocks propagated
-    PASS flat_setup_shift 28.1 ps at SS ring_clk, u_ring.u_node.channel_data[8]$_DFFE_PP_/D, 0 endpoints fail, total 0 ps (limit at least 0 ps, 0 of 2 miss), on tir_lane final, tir_top final, clocks propagated
+    PASS flat_setup_shift 28 ps at SS ring_clk, u_ring.u_node.channel_data[8]$_DFFE_PP_/D, 0 endpoints fail, total 0 ps (limit at least 0 ps, 0 of 2 miss), on tir_lane final, tir_top final, clocks propagated
     PASS gray_delay_tir_lane 123.6 ps at SS write_gray bit 3 (limit 470 ps, 0 of 8 miss), on tir_lane final
     PASS gray_delay_tir_top 143.4 ps at SS read_gray bit 1 (limit 470 ps, 0 of 32 miss), on tir_top final
     PASS gray_skew_tir_lane 12 ps at SS write_gray (limit 120 ps, 0 of 2 miss), on tir_lane final
     PASS gray_skew_tir_top 22.3 ps at SS read_gray (limit 120 ps, 0 of 4 miss), on tir_top final
-    PASS latency_cycles 8 cycles at u_lane_0 to u_sum.y[38]$_DFF_P_ (limit 11 cycles, 0 of 8 miss), on tir_lane final, tir_top final
+    PASS latency_cycles 8 cycles at u_lane_0 to u_sum.y[22]$_DFF_P_ (limit 11 cycles, 0 of 8 miss), on tir_lane final, tir_top final
     PASS reset_unknown_outputs 0 outputs at in reset (limit 0 outputs, 0 of 4 miss), on RTL, netlists tir_lane final and tir_top final
     PASS scan_broken_chains 0 chains at tir_lane, chains all shift (limit 0 chains, 0 of 2 miss), on tir_lane final, netlists tir_lane final and tir_top final
+    PASS scan_enable    0 scan flops whose enable is not scan_en: 
+    PASS scan_swap      3865 scan flops, 0 plain flops without a reset: 
     PASS scan_unchained_flops 0 flops at tir_lane, 3865 of 3865 scan flops in working chains (limit 0 flops, 0 of 2 miss), on tir_lane final, netlists tir_lane final and tir_top final
-    PASS slvt_share 19 % at tir_lane, 4097 of 21566 cells (limit 32 %, 0 of 3 miss), on tir_lane final, tir_top final
+    PASS slvt           19.9 % of 20682 cells
+    PASS slvt_share 18.4 % at tir_lane, 4097 of 22256 cells (limit 32 %, 0 of 3 miss), on tir_lane final, tir_top final
 
 The seed sweeps of the same run (``make bench-sweeps`` on the patched bench) printed::
 
     reset_lane passed for seeds 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16 17 18 19 20 21 22 23 24
     reset_core passed for seeds 1 2 3 4 5 6 7 8
 
-The own checks' bad-input cases of the same run (``make checks-cases``, on the ECO top) each
+The own checks' bad-input cases of the same run (``make checks-cases``, on the spare levels) each
 failed their check as expected::
 
     sync_stage_far: case fails gray_skew_tir_lane as expected
@@ -45,8 +47,14 @@ failed their check as expected::
     lane_4_east: case fails channel_width as expected
     lane_gates_slvt: case fails slvt_share as expected
     acq_valid_holds: case fails reset_unknown_outputs as expected
+    spare_flop_drives_ready: case fails reset_unknown_outputs as expected
     chain_2_cut: case fails scan_broken_chains as expected
     chain_2_cut: case fails scan_unchained_flops as expected
+    flop_named_spare: case fails scan_unchained_flops as expected
+
+The proof of the clip count passed, and failed on its two bad copies on the assertion that each
+names (``make eco-proof eco-proof-cases``, ``saturation`` on ``count_saturated`` and
+``priority`` on ``sticky_set``).
 
 Gray pointer report
 -------------------
@@ -55,7 +63,7 @@ The report of ``make check-gray`` for each routed database, as written by
 ``scripts/gray_report.tcl``. Delay runs from the pointer register's clock pin to the first
 synchronizer stage's data pin; skew is the spread of the bits' arrivals at their first stages.
 
-Lane (``tir_lane`` final)::
+Lane (the spare lane, ``tir_lane`` final)::
 
     corner SS, tir_lane final, clocks propagated
     delay: pointer register clock pin to first stage data pin; rise, fall: arrival at the first stage less its clock arrival (ps)
@@ -63,18 +71,18 @@ Lane (``tir_lane`` final)::
     write_gray   0    116.6     32.0     26.9  u_ebuf.write_gray[0]$_DFFE_PP_ -> u_ebuf.u_write_gray_sync.stage[0][0]$_DFF_P_
     write_gray   1    120.1     35.3     30.2  u_ebuf.write_gray[1]$_DFFE_PP_ -> u_ebuf.u_write_gray_sync.stage[0][1]$_DFF_P_
     write_gray   2    118.7     34.1     29.0  u_ebuf.write_gray[2]$_DFFE_PP_ -> u_ebuf.u_write_gray_sync.stage[0][2]$_DFF_P_
-    write_gray   3    123.6     39.0     35.1  u_ebuf.write_gray[3]$_DFFE_PP_ -> u_ebuf.u_write_gray_sync.stage[0][3]$_DFF_P_
+    write_gray   3    123.6     38.9     35.0  u_ebuf.write_gray[3]$_DFFE_PP_ -> u_ebuf.u_write_gray_sync.stage[0][3]$_DFF_P_
     write_gray skew 12.0 ps
     corner FF, tir_lane final, clocks propagated
     delay: pointer register clock pin to first stage data pin; rise, fall: arrival at the first stage less its clock arrival (ps)
     pointer    bit    delay     rise     fall  source -> first stage
-    write_gray   0     54.2      1.2      1.0  u_ebuf.write_gray[0]$_DFFE_PP_ -> u_ebuf.u_write_gray_sync.stage[0][0]$_DFF_P_
-    write_gray   1     55.8      2.6      2.2  u_ebuf.write_gray[1]$_DFFE_PP_ -> u_ebuf.u_write_gray_sync.stage[0][1]$_DFF_P_
+    write_gray   0     54.2      1.2      0.9  u_ebuf.write_gray[0]$_DFFE_PP_ -> u_ebuf.u_write_gray_sync.stage[0][0]$_DFF_P_
+    write_gray   1     55.8      2.5      2.1  u_ebuf.write_gray[1]$_DFFE_PP_ -> u_ebuf.u_write_gray_sync.stage[0][1]$_DFF_P_
     write_gray   2     55.1      2.1      1.8  u_ebuf.write_gray[2]$_DFFE_PP_ -> u_ebuf.u_write_gray_sync.stage[0][2]$_DFF_P_
-    write_gray   3     58.3      5.2      4.6  u_ebuf.write_gray[3]$_DFFE_PP_ -> u_ebuf.u_write_gray_sync.stage[0][3]$_DFF_P_
+    write_gray   3     58.3      5.2      4.5  u_ebuf.write_gray[3]$_DFFE_PP_ -> u_ebuf.u_write_gray_sync.stage[0][3]$_DFF_P_
     write_gray skew 4.3 ps
 
-Top (the ECO top, ``tir_top_eco`` final)::
+Top (the spare top, ``tir_top`` final)::
 
     corner SS, tir_top final, clocks propagated
     delay: pointer register clock pin to first stage data pin; rise, fall: arrival at the first stage less its clock arrival (ps)
@@ -83,19 +91,19 @@ Top (the ECO top, ``tir_top_eco`` final)::
     write_gray   1    124.8    393.6    389.6  u_ofifo.write_gray[1]$_DFF_P_ -> u_ofifo.u_write_ptr_sync.stage[0][1]$_DFF_P_
     write_gray   2    122.3    390.6    386.5  u_ofifo.write_gray[2]$_DFF_P_ -> u_ofifo.u_write_ptr_sync.stage[0][2]$_DFF_P_
     write_gray   3    126.5    395.1    391.2  u_ofifo.write_gray[3]$_DFF_P_ -> u_ofifo.u_write_ptr_sync.stage[0][3]$_DFF_P_
-    write_gray   4    121.9    390.4    386.2  u_ofifo.write_gray[4]$_DFF_P_ -> u_ofifo.u_write_ptr_sync.stage[0][4]$_DFF_P_
-    write_gray   5    126.4    394.8    391.0  u_ofifo.write_gray[5]$_DFF_P_ -> u_ofifo.u_write_ptr_sync.stage[0][5]$_DFF_P_
-    write_gray   6    118.2    387.3    383.3  u_ofifo.write_gray[6]$_DFF_P_ -> u_ofifo.u_write_ptr_sync.stage[0][6]$_DFF_P_
-    write_gray   7    118.2    387.2    383.3  u_ofifo.write_gray[7]$_DFF_P_ -> u_ofifo.u_write_ptr_sync.stage[0][7]$_DFF_P_
-    write_gray skew 11.8 ps
+    write_gray   4    121.9    390.4    386.3  u_ofifo.write_gray[4]$_DFF_P_ -> u_ofifo.u_write_ptr_sync.stage[0][4]$_DFF_P_
+    write_gray   5    126.5    395.1    391.3  u_ofifo.write_gray[5]$_DFF_P_ -> u_ofifo.u_write_ptr_sync.stage[0][5]$_DFF_P_
+    write_gray   6    118.7    388.0    384.0  u_ofifo.write_gray[6]$_DFF_P_ -> u_ofifo.u_write_ptr_sync.stage[0][6]$_DFF_P_
+    write_gray   7    118.3    387.6    383.6  u_ofifo.write_gray[7]$_DFF_P_ -> u_ofifo.u_write_ptr_sync.stage[0][7]$_DFF_P_
+    write_gray skew 11.5 ps
     read_gray    0    133.0   -136.1   -142.6  u_ofifo.read_gray[0]$_SDFFE_PP0P_ -> u_ofifo.u_read_ptr_sync.stage[0][0]$_DFF_P_
     read_gray    1    143.4   -125.4   -130.4  u_ofifo.read_gray[1]$_SDFFE_PP0P_ -> u_ofifo.u_read_ptr_sync.stage[0][1]$_DFF_P_
-    read_gray    2    134.0   -134.9   -141.3  u_ofifo.read_gray[2]$_SDFFE_PP0P_ -> u_ofifo.u_read_ptr_sync.stage[0][2]$_DFF_P_
+    read_gray    2    134.0   -135.0   -141.3  u_ofifo.read_gray[2]$_SDFFE_PP0P_ -> u_ofifo.u_read_ptr_sync.stage[0][2]$_DFF_P_
     read_gray    3    128.8   -140.1   -145.7  u_ofifo.read_gray[3]$_SDFFE_PP0P_ -> u_ofifo.u_read_ptr_sync.stage[0][3]$_DFF_P_
     read_gray    4    127.1   -141.9   -147.8  u_ofifo.read_gray[4]$_SDFFE_PP0P_ -> u_ofifo.u_read_ptr_sync.stage[0][4]$_DFF_P_
-    read_gray    5    129.0   -139.3   -144.9  u_ofifo.read_gray[5]$_SDFFE_PP0P_ -> u_ofifo.u_read_ptr_sync.stage[0][5]$_DFF_P_
-    read_gray    6    134.8   -133.4   -138.8  u_ofifo.read_gray[6]$_SDFFE_PP0P_ -> u_ofifo.u_read_ptr_sync.stage[0][6]$_DFF_P_
-    read_gray    7    133.5   -135.3   -139.0  u_ofifo.read_gray[7]$_SDFFE_PP0P_ -> u_ofifo.u_read_ptr_sync.stage[0][7]$_DFF_P_
+    read_gray    5    129.0   -139.5   -145.0  u_ofifo.read_gray[5]$_SDFFE_PP0P_ -> u_ofifo.u_read_ptr_sync.stage[0][5]$_DFF_P_
+    read_gray    6    134.8   -133.5   -139.0  u_ofifo.read_gray[6]$_SDFFE_PP0P_ -> u_ofifo.u_read_ptr_sync.stage[0][6]$_DFF_P_
+    read_gray    7    133.5   -135.5   -139.2  u_ofifo.read_gray[7]$_SDFFE_PP0P_ -> u_ofifo.u_read_ptr_sync.stage[0][7]$_DFF_P_
     read_gray  skew 22.3 ps
     corner FF, tir_top final, clocks propagated
     delay: pointer register clock pin to first stage data pin; rise, fall: arrival at the first stage less its clock arrival (ps)
@@ -105,16 +113,16 @@ Top (the ECO top, ``tir_top_eco`` final)::
     write_gray   2     55.5    229.9    229.5  u_ofifo.write_gray[2]$_DFF_P_ -> u_ofifo.u_write_ptr_sync.stage[0][2]$_DFF_P_
     write_gray   3     57.4    232.2    231.6  u_ofifo.write_gray[3]$_DFF_P_ -> u_ofifo.u_write_ptr_sync.stage[0][3]$_DFF_P_
     write_gray   4     55.3    230.1    229.7  u_ofifo.write_gray[4]$_DFF_P_ -> u_ofifo.u_write_ptr_sync.stage[0][4]$_DFF_P_
-    write_gray   5     57.5    232.6    232.0  u_ofifo.write_gray[5]$_DFF_P_ -> u_ofifo.u_write_ptr_sync.stage[0][5]$_DFF_P_
-    write_gray   6     53.9    229.9    229.6  u_ofifo.write_gray[6]$_DFF_P_ -> u_ofifo.u_write_ptr_sync.stage[0][6]$_DFF_P_
-    write_gray   7     53.9    229.9    229.6  u_ofifo.write_gray[7]$_DFF_P_ -> u_ofifo.u_write_ptr_sync.stage[0][7]$_DFF_P_
-    write_gray skew 3.1 ps
+    write_gray   5     57.5    232.7    232.1  u_ofifo.write_gray[5]$_DFF_P_ -> u_ofifo.u_write_ptr_sync.stage[0][5]$_DFF_P_
+    write_gray   6     54.1    230.2    229.9  u_ofifo.write_gray[6]$_DFF_P_ -> u_ofifo.u_write_ptr_sync.stage[0][6]$_DFF_P_
+    write_gray   7     53.9    230.0    229.7  u_ofifo.write_gray[7]$_DFF_P_ -> u_ofifo.u_write_ptr_sync.stage[0][7]$_DFF_P_
+    write_gray skew 3.2 ps
     read_gray    0     62.0   -113.2   -114.2  u_ofifo.read_gray[0]$_SDFFE_PP0P_ -> u_ofifo.u_read_ptr_sync.stage[0][0]$_DFF_P_
     read_gray    1     66.5   -108.5   -109.8  u_ofifo.read_gray[1]$_SDFFE_PP0P_ -> u_ofifo.u_read_ptr_sync.stage[0][1]$_DFF_P_
     read_gray    2     62.4   -112.7   -113.6  u_ofifo.read_gray[2]$_SDFFE_PP0P_ -> u_ofifo.u_read_ptr_sync.stage[0][2]$_DFF_P_
     read_gray    3     60.1   -115.0   -116.1  u_ofifo.read_gray[3]$_SDFFE_PP0P_ -> u_ofifo.u_read_ptr_sync.stage[0][3]$_DFF_P_
     read_gray    4     59.1   -116.1   -116.8  u_ofifo.read_gray[4]$_SDFFE_PP0P_ -> u_ofifo.u_read_ptr_sync.stage[0][4]$_DFF_P_
-    read_gray    5     60.2   -115.3   -116.4  u_ofifo.read_gray[5]$_SDFFE_PP0P_ -> u_ofifo.u_read_ptr_sync.stage[0][5]$_DFF_P_
-    read_gray    6     62.6   -112.2   -113.3  u_ofifo.read_gray[6]$_SDFFE_PP0P_ -> u_ofifo.u_read_ptr_sync.stage[0][6]$_DFF_P_
-    read_gray    7     62.9   -112.9   -114.1  u_ofifo.read_gray[7]$_SDFFE_PP0P_ -> u_ofifo.u_read_ptr_sync.stage[0][7]$_DFF_P_
+    read_gray    5     60.2   -115.4   -116.5  u_ofifo.read_gray[5]$_SDFFE_PP0P_ -> u_ofifo.u_read_ptr_sync.stage[0][5]$_DFF_P_
+    read_gray    6     62.6   -112.3   -113.4  u_ofifo.read_gray[6]$_SDFFE_PP0P_ -> u_ofifo.u_read_ptr_sync.stage[0][6]$_DFF_P_
+    read_gray    7     62.9   -113.0   -114.2  u_ofifo.read_gray[7]$_SDFFE_PP0P_ -> u_ofifo.u_read_ptr_sync.stage[0][7]$_DFF_P_
     read_gray  skew 8.3 ps

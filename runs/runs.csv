@@ -78,3 +78,12 @@ make_signoff_8,tir_lane,final (whole sign-off with release bars),27.7,0.0,12.5,0
 make_signoff_8,tir_top_eco,eco (whole sign-off with release bars),33.2,0.0,9.7,,0,5137.4,same run: SIGNOFF PASS (31 checks); ECO GDS sha256 543303ba; one ECO equivalence case ended INCONCLUSIVE (exit 2) and failed the run; all else passed
 make_signoff_9,tir_lane,final (whole sign-off with release bars),27.7,0.0,12.5,0,0,3403.4,make signoff on the clean clone at 8fd2d4a (layouts of clean12_base and make_signoff_8): SIGNOFF PASS; release 1.2
 make_signoff_9,tir_top_eco,eco (whole sign-off with release bars),33.2,0.0,9.7,,0,5137.4,same run: SIGNOFF PASS (31 checks); ECO GDS sha256 543303ba; equivalences and their three bad netlists; hand-off and its bad views; own checks and their nine bad inputs; clip count proof; seed sweeps all pass
+spares_trial_1,tir_lane,spares (7 x 11 at the grid points),,,,,,,stopped: a spare 9.95 um from its point (groups in the fences; no room for the flop nearby)
+spares_trial_2,tir_lane,spares (whole sign-off),27.5,0.0,12.6,0,0,3480.7,39 groups on free places; 663 cells added; 100 nets rerouted; SIGNOFF FAIL on the missing record row alone
+spares_trial_2,tir_top,spares (53 x 23),,,,,,,stopped: cells of groups in the channels between lanes 63.6 um from their places
+spares_a,tir_lane,spares,,,,0,0,,after the review: 46 groups without 3-input gates (7 x 13); routed clean
+spares_a,tir_top,spares,,,,0,0,,after the review: 59 x 25 grid; 289 groups; channel points dropped; routed clean
+so_lane_spares2,tir_lane,spares (whole sign-off with --record),27.7,0.0,12.5,0,0,3479.9,spares_b: SIGNOFF PASS (28 checks); 690 cells added; 117 nets rerouted; record row written
+so_top_spares1,tir_top,spares (whole sign-off with --record),33.1,0.0,9.6,0,0,5643.1,spares_b: 255 groups; SIGNOFF PASS (30 checks); 4335 cells added; 1082 nets rerouted; record row written
+make_signoff_10,tir_lane,spares (whole sign-off with release bars),27.7,0.0,12.5,0,0,3479.9,make signoff on a clean clone at 8ba9128 with an empty build folder: SIGNOFF PASS (29 checks); earlier releases' GDS sums held; spare lane GDS d7adec2a; release 1.3
+make_signoff_10,tir_top,spares (whole sign-off with release bars),33.1,0.0,9.6,0,0,5643.1,same run: SIGNOFF PASS (31 checks); spare top GDS 63116e69; equivalences of both spare levels and their bad netlists; hand-off and its bad views; own checks and their bad inputs; clip count proof; seed sweeps
