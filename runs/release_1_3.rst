@@ -140,6 +140,14 @@ new ones::
 The proof of the clip count and its two bad copies, and the seed sweeps (``reset_lane`` over
 24 seeds, ``reset_core`` over 8), passed. The run ended with exit code 0.
 
+CI
+--
+
+CI (``.ci/run``, which runs ``make ci`` with an empty ``HOME``) passed on a clean clone of
+commit 49b1793, the first commit of release 1.3's documents, in 14 min 52 s (892 s). The lock
+and design groups of both spare configurations, which CI now runs, took 15 s and 17 s there
+(the design groups' RTL was already built by the steps before them).
+
 Before and after
 ----------------
 

@@ -124,7 +124,8 @@ The test command, which CI runs, is
 
     make ci
 
-It runs the sign-off command's lock, design, bench, coverage and mutant groups on the lane and on
+It took 14 min 52 s on a clean clone of commit 49b1793. It runs the sign-off command's lock,
+design, bench, coverage and mutant groups on the lane and on
 the ECO top (the patched sources of release 1.2), its lock, design and bench groups on release
 1.1's top, and its lock and design groups on both spare configurations; the lane's flow through
 global placement with the floorplan and scan check and the equivalence of that netlist with the
