@@ -854,18 +854,34 @@ word's flag reaches the top's register block through one pipeline register, and 
 sets ``STATUS.7`` and increments ``CLIP_COUNT`` two core cycles after it leaves the final add
 (release 1.2 and later; release 1.1 has neither).
 
-Every word that the sum marks valid is counted, whether or not ``CONTROL.run`` is set or the
-group reaches the FIFO. The count therefore does not depend on the acquisition side, and a
-dropped group's clipped words are counted too. ``STATUS.7`` stays set until the host writes 1
-to it. The difference of two reads of ``CLIP_COUNT`` counts every flagged word between the two
-fetches, which lie at least 3 ring cycles apart, so for a record it is an upper bound.
-``CLIP_COUNT`` stops at 2^32-1, which takes about 4 s if every word clips and about 400 s if
-one in a hundred does, and only a core reset clears it. Once it has stopped, two reads give no
-difference, and the host goes by ``STATUS.7``.
+From release 1.4 a flagged word counts only while ``CONTROL.run`` is set. The core's working
+copy of ``CONTROL.run`` decides, as it stands after the edge at which the word leaves the final
+add. The packer reads the same copy, at the same edge, for the last word of each group. The
+working copy takes a write at the fifth ``core_clk`` edge after the ``ring_clk`` edge that took
+it (Routing and timing), so a word that leaves the final add at that edge or later follows the
+new value and an earlier word the old one. A word that does not count leaves ``STATUS.7`` and
+``CLIP_COUNT`` as they are. Releases 1.2 and 1.3 counted every valid word, run or not.
 
-The lanes can align before the first coefficient update, and words summed then use whatever
-the coefficient registers held, so they may clip. A host therefore reads ``CLIP_COUNT`` as its
-base and writes 1 to ``STATUS.7`` after its first update.
+While ``CONTROL.run`` is set, every word that the sum marks valid is counted, whether or not
+its group reaches the FIFO. A dropped group's clipped words are therefore counted, and the
+count does not depend on the acquisition side. The packer decides on a whole group by its last
+word, and the count goes word by word, so a group during which ``CONTROL.run`` changes is
+written with some of its words uncounted (run set within the group), or not written with some
+of its words counted (run cleared within the group).
+
+``STATUS.7`` stays set until the host writes 1 to it. The difference of two reads of
+``CLIP_COUNT`` counts every flagged word between the two fetches, which lie at least 3 ring
+cycles apart, so for a record it is an upper bound. ``CLIP_COUNT`` stops at 2^32-1, which takes
+about 4 s if every word clips and about 400 s if one in a hundred does, and only a core reset
+clears it. Once it has stopped, two reads give no difference, and the host goes by
+``STATUS.7``.
+
+The host loads its coefficients and runs its first update with ``CONTROL.run`` clear, and sets
+``CONTROL.run`` when it wants output. Words summed before that may clip, since they use
+whatever the coefficient registers held, but they neither count nor set ``STATUS.7``. The host
+reads ``CLIP_COUNT`` as its base when it sets ``CONTROL.run``. A host that clears
+``CONTROL.run`` and sets it again later keeps its count, since the words in between do not
+count.
 
 Where requests meet
 -------------------
@@ -976,7 +992,21 @@ Where requests meet
    * - flagged word that acts one cycle before a write of 1 to ``STATUS.7``
      - The word is counted and the bit is cleared.
    * - flagged word with ``CLIP_COUNT`` at 2^32-1
-     - The count stays at 2^32-1 and ``STATUS.7`` is set.
+     - The count stays at 2^32-1 and ``STATUS.7`` is set if ``CONTROL.run`` is set. Setting
+       and clearing ``CONTROL.run`` then changes neither.
+   * - write of ``CONTROL`` that sets ``run``, and a flagged word
+     - The working copy takes the write at the fifth ``core_clk`` edge after the ``ring_clk``
+       edge that took it. A flagged word that leaves the final add at that edge or later is
+       counted and sets ``STATUS.7``. A word that left at an earlier edge changes neither.
+   * - write of ``CONTROL`` that clears ``run``, and a flagged word
+     - A flagged word that leaves the final add before the fifth ``core_clk`` edge after the
+       ``ring_clk`` edge that took the write is counted and sets ``STATUS.7``, two cycles after
+       it left. A word that leaves at that edge or later changes neither.
+   * - write of ``CONTROL`` that leaves ``run`` as it was
+     - No change to counting. Writes of ``CONTROL.track`` alone do not affect it.
+   * - write of 1 to ``STATUS.7`` and a write of ``CONTROL`` that clears ``run``
+     - Each acts as if alone. A flagged word counted before the run clear can still set
+       ``STATUS.7`` after the write of 1 as in the rows above, and no later word sets it.
    * - read of ``CLIP_COUNT`` while flagged words arrive
      - The read returns the count as it stood at the end of one core cycle of the fetch,
        never a mix of two values. Words flagged after that cycle are in the next read.
@@ -988,13 +1018,23 @@ Where requests meet
        the pipeline is lost. ``y_valid`` is low while the core is held,
        so nothing is counted until the lanes are aligned again, and the first read after the
        replay returns 0 unless a new word has clipped.
+   * - core reset with ``CONTROL.run`` set
+     - The working copy of ``CONTROL`` reads 0 while the core is held, and the replay writes 1
+       back before the reload starts. The top arms alignment only after the reload, so every
+       valid word after the reset finds ``run`` set and is counted if flagged.
+   * - core reset with ``CONTROL.run`` clear
+     - Nothing is counted after the reset until the host sets ``CONTROL.run``.
+   * - ``CONTROL.run`` set before the lanes are aligned
+     - No word is valid until alignment, so counting starts with the first valid word.
    * - ring reset alone
-     - ``CLIP_COUNT`` and ``STATUS.7`` keep their values and counting goes on. Reads in the
-       reset are lost, and reads after the replay return the current values.
+     - ``CLIP_COUNT`` and ``STATUS.7`` keep their values. Counting goes on until the replay
+       after the reset writes the default of ``CONTROL`` (``run`` clear) into the core's working
+       copy, and stops from then until the host sets ``CONTROL.run`` again. Reads in the reset
+       are lost, and reads after the replay return the current values.
    * - acquisition reset alone
-     - Counting goes on, because the count is taken at the sum. The groups dropped while the
-       write side is held are counted in ``GROUP_DROPS`` and their clipped words in
-       ``CLIP_COUNT``.
+     - Counting goes on while ``CONTROL.run`` is set, because the count is taken at the sum.
+       The groups dropped while the write side is held are counted in ``GROUP_DROPS`` and
+       their clipped words in ``CLIP_COUNT``.
    * - lane reset alone
      - The lane's ``ps_valid`` falls, so no word is valid and none is counted until the
        lanes are aligned again. ``CLIP_COUNT`` and ``STATUS.7`` keep their values.

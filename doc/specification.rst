@@ -1014,6 +1014,88 @@ outputs reach nothing. Their tie nets are short and checked for antennas as ever
 though the kit's LEFs carry no antenna data. Their leakage is about 1.5 nW a group at TT, so
 power and IR drop do not move.
 
+Metal-only fix of release 1.4
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.4 gates the clip indication by ``CONTROL.run`` (interface, Output clipping) and makes
+the change in metal alone on release 1.3's routed spare top. Every cell, fill included, keeps its
+place and size, and the lanes are release 1.3's spare lanes as they are.
+
+The logic change is one register's input. In the elaborated RTL ``u_ring.clip_seen`` takes
+``y_clip`` (the OR of the sum's eight sample flags) under the synchronous core reset, and from
+release 1.4 it takes ``y_clip & cfg_run``, where ``cfg_run`` is bit 0 of the working copy of
+``CONTROL`` in the top ring node. Both sit in ``top_ring``, so the packer, the sum and the lanes
+do not change. In the routed top the register's ``D`` is driven by a ``NOR2x1`` of release 1.2's
+ECO (net ``eco_net_26257_``), and the run bit is register
+``u_ring.u_node.g_working[1].g_setting.value[0]``, which gives only its inverse (net
+``_07113_``). The two registers stand 97 um apart in x and 11 um in y (clip register at
+99.1, 115.0 um, run register at 196.4, 126.1 um), because release 1.1 placed the ring node's
+settings by the read multiplexer and the clip register by the sum.
+
+The fix is therefore ``D = AO22(old D, run, 0, 0)``, with ``run`` made by an inverter from the
+register's inverse. The AO22's second pair stays on its group's ``TIELOx1``, so it acts as an
+AND. By the rule of the Spare cells section each cell is the nearest unused spare of its kind to
+the pin it serves. The stage finds them by query and stops if one lies beyond 10.5 um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 16 60
+
+   * - Spare
+     - Distance
+     - Use
+   * - ``spare_g037_ao22`` (``AO22x1``)
+     - 2.8 um
+     - from the clip register's ``D``; ``A1`` old ``D``, ``A2`` run, ``B1`` and ``B2`` tied low,
+       ``Y`` to ``D``
+   * - ``spare_g073_inv2`` (``INVx2``)
+     - 5.8 um
+     - from the run register's ``QN``; it drives the 100 um wire across, so the group's x2
+       inverter is taken rather than an x1
+
+Timing before the run, from the routed spare top at SS and FF (``make_signoff_10``'s layout,
+read with its parasitics):
+
+- The flag path keeps its stage count, and the old ``D`` net now ends at the AO22 2.8 um from the
+  register, a detour of about 5.5 um, which costs 6.3 ps by the Spare cells section's formula,
+  well within its 25 ps. The AO22 adds about 25 ps at SS. The register's input had 352 ps of setup
+  slack at SS (from the core reset) and 137 ps of hold at FF (from a sample flag).
+- The run leg is a new path: the register's ``QN`` into the inverter, 100 um of wire (17 fF and
+  31 ps of wire delay by the same formula), the inverter's x2 output at about 3.2 ps per fF, and
+  the AO22. That is about 180 ps from the clock edge against a 941 ps period, and it cannot miss
+  hold at FF, since it crosses 100 um.
+- The run register's other paths keep 112 ps of setup slack at SS. They gain the inverter's input
+  and 6 um of wire, about 1 fF, or 6 ps at the x1 slope.
+
+The fix changes six nets: ``eco_net_26257_`` (its load moves from the register to the AO22),
+``_07113_`` (it gains the inverter), the new ``metal_clip_run`` (inverter to AO22) and
+``metal_clip_data`` (AO22 to ``D``), and the tie nets ``spare_g037_lo`` and ``spare_g073_lo``,
+which lose the claimed pins and keep the rest. A net of another signal whose wire crosses a claimed
+cell on M1 or M2 would leave that cell's pins without access, so it is routed again too. A
+cell row holds 7.5 M2 tracks, so the two claimed cells can be crossed by at most 15 such nets,
+and the sign-off bounds the rerouted nets at 21. The stage lists them (seven in the run of
+record, one of them the tie net ``spare_g037_hi``).
+
+The fix is routed on M2 to M5 with V1 to V4, and its pins are reached on M1. Two of the rerouted
+nets (the old ``D`` net and one crossing net) ran partly on M6, so M6 and V5 lose those pieces and
+gain nothing. V6 and everything above it (M7 and the grid's layers) stay as release 1.3 drew them,
+and the sign-off holds them. The router moves the
+neighbours of changed nets, the clock's among them, when it works on the whole layout, so the
+changed nets are routed in a session of their own. There every other routed net becomes fixed
+special wiring, shape for shape, and the changed nets' new wiring is then written into the
+edited layout, whose other nets keep their wiring byte for byte.
+
+The claimed spares lose their don't-touch in the edit and keep their names, and every check
+treats them as ordinary logic from then on. The unused spares keep theirs. The stage's spare map
+marks each spare as unused or claimed, and it goes with the hand-off. After the fix the top has
+253 complete groups and group 37 and 73 without their AO22 and x2 inverter. The lanes keep all
+46 groups each.
+
+The equivalence checker proves the metal top's netlist against the synthesis of release 1.4's
+RTL. The clip register keeps its scan chain and clock. With the core reset held the old ``D``
+is 0, so the AO22's output is known whatever the run register holds, and the four-state reset
+simulation sees no unknown from it.
+
 Clock plan
 ----------
 
