@@ -118,8 +118,9 @@ eco-frozen-check: $(ECO)/final/tir_top.odb
 # EQUIVALENCE
 # The ECO's final netlist against the patched RTL, as for release 1.1's top. Each bad netlist,
 # of both case folders, must fail with a difference. EQUIV_CASE_DB runs the cases on another
-# database of the same RTL, such as the spare top. A case whose miss is listed in
-# signoff/pending (key equiv_case_NAME) is reported as a listed miss if it fails without one.
+# database, such as the spare or metal top, against the synthesis in EQUIV_TOP_SYNTH. A case
+# whose miss is listed in signoff/pending (key equiv_case_NAME) is reported as a listed miss if
+# it fails without one.
 $(ECO)/equiv/report.json: $(ECO)/final/tir_top.odb $(ECO)/synth/tir_top.v tools/equiv_job.yaml tools/equiv_netlist.tcl
 	$(call equivalence,tir_top,$(ECO)/synth/files.f,$(ECO)/synth,$(ECO)/final/tir_top.odb,$(ECO)/equiv,$(TOP_EQUIV_CLOCKS),$(TOP_MEMORY_LIBS),tir_lane)
 
@@ -127,14 +128,15 @@ eco-equiv: $(ECO)/equiv/report.json
 
 EQUIV_CASE_DB ?= $(ECO)/final/tir_top.odb
 EQUIV_CASE_WORK ?= $(ECO)/equiv_cases
+EQUIV_TOP_SYNTH ?= $(ECO)/synth
 
-eco-equiv-cases: $(EQUIV_CASE_DB) $(ECO)/synth/tir_top.v
+eco-equiv-cases: $(EQUIV_CASE_DB) $(EQUIV_TOP_SYNTH)/tir_top.v
 	@for case in tests/cases/equiv/*.tcl tests/cases/equiv_eco/*.tcl; do \
 		name=$$(basename $$case .tcl); work=$(EQUIV_CASE_WORK)/$$name; \
 		rm -rf $$work && mkdir -p $$work && \
 		CASE_DB=$(EQUIV_CASE_DB) CASE_OUT=$$work/tir_top.odb \
 			$(call layout,$$case,$$work/edit.log,$$work,$(TOP_SDC)) || exit 1; \
-		if ( $(call equivalence,tir_top,$(ECO)/synth/files.f,$(ECO)/synth,$$work/tir_top.odb,$$work/equiv,$(TOP_EQUIV_CLOCKS),$(TOP_MEMORY_LIBS),tir_lane) ) > $$work/make.log 2>&1; then \
+		if ( $(call equivalence,tir_top,$(EQUIV_TOP_SYNTH)/files.f,$(EQUIV_TOP_SYNTH),$$work/tir_top.odb,$$work/equiv,$(TOP_EQUIV_CLOCKS),$(TOP_MEMORY_LIBS),tir_lane) ) > $$work/make.log 2>&1; then \
 			echo "$$name: the equivalence passed a bad netlist"; exit 1; fi; \
 		if ! $(call equiv_found_difference,$$work/equiv); then \
 			if grep -q "^equiv_case_$$name " signoff/pending; then \

@@ -230,8 +230,9 @@ checks-cases: $(LANE_SOURCE) $(TOP_SOURCE) $(SIM)/cells.v
 
 # SPARE EQUIVALENCE CASES
 # Each bad netlist of tests/cases/equiv_spares edits the final database of a spare level, and the
-# equivalence with its RTL, as make spares-equiv runs it, must find a difference. Databases and
-# synthesis folders are read as they are, so that the rule never starts the flow.
+# equivalence with its RTL (for the top, the synthesis in EQUIV_TOP_SYNTH) must find a
+# difference. Databases and synthesis folders are read as they are, so that the rule never
+# starts the flow.
 .PHONY: equiv-spares-cases
 SPARE_LANE_DB ?= $(LANE_SPARES)/final/tir_lane.odb
 SPARE_TOP_DB ?= $(TOP_SPARES)/final/tir_top.odb
@@ -253,7 +254,7 @@ equiv-spares-cases:
 			( $(call equivalence,tir_lane,$(LANE)/synth/files.f,$(LANE)/synth,$$work/$$level.odb,$$work/equiv,core_clk$(comma) lane_rclk$(comma) ring_clk) ) \
 				> $$work/make.log 2>&1; \
 		else \
-			( $(call equivalence,tir_top,$(ECO)/synth/files.f,$(ECO)/synth,$$work/$$level.odb,$$work/equiv,$(TOP_EQUIV_CLOCKS),$(TOP_MEMORY_LIBS),tir_lane) ) \
+			( $(call equivalence,tir_top,$(EQUIV_TOP_SYNTH)/files.f,$(EQUIV_TOP_SYNTH),$$work/$$level.odb,$$work/equiv,$(TOP_EQUIV_CLOCKS),$(TOP_MEMORY_LIBS),tir_lane) ) \
 				> $$work/make.log 2>&1; \
 		fi; result=$$?; \
 		if [ $$result -eq 0 ]; then echo "$$name: the equivalence passed a bad netlist"; status=1; \
