@@ -120,12 +120,13 @@ lane-handoff: $(LANE_HANDOFF_FILES) $(LANE)/final/tir_lane.def scripts/handoff_c
 # MANIFEST
 # Both levels' files with their sums, the checkout and the name of the run, and each level's LVS
 # verdict from its last sign-off run. Sign-off and release runs name themselves with RUN. The
-# levels of release 1.3 are the spare levels, signed off as tir_lane_spares and tir_top_spares.
+# levels of release 1.4 are the spare lane and the metal top, signed off as tir_lane_spares and
+# tir_top_metal.
 RUN ?= local
 HANDOFF_MANIFEST := build/handoff/manifest.txt
 
-handoff: lane-spares-handoff top-spares-handoff
-	python3 scripts/handoff_manifest.py --run $(RUN) --out $(HANDOFF_MANIFEST) tir_lane_spares=tir_lane tir_top_spares=tir_top
+handoff: lane-spares-handoff metal-handoff
+	python3 scripts/handoff_manifest.py --run $(RUN) --out $(HANDOFF_MANIFEST) tir_lane_spares=tir_lane tir_top_metal=tir_top
 	cat $(HANDOFF_MANIFEST)
 
 handoff-manifest-record:
@@ -259,10 +260,10 @@ ci-flow-cases: $(LANE)/scan_swap/tir_lane.odb $(LANE)/global_place/tir_lane.odb
 # Sign-off groups that need no layout on both levels (the lane's bench is the top's, run through
 # lane 0), the lane's flow to global placement with its checks and equivalence, the tests of those
 # checks, the early sign-off of each level on what CI built, and the lock and design groups of the
-# spare levels.
+# spare levels. The bench, coverage and mutants of the top run on release 1.4's function.
 CI_CORES ?= 12
-ci: ci-flow ci-flow-cases lane-check-cases top-synth eco-synth
-	signoff run signoff/tir_top_eco.toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) --out build/ci/tir_top_eco
+ci: ci-flow ci-flow-cases lane-check-cases top-synth eco-synth metal-src
+	signoff run signoff/tir_top_metal.toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) --out build/ci/tir_top_metal
 	signoff run signoff/tir_top.toml --only lock,design,bench -j $(CI_CORES) --out build/ci/tir_top
 	signoff run signoff/tir_lane.toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) --out build/ci/tir_lane
 	signoff run signoff/tir_lane.toml --early $(LANE)/scan_stitch/tir_lane.def -j $(CI_CORES) --out build/ci/tir_lane.early
@@ -284,35 +285,42 @@ FORCE:
 
 -include flow/spares.mk
 
+-include flow/metal.mk
+
+-include flow/metal_proof.mk
+
 -include scripts/checks.mk
 
 # SIGN-OFF
-# Release 1.3. Both levels of release 1.1 from the RTL to GDS and the ECO top of release 1.2, each
-# held to its recorded GDS, then the spare stages on the lane and on the ECO top and their views.
-# Equivalence of both spare levels' netlists with their RTL and the bad-netlist tests, the sign-off
-# command on the spare lane and then on the spare top (which reads the spare lane's run), the
-# hand-off, the own checks on the spare levels, the proof of the clip count and the patched bench's
-# seed sweeps. The sign-offs of the lane (release 1.0), the top (release 1.1) and the ECO top
-# (release 1.2) are not run again: their GDS equal the ones that those releases signed off. Every
-# step runs even when an earlier one fails, and the target fails if any of them did.
-# SIGNOFF_ARGS=--release holds both runs to the release bars.
-SPARE_CHECK_VARS := LANE_CHECK_DEF=$(LANE_SPARES)/final/tir_lane.def TOP_CHECK_DEF=$(TOP_SPARES)/final/tir_top.def \
-	CHECK_LANE_VIEWS=$(LANE_SPARE_VIEWS) TOP_CHECK_DESIGN=designs/tir_top_eco.json
+# Release 1.4. Both levels of release 1.1 from the RTL to GDS, the ECO top of release 1.2 and the
+# spare levels of release 1.3, each held to its recorded GDS, then the metal-only stage on the
+# spare top, its views and its spare map. Equivalence of the spare lane's and the metal top's
+# netlists with their RTL and the bad-netlist tests on both, the sign-off command on the spare lane
+# and then on the metal top (which reads the spare lane's run), the hand-off, the own checks on the
+# spare lane and the metal top, the clip proofs of releases 1.2 and 1.4 and the patched bench's
+# seed sweeps. The sign-offs of the lane (release 1.0), the top (release 1.1), the ECO top
+# (release 1.2) and the spare top (release 1.3) are not run again: their GDS equal the ones that
+# those releases signed off. Every step runs even when an earlier one fails, and the target fails
+# if any of them did. SIGNOFF_ARGS=--release holds both runs to the release bars.
+METAL_CHECK_VARS := LANE_CHECK_DEF=$(LANE_SPARES)/final/tir_lane.def TOP_CHECK_DEF=$(METAL)/final/tir_top.def \
+	CHECK_LANE_VIEWS=$(LANE_SPARE_VIEWS) TOP_CHECK_DESIGN=designs/tir_top_metal.json HANDOFF_TOP_BUILD=$(METAL)
+METAL_EQUIV_VARS := EQUIV_TOP_SYNTH=$(METAL)/synth EQUIV_CASE_DB=$(METAL)/final/tir_top.odb \
+	EQUIV_CASE_WORK=$(METAL)/equiv_cases_eco SPARE_TOP_DB=$(METAL)/final/tir_top.odb
 
 .PHONY: signoff
 signoff:
 	mkdir -p build && rm -f build/signoff.failed
 	$(MAKE) lane top THREADS=$(THREADS) || touch build/signoff.failed
 	$(MAKE) eco eco-views THREADS=$(THREADS) || touch build/signoff.failed
-	$(MAKE) release-sums-check || touch build/signoff.failed
 	$(MAKE) spares spare-reach spare-maps-check THREADS=$(THREADS) || touch build/signoff.failed
-	$(MAKE) spares-equiv equiv-spares-cases THREADS=$(THREADS) || touch build/signoff.failed
-	$(MAKE) eco-equiv-cases EQUIV_CASE_DB=$(TOP_SPARES)/final/tir_top.odb EQUIV_CASE_WORK=$(TOP_SPARES)/equiv_cases \
-		THREADS=$(THREADS) || touch build/signoff.failed
+	$(MAKE) release-sums-check-1-3 || touch build/signoff.failed
+	$(MAKE) metal metal-map-check THREADS=$(THREADS) || touch build/signoff.failed
+	$(MAKE) metal-equiv $(LANE_SPARES)/equiv/report.json THREADS=$(THREADS) || touch build/signoff.failed
+	$(MAKE) metal-equiv-cases equiv-spares-cases eco-equiv-cases $(METAL_EQUIV_VARS) THREADS=$(THREADS) || touch build/signoff.failed
 	signoff run signoff/tir_lane_spares.toml $(SIGNOFF_ARGS) || touch build/signoff.failed
-	signoff run signoff/tir_top_spares.toml $(SIGNOFF_ARGS) || touch build/signoff.failed
+	signoff run signoff/tir_top_metal.toml $(SIGNOFF_ARGS) || touch build/signoff.failed
 	$(MAKE) handoff THREADS=$(THREADS) RUN=$(RUN) || touch build/signoff.failed
-	$(MAKE) -k -j2 checks checks-cases handoff-cases $(SPARE_CHECK_VARS) || touch build/signoff.failed
-	$(MAKE) -k eco-proof eco-proof-cases || touch build/signoff.failed
-	$(MAKE) -k -j2 bench-sweeps SWEEP_BENCH=$(ECO_SRC)/tb/bench.f || touch build/signoff.failed
+	$(MAKE) -k -j2 checks checks-cases handoff-cases $(METAL_CHECK_VARS) || touch build/signoff.failed
+	$(MAKE) -k eco-proof eco-proof-cases metal-proof metal-proof-cases || touch build/signoff.failed
+	$(MAKE) -k -j2 bench-sweeps SWEEP_BENCH=$(METAL_SRC)/tb/bench.f || touch build/signoff.failed
 	test ! -e build/signoff.failed
