@@ -78,10 +78,8 @@ room was left in the sum band, could not meet the cycle.
 415 removed). The stage met timing (core_clk +27.7 ps, ring_clk hold repaired once the
 endpoints' own nets were made repairable), and the sign-off's slack group passed. Its frozen
 check found 7 cells of release 1.1 moved by up to 0.38 um, and the equivalence check of the
-routed netlist with the patched RTL failed::
-
-    [info] [eqcheck] Found difference for PO: u_lane_0.ring_in_data[42] (index 0)
-    [info] [eqcheck] Verdict: NOT-EQUIVALENT (exit 1)
+routed netlist with the patched RTL failed on a difference at lane 0's ``ring_in_data[42]``
+(the checker's lines are in the tools notes, Log excerpts).
 
 Bit 42 is the response status of the ring node. Random simulation had matched nets that
 decode one address of the ring (0x034 against 0x033), which differ in one value in 2^17. Every
@@ -124,9 +122,8 @@ ended without a difference::
     sum_half_inverted: the equivalence finds a difference
     clip_flag_inverted: the equivalence stopped without finding a difference
 
-    [info] [eqcheck] Verdict: INCONCLUSIVE (exit 2): no-proof no relation between the registers was found; ...
-
-The netlist with phase 0's clip flag inverted was rejected, but the checker found no relation
+The checker ended that case with no answer (exit code 2, its lines in the tools notes, Log
+excerpts). The netlist with phase 0's clip flag inverted was rejected, but the checker found no relation
 between the registers, where run again alone in the development folder it found the
 difference. Run once more with the resets named, it ran out of its 900 s budget. The case stays,
 its miss is listed in ``signoff/pending``, and a second case inverts the low status bit of the

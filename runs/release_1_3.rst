@@ -127,7 +127,10 @@ spare cases and release 1.1's case found their differences::
     spare_nand_drives_dsk_seen: the equivalence finds a difference
     spare_nor_drives_acq_valid: the equivalence finds a difference
     sum_half_inverted: the equivalence finds a difference
-    clip_flag_inverted: listed miss, the equivalence failed without finding a difference (INCONCLUSIVE (exit 2): no-proof no relation between the regi)
+    clip_flag_inverted: listed miss, the equivalence failed without finding a difference (...)
+
+The listed miss ended with no answer from the checker (exit code 2), as in ``make_signoff_8``.
+Its lines are in the tools notes, Log excerpts.
 
 The hand-off views of both spare levels, with their spare maps, passed their cross-check and
 the 11 bad views were rejected; every own check passed on the spare levels
