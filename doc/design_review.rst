@@ -23,7 +23,12 @@ the statement of work, the specification, the interface and the RTL, by a review
 part in it and read no flow script or run, which gave rows W1 to W15. The reviewer worked fixes
 in the top ring node's read multiplexer, ``STATUS.7`` and ``CLIP_COUNT``, the sum, the packer,
 the output FIFO's flags, the lane's ring node and its elastic buffer through the plan gate by
-gate. Every fix below is part of *Caspian-TIR
+gate. Release 1.4's metal-only fix (the specification's Metal-only fix of release 1.4, with the
+interface's rows on ``CONTROL.run``) was reviewed from the statement of work, the specification,
+the interface, the patched RTL and the first trial layout, by a reviewer who had no part in the
+plan, which gave rows X1 to X6. The reviewer worked run writes against flagged words around the
+working copy's change, resets, alignment, saturation, packer groups, the timing of the new paths
+and the held layers, and timed and compared the trial layout itself. Every fix below is part of *Caspian-TIR
 specification*, *Caspian-TIR interface* or *Caspian-TIR integration notes*.
 
 Bench runs are named by their ``+test`` argument. Flow runs are the sign-off command's checks
@@ -615,6 +620,63 @@ and the project's own scripts.
        gates, not the tie cells; two tie levels are not the least leaking ones (0.2 nW a group).
      - low
      - Wording corrected. The tie levels stay, since the difference does not matter.
+     - none needed
+   * - X1
+     - The detour budget charges the placement estimate of 0.173 fF per um, but the routed top
+       extracts at a median of 0.205 fF per um for nets of 20 um or more. A 21 um detour at
+       the full reach then costs 29.6 ps (31.1 ps derated), and on the top's worst core_clk path
+       (26.1 ps at the stage) it would miss.
+     - medium
+     - The specification's Reach and grid now gives the extracted figure: the 25 ps budget
+       reaches about 8.9 um, and a fix at the plan's 10.5 um spends about 6 ps more. The grid
+       stays, and every metal fix is timed from its extracted layout before it is taken, as
+       release 1.4's stage does. The fix of release 1.4 detours about 12 um (17 ps).
+     - the metal stage's fix path reports and the sign-off's slack check
+   * - X2
+     - The plan's run leg (inverter and 100 um of wire, "about 180 ps") measured 424.6 ps with a
+       250 ps slew against the limit of 320 ps, the run register lost 14.6 ps, not 6 ps, and the
+       stage reported one path to the clip register, not the new leg.
+     - low
+     - The plan now takes the fix of X3, whose run leg is 12 um. The stage reports both legs
+       into the claimed gate, the clip register's input and every path from the run register
+       at SS and FF, and the run record gives the measured figures.
+     - the stage's ``fix_paths`` reports; the sign-off's electrical and slack checks
+   * - X3
+     - The plan said release 1.1 placed the clip register by the sum. Release 1.2 placed it 87 um
+       west of the AND5 that makes the flag's inverse, and that AND5 stands 6 um from the run
+       register and from a spare AO22 of group 73. One AO22 as an OR there gives the same
+       function with about 30 um of new wire instead of 118 um and one spare instead of two.
+     - low
+     - Re-planned: ``spare_g073_ao22`` takes the flag's inverse and the run register's inverse,
+       its other inputs tied high, and drives the flag's buffer. Group 37 stays whole, and the
+       old ``D`` net keeps its wiring.
+     - the metal stage, the equivalence of the metal top and its bad netlists, the sign-off
+   * - X4
+     - The interface said the working copy changes at exactly the fifth ``core_clk`` edge after
+       the ring edge. The request crosses a synchronizer, and a core edge 100 ps after the ring
+       edge at SS misses the first stage, so about one write in five at SS changes the copy at
+       the sixth edge, and a word at the fifth edge does the opposite of the row.
+     - low
+     - The interface now gives the fifth or sixth edge, keeps the exact rule relative to the
+       edge that writes the copy, and leaves the outcome of a word at the fifth edge free.
+     - the bench's sweep of a clipping word across a run change, judged against the working
+       copy's change
+   * - X5
+     - No bad netlist showed that the equivalence sees a wrong metal fix, on the cone where the
+       checker once ended with no answer. The reviewer's own bad netlist took 5 min 51 s of the
+       900 s budget to show its difference.
+     - low
+     - Two bad netlists of the metal top (the AO22 left out, and its flag input tied off) must
+       each end with a difference; one that ends with no answer is listed as a miss.
+     - ``make metal-equiv-cases`` in ``make signoff``
+   * - X6
+     - The integration notes kept release 1.2's host procedure: after the host clears
+       ``CONTROL.run`` and the input overdrives, ``STATUS.7`` stays 0, against the notes' "at
+       least one sample was saturated since the last clear". A ring reset stopping the count was
+       not mentioned.
+     - low
+     - Programming, the ring reset and Known limits of the integration notes and the release
+       note now give release 1.4's rule.
      - none needed
 
 Surviving mutants

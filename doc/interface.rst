@@ -520,8 +520,9 @@ from the request that starts the rule.
   core has carried it out, and an in-reset answer means that a core reset came, whatever an
   earlier transfer did.
 - After a write of a setting answered ok, a read of that setting returns the new value from the
-  next cycle on. The working copy in the core takes the value at the fifth ``core_clk`` edge
-  after the ``ring_clk`` edge that took the write.
+  next cycle on. The working copy in the core takes the value at the fifth or the sixth
+  ``core_clk`` edge after the ``ring_clk`` edge that took the write, since the request crosses
+  into ``core_clk`` through a synchronizer.
 
 A host that streams requests to one node without waiting for their answers checks every
 answer. A request taken after a busy one has overtaken it, so the host sends again from the
@@ -856,10 +857,11 @@ sets ``STATUS.7`` and increments ``CLIP_COUNT`` two core cycles after it leaves 
 
 From release 1.4 a flagged word counts only while ``CONTROL.run`` is set. The core's working
 copy of ``CONTROL.run`` decides, as it stands after the edge at which the word leaves the final
-add. The packer reads the same copy, at the same edge, for the last word of each group. The
-working copy takes a write at the fifth ``core_clk`` edge after the ``ring_clk`` edge that took
-it (Routing and timing), so a word that leaves the final add at that edge or later follows the
-new value and an earlier word the old one. A word that does not count leaves ``STATUS.7`` and
+add. The packer reads the same copy, at the same edge, for the last word of each group. A word
+that leaves the final add at the edge that writes the working copy, or later, follows the new
+value, and an earlier word the old one. That edge is the fifth or the sixth ``core_clk`` edge
+after the ``ring_clk`` edge that took the write (Routing and timing), so for a word that leaves
+at the fifth edge the outcome is free. A word that does not count leaves ``STATUS.7`` and
 ``CLIP_COUNT`` as they are. Releases 1.2 and 1.3 counted every valid word, run or not.
 
 While ``CONTROL.run`` is set, every word that the sum marks valid is counted, whether or not
@@ -995,13 +997,15 @@ Where requests meet
      - The count stays at 2^32-1 and ``STATUS.7`` is set if ``CONTROL.run`` is set. Setting
        and clearing ``CONTROL.run`` then changes neither.
    * - write of ``CONTROL`` that sets ``run``, and a flagged word
-     - The working copy takes the write at the fifth ``core_clk`` edge after the ``ring_clk``
-       edge that took it. A flagged word that leaves the final add at that edge or later is
-       counted and sets ``STATUS.7``. A word that left at an earlier edge changes neither.
+     - The working copy takes the write at the fifth or sixth ``core_clk`` edge after the
+       ``ring_clk`` edge that took it. A flagged word that leaves the final add at the edge that
+       writes the copy, or later, is counted and sets ``STATUS.7``. A word that left at an
+       earlier edge changes neither.
    * - write of ``CONTROL`` that clears ``run``, and a flagged word
-     - A flagged word that leaves the final add before the fifth ``core_clk`` edge after the
-       ``ring_clk`` edge that took the write is counted and sets ``STATUS.7``, two cycles after
-       it left. A word that leaves at that edge or later changes neither.
+     - A flagged word that leaves the final add before the edge that writes the working copy
+       (the fifth or sixth ``core_clk`` edge after the ``ring_clk`` edge that took the write) is
+       counted and sets ``STATUS.7``, two cycles after it left. A word that leaves at that edge
+       or later changes neither.
    * - write of ``CONTROL`` that leaves ``run`` as it was
      - No change to counting. Writes of ``CONTROL.track`` alone do not affect it.
    * - write of 1 to ``STATUS.7`` and a write of ``CONTROL`` that clears ``run``

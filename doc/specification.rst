@@ -947,6 +947,13 @@ below are those of the spare stages of ``spares_b`` (``make spares spare-reach``
      - 26.5 and 29.7 ps
      - 23.8 and 28.4 ps
 
+The platform's 0.173 fF per um is the placement estimate. Extracted, the routed top's nets of
+20 um or more have a median of 0.205 fF per um (row X1, found in release 1.4's review), at which a
+detour of 21 um costs about 30 ps, 31 ps with the derate, and the 25 ps budget reaches about
+8.9 um rather than 10.5 um. The reach figures below keep the 10.5 um of the plan, so a fix at the
+edge of that reach spends about 6 ps more than the budget, and every metal fix is timed from its
+extracted layout before it is taken, as release 1.4's stage does.
+
 The lane limits its count. The specification holds its utilization to 62% with a tolerance of
 2 points, measured after placement (cells and taps over the core), and release 1.0 placed it at
 62.32%. With the spares counted, the placement figure becomes 63.75%, measured by the reach
@@ -1025,76 +1032,67 @@ The logic change is one register's input. In the elaborated RTL ``u_ring.clip_se
 ``y_clip`` (the OR of the sum's eight sample flags) under the synchronous core reset, and from
 release 1.4 it takes ``y_clip & cfg_run``, where ``cfg_run`` is bit 0 of the working copy of
 ``CONTROL`` in the top ring node. Both sit in ``top_ring``, so the packer, the sum and the lanes
-do not change. In the routed top the register's ``D`` is driven by a ``NOR2x1`` of release 1.2's
-ECO (net ``eco_net_26257_``), and the run bit is register
-``u_ring.u_node.g_working[1].g_setting.value[0]``, which gives only its inverse (net
-``_07113_``). The two registers stand 97 um apart in x and 11 um in y (clip register at
-99.1, 115.0 um, run register at 196.4, 126.1 um), because release 1.1 placed the ring node's
-settings by the read multiplexer and the clip register by the sum.
+do not change.
 
-The fix is therefore ``D = AO22(old D, run, 0, 0)``, with ``run`` made by an inverter from the
-register's inverse. The AO22's second pair stays on its group's ``TIELOx1``, so it acts as an
-AND. By the rule of the Spare cells section each cell is the nearest unused spare of its kind to
-the pin it serves. The stage finds them by query and stops if one lies beyond 10.5 um.
+In the routed top the register's ``D`` comes from a ``NOR2x1`` of release 1.2's ECO, whose inputs
+are the core reset and the flag's inverse. The flag's inverse is made by an ``AND5x1``
+(``eco41643``) of the eight flag registers' ``QN`` at (196.0, 114.5) um, beside the sum, and a
+buffer carries it 87 um west to the NOR2 by the clip register (99.1, 115.0 um). Release 1.2
+placed that register there, 55 um west of its own count registers. The run bit is register
+``u_ring.u_node.g_working[1].g_setting.value[0]`` at (196.4, 126.1) um, which gives only its
+inverse (net ``_07113_``). So the gate goes where the flag leaves the AND5, beside the run
+register, and the 87 um leg stays as it is.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 24 16 60
+The fix is one ``AO22x1`` used as an OR: ``A1`` takes the flag's inverse from the AND5
+(``eco_net_26256_``), ``B1`` the run register's inverse, and ``A2`` and ``B2`` move to the group's
+``TIEHIx1``. Its output ``!flag | !run`` drives the buffer in place of the AND5, on the new net
+``metal_clip_flag``, so the NOR2 gives ``!reset & flag & run``. By the rule of the Spare cells
+section the AO22 is the nearest unused one to the AND5's output, ``spare_g073_ao22`` at 6.0 um,
+which is also 6.1 um from the run register. The stage finds the register, the NOR2, the flag's
+net (the input of the NOR2 whose source, behind its buffers, reads the sample flags) and the
+spare by query, and stops if the flag's net has other loads or no spare lies within 10.5 um. An
+earlier plan put an AO22 as an AND beside the clip register, with an inverter beside the run
+register driving 118 um of wire across (trials ``metal_a`` to ``metal_c``), until the review
+showed this shorter fix (row X3).
 
-   * - Spare
-     - Distance
-     - Use
-   * - ``spare_g037_ao22`` (``AO22x1``)
-     - 2.8 um
-     - from the clip register's ``D``; ``A1`` old ``D``, ``A2`` run, ``B1`` and ``B2`` tied low,
-       ``Y`` to ``D``
-   * - ``spare_g073_inv2`` (``INVx2``)
-     - 5.8 um
-     - from the run register's ``QN``; it drives the 100 um wire across, so the group's x2
-       inverter is taken rather than an x1
+Timing before the run, from the routed spare top (``make_signoff_10``'s layout with its
+parasitics):
 
-Timing before the run, from the routed spare top at SS and FF (``make_signoff_10``'s layout,
-read with its parasitics):
+- The flag path gains the AO22 and a detour of about 12 um (6 um out and back), which costs
+  about 17 ps by the Spare cells section's formula at the extracted wire capacitance of
+  0.205 fF per um (row X1), within the 25 ps budget. The AO22 adds about 25 to 60 ps at SS, depending on its input slew.
+  The clip register's input had 352 ps of setup slack at SS and 137 ps of hold at FF.
+- The run leg is a new path of about 12 um from the register's ``QN`` into the AO22, far inside
+  the 941 ps period, and it joins the flag path ahead of 87 um of wire and two gates, so it
+  cannot miss hold at FF.
+- The run register's other paths keep 112 ps of setup slack at SS. They gain the AO22's input and
+  about 6 um of wire, about 2 fF, or 13 ps at the x1 slope.
 
-- The flag path keeps its stage count, and the old ``D`` net now ends at the AO22 2.8 um from the
-  register, a detour of about 5.5 um, which costs 6.3 ps by the Spare cells section's formula,
-  well within its 25 ps. The AO22 adds about 25 ps at SS. The register's input had 352 ps of setup
-  slack at SS (from the core reset) and 137 ps of hold at FF (from a sample flag).
-- The run leg is a new path: the register's ``QN`` into the inverter, 100 um of wire (17 fF and
-  31 ps of wire delay by the same formula), the inverter's x2 output at about 3.2 ps per fF, and
-  the AO22. That is about 180 ps from the clock edge against a 941 ps period, and it cannot miss
-  hold at FF, since it crosses 100 um.
-- The run register's other paths keep 112 ps of setup slack at SS. They gain the inverter's input
-  and 6 um of wire, about 1 fF, or 6 ps at the x1 slope.
+The fix changes five nets: ``eco_net_26256_`` (its load moves from the buffer to the AO22),
+``_07113_`` (it gains the AO22), the new ``metal_clip_flag``, and the tie nets
+``spare_g073_lo`` and ``spare_g073_hi`` (four pins leave the first, two join the second). A net
+of another signal whose wire crosses the claimed cell on M1 or M2 would leave its pins without
+access, so it is routed again too. A cell row holds 7.5 M2 tracks, so at most 8 such nets cross
+the AO22, and the sign-off bounds the rerouted nets at 13. The stage lists them (two in the run
+of record).
 
-The fix changes six nets: ``eco_net_26257_`` (its load moves from the register to the AO22),
-``_07113_`` (it gains the inverter), the new ``metal_clip_run`` (inverter to AO22) and
-``metal_clip_data`` (AO22 to ``D``), and the tie nets ``spare_g037_lo`` and ``spare_g073_lo``,
-which lose the claimed pins and keep the rest. A net of another signal whose wire crosses a claimed
-cell on M1 or M2 would leave that cell's pins without access, so it is routed again too. A
-cell row holds 7.5 M2 tracks, so the two claimed cells can be crossed by at most 15 such nets,
-and the sign-off bounds the rerouted nets at 21. The stage lists them (seven in the run of
-record, one of them the tie net ``spare_g037_hi``).
+The fix is routed on M2 to M5 with V1 to V4, and its pins are reached on M1. Any rerouted net
+that had pieces on M6 loses them, so M6 and V5 can only lose wire. V6 and everything above it
+(M7 and the grid's layers) stay as release 1.3 drew them, and the sign-off holds them. The
+router moves the neighbours of changed nets, the clock's among them, when it works on the whole
+layout (trial ``metal_a``), so the changed nets are routed in a session of their own. There every
+other routed net becomes fixed special wiring, shape for shape, and the changed nets' new wiring
+is then written into the edited layout, whose other nets keep their wiring byte for byte.
 
-The fix is routed on M2 to M5 with V1 to V4, and its pins are reached on M1. Two of the rerouted
-nets (the old ``D`` net and one crossing net) ran partly on M6, so M6 and V5 lose those pieces and
-gain nothing. V6 and everything above it (M7 and the grid's layers) stay as release 1.3 drew them,
-and the sign-off holds them. The router moves the
-neighbours of changed nets, the clock's among them, when it works on the whole layout, so the
-changed nets are routed in a session of their own. There every other routed net becomes fixed
-special wiring, shape for shape, and the changed nets' new wiring is then written into the
-edited layout, whose other nets keep their wiring byte for byte.
-
-The claimed spares lose their don't-touch in the edit and keep their names, and every check
-treats them as ordinary logic from then on. The unused spares keep theirs. The stage's spare map
-marks each spare as unused or claimed, and it goes with the hand-off. After the fix the top has
-253 complete groups and group 37 and 73 without their AO22 and x2 inverter. The lanes keep all
-46 groups each.
+The claimed spare loses its don't-touch in the edit and keeps its name, and every check treats
+it as ordinary logic from then on. The unused spares keep theirs. The stage's spare map marks
+each spare as unused, claimed or tie, and it goes with the hand-off. After the fix the top has
+254 complete groups and group 73 without its AO22. The lanes keep all 46 groups each.
 
 The equivalence checker proves the metal top's netlist against the synthesis of release 1.4's
-RTL. The clip register keeps its scan chain and clock. With the core reset held the old ``D``
-is 0, so the AO22's output is known whatever the run register holds, and the four-state reset
-simulation sees no unknown from it.
+RTL, and two bad netlists (the AO22 left out, and its flag input tied off) must fail it. The
+clip register keeps its scan chain and clock. With the core reset held the NOR2 gives 0
+whatever the AO22 gives, so the four-state reset simulation sees no unknown from it.
 
 Clock plan
 ----------

@@ -25,9 +25,10 @@ metal-src: $(METAL_SRC)/patched
 
 # SYNTHESIS
 # The patched RTL with the top's own settings and constraints. Its netlist is the reference of
-# the metal top's equivalence and sign-off; no layout is built from it.
+# the metal top's equivalence and sign-off; no layout is built from it. The stamp hashes the
+# patched RTL alone, so that a change of the bench patch does not synthesize again.
 $(METAL)/synth/inputs.sha: $(METAL_SRC)/patched FORCE
-	@$(call top_stamp,$(METAL_SRC)/patched $(METAL_SRC)/inputs.sha $(TOP_SDC) tools/synth.tcl tools/tools.mk designs/tir_top_metal.json,DESIGN SYNTHESIS MACROS)
+	@$(call top_stamp,$(METAL_RTL) $(TOP_SDC) tools/synth.tcl tools/tools.mk designs/tir_top_metal.json,DESIGN SYNTHESIS MACROS)
 
 $(METAL)/synth/tir_top.v: $(METAL)/synth/inputs.sha
 	rm -f $@
@@ -133,15 +134,14 @@ metal-map-check: $(METAL)/final/spares.tsv
 release-sums-check-1-3: release-sums-check $(LANE_SPARES)/final/tir_lane.gds $(TOP_SPARES)/final/tir_top.gds
 	sha256sum -c eco/release_1_3_spares.sha256
 
-metal: metal-layout metal-gds metal-views $(METAL)/final/spares.tsv $(METAL_IMAGE)
 
 # PICTURE
-# The fix's neighbourhood, from the clip register to the run register (in um).
+# The fix's neighbourhood, around the claimed gate, the flag's AND5 and the run register (in um).
 METAL_IMAGE := doc/images/tir_top_metal_fix.png
 
 $(METAL_IMAGE): $(METAL)/final/tir_top.def flow/top/metal_image.tcl $(LANE_SPARE_VIEWS)/tir_lane.lef
 	mkdir -p $(@D) $(METAL)/image
-	IMAGE_DEF=$< IMAGE_FILE=$@ IMAGE_RESOLUTION=0.05 IMAGE_AREA="88 104 212 136" IMAGE_NETS=$(METAL)/edit/fix_nets.txt \
+	IMAGE_DEF=$< IMAGE_FILE=$@ IMAGE_RESOLUTION=0.04 IMAGE_AREA="168 104 216 136" IMAGE_NETS=$(METAL)/edit \
 		IMAGE_LEFS="$(LANE_SPARE_VIEWS)/tir_lane.lef $(foreach memory,$(TOP_MEMORIES),$(PLATFORM_DIR)/lef/$(memory).lef)" \
 		$(call openroad,flow/top/metal_image.tcl,$(METAL)/image/image.log)
 
@@ -167,3 +167,5 @@ metal-equiv-cases: $(METAL)/final/tir_top.odb $(METAL)/synth/tir_top.v
 		elif $(call equiv_found_difference,$$work/equiv); then echo "$$name: the equivalence finds a difference"; \
 		else echo "$$name: the equivalence stopped without finding a difference"; status=1; fi; \
 	done; exit $$status
+
+metal: metal-layout metal-gds metal-views $(METAL)/final/spares.tsv $(METAL_IMAGE)

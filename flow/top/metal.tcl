@@ -66,39 +66,78 @@ proc move_pin {inst pin net} {
     $iterm connect $net
 }
 
-# CLAIMED SPARES
-# The clip register's data input becomes its old data AND the run setting. The run setting's
-# register gives only its inverse, which an inverter beside it turns over and drives across to
-# an AO22 beside the clip register, whose other pair stays on its tie net.
+proc driver_of {net} {
+    if {$net eq "NULL"} { return NULL }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return $iterm }
+    }
+    return NULL
+}
+
+# CLAIMED SPARE
+# The clip register's D comes from a NOR2 of the core reset and the flag's inverse, which an AND5
+# beside the sum's flag registers makes and buffers carry west. The run setting's register stands
+# beside that AND5 and gives run inverted, so one AO22 used as an OR (!flag | !run, its second
+# input of each pair tied high) goes between the AND5 and the first buffer.
 set clip_register [only_inst {u_ring.clip_seen$*}]
 set run_register [only_inst {u_ring.u_node.g_working\[1\].g_setting.value\[0\]$*}]
-set clip_data [[$clip_register findITerm D] getNet]
 set run_inverse [[$run_register findITerm QN] getNet]
-set inverter [nearest_spare inv2 [pin_point $run_register QN]]
-set gate [nearest_spare ao22 [pin_point $clip_register D]]
-set old_ties [list [[$inverter findITerm A] getNet] [[$gate findITerm A1] getNet]]
+set data_driver [driver_of [[$clip_register findITerm D] getNet]]
+if {$data_driver eq "NULL"} { error "the clip register's D has no driver" }
+set data_gate [$data_driver getInst]
+if {![string match NOR2* [[$data_gate getMaster] getName]]} { error "the clip register's D is not driven by a NOR2" }
+
+# The flag's input of the NOR2 is the one whose source, behind its buffers, reads a sample flag.
+foreach input {A B} {
+    set load [$data_gate findITerm $input]
+    set reads_flags 0
+    while 1 {
+        set driver [driver_of [$load getNet]]
+        if {$driver eq "NULL"} break
+        set source [$driver getInst]
+        if {![string match BUF* [[$source getMaster] getName]]} break
+        set load [$source findITerm A]
+    }
+    if {$driver eq "NULL"} continue
+    foreach iterm [$source getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set from [driver_of [$iterm getNet]]
+        if {$from ne "NULL" && [string match {u_sum.sample_clip*} [string map {\\ {}} [[$from getInst] getName]]]} { set reads_flags 1 }
+    }
+    if {$reads_flags} break
+}
+if {!$reads_flags} { error "no input of [$data_gate getName] comes from the sample flags" }
+set flag_net [$load getNet]
+if {[llength [$flag_net getITerms]] != 2} { error "the flag net [$flag_net getName] has other loads" }
+puts "metal: flag inverse [$flag_net getName] from [$source getName] into [[$load getInst] getName]/[[$load getMTerm] getName]"
+
+set gate [nearest_spare ao22 [pin_point $source [[[driver_of $flag_net] getMTerm] getName]]]
+regexp {^(spare_g\d+)_} [$gate getName] -> group
+set tie_low [$block findNet ${group}_lo]
+set tie_high [$block findNet ${group}_hi]
 
 # The fix is routed on M2 to M5 only, so that V5 and every layer above stay as they are.
 set fix_layers M2-M5
 set_routing_layers -signal $fix_layers
 global_route -start_incremental
-set run_net [odb::dbNet_create $block metal_clip_run]
-set data_net [odb::dbNet_create $block metal_clip_data]
-foreach inst [list $inverter $gate] { $inst setDoNotTouch 0 }
-move_pin $inverter A $run_inverse
-[$inverter findITerm Y] connect $run_net
-move_pin $gate A1 $clip_data
-move_pin $gate A2 $run_net
-[$gate findITerm Y] connect $data_net
-move_pin $clip_register D $data_net
+set gated_net [odb::dbNet_create $block metal_clip_flag]
+$gate setDoNotTouch 0
+move_pin $gate A1 $flag_net
+move_pin $gate A2 $tie_high
+move_pin $gate B1 $run_inverse
+move_pin $gate B2 $tie_high
+[$gate findITerm Y] connect $gated_net
+$load disconnect
+$load connect $gated_net
 
 # Only the changed nets lose their wires. The tie nets keep their cells' other pins. Wires of
 # other nets that cross a claimed cell on M1 or M2 would leave its pins without access, so those
 # nets are routed again as well, on the fix's layers.
-set changed [list $clip_data $run_inverse $run_net $data_net {*}$old_ties]
+set changed [list $flag_net $run_inverse $gated_net $tie_low $tie_high]
+set crossing {}
 set shapes [odb::new_dbWireShapeItr]
 set shape [odb::new_dbShape]
-foreach inst [list $inverter $gate] {
+foreach inst [list $gate] {
     set cell [$inst getBBox]
     foreach net [$block getNets] {
         set wire [$net getWire]
@@ -111,6 +150,7 @@ foreach inst [list $inverter $gate] {
             if {[$box xMax] <= [$cell xMin] || [$box xMin] >= [$cell xMax] || [$box yMax] <= [$cell yMin] || [$box yMin] >= [$cell yMax]} continue
             puts "metal: [$net getName] crosses [$inst getName] on [$layer getName]"
             lappend changed $net
+            lappend crossing [$net getName]
             break
         }
     }
@@ -130,5 +170,8 @@ write_guides $stage_dir/fix.guide
 write_def $stage_dir/$design.def
 set out [open $stage_dir/fix_nets.txt w]
 foreach net $changed { puts $out [$net getName] }
+close $out
+set out [open $stage_dir/crossing_nets.txt w]
+foreach name $crossing { puts $out $name }
 close $out
 

@@ -28,11 +28,31 @@ read_modes
 
 # REPORTS
 report_top_stage $stage_dir
+# FIX PATHS
+# Both legs into the claimed gate, the clip register's input and every path from the run
+# setting's register, at SS and FF.
 set_mode func
-set fix_pin [get_pins -of_objects [get_cells {u_ring.clip_seen$*}] -filter "name==D"]
+set fix_driver [get_pins -of_objects [get_nets metal_clip_flag] -filter "direction==output"]
+set fix_cell [get_cells -of_objects $fix_driver]
+set clip_pin [get_pins -of_objects [get_cells {u_ring.clip_seen$*}] -filter "name==D"]
+set run_register [get_cells {u_ring.u_node.g_working[1].g_setting.value[0]$*}]
+proc note {file text} {
+    set out [open $file a]
+    puts $out $text
+    close $out
+}
 foreach scene {func_ss func_ff} {
-    report_checks -to $fix_pin -path_delay max -scenes $scene -group_path_count 3 -format full_clock_expanded -digits 1 \
-        -fields {slew cap} > $stage_dir/fix_setup_$scene.txt
-    report_checks -to $fix_pin -path_delay min -scenes $scene -group_path_count 3 -format full_clock_expanded -digits 1 \
-        > $stage_dir/fix_hold_$scene.txt
+    set file $stage_dir/fix_paths_$scene.txt
+    close [open $file w]
+    foreach {leg delay} {A1 max B1 max A1 min B1 min} {
+        note $file "# [get_full_name $fix_cell]/$leg, $delay"
+        report_checks -through [get_pins -of_objects $fix_cell -filter "name==$leg"] -path_delay $delay \
+            -scenes $scene -format full_clock_expanded -digits 1 -fields {slew cap} >> $file
+    }
+    foreach delay {max min} {
+        note $file "# clip register D, $delay"
+        report_checks -to $clip_pin -path_delay $delay -scenes $scene -digits 1 >> $file
+        note $file "# from the run register, $delay"
+        report_checks -from $run_register -path_delay $delay -scenes $scene -digits 1 >> $file
+    }
 }

@@ -8,15 +8,19 @@ foreach view [split [string trim $::env(IMAGE_LEFS)]] {
 }
 read_def $::env(IMAGE_DEF)
 
-set in [open $::env(IMAGE_NETS)]
-set changed [split [string trim [read $in]] \n]
-close $in
+proc read_names {file} {
+    set in [open $file]
+    set names [split [string trim [read $in]] \n]
+    close $in
+    return $names
+}
+set changed [read_names $::env(IMAGE_NETS)/fix_nets.txt]
+set crossing [read_names $::env(IMAGE_NETS)/crossing_nets.txt]
 
 # VIEW
-# The fix's neighbourhood, from the clip register to the run register, without supply straps,
-# fill and taps. Claimed spares, the nets of the fix and the other rerouted nets each have a
-# highlight colour of their own, over the cells and the other wiring. The view settings work
-# only inside the GUI.
+# The fix's neighbourhood, around the claimed gate, without supply straps, fill and taps.
+# Claimed spares, the nets of the fix and the other rerouted nets each have a highlight colour
+# of their own, over the cells. The view settings work only inside the GUI.
 set claimed {}
 foreach inst [[ord::get_db_block] getInsts] {
     if {![string match spare_* [$inst getName]]} continue
@@ -27,8 +31,8 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
 }
 if {![llength $claimed]} { error "the layout claims no spare cell" }
-set fix_nets [lsearch -all -inline -regexp $changed {^(metal_|eco_net_26257_$|_07113_$|spare_g)}]
-set other_nets [lsearch -all -inline -not -regexp $changed {^(metal_|eco_net_26257_$|_07113_$|spare_g)}]
+set fix_nets [lmap net $changed { if {$net in $crossing} continue; set net }]
+set other_nets $crossing
 puts "image: claimed [join $claimed { }], fix nets [llength $fix_nets], other rerouted nets [llength $other_nets]"
 gui::show {
     gui::set_display_controls "Nets/Power" visible false

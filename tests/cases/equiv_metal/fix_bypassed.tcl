@@ -1,19 +1,17 @@
 # The equivalence must find a difference.
 read_db $::env(CASE_DB)
 
-# The clip register takes its old data net again, as in release 1.3, and the claimed AO22 keeps
-# driving a net that nothing reads. The count then ignores CONTROL.run.
+# The buffer of the flag takes the AND5's net again, as in release 1.3, and the claimed AO22
+# drives a net that nothing reads. The count then ignores CONTROL.run.
 set block [ord::get_db_block]
-foreach inst [$block getInsts] {
-    if {[string match {u_ring.clip_seen$*} [$inst getName]]} { set flop $inst }
+set gated [$block findNet metal_clip_flag]
+if {$gated == "NULL"} { error "no net metal_clip_flag in the database" }
+foreach pin [$gated getITerms] {
+    if {[$pin isOutputSignal]} { set gate [$pin getInst] } else { set load $pin }
 }
-if {![info exists flop]} { error "no register u_ring.clip_seen in the database" }
-set gate [$block findInst spare_g037_ao22]
-if {$gate == "NULL"} { error "no spare_g037_ao22 in the database" }
-set old [[$gate findITerm A1] getNet]
-if {$old == "NULL"} { error "the AO22's A1 is not connected" }
-set data [$flop findITerm D]
-$data disconnect
-$data connect $old
-puts "[$flop getName]: D back on [$old getName]"
+if {![info exists gate] || ![info exists load]} { error "metal_clip_flag lacks its driver or its load" }
+set flag [[$gate findITerm A1] getNet]
+$load disconnect
+$load connect $flag
+puts "[[$load getInst] getName]/[[$load getMTerm] getName] back on [$flag getName]"
 write_db $::env(CASE_OUT)
