@@ -81,7 +81,7 @@ $(METAL)/final/tir_top.def $(METAL)/final/tir_top.v $(METAL)/final/tir_top.spef:
 $(METAL)/final/spares.tsv: $(METAL)/final/tir_top.v $(TOP_SPARES)/final/spares.tsv scripts/spare_cells.py scripts/spare_map_state.py
 	python3 scripts/spare_cells.py $(addprefix --lef ,$(CELL_LEFS)) $< > $(METAL)/final/unused.txt 2> $(METAL)/final/unused.log
 	python3 scripts/spare_map_state.py $(TOP_SPARES)/final/spares.tsv $(METAL)/final/unused.txt \
-		--generator "make metal-layout (flow/metal.mk)" --out $@
+		--generator "make metal (flow/metal.mk)" --out $@
 
 # VIEWS
 METAL_VIEWS := $(METAL)/views
