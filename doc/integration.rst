@@ -5,12 +5,13 @@ Caspian-TIR is delivered as one hard block, ``tir_top``, which contains the eigh
 lane partitions (``tir_lane``), eight coefficient banks and the two output FIFO macros. It
 takes the eight converter lanes of one oscilloscope input and gives 8.5 GS/s of corrected
 12-bit samples as 128-bit words to the acquisition memory. The chip places one block per
-input. Figures come from the signed-off build of release 1.3 (the run ``make_signoff_10`` in
-the table of runs) unless they are marked otherwise. Release 1.3 is release 1.2 with spare cells
-added to both levels for metal-only fixes: the outline, pins, supply pins, clock tree, function
-and every cell and wire of release 1.2 stay, so the views differ only in the spare cells, their
-tie nets, a few rerouted wires and the timing that follows. Release 1.2 added the output clip
-indication by an ECO on the routed top of release 1.1.
+input. Figures come from the signed-off build of release 1.4 (the run ``make_signoff_11`` in
+the table of runs) unless they are marked otherwise. Release 1.4 is release 1.3 with one change
+of function made in metal alone: a clipped output word counts only while ``CONTROL.run`` is set.
+Every cell, the outline, pins, supply pins and clock tree of release 1.3 stay, the lane is
+release 1.3's, and the top's wiring differs in seven nets on M1 to M5. Release 1.3 added spare
+cells to both levels for metal-only fixes, and release 1.2 added the output clip indication by
+an ECO on the routed top of release 1.1.
 
 Views
 -----
@@ -43,7 +44,8 @@ the chip needs, and the lane's are delivered for reference and for flat timing.
      - constraints for the functional mode and the shift mode
    * - spare map
      - every spare cell of the level (group, instance, cell, location, orientation and the
-       group's place), ``tir_lane.spares.tsv`` and ``tir_top.spares.tsv``
+       group's place), ``tir_lane.spares.tsv`` and ``tir_top.spares.tsv``; the top's map also
+       marks each cell as unused, claimed or tie
    * - manifest
      - generated list of the files above with their sizes and sha256, the commit, the run that
        made them and each level's LVS verdict from that run
@@ -278,6 +280,12 @@ group within 10.5 um of 96.8% of the lane's logic cells and 99.6% of the top's, 
 at most 25 ps at SS), the rules for hold and scan, and the size of fix a group serves (a few
 gates and one register).
 
+Release 1.4 claimed one spare, ``spare_g073_ao22`` at the top, for the clip gate. The top has
+254 complete groups left and group 73 without its AO22 (3,824 unused spare gates and flops),
+and each lane all 46 groups. The top's spare map marks the claimed cell. Its wiring runs on M1
+to M5, and V6 and above are release 1.3's, so a later fix may change any layer up to M5 and
+leaves the chip's upper layers alone where it can.
+
 Programming
 -----------
 
@@ -330,15 +338,19 @@ After a core reset the engine replays its settings, reloads the coefficients fro
 answered ok has run, but the reset may have stopped it (an update), so a host that must know
 watches ``STATUS.6``, which is low from the reset until the replay ends.
 After a ring reset every setting returns to its default and output stops, while the lanes keep
-their coefficients. The host repeats steps 2, 4 and 6, and step 5 if it wants another set. The
+their coefficients. From release 1.4 clipped words stop counting too, once the replay has
+written ``CONTROL.run`` clear. The host repeats steps 2, 4 and 6, and step 5 if it wants another set. The
 banks keep their contents through both resets.
 
-From release 1.2 the host also watches the output for clipping. After the first update it
-reads ``CLIP_COUNT`` as its base and writes 0x80 to ``STATUS`` to clear ``STATUS.7``, since the
-words summed before that may have clipped on whatever the coefficient registers held. A set
-``STATUS.7`` then means that at least one output sample was saturated since the last clear,
-and the growth of ``CLIP_COUNT`` is an upper bound on the clipped words in between. The count
-stops at 2^32-1 (about 4 s if every word clips) until the next core reset.
+The host also watches the output for clipping. From release 1.4 a clipped word counts only
+while ``CONTROL.run`` is set, so the words summed before step 6, on whatever the coefficient
+registers held, neither count nor set ``STATUS.7``. The host reads ``CLIP_COUNT`` as its base
+when it sets ``CONTROL.run``. A set ``STATUS.7`` then means that at least one output sample was
+saturated while ``CONTROL.run`` was set, since the last clear, and the growth of ``CLIP_COUNT``
+is an upper bound on the clipped words in between. While ``CONTROL.run`` is clear an overdriven
+input changes neither. The count stops at 2^32-1 (about 4 s if every word clips) until the next
+core reset. Release 1.2 and 1.3 counted every valid word, so their hosts cleared ``STATUS.7``
+after the first update.
 
 The host watches ``GROUP_DROPS`` for acquisition overruns, and each lane's ``STATUS`` for buffer
 overflow, underflow and marker misses. A drop or a miss is recovered by the engine itself, and
@@ -381,8 +393,10 @@ Known limits
 - That a bank write ran exactly once cannot be seen through the ring, since writing a word
   twice leaves the same contents. The bench checks it only for ``UPDATE``.
 - The spares serve small fixes: a few gates and one register at a place. 3.2% of the lane's
-  logic cells and 0.4% of the top's have no complete group within the 25 ps detour budget
-  (largest detours 29.7 ps and 28.4 ps). No spare flop has an asynchronous reset.
+  logic cells and 0.4% of the top's have no complete group within 10.5 um. That reach was set
+  from the placement estimate of wire capacitance. At the routed top's extracted 0.205 fF per
+  um a detour to the edge of it costs about 31 ps, not 25 ps, so every fix is timed from its
+  extracted layout. No spare flop has an asynchronous reset.
 - Two mutants of the sign-off's draw survive with an argument that no specified port or
   register can see them (top 9, numbered 10 in earlier draws, and lane 104), and one is
   equivalent (top 95), as listed in the design review.

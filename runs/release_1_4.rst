@@ -1,0 +1,119 @@
+Release 1.4: clip indication gated by CONTROL.run, in metal alone
+==================================================================
+
+Release 1.4 changes one rule of the output clip indication: a flagged word sets ``STATUS.7`` and
+counts in ``CLIP_COUNT`` only while ``CONTROL.run`` is set (interface, Output clipping). The
+change is made in metal alone on release 1.3's routed spare top, through two of its spare cells,
+with every cell and fill cell in its place. The plan is the specification's Metal-only fix of
+release 1.4, and its review gave rows X1 onward of the design review. The RTL, model and bench
+changes are the patches in ``eco/metal/``, which make applies after release 1.2's. This record
+holds the runs that decided something, failed ones too, in the order they ran.
+
+The fix
+-------
+
+In release 1.4's RTL ``u_ring.clip_seen`` takes ``y_clip & cfg_run``. The stage
+(``flow/top/metal.tcl``) finds the clip register, the NOR2 that drives its ``D``, the flag's
+inverse behind that NOR2's buffers (``eco_net_26256_``, from the AND5 ``eco41643``), the run
+setting's register and the nearest unused AO22 to the AND5's output by query:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 18 58
+
+   * - Spare
+     - Distance
+     - Connections
+   * - ``spare_g073_ao22``
+     - 6.02 um from the AND5's output, 6.1 um from the run register
+     - ``A1`` the flag's inverse ``eco_net_26256_``, ``B1`` the run bit's inverse ``_07113_``,
+       ``A2`` and ``B2`` moved to ``spare_g073_hi``, ``Y`` on ``metal_clip_flag`` into the
+       buffer ``load_slew12694``
+
+Trials of the stage
+-------------------
+
+The first plan put an AO22 as an AND at the clip register's ``D`` (``spare_g037_ao22``) and an
+``INVx2`` beside the run register (``spare_g073_inv2``) to drive run across about 100 um.
+
+``metal_a`` edited the netlist, removed the wires of the six changed nets and routed them on the
+spare top itself (incremental global route, detailed route). It routed clean in 4 minutes, and
+the clip register's input met with 307.7 ps of setup slack at SS and 139.3 ps of hold at FF.
+But the router had moved 50 other nets to make room, a ``core_clk`` leaf among them
+(``clknet_leaf_127_core_clk_trunk6652``), and those had pieces on every layer up to M7, so no
+layer could be held.
+
+``metal_b`` routed the changed nets in a session of their own, in which every other routed net
+(37,509) was made special wiring, shape for shape, from the edited layout's DEF, with the global
+route of the edit session as guides. The violations fell from 18 to 1 and stayed there for 60
+rounds: a short on M2 between the new ``D`` net and the held net ``eco_net_20930_`` at
+(99.643, 117.936) um. The held wire ran across the claimed AO22 over its output pin, so the pin
+had no access left.
+
+``metal_c`` also routed again each net whose wire crossed a claimed cell on M1 or M2: six over
+the AO22 (one of them the tie net ``spare_g037_hi``) and one over the inverter. Thirteen nets
+then routed clean, and the stage joined their wiring into the edited layout
+(``scripts/metal_splice.py``) with every other net's wiring as it was. The whole sign-off run
+``so_metal_a`` on this layout passed every layout, timing and logic check, frozen included
+(13 nets rerouted, V6 to M9 unchanged, no cell moved), and failed only the bench, coverage,
+mutant and gate-simulation groups, which still ran release 1.2's bench against the new rule
+(for example ``CLIP_COUNT 151, expected 244`` in ``reset_ring``). The metal netlist failed the
+gate simulation in the same way as the RTL. Its run leg measured 424.6 ps from the clock (the
+register's ``QN`` 148.8 ps, the inverter 116.3 ps into 28.9 fF with a 250 ps slew, the AO22
+159.4 ps), against the plan's 180 ps, and the run register's other paths lost 14.6 ps.
+
+The review (rows X1 to X6) then showed that the flag's inverse is made beside the run register
+and only carried west afterwards, so one AO22 there does the whole fix (row X3). ``metal_d`` is
+that fix, the release's stage: 7 nets rerouted (the five of the fix and ``_09883_`` and
+``net943``, which crossed the AO22 on M2), all new wiring on M1 to M5, and ``net943`` lost its
+M6 pieces. Group 37 stays whole, and the old ``D`` net keeps its wiring.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 44 40
+
+   * - Trial
+     - Rerouted nets
+     - Layers with changed wiring
+   * - ``metal_a``
+     - 56 (6 of the fix, 50 neighbours, one a clock leaf)
+     - M1 to M7
+   * - ``metal_b``
+     - did not route (one short at the AO22's pin)
+     -
+   * - ``metal_c``
+     - 13 (6 of the fix, 7 that crossed the claimed cells)
+     - M1 to M5 new wiring; M6 and V5 lose two nets' pieces
+   * - ``metal_d``
+     - 7 (5 of the fix, 2 that crossed the claimed cell)
+     - M1 to M5 new wiring; M6 and V5 lose ``net943``'s pieces
+
+The new paths of ``metal_d`` (the stage's ``fix_paths`` reports):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Path
+     - setup SS
+     - hold SS
+     - setup FF
+     - hold FF
+   * - flag leg, through the AO22's ``A1`` into the clip register
+     - 285.6 ps
+     - 345.8 ps
+     - 604.9 ps
+     - 164.8 ps
+   * - run leg, through ``B1``
+     - 397.9 ps
+     - 345.5 ps
+     - 642.9 ps
+     - 158.9 ps
+   * - worst path from the run register
+     - 101.1 ps
+     - 111.0 ps
+     - 502.1 ps
+     - 46.4 ps
+
+Before the fix the clip register's input had 352.3 ps of setup at SS and 137.3 ps of hold at FF,
+and the run register's worst setup path 112.2 ps at SS and its worst hold 42.8 ps at FF.
