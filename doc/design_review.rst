@@ -28,7 +28,8 @@ interface's rows on ``CONTROL.run``) was reviewed from the statement of work, th
 the interface, the patched RTL and the first trial layout, by a reviewer who had no part in the
 plan, which gave rows X1 to X6. The reviewer worked run writes against flagged words around the
 working copy's change, resets, alignment, saturation, packer groups, the timing of the new paths
-and the held layers, and timed and compared the trial layout itself. Every fix below is part of *Caspian-TIR
+and the held layers, and timed and compared the trial layout itself. The revised fix that X3
+led to was reviewed again in the same way by another reviewer, which gave rows X7 to X11. Every fix below is part of *Caspian-TIR
 specification*, *Caspian-TIR interface* or *Caspian-TIR integration notes*.
 
 Bench runs are named by their ``+test`` argument. Flow runs are the sign-off command's checks
@@ -677,6 +678,42 @@ and the project's own scripts.
      - low
      - Programming, the ring reset and Known limits of the integration notes and the release
        note now give release 1.4's rule.
+     - none needed
+   * - X7
+     - The changed nets were routed from M1. Release 1.3's top has no M1 wire, and the rerouted
+       tie net of group 73 reached an unused OAI21's pin with an M1 wire over the pin's V0,
+       which breaks the kit's rule V0.M1.AUX.3 (the router's rules have no V0), so the sign-off's
+       DRC failed.
+     - high
+     - The changed nets are routed from M2 up, as the rest of the layout is.
+     - the sign-off's DRC on the metal top (``make_signoff_11``)
+   * - X8
+     - The notes said the wiring changes on M1 to M5 only, but ``net943`` (scan enable) loses
+       4.37 um of M6 and four V5 cuts. A chip team that kept release 1.3's V5 and M6 masks would
+       leave four cuts on no M5 and two floating M6 pieces.
+     - medium
+     - The integration notes, the release note and the specification name every layer on which
+       a shape changes, removals included, as the masks to make again.
+     - the frozen check's layers (V6 and above held); the run record's layer table
+   * - X9
+     - At the time of the review the marked spare map and the bench patch were not committed,
+       so ``make signoff`` from a clean checkout would fail.
+     - low
+     - Both are committed with the release, the map written by ``make metal-map-record``.
+     - ``make signoff`` from a clean clone (``make_signoff_11``)
+   * - X10
+     - The stage's report from the run register showed one path, not every path, and reports of
+       the first plan stayed beside the new ones in the build folder.
+     - low
+     - The report lists the worst path to each of the ten worst endpoints of the run register.
+       A clean build holds no reports of the first plan.
+     - the stage's ``fix_paths`` reports
+   * - X11
+     - The plan's timing text disagreed with the reports: the AO22 adds 69.8 ps (its 18.5 um
+       load sets it), the flag path lost 72 ps in all, and the AND5 takes an AND4 of four flags
+       and the other four flags.
+     - low
+     - The specification gives the measured figures of the run of record.
      - none needed
 
 Surviving mutants

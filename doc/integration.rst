@@ -9,7 +9,9 @@ input. Figures come from the signed-off build of release 1.4 (the run ``make_sig
 the table of runs) unless they are marked otherwise. Release 1.4 is release 1.3 with one change
 of function made in metal alone: a clipped output word counts only while ``CONTROL.run`` is set.
 Every cell, the outline, pins, supply pins and clock tree of release 1.3 stay, the lane is
-release 1.3's, and the top's wiring differs in seven nets on M1 to M5. Release 1.3 added spare
+release 1.3's, and the top's wiring differs in seven nets. Their new wiring lies on M2 to M5 with
+V1 to V4, and one of them (the scan enable ``net943``) loses pieces of M6 and V5, so the top's
+masks V1 to V5 and M2 to M6 change, and V6 and above do not. Release 1.3 added spare
 cells to both levels for metal-only fixes, and release 1.2 added the output clip indication by
 an ECO on the routed top of release 1.1.
 
@@ -282,9 +284,7 @@ gates and one register).
 
 Release 1.4 claimed one spare, ``spare_g073_ao22`` at the top, for the clip gate. The top has
 254 complete groups left and group 73 without its AO22 (3,824 unused spare gates and flops),
-and each lane all 46 groups. The top's spare map marks the claimed cell. Its wiring runs on M1
-to M5, and V6 and above are release 1.3's, so a later fix may change any layer up to M5 and
-leaves the chip's upper layers alone where it can.
+and each lane all 46 groups. The top's spare map marks the claimed cell.
 
 Programming
 -----------

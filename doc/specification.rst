@@ -1036,8 +1036,9 @@ do not change.
 
 In the routed top the register's ``D`` comes from a ``NOR2x1`` of release 1.2's ECO, whose inputs
 are the core reset and the flag's inverse. The flag's inverse is made by an ``AND5x1``
-(``eco41643``) of the eight flag registers' ``QN`` at (196.0, 114.5) um, beside the sum, and a
-buffer carries it 87 um west to the NOR2 by the clip register (99.1, 115.0 um). Release 1.2
+(``eco41643``) of four flag registers' ``QN`` and an AND4 of the other four, at (196.0,
+114.5) um beside the sum, and a buffer carries it 87 um west to the NOR2 by the clip register
+(99.1, 115.0 um). Release 1.2
 placed that register there, 55 um west of its own count registers. The run bit is register
 ``u_ring.u_node.g_working[1].g_setting.value[0]`` at (196.4, 126.1) um, which gives only its
 inverse (net ``_07113_``). So the gate goes where the flag leaves the AND5, beside the run
@@ -1060,13 +1061,15 @@ parasitics):
 
 - The flag path gains the AO22 and a detour of about 12 um (6 um out and back), which costs
   about 17 ps by the Spare cells section's formula at the extracted wire capacitance of
-  0.205 fF per um (row X1), within the 25 ps budget. The AO22 adds about 25 to 60 ps at SS, depending on its input slew.
-  The clip register's input had 352 ps of setup slack at SS and 137 ps of hold at FF.
+  0.205 fF per um (row X1), within the 25 ps budget. The clip register's input had 352 ps of
+  setup slack at SS and 137 ps of hold at FF. Measured after the fix (row X11), the AO22 takes
+  about 70 ps at SS, set by the 18.5 um of wire to the buffer, and the flag path loses about
+  70 ps in all, which leaves it near 285 ps.
 - The run leg is a new path of about 12 um from the register's ``QN`` into the AO22, far inside
   the 941 ps period, and it joins the flag path ahead of 87 um of wire and two gates, so it
   cannot miss hold at FF.
-- The run register's other paths keep 112 ps of setup slack at SS. They gain the AO22's input and
-  about 6 um of wire, about 2 fF, or 13 ps at the x1 slope.
+- The run register's other paths had 112 ps of setup slack at SS. They gain the AO22's input and
+  about 6 um of wire, about 2 fF, or 13 ps at the x1 slope, which leaves about 100 ps.
 
 The fix changes five nets: ``eco_net_26256_`` (its load moves from the buffer to the AO22),
 ``_07113_`` (it gains the AO22), the new ``metal_clip_flag``, and the tie nets
@@ -1076,9 +1079,12 @@ access, so it is routed again too. A cell row holds 7.5 M2 tracks, so at most 8 
 the AO22, and the sign-off bounds the rerouted nets at 13. The stage lists them (two in the run
 of record).
 
-The fix is routed on M2 to M5 with V1 to V4, and its pins are reached on M1. Any rerouted net
-that had pieces on M6 loses them, so M6 and V5 can only lose wire. V6 and everything above it
-(M7 and the grid's layers) stay as release 1.3 drew them, and the sign-off holds them. The
+The fix is routed on M2 to M5 with V1 to V4, and its pins are reached from M2 through V1, as in
+the rest of the layout, so it draws no wire on M1 (row X7). Any rerouted net that had pieces on
+M6 loses them, so M6 and V5 can only lose wire, and in the run of record they do (``net943``,
+the scan enable, loses 4.4 um of M6 and four V5 cuts). The masks to make again are therefore V1
+to V5 and M2 to M6 (row X8). V6 and everything above it (M7 and the grid's layers) stay as
+release 1.3 drew them, and the sign-off holds them. The
 router moves the neighbours of changed nets, the clock's among them, when it works on the whole
 layout (trial ``metal_a``), so the changed nets are routed in a session of their own. There every
 other routed net becomes fixed special wiring, shape for shape, and the changed nets' new wiring

@@ -87,3 +87,10 @@ so_lane_spares2,tir_lane,spares (whole sign-off with --record),27.7,0.0,12.5,0,0
 so_top_spares1,tir_top,spares (whole sign-off with --record),33.1,0.0,9.6,0,0,5643.1,spares_b: 255 groups; SIGNOFF PASS (30 checks); 4335 cells added; 1082 nets rerouted; record row written
 make_signoff_10,tir_lane,spares (whole sign-off with release bars),27.7,0.0,12.5,0,0,3479.9,make signoff on a clean clone at 8ba9128 with an empty build folder: SIGNOFF PASS (29 checks); earlier releases' GDS sums held; spare lane GDS d7adec2a; release 1.3
 make_signoff_10,tir_top,spares (whole sign-off with release bars),33.1,0.0,9.6,0,0,5643.1,same run: SIGNOFF PASS (31 checks); spare top GDS 63116e69; equivalences of both spare levels and their bad netlists; hand-off and its bad views; own checks and their bad inputs; clip count proof; seed sweeps
+metal_a,tir_top,metal (first plan: AO22 at the clip register and INVx2 at the run register),,,,0,0,5643.1,routed on the spare top itself: 56 nets rerouted with 50 neighbours and a core_clk leaf on M1 to M7; no layer could be held
+metal_b,tir_top,metal (first plan; changed nets routed alone with every other net held),,,,,1,5643.1,one short on M2 at the claimed AO22's output pin under a held wire; stopped after 64 rounds
+metal_c,tir_top,metal (first plan; nets crossing the claimed cells rerouted),,,,0,0,5643.1,13 nets rerouted; new wiring M1 to M5; V6 and above unchanged; run leg 424.6 ps with 250 ps slew
+so_metal_a,tir_top,metal (whole sign-off of metal_c),33.1,0.0,9.6,0,0,5643.1,every layout timing and logic check passed (frozen 13 nets); bench coverage mutants and gate simulation failed on release 1.2's bench against the new rule
+metal_d,tir_top,metal (revised plan after review row X3: one AO22 as an OR beside the flag's AND5),,,,0,0,5643.1,7 nets rerouted; fix paths setup SS +285.6/+397.9 ps and hold FF +164.8/+158.9 ps; own checks and equivalence cases pass
+so_metal_b,tir_top,metal (whole sign-off of metal_d with --record),33.1,0.0,9.6,0,1,5643.1,every check passed but DRC: V0.M1.AUX.3 at (197.39 119.48) where the rerouted tie net of group 73 ran on M1 over an unused OAI21's pin; record row written; bench coverage mutants and gate simulation passed on release 1.4's bench
+metal_e,tir_top,metal (metal_d routed from M2 up),,,,0,0,5643.1,7 nets rerouted with no M1 wire; fix paths setup SS +284.7/+396.8 ps and hold FF +165.3/+159.3 ps

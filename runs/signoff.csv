@@ -59,6 +59,21 @@ tir_top_eco,setup_slack_ns,0.033169
 tir_top_eco,synth_cells,22694
 tir_top_eco,timed_endpoints,33414
 tir_top_eco,wire_length_um,515548
+tir_top_metal,bench_cycles,51411
+tir_top_metal,bench_samples_per_cycle,8
+tir_top_metal,cell_area_um2,5643.06
+tir_top_metal,core_area_um2,78533.2
+tir_top_metal,die_area_um2,79793
+tir_top_metal,excepted_endpoints,508
+tir_top_metal,exceptions,24
+tir_top_metal,hold_slack_ns,0.009576
+tir_top_metal,max_delays_ns,1.47
+tir_top_metal,period_ns,0.941176
+tir_top_metal,power_mw,170.838
+tir_top_metal,setup_slack_ns,0.033072
+tir_top_metal,synth_cells,22553
+tir_top_metal,timed_endpoints,33414
+tir_top_metal,wire_length_um,518211
 tir_top_spares,bench_cycles,51411
 tir_top_spares,bench_samples_per_cycle,8
 tir_top_spares,cell_area_um2,5643.06

@@ -52,7 +52,8 @@ foreach scene {func_ss func_ff} {
     foreach delay {max min} {
         note $file "# clip register D, $delay"
         report_checks -to $clip_pin -path_delay $delay -scenes $scene -digits 1 >> $file
-        note $file "# from the run register, $delay"
-        report_checks -from $run_register -path_delay $delay -scenes $scene -digits 1 >> $file
+        note $file "# from the run register, $delay, worst path to each of ten endpoints"
+        report_checks -from $run_register -path_delay $delay -scenes $scene -group_path_count 10 \
+            -endpoint_path_count 1 -format end >> $file
     }
 }

@@ -47,7 +47,9 @@ foreach net [$block getNets] {
 puts "metal: $held nets held as fixed wiring, [llength $fix_nets] to route"
 
 # ROUTING
-# The global route of the edit session, for the nets to route alone.
+# The global route of the edit session, for the nets to route alone. Wires start at M2, as in
+# the rest of the layout: the router's rules lack V0, so a wire of its own on M1 can break the
+# kit's rules about V0 under a pin.
 set in [open $edit_dir/fix.guide]
 set out [open $stage_dir/fix.guide w]
 set keep 0
@@ -58,6 +60,6 @@ foreach line [split [read $in] \n] {
 close $in
 close $out
 read_guides $stage_dir/fix.guide
-detailed_route -output_drc $stage_dir/violations.rpt -droute_end_iter 64 -bottom_routing_layer M1 -top_routing_layer M5
+detailed_route -output_drc $stage_dir/violations.rpt -droute_end_iter 64 -bottom_routing_layer M2 -top_routing_layer M5
 if {[file size $stage_dir/violations.rpt]} { error "routing violations left, listed in $stage_dir/violations.rpt" }
 write_def $stage_dir/tir_top.def
