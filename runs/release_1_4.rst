@@ -5,7 +5,7 @@ Release 1.4 changes one rule of the output clip indication: a flagged word sets 
 counts in ``CLIP_COUNT`` only while ``CONTROL.run`` is set (interface, Output clipping). The
 change is made in metal alone on release 1.3's routed spare top, through two of its spare cells,
 with every cell and fill cell in its place. The plan is the specification's Metal-only fix of
-release 1.4, and its review gave rows X1 onward of the design review. The RTL, model and bench
+release 1.4, and its two reviews gave rows X1 to X11 of the design review. The RTL, model and bench
 changes are the patches in ``eco/metal/``, which make applies after release 1.2's. This record
 holds the runs that decided something, failed ones too, in the order they ran.
 
@@ -64,9 +64,21 @@ register's ``QN`` 148.8 ps, the inverter 116.3 ps into 28.9 fF with a 250 ps sle
 
 The review (rows X1 to X6) then showed that the flag's inverse is made beside the run register
 and only carried west afterwards, so one AO22 there does the whole fix (row X3). ``metal_d`` is
-that fix, the release's stage: 7 nets rerouted (the five of the fix and ``_09883_`` and
-``net943``, which crossed the AO22 on M2), all new wiring on M1 to M5, and ``net943`` lost its
-M6 pieces. Group 37 stays whole, and the old ``D`` net keeps its wiring.
+that fix: 7 nets rerouted (the five of the fix and ``_09883_`` and ``net943``, which crossed the
+AO22 on M2), and ``net943`` (scan enable) lost its M6 pieces. Group 37 stays whole, and the old
+``D`` net keeps its wiring. The whole sign-off run ``so_metal_b`` on it, with ``--record``, passed
+29 checks, release 1.4's bench, coverage (99.5% lines, 99.1% branches), mutants (29 of 30 and 19
+of 20) and gate simulation among them, and wrote the configuration's row of
+``runs/signoff.csv``. It failed the DRC::
+
+    FAIL  drc          3 of 4 items passed
+            fail rule/V0.M1.AUX.3: 1 of 'V0 must exactly be the same width as M1 along the direction perpendicular to the M1 length' at (197.39, 119.48) in tir_top; stock blocks have none
+
+The second review found the cause (row X7): the changed nets were routed from M1, and the tie
+net ``spare_g073_hi``, rerouted whole, reached the ``A2`` pin of the unused ``spare_g073_oai21``
+with an M1 wire across the pin's bar over its V0. The router's rules have no V0, so its own
+check was clean. ``metal_e`` routes the changed nets from M2 up, as the rest of the layout is,
+and is the release's stage.
 
 .. list-table::
    :header-rows: 1
@@ -86,9 +98,12 @@ M6 pieces. Group 37 stays whole, and the old ``D`` net keeps its wiring.
      - M1 to M5 new wiring; M6 and V5 lose two nets' pieces
    * - ``metal_d``
      - 7 (5 of the fix, 2 that crossed the claimed cell)
-     - M1 to M5 new wiring; M6 and V5 lose ``net943``'s pieces
+     - M1 to M5 new wiring; M6 and V5 lose ``net943``'s pieces; one DRC error on M1
+   * - ``metal_e``
+     - 7, the same nets
+     - M2 to M5 new wiring, V1 to V4; M6 and V5 lose ``net943``'s pieces (4.4 um, four cuts)
 
-The new paths of ``metal_d`` (the stage's ``fix_paths`` reports):
+The new paths of ``metal_e`` (the stage's ``fix_paths`` reports):
 
 .. list-table::
    :header-rows: 1
@@ -100,15 +115,15 @@ The new paths of ``metal_d`` (the stage's ``fix_paths`` reports):
      - setup FF
      - hold FF
    * - flag leg, through the AO22's ``A1`` into the clip register
-     - 285.6 ps
-     - 345.8 ps
-     - 604.9 ps
-     - 164.8 ps
+     - 284.7 ps
+     - 347.3 ps
+     - 604.7 ps
+     - 165.3 ps
    * - run leg, through ``B1``
-     - 397.9 ps
-     - 345.5 ps
-     - 642.9 ps
-     - 158.9 ps
+     - 396.8 ps
+     - 346.8 ps
+     - 642.6 ps
+     - 159.3 ps
    * - worst path from the run register
      - 101.1 ps
      - 111.0 ps
