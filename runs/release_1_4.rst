@@ -78,7 +78,11 @@ The second review found the cause (row X7): the changed nets were routed from M1
 net ``spare_g073_hi``, rerouted whole, reached the ``A2`` pin of the unused ``spare_g073_oai21``
 with an M1 wire across the pin's bar over its V0. The router's rules have no V0, so its own
 check was clean. ``metal_e`` routes the changed nets from M2 up, as the rest of the layout is,
-and is the release's stage.
+and is the release's stage. The sign-off's DRC, frozen, routing and LVS groups passed on it
+(``so_metal_c``). Its DRC ran, as in every top sign-off here, on the 168 windows of the die's 836
+that the command's default draw takes. That draw found the error above in ``so_metal_b``; that
+it is the same draw each time is read from the command's note and was not checked window by
+window.
 
 .. list-table::
    :header-rows: 1
