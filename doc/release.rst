@@ -5,6 +5,79 @@ Each release is named by the commit whose design files (RTL, constraints, layout
 sign-off configuration and bench) a clean clone built and signed off. Later commits of a
 release change only documents and run records.
 
+Release 1.4
+-----------
+
+Release 1.4 is commit ac3af9e, which the run ``make_signoff_11`` built from a clean clone
+with an empty build folder and signed off. It changes one rule of the output clip indication and
+makes the change in metal alone:
+
+- A clipped word sets ``STATUS.7`` and counts in ``CLIP_COUNT`` only while ``CONTROL.run`` is
+  set, by the working copy that the packer reads at the same edge. Words summed before the host
+  sets run, on whatever the coefficient registers held, no longer count, and a ring reset stops
+  the count once its replay has cleared run. The interface gives the cycle relation and the rows
+  where a ``CONTROL`` write or a reset meets a flagged word.
+- The fix claims one spare cell of release 1.3's top, ``spare_g073_ao22``, used as an OR of the
+  flag's inverse and the run register's inverse beside both. No cell is added, removed, resized
+  or moved, and fill stays. Seven nets are rerouted on M2 to M5, one of them loses pieces of M6
+  and V5, and V6 and above are unchanged, so the masks V1 to V5 and M2 to M6 change.
+- The top's spare map marks the claimed cell. The lane is release 1.3's spare lane.
+
+The RTL, model and bench changes are the patches in ``eco/metal/``, which make applies after
+release 1.2's to a copy of the sources, with a proof of the gated count
+(``eco/metal/proof``). The stage (``flow/top/metal.tcl`` with ``metal_route.tcl``,
+``metal_import.tcl`` and ``metal_final.tcl``) edits release 1.3's final spare top, routes the
+changed nets in a session where every other net is held as fixed wiring, and joins their
+wiring back. Its sign-off configuration (``signoff/tir_top_metal.toml``) includes the locked
+limits and holds a ``[frozen]`` table against release 1.3's final spare top (ports, placement,
+base layers, clock tree, pins, pin order, outline and the layers V6 to M9), with goals set from
+the plan: no cell added, removed, resized or moved, and at most 13 nets rerouted.
+
+Sign-off
+~~~~~~~~
+
+``make signoff THREADS=8 RUN=make_signoff_11 SIGNOFF_ARGS=--release`` ran on a clean clone of
+commit ac3af9e with an empty build folder. It rebuilt the lane, release 1.1's top,
+release 1.2's ECO top and release 1.3's spare levels with their recorded GDS (lane 35632f77,
+top 62df71b6, ECO top 543303ba, spare lane d7adec2a, spare top 63116e69), ran the metal-only
+stage and signed off the spare lane and the metal top. The sign-offs of the earlier releases
+were not run again, since their GDS equal the ones signed off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Level
+     - Verdict
+   * - ``tir_lane_spares``
+     - SIGNOFF PASS, 29 checks passed (macros, antenna, rebuilt, levels and faults had nothing
+       to judge), with release 1.3's figures: setup +27.7 ps, hold +12.5 ps, static IR drop
+       0.42%, 13.15 mW, 22,256 cells placed, and its frozen check against release 1.0's lane.
+   * - ``tir_top_metal``
+     - SIGNOFF PASS, 31 checks passed (antenna, rebuilt and faults had nothing to judge). Setup
+       +33.1 ps, hold +9.6 ps (FF, shift mode), static IR drop 1.26%, 170.8 mW at TT in the
+       throughput window, 37,279 cells placed, as in release 1.3. Frozen against release 1.3's
+       final spare top: ports, placement, base layers, clock tree, pins, pin order, outline and
+       V6 to M9 unchanged, no cell added, removed, resized or moved, 7 nets rerouted. Coverage
+       99.5% of lines and 99.1% of branches, mutants 29 of 30 and 19 of 20 on release 1.4's
+       bench.
+
+In the same run the metal top's netlist was proved equal to the synthesis of release 1.4's RTL,
+and both bad fixes, the spare cases and the earlier cases, run on the metal top, were rejected
+with a difference, the clip flag case of release 1.2 among them this time. The hand-off views were checked against each other and the bad
+views rejected, every own check passed on the spare lane and the metal top and failed on each
+of its bad inputs, both clip proofs passed and failed on their bad copies, and the seed sweeps
+passed on release 1.4's bench. ``runs/release_1_4.rst`` holds the metal runs and the
+before-and-after table.
+
+Open and not checked:
+
+- The listed miss of release 1.2 (``equiv_case_clip_flag_inverted``), see ``signoff/pending``.
+- ``CLIP_COUNT`` at 2^32-1 with ``CONTROL.run`` toggling is proved, not simulated, since the
+  bench cannot preload the count.
+- Antennas of the fix's new wires (the kit has no antenna rules), crosstalk delay, glitch power
+  and the memories' own timing and power, as in release 1.3.
+
 Release 1.3
 -----------
 

@@ -1026,7 +1026,9 @@ Metal-only fix of release 1.4
 
 Release 1.4 gates the clip indication by ``CONTROL.run`` (interface, Output clipping) and makes
 the change in metal alone on release 1.3's routed spare top. Every cell, fill included, keeps its
-place and size, and the lanes are release 1.3's spare lanes as they are.
+place and size, and the lanes are release 1.3's spare lanes as they are. Release 1.4 is commit
+ac3af9e, signed off by the run ``make_signoff_11``, whose stage gave the same layout as the
+trial ``metal_e``.
 
 The logic change is one register's input. In the elaborated RTL ``u_ring.clip_seen`` takes
 ``y_clip`` (the OR of the sum's eight sample flags) under the synchronous core reset, and from

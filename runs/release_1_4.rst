@@ -136,3 +136,83 @@ The new paths of ``metal_e`` (the stage's ``fix_paths`` reports):
 
 Before the fix the clip register's input had 352.3 ps of setup at SS and 137.3 ps of hold at FF,
 and the run register's worst setup path 112.2 ps at SS and its worst hold 42.8 ps at FF.
+
+Sign-off of release 1.4
+-----------------------
+
+``make signoff THREADS=8 RUN=make_signoff_11 SIGNOFF_ARGS=--release`` ran on a clean clone of
+commit ac3af9e with an empty build folder. It rebuilt the lane, release 1.1's top, release 1.2's
+ECO top and release 1.3's spare levels, and each GDS came out as its release signed it off
+(lane 35632f77 with its abstract 903ffbbc, top 62df71b6, ECO top 543303ba, spare lane d7adec2a,
+spare top 63116e69). Its metal stage gave the layout of ``metal_e`` byte for byte (GDS
+fcc35436). The metal top's netlist was proved equal to the synthesis of release 1.4's RTL, and
+every bad netlist was rejected with a difference::
+
+    fix_bypassed: the equivalence finds a difference
+    flag_tied_off: the equivalence finds a difference
+    spare_nand_drives_dsk_seen: the equivalence finds a difference
+    spare_nor_drives_acq_valid: the equivalence finds a difference
+    sum_half_inverted: the equivalence finds a difference
+    clip_flag_inverted: the equivalence finds a difference
+    ring_status_inverted: the equivalence finds a difference
+
+The clip flag case, whose miss stays listed from release 1.2, found its difference this time.
+Both sign-off runs passed under the release bars::
+
+    SIGNOFF PASS tir_lane_spares: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS tir_top_metal: 31 passed; not applicable: antenna, rebuilt, faults
+
+The metal top's frozen check against release 1.3's final spare top found 0 changes in ports,
+placement, base layers, clock tree, pins, pin order, outline and the layers V6, M7, V7, M8, V8
+and M9, and its goals held: no cell added, removed, resized or moved, and 7 nets rerouted
+against the plan's 13. Release 1.4's bench gave 99.5% of lines, 99.1% of branches and 29 of 30
+and 19 of 20 mutants, whose survivors 9 and 95 are those of release 1.3.
+
+Before and after, release 1.3's spare top (``make_signoff_10``) against the metal top
+(``make_signoff_11``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 28 28
+
+   * - Figure
+     - Release 1.3
+     - Release 1.4
+   * - cells placed (spares included)
+     - 37,279
+     - 37,279
+   * - spares claimed
+     - 0
+     - 1 (``spare_g073_ao22``)
+   * - setup, worst (SS)
+     - +33.072 ps
+     - +33.071 ps
+   * - hold, worst (FF, shift mode)
+     - +9.631 ps
+     - +9.576 ps
+   * - hold, functional mode at SS and FF
+     - +31.5 ps, +10.0 ps
+     - +31.5 ps, +10.0 ps
+   * - core_clk insertion and skew at the top
+     - 371.5 ps, 33.8 ps
+     - 371.5 ps, 33.8 ps
+   * - static IR drop
+     - 1.26%
+     - 1.26%
+   * - power, throughput window, TT
+     - 170.84 mW
+     - 170.84 mW
+   * - wire length, all layers and M6
+     - 518,197 um, 146,904.3 um
+     - 518,216 um, 146,900.0 um
+   * - cells added, removed, resized, moved against the start
+     - 4,335, 0, 0, 0 (against release 1.2)
+     - 0, 0, 0, 0 (against release 1.3)
+   * - nets rerouted against the start
+     - 1,082
+     - 7
+
+The worst hold path (shift mode at FF, from ``scan_in[50]`` to the scan input of
+``u_sum.half_west[0][7]``) passes through none of the changed nets, and it lost 0.055 ps. Where
+that comes from (the clock tree's extraction or the port budget's mean clock arrival) was not
+traced. The other worst slacks of the table moved by less than 0.01 ps.
