@@ -375,7 +375,7 @@ Known limits
   every path into and out of a bank or FIFO macro (derated by 10%), the hold margin of their
   pins, and the power of the memories, which adds the specification's assumption (3 mW a
   bank, 6 mW a FIFO macro) to their typical views.
-- Hold margins are small at the fast corner in the shift mode: 0.9 ps when timed flat across
+- Hold margins are small at the fast corner in the shift mode: 0.8 ps when timed flat across
   the top and the lanes (a lane's first scan flop behind its ``scan_in`` port). The top's own
   sign-off reads 9.6 ps (FF, shift mode), and the functional mode has 12.8 ps flat. All are met.
 - Crosstalk delay is not analyzed. The sign-off times setup and hold from extracted parasitics

@@ -75,6 +75,10 @@ Open and not checked:
 - The listed miss of release 1.2 (``equiv_case_clip_flag_inverted``), see ``signoff/pending``.
 - ``CLIP_COUNT`` at 2^32-1 with ``CONTROL.run`` toggling is proved, not simulated, since the
   bench cannot preload the count.
+- The thinnest margin, flat hold in the shift mode at FF, reads 0.8 ps against release 1.3's
+  0.9 ps: an input's delay starts at the registers' mean clock arrival, which came out about
+  0.1 ps earlier with the clock tree frozen (``runs/release_1_4.rst``). The top's own worst
+  hold lost 0.055 ps the same way.
 - Antennas of the fix's new wires (the kit has no antenna rules), crosstalk delay, glitch power
   and the memories' own timing and power, as in release 1.3.
 

@@ -1,8 +1,8 @@
 Own checks on the routed databases
 ==================================
 
-``make -k -j2 checks`` ran as a step of ``make_signoff_10`` (a clean clone of commit 8ba9128,
-release 1.3), on the spare lane's and the spare top's final databases that the sign-off runs of
+``make -k -j2 checks`` ran as a step of ``make_signoff_11`` (a clean clone of commit ac3af9e,
+release 1.4), on the spare lane's and the metal top's final databases that the sign-off runs of
 the same run judged. Every check passed. The lines below are the checks' own output, unedited.
 
 ::
@@ -16,29 +16,26 @@ the same run judged. Every check passed. The lines below are the checks' own out
     PASS clock_skew_lane_rclk 2.6 ps at FF lane_rclk (limit 80 ps, 0 of 18 miss), on tir_lane final, tir_top final
     PASS clock_trees 0 levels at SS, without a tree: none (limit 0 levels, 0 of 4 miss), on tir_lane final, tir_top final
     PASS flat_hold_func 12.8 ps at FF core_clk, u_packer.y_delay[1][68]$_DFF_P_/SI, 0 endpoints fail, total 0 ps (limit at least 0 ps, 0 of 2 miss), on tir_lane final, tir_top final, clocks propagated
-    PASS flat_hold_shift 0.9 ps at FF core_clk, u_lane_0/u_fir.g_phase[7].partial_sum[1]$_DFF_P_/SI, 0 endpoints fail, total 0 ps (limit at least 0 ps, 0 of 2 miss), on tir_lane final, tir_top final, clocks propagated
-    PASS flat_setup_func 23 ps at SS core_clk, u_lane_3/u_fir.g_phase[4].g_tap[0].product[27]$_DFF_P_/D, 0 endpoints fail, total 0 ps (limit at least 0 ps, 0 of 2 miss), on tir_lane final, tir_top final, clocks propagated
+    PASS flat_hold_shift 0.8 ps at FF core_clk, u_lane_0/u_fir.g_phase[7].partial_sum[1]$_DFF_P_/SI, 0 endpoints fail, total 0 ps (limit at least 0 ps, 0 of 2 miss), on tir_lane final, tir_top final, clocks propagated
+    PASS flat_setup_func 23 ps at SS core_clk, u_lane_5/u_fir.g_phase[4].g_tap[0].product[27]$_DFF_P_/D, 0 endpoints fail, total 0 ps (limit at least 0 ps, 0 of 2 miss), on tir_lane final, tir_top final, clocks propagated
     PASS flat_setup_shift 28 ps at SS ring_clk, u_ring.u_node.channel_data[8]$_DFFE_PP_/D, 0 endpoints fail, total 0 ps (limit at least 0 ps, 0 of 2 miss), on tir_lane final, tir_top final, clocks propagated
     PASS gray_delay_tir_lane 123.6 ps at SS write_gray bit 3 (limit 470 ps, 0 of 8 miss), on tir_lane final
     PASS gray_delay_tir_top 143.4 ps at SS read_gray bit 1 (limit 470 ps, 0 of 32 miss), on tir_top final
     PASS gray_skew_tir_lane 12 ps at SS write_gray (limit 120 ps, 0 of 2 miss), on tir_lane final
     PASS gray_skew_tir_top 22.3 ps at SS read_gray (limit 120 ps, 0 of 4 miss), on tir_top final
-    PASS latency_cycles 8 cycles at u_lane_0 to u_sum.y[22]$_DFF_P_ (limit 11 cycles, 0 of 8 miss), on tir_lane final, tir_top final
+    PASS latency_cycles 8 cycles at u_lane_0 to u_sum.y[54]$_DFF_P_ (limit 11 cycles, 0 of 8 miss), on tir_lane final, tir_top final
     PASS reset_unknown_outputs 0 outputs at in reset (limit 0 outputs, 0 of 4 miss), on RTL, netlists tir_lane final and tir_top final
     PASS scan_broken_chains 0 chains at tir_lane, chains all shift (limit 0 chains, 0 of 2 miss), on tir_lane final, netlists tir_lane final and tir_top final
-    PASS scan_enable    0 scan flops whose enable is not scan_en: 
-    PASS scan_swap      3865 scan flops, 0 plain flops without a reset: 
     PASS scan_unchained_flops 0 flops at tir_lane, 3865 of 3865 scan flops in working chains (limit 0 flops, 0 of 2 miss), on tir_lane final, netlists tir_lane final and tir_top final
-    PASS slvt           19.9 % of 20682 cells
     PASS slvt_share 18.4 % at tir_lane, 4097 of 22256 cells (limit 32 %, 0 of 3 miss), on tir_lane final, tir_top final
 
-The seed sweeps of the same run (``make bench-sweeps`` on the patched bench) printed::
+The seed sweeps of the same run (``make bench-sweeps`` on release 1.4's bench) printed::
 
-    reset_lane passed for seeds 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16 17 18 19 20 21 22 23 24
     reset_core passed for seeds 1 2 3 4 5 6 7 8
+    reset_lane passed for seeds 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16 17 18 19 20 21 22 23 24
 
-The own checks' bad-input cases of the same run (``make checks-cases``, on the spare levels) each
-failed their check as expected::
+The own checks' bad-input cases of the same run (``make checks-cases``, on the spare lane and the
+metal top) each failed their check as expected::
 
     sync_stage_far: case fails gray_skew_tir_lane as expected
     sum_registers_far: case fails flat_setup_func as expected
@@ -52,9 +49,27 @@ failed their check as expected::
     chain_2_cut: case fails scan_unchained_flops as expected
     flop_named_spare: case fails scan_unchained_flops as expected
 
-The proof of the clip count passed, and failed on its two bad copies on the assertion that each
-names (``make eco-proof eco-proof-cases``, ``saturation`` on ``count_saturated`` and
-``priority`` on ``sticky_set``).
+The hand-off cross-check (``make handoff-cases``, on the spare lane's and the metal top's views)
+rejected each of its bad views::
+
+    lane_def_pin_layer: rejected with 'FAIL tir_lane lef-def: layer differs: rx_valid'
+    lane_lef_pin_renamed: rejected with 'FAIL tir_lane lef-def: only in LEF: ring_in_vld; only in DEF: ring_in_valid'
+    lane_lef_supply_use: rejected with 'FAIL tir_lane lib_ss-lef: supply kind differs: VSS'
+    lane_lib_ff_removed: rejected with 'FAIL tir_lane lib_ff-lef: cannot read'
+    lane_lib_tt_pin_missing: rejected with 'FAIL tir_lane lib_tt-lef: only in LEF: dsk_seen'
+    manifest_no_lvs: rejected with 'report.json: no LVS verdict'
+    top_lef_direction: rejected with 'FAIL tir_top lef-def: direction differs: acq_valid'
+    top_lef_outline: rejected with 'FAIL tir_top lef-def: outline'
+    top_lef_pin_moved: rejected with 'FAIL tir_top lef-def: shape differs: acq_clk'
+    top_lef_truncated: rejected with 'tir_top.lef: ends inside MACRO tir_top'
+    top_lib_ss_bus_range: rejected with 'FAIL tir_top lib_ss-lef: only in Liberty: ring_in_data[48]'
+
+The proofs of the clip count passed: release 1.2's on release 1.2's RTL, which failed on its two
+bad copies (``make eco-proof eco-proof-cases``, ``saturation`` on ``count_saturated`` and
+``priority`` on ``sticky_set``), and release 1.4's gated count on release 1.4's RTL, which failed
+on its six bad copies on the assertion that each names (``make metal-proof metal-proof-cases``:
+``ungated``, ``run_late`` and ``sticky_only`` on ``count_gated``, ``count_only`` on
+``sticky_gated``, ``saturation`` on ``count_saturated``, ``priority`` on ``sticky_set``).
 
 Gray pointer report
 -------------------
@@ -81,8 +96,10 @@ Lane (the spare lane, ``tir_lane`` final)::
     write_gray   2     55.1      2.1      1.8  u_ebuf.write_gray[2]$_DFFE_PP_ -> u_ebuf.u_write_gray_sync.stage[0][2]$_DFF_P_
     write_gray   3     58.3      5.2      4.5  u_ebuf.write_gray[3]$_DFFE_PP_ -> u_ebuf.u_write_gray_sync.stage[0][3]$_DFF_P_
     write_gray skew 4.3 ps
+    PASS gray_delay_tir_lane 123.6 ps at SS write_gray bit 3 (limit 470 ps, 0 of 8 miss), on tir_lane final
+    PASS gray_skew_tir_lane 12 ps at SS write_gray (limit 120 ps, 0 of 2 miss), on tir_lane final
 
-Top (the spare top, ``tir_top`` final)::
+Top (the metal top, ``tir_top`` final)::
 
     corner SS, tir_top final, clocks propagated
     delay: pointer register clock pin to first stage data pin; rise, fall: arrival at the first stage less its clock arrival (ps)
@@ -126,3 +143,6 @@ Top (the spare top, ``tir_top`` final)::
     read_gray    6     62.6   -112.3   -113.4  u_ofifo.read_gray[6]$_SDFFE_PP0P_ -> u_ofifo.u_read_ptr_sync.stage[0][6]$_DFF_P_
     read_gray    7     62.9   -113.0   -114.2  u_ofifo.read_gray[7]$_SDFFE_PP0P_ -> u_ofifo.u_read_ptr_sync.stage[0][7]$_DFF_P_
     read_gray  skew 8.3 ps
+    PASS gray_delay_tir_top 143.4 ps at SS read_gray bit 1 (limit 470 ps, 0 of 32 miss), on tir_top final
+    PASS gray_skew_tir_top 22.3 ps at SS read_gray (limit 120 ps, 0 of 4 miss), on tir_top final
+

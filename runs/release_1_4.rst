@@ -199,6 +199,12 @@ Before and after, release 1.3's spare top (``make_signoff_10``) against the meta
    * - static IR drop
      - 1.26%
      - 1.26%
+   * - flat timing, functional (setup SS, hold FF) and shift
+     - +23.0, +12.8; +28.0, +0.9 ps
+     - +23.0, +12.8; +28.0, +0.8 ps
+   * - flat core_clk insertion and skew, Gray pointers (worst delay, skew)
+     - 379.3, 64.7 ps; 143.4, 22.3 ps
+     - 379.3, 64.7 ps; 143.4, 22.3 ps
    * - power, throughput window, TT
      - 170.84 mW
      - 170.84 mW
@@ -213,6 +219,12 @@ Before and after, release 1.3's spare top (``make_signoff_10``) against the meta
      - 7
 
 The worst hold path (shift mode at FF, from ``scan_in[50]`` to the scan input of
-``u_sum.half_west[0][7]``) passes through none of the changed nets, and it lost 0.055 ps. Where
-that comes from (the clock tree's extraction or the port budget's mean clock arrival) was not
-traced. The other worst slacks of the table moved by less than 0.01 ps.
+``u_sum.half_west[0][7]``) passes through none of the changed nets, and it lost 0.055 ps. Its
+data path and its capture clock are unchanged. The constraints start an input's delay at the
+mean clock arrival of the registers at the ports (the specification's port budgets), and that
+arrival came out 0.1 ps earlier in the sign-off's report (222.8 to 222.7 ps), with the clock
+tree frozen. The flat shift-mode hold of the own checks (``u_lane_0``'s first scan flop behind
+``scan_in[3]``) lost about 0.1 ps the same way (input delay 223.7 to 223.6 ps) and reads 0.8 ps
+against release 1.3's 0.9 ps. Why the mean arrival moved, with no clock net rerouted, was not
+traced further; the extraction of the clock wires beside the rerouted scan-enable net is the
+likely place. The other worst slacks of the table moved by less than 0.01 ps.

@@ -95,3 +95,5 @@ metal_d,tir_top,metal (revised plan after review row X3: one AO22 as an OR besid
 so_metal_b,tir_top,metal (whole sign-off of metal_d with --record),33.1,0.0,9.6,0,1,5643.1,every check passed but DRC: V0.M1.AUX.3 at (197.39 119.48) where the rerouted tie net of group 73 ran on M1 over an unused OAI21's pin; record row written; bench coverage mutants and gate simulation passed on release 1.4's bench
 metal_e,tir_top,metal (metal_d routed from M2 up),,,,0,0,5643.1,7 nets rerouted with no M1 wire; fix paths setup SS +284.7/+396.8 ps and hold FF +165.3/+159.3 ps
 so_metal_c,tir_top,metal (sign-off groups drc frozen routing lvs goals on metal_e),,,,0,0,5643.1,DRC passed on the sampled windows (3 of 3 items); frozen 13 of 13 with 7 nets rerouted; routing and LVS passed; goals stopped for want of the bench figure in a partial run
+make_signoff_11,tir_lane,spares (whole sign-off with release bars),27.7,0.0,12.5,0,0,3479.9,make signoff on a clean clone at ac3af9e with an empty build folder: SIGNOFF PASS (29 checks); GDS sums of releases 1.0 to 1.3 held; release 1.4
+make_signoff_11,tir_top,metal (whole sign-off with release bars),33.1,0.0,9.6,0,0,5643.1,same run: SIGNOFF PASS (31 checks); metal top GDS fcc35436; 7 nets rerouted; equivalence and all bad netlists; hand-off and its bad views; own checks and their bad inputs; both clip proofs and their bad copies; seed sweeps

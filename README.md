@@ -47,7 +47,7 @@ estimate. Releases 1.3 (commit 8ba9128), 1.2 (commit 8fd2d4a), 1.1 (commit 995d8
 | hold, top (SS and FF, both modes) | at least 0 | +9.6 ps (FF, shift mode); +31.5 ps at SS |
 | the fix's paths into the clip register (flag leg, run leg) | at least 0 | setup at SS +285.6 and +397.9 ps; hold at FF +164.8 and +158.9 ps |
 | flat timing across top and lanes, functional (setup SS, hold FF) | at least 0 | +23.0 ps, +12.8 ps |
-| flat timing, shift | at least 0 | +28.0 ps (the ring node's 470 ps read-data crossing), +0.9 ps |
+| flat timing, shift | at least 0 | +28.0 ps (the ring node's 470 ps read-data crossing), +0.8 ps (+0.9 ps in release 1.3; see the run record) |
 | core_clk insertion and skew, flat | 595 ps, 100 ps | 379.3 ps, 64.7 ps |
 | lane_rclk insertion and skew | 350 ps, 80 ps | 94.1 ps, 2.6 ps |
 | acq_clk insertion and skew | 350 ps, 80 ps | 110.2 ps, 57.8 ps |
@@ -119,7 +119,7 @@ cases through (rows X1 and onward).
 - Known weaknesses: a core reset that comes after a command was answered ok clears what it
   did, and a host sees it only in in-reset answers or `STATUS.6` (U2); that a bank write ran
   exactly once cannot be seen through the ring; hold in shift mode at FF is thin flat across
-  the levels (0.9 ps); the top's six core_clk scan chains hold 1,052 to 1,078 flops
+  the levels (0.8 ps); the top's six core_clk scan chains hold 1,052 to 1,078 flops
   against the plan's "about 1,000"; `CLIP_COUNT` stops at 2^32-1 after about 4 s of clipping
   (V1); the memories' power is their typical view plus the specification's assumption, so both
   count. The failure of T7 recorded at freeze (`+seed=4`) was not seen again on the frozen
