@@ -11,7 +11,8 @@ of function made in metal alone: a clipped output word counts only while ``CONTR
 Every cell, the outline, pins, supply pins and clock tree of release 1.3 stay, the lane is
 release 1.3's, and the top's wiring differs in seven nets. Their new wiring lies on M2 to M5 with
 V1 to V4, and one of them (the scan enable ``net943``) loses pieces of M6 and V5, so the top's
-masks V1 to V5 and M2 to M6 change, and V6 and above do not. Release 1.3 added spare
+masks V1 to V5 and M2 to M6 change, M1 only by the enclosures of V1 vias added or removed on
+cell pins, and V6 and above do not. Release 1.3 added spare
 cells to both levels for metal-only fixes, and release 1.2 added the output clip indication by
 an ECO on the routed top of release 1.1.
 

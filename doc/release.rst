@@ -20,7 +20,8 @@ makes the change in metal alone:
 - The fix claims one spare cell of release 1.3's top, ``spare_g073_ao22``, used as an OR of the
   flag's inverse and the run register's inverse beside both. No cell is added, removed, resized
   or moved, and fill stays. Seven nets are rerouted on M2 to M5, one of them loses pieces of M6
-  and V5, and V6 and above are unchanged, so the masks V1 to V5 and M2 to M6 change.
+  and V5, and V6 and above are unchanged, so the masks V1 to V5 and M2 to M6 change, and M1
+  where V1 vias on cell pins are added or removed.
 - The top's spare map marks the claimed cell. The lane is release 1.3's spare lane.
 
 The RTL, model and bench changes are the patches in ``eco/metal/``, which make applies after

@@ -1040,8 +1040,8 @@ In the routed top the register's ``D`` comes from a ``NOR2x1`` of release 1.2's 
 are the core reset and the flag's inverse. The flag's inverse is made by an ``AND5x1``
 (``eco41643``) of four flag registers' ``QN`` and an AND4 of the other four, at (196.0,
 114.5) um beside the sum, and a buffer carries it 87 um west to the NOR2 by the clip register
-(99.1, 115.0 um). Release 1.2
-placed that register there, 55 um west of its own count registers. The run bit is register
+(99.1, 115.0 um). Release 1.2 placed that register there, 55 um west of its own count
+registers. The run bit is register
 ``u_ring.u_node.g_working[1].g_setting.value[0]`` at (196.4, 126.1) um, which gives only its
 inverse (net ``_07113_``). So the gate goes where the flag leaves the AND5, beside the run
 register, and the 87 um leg stays as it is.
@@ -1085,10 +1085,11 @@ The fix is routed on M2 to M5 with V1 to V4, and its pins are reached from M2 th
 the rest of the layout, so it draws no wire on M1 (row X7). Any rerouted net that had pieces on
 M6 loses them, so M6 and V5 can only lose wire, and in the run of record they do (``net943``,
 the scan enable, loses 4.4 um of M6 and four V5 cuts). The masks to make again are therefore V1
-to V5 and M2 to M6 (row X8). V6 and everything above it (M7 and the grid's layers) stay as
-release 1.3 drew them, and the sign-off holds them. The
-router moves the neighbours of changed nets, the clock's among them, when it works on the whole
-layout (trial ``metal_a``), so the changed nets are routed in a session of their own. There every
+to V5 and M2 to M6, and M1 where a V1 on a cell pin is added or removed, by the via's enclosure
+(row X8). V6 and everything above it (M7 and the grid's layers) stay as release 1.3 drew them,
+and the sign-off holds them. The router moves the neighbours of changed nets, the clock's among
+them, when it works on the whole layout (trial ``metal_a``), so the changed nets are routed in a
+session of their own. There every
 other routed net becomes fixed special wiring, shape for shape, and the changed nets' new wiring
 is then written into the edited layout, whose other nets keep their wiring byte for byte.
 

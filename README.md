@@ -13,10 +13,10 @@ Release 1.4 changes one rule of the output clip indication: a clipped word sets 
 counts in `CLIP_COUNT` only while `CONTROL.run` is set. The change is made in metal alone on
 release 1.3's routed top, through one of its spare cells (an AO22 used as an OR beside the
 flag's gate and the run register), with every cell and fill cell in its place and the wiring of
-V6 and above unchanged (masks V1 to V5 and M2 to M6 change). Release 1.3 added 46 groups of
-spare cells to each lane and 255 to the top for such fixes, and release 1.2 added the clip
-indication as a functional ECO on the routed top of release 1.1. Every earlier release stays
-buildable unchanged.
+V6 and above unchanged (masks V1 to V5 and M2 to M6 change, and M1 at the V1 vias on cell
+pins). Release 1.3 added 46 groups of spare cells to each lane and 255 to the top for such
+fixes, and release 1.2 added the clip indication as a functional ECO on the routed top of
+release 1.1. Every earlier release stays buildable unchanged.
 
 ![Routed top: eight lanes along the south edge, sum band above them, banks and FIFO in the north band, spare cells in green](doc/images/tir_top_spares.png)
 
