@@ -228,3 +228,12 @@ tree frozen. The flat shift-mode hold of the own checks (``u_lane_0``'s first sc
 against release 1.3's 0.9 ps. Why the mean arrival moved, with no clock net rerouted, was not
 traced further; the extraction of the clock wires beside the rerouted scan-enable net is the
 likely place. The other worst slacks of the table moved by less than 0.01 ps.
+
+CI
+--
+
+CI (``.ci/run``, which runs ``make ci`` with an empty ``HOME``) runs the bench, coverage and
+mutant groups on release 1.4's function through ``signoff/tir_top_metal.toml``, with its lock and
+design groups. It passed on a clean clone of commit 68cdc58 in 18 min 3 s, while
+``make_signoff_11`` ran beside it, and on a clean clone of commit ed8218e in 14 min 20 s alone.
+

@@ -131,7 +131,7 @@ The test command, which CI runs, is
 
     make ci
 
-It took 18 min 3 s on a clean clone of commit 68cdc58, beside a sign-off run. It runs the sign-off command's lock,
+It took 14 min 20 s on a clean clone of commit ed8218e. It runs the sign-off command's lock,
 design, bench, coverage and mutant groups on the lane and on the metal top (the patched sources
 of release 1.4), its lock, design and bench groups on release 1.1's top, and its lock and design
 groups on both spare configurations; the lane's flow through global placement with the
