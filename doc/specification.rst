@@ -1219,6 +1219,234 @@ the floorplan and stitched by location after the first global placement. The ASA
 has only an inverted output, so a chain of an odd number of flops inverts the data. No chain
 ends on the first stage of a synchronizer.
 
+The 9 GS/s grade
+----------------
+
+The 9 GS/s grade is a faster speed grade of the same engine, for a product whose converters
+run at 1.125 GS/s. Every fast clock is 18/17 of the base grade's, so every ratio between the
+clocks, every rate in cycles and every load figure stays as it is. Its sign-off configurations
+are ``tir_lane_9g`` and ``tir_top_9g``. Modules, instances, clocks, modes and port prefixes are
+the base grade's. The function is that of release 1.4 (the RTL with release 1.2's and release
+1.4's patches), built through the whole flow from RTL, with spare cells as the Spare cells
+section plans them. The lane keeps its outline (50.652 x 109.080 um) and pin positions, and
+the top its outline (439.776 x 181.440 um), pins and macro places, so that the chip takes
+either grade in the same place.
+
+Clocks and constraints
+~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 24 24 26
+
+   * - Clock
+     - Base grade
+     - 9 GS/s grade
+     - Period (ns)
+   * - ``core_clk``
+     - 1.0625 GHz
+     - 1.125 GHz
+     - 0.888889
+   * - ``lane_rclk``
+     - 531.25 MHz
+     - 562.5 MHz
+     - 1.777778
+   * - ``acq_clk``
+     - 850 MHz
+     - 900 MHz
+     - 1.111111
+   * - ``ring_clk``, and every clock in shift mode
+     - 100 MHz
+     - 100 MHz
+     - 10
+
+The grade's functional constraints are the base grade's with these periods and nothing else
+changed. They are written by ``scripts/grade_sdc.py`` from the base files and the grade's
+periods (``grades/9g/grade.txt``) into ``grades/9g/constraints``, and a make target fails when
+the committed files differ from what the script writes. The shift-mode constraints are the base
+grade's files. So the following stay in absolute time: setup uncertainty of 30, 55, 35 and
+300 ps and hold uncertainty of 10 ps, the 5% derates, the port delays (0.75 ns on lane data,
+0.59 ns on acquisition ports, 4.5 ns on ring ports), the crossing bound of 470 ps and the
+lane's reset bound of 1 ns. The lane keeps giving the outside 600 ps of every core port, which
+leaves it about 290 ps from its register to its pin or from its pin to its register, about a
+third of the shorter cycle. Release 1.4's routed layouts have 51 ps left on the lane's outputs
+and 67 ps on its inputs after taking 52 ps off their slack (table below), so the split does not
+move.
+
+``acq_clk`` rises with the core. The engine gives 0.75 output words a core cycle, 843.75 M
+words/s at 1.125 GHz. At 850 MHz the acquisition side would have to take a word on 99.3% of
+its cycles; at 900 MHz it stays at the base grade's 93.75%, with the same FIFO margin. The
+testbench is release 1.4's, unchanged: it runs the core at the period given to it and keeps
+``acq_clk`` at 1,176 ps, which is the harder case for the throughput goal. The simulated
+activity of the acquisition side, and so its share of the power figure, is therefore that of
+850 MHz.
+
+The memory power assumption scales with the clock: 3.2 mW for each coefficient bank and 6.4 mW
+for each FIFO macro. Every other target of the Targets section holds unchanged for the grade.
+
+Budget by path class
+~~~~~~~~~~~~~~~~~~~~
+
+Each class's worst setup slack at SS was read from release 1.4's routed layouts (the spare lane
+and the metal top, with the flow's extraction, clocks propagated), by
+``scripts/class_slack.tcl`` and ``scripts/class_budget.py`` in the run ``grade_base``. The next
+column takes 52.3 ps off every ``core_clk`` endpoint, 104.6 ps off every ``lane_rclk`` one and
+65.4 ps off every ``acq_clk`` one, as if no path changed; crossings are bounded in absolute
+time and keep their slack. The sign-off figures of release 1.4 (+27.7 ps in the lane, +33.1 ps
+in the top) come from the sign-off command's own extraction and differ from these by a few ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 10 14 14 26
+
+   * - Class (level)
+     - Endpoints
+     - Slack at 0.941 ns (ps)
+     - At 0.889 ns, unchanged (ps)
+     - Plan
+   * - lane multipliers and tap adders (lane)
+     - 5,557
+     - 22.0
+     - -30.3
+     - synthesis at the grade's clock, then repair's sizing and threshold mix
+   * - deskew and offset (lane)
+     - 946
+     - 59.3
+     - 7.0
+     - as above; watched
+   * - lane outputs to the top (lane)
+     - 176
+     - 103.2
+     - 50.9
+     - none
+   * - lane inputs from the top (lane)
+     - 72
+     - 119.3
+     - 67.1
+     - none
+   * - ring node, ``core_clk`` side (lane)
+     - 479
+     - 113.6
+     - 61.3
+     - none
+   * - elastic-buffer read side (lane)
+     - 148
+     - 252.2
+     - 199.9
+     - none
+   * - receive and elastic-buffer write side, ``lane_rclk`` (lane)
+     - 494
+     - 889.5
+     - 784.9
+     - none
+   * - crossings, bounded at 470 ps (lane)
+     - 114
+     - 102.4
+     - 102.4
+     - none; the bound does not scale
+   * - estimator (top)
+     - 4,814
+     - 26.8
+     - -25.5
+     - synthesis at the grade's clock, then repair's sizing and threshold mix
+   * - update unit (top)
+     - 2,492
+     - 34.7
+     - -17.5
+     - as above
+   * - eight-way sums and rounding (top)
+     - 2,227
+     - 37.3
+     - -15.0
+     - as above; the sum input fences stay
+   * - ring node (top)
+     - 2,442
+     - 75.8
+     - 23.5
+     - as above
+   * - alignment (top)
+     - 130
+     - 95.0
+     - 42.8
+     - none
+   * - top to partition inputs (top)
+     - 849
+     - 113.1
+     - 60.8
+     - none
+   * - packer and FIFO write side (top)
+     - 1,167
+     - 175.2
+     - 122.9
+     - none
+   * - acquisition stage, ``acq_clk`` (top)
+     - 739
+     - 205.3
+     - 139.9
+     - none
+   * - partition outputs to the top (top)
+     - 1,770
+     - 280.1
+     - 227.8
+     - none; the path is a register at the lane pin, a short wire and a fenced register
+   * - crossings, bounded at 470 ps (top)
+     - 99
+     - 28.0
+     - 28.0
+     - none; the bound does not scale
+
+Five classes lack up to 30 ps, all inside one level and all single-cycle logic between
+registers: the lane's filter taps and the top's estimator, update unit and sums, with the top
+ring node close. None lacks a whole gate's delay, and none is a crossing or a path between the
+levels.
+
+Plan
+~~~~
+
+The fixes are tried in this order, and each run says which one it adds.
+
+#. Synthesis at the grade's clocks. Synthesis sets the structure of adders and multipliers by
+   the clock it is given; release 1.4's netlists were mapped for 0.941 ns.
+#. Sizing and threshold mix by the flow's repair, within the SLVT cap of 32% of cells. Release
+   1.4 used 18.4% SLVT in the lane and 6.2% in the top, so both have room. The share and the
+   lane's utilization (62% at the first placement, within the Lane outline section's tolerance,
+   spares counted as in release 1.3) are reported at every run.
+#. Placement and floorplan: the outlines, pins and macro places are fixed by pin compatibility,
+   and the sum input fences and the lane's bands stay. Only placement density and the repair's
+   margins may change, in the stage settings that both grades share.
+#. Useful skew, only inside the skew limits (100 ps of flat ``core_clk`` skew, 30 ps inside the
+   lane as the clock tree settings hold it) and only for a class that stays short after the
+   steps above.
+#. RTL, only where a class stays structurally short after the implementation has been tried:
+   a patch in ``grades/9g``, applied after release 1.4's, naming the report that calls for it,
+   within the latency bound of 11 core cycles and the interface's cycle relations. None is
+   planned.
+
+What else changes with the shorter periods:
+
+- Synchronizers. Every crossing goes through a two-flop synchronizer. A first stage in
+  ``core_clk`` now has 889 ps less the second stage's setup and the first stage's clock to
+  output to resolve (about 740 ps at SS), against about 790 ps in the base grade; an
+  ``acq_clk`` first stage about 960 ps against 1,030. The Gray pointer limits (120 ps bit to
+  bit, 470 ps a bit) are absolute, so the pointer report's bars do not move.
+- Elastic buffer. ``lane_rclk`` stays at half ``core_clk``, so the buffer's fill, start rule and
+  drift margin in cycles are the base grade's; each entry lasts 1.78 ns in place of 1.88.
+- Partition to top. The one-cycle path from a lane output register to the top's input
+  register has 228 ps of margin at the shorter cycle before any change, which covers
+  ``core_clk`` insertion and skew at their limits (595 ps and 100 ps).
+- Hold at FF. The clock trees are built again, so hold is repaired and measured again at both
+  corners and in both modes, flat as well as per level.
+- Power and IR drop. Dynamic power scales with the clock, so the top's 170.8 mW of release 1.4
+  becomes about 181 mW, and its IR drop (1.26%) about 1.34%, against 2.0%; the lane's against
+  1.0% in the same ratio.
+- Latency. The pipeline keeps its register stages, so the latency stays 8 core cycles (11 at
+  most), 7.1 ns in place of 7.5 ns.
+- Scan. Shift runs at 100 MHz in both grades, so the chains, their order and their shift
+  timing do not change in kind.
+
+A target that three different, well-founded attempts miss stays open, with the best figure
+reached (worst slack, and the clock it would support) and what limits it.
+
 Targets
 -------
 
