@@ -9,8 +9,9 @@ simulate_gates = poppy sim -f $(1) --top $(2) --seed 1 --threads 4 --cache $(4) 
 # A sweep runs one bench test once for each seed and fails when any log lacks BENCH PASS or holds
 # BENCH FAIL, naming those seeds. Its first seed fills the sweep's cache, so make -j2 runs the
 # others two at a time.
-SWEEPS := build/sweeps
+SWEEPS ?= build/sweeps
 SWEEP_BENCH ?= tb/bench.f
+SWEEP_PLUSARGS ?=
 RESET_LANE_SEEDS := $(shell seq 1 24)
 
 .PHONY: bench-sweeps sweep-reset-lane
@@ -28,10 +29,10 @@ sweep-reset-lane: $(foreach seed,$(RESET_LANE_SEEDS),$(SWEEPS)/reset_lane/seed$(
 
 $(SWEEPS)/reset_lane/seed1.log: FORCE
 	mkdir -p $(@D)
-	-$(call simulate,$(SWEEP_BENCH) +test=reset_lane +seed=1,tir_tb,$@,$(@D)/cache)
+	-$(call simulate,$(SWEEP_BENCH) +test=reset_lane +seed=1 $(SWEEP_PLUSARGS),tir_tb,$@,$(@D)/cache)
 
 $(SWEEPS)/reset_lane/seed%.log: $(SWEEPS)/reset_lane/seed1.log FORCE
-	-$(call simulate,$(SWEEP_BENCH) +test=reset_lane +seed=$*,tir_tb,$@,$(@D)/cache)
+	-$(call simulate,$(SWEEP_BENCH) +test=reset_lane +seed=$* $(SWEEP_PLUSARGS),tir_tb,$@,$(@D)/cache)
 
 RESET_CORE_SEEDS := $(shell seq 1 8)
 
@@ -50,7 +51,7 @@ sweep-reset-core: $(foreach seed,$(RESET_CORE_SEEDS),$(SWEEPS)/reset_core/seed$(
 
 $(SWEEPS)/reset_core/seed1.log: FORCE
 	mkdir -p $(@D)
-	-$(call simulate,$(SWEEP_BENCH) +test=reset_core +seed=1,tir_tb,$@,$(@D)/cache)
+	-$(call simulate,$(SWEEP_BENCH) +test=reset_core +seed=1 $(SWEEP_PLUSARGS),tir_tb,$@,$(@D)/cache)
 
 $(SWEEPS)/reset_core/seed%.log: $(SWEEPS)/reset_core/seed1.log FORCE
-	-$(call simulate,$(SWEEP_BENCH) +test=reset_core +seed=$*,tir_tb,$@,$(@D)/cache)
+	-$(call simulate,$(SWEEP_BENCH) +test=reset_core +seed=$* $(SWEEP_PLUSARGS),tir_tb,$@,$(@D)/cache)
