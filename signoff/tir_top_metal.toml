@@ -101,7 +101,7 @@ reason = "scan flops are swapped after the floorplan and stitched by location af
 start = "build/tir_top_spares/final/tir_top.def"
 keep = ["ports", "placement", "base_layers", "clock_tree", "pins", "pin_order", "outline"]
 layers = ["V6", "M7", "V7", "M8", "V8", "M9"]
-reason = "the clip gate of release 1.4 made in metal alone on a spare AO22, with the fix routed on M1 to M5"
+reason = "the clip gate of release 1.4 made in metal alone on a spare AO22, with the fix routed on M2 to M5"
 
 # Set from the plan before the run: no cell added, removed, resized or moved. Five nets change by
 # the fix, and at most 8 more cross the claimed cell on M2 (7.5 tracks a row) and are routed again.

@@ -45,7 +45,7 @@ estimate. Releases 1.3 (commit 8ba9128), 1.2 (commit 8fd2d4a), 1.1 (commit 995d8
 | hold, lane (SS and FF) | at least 0 | +12.5 ps (sign-off) |
 | setup, top | at least 0 | +33.1 ps (sign-off); TNS 0 |
 | hold, top (SS and FF, both modes) | at least 0 | +9.6 ps (FF, shift mode); +31.5 ps at SS |
-| the fix's paths into the clip register (flag leg, run leg) | at least 0 | setup at SS +285.6 and +397.9 ps; hold at FF +164.8 and +158.9 ps |
+| the fix's paths into the clip register (flag leg, run leg) | at least 0 | setup at SS +284.7 and +396.8 ps; hold at FF +165.3 and +159.3 ps |
 | flat timing across top and lanes, functional (setup SS, hold FF) | at least 0 | +23.0 ps, +12.8 ps |
 | flat timing, shift | at least 0 | +28.0 ps (the ring node's 470 ps read-data crossing), +0.8 ps (+0.9 ps in release 1.3; see the run record) |
 | core_clk insertion and skew, flat | 595 ps, 100 ps | 379.3 ps, 64.7 ps |
