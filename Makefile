@@ -1,14 +1,12 @@
 include tools/tools.mk
 include tools/extra.mk
+include flow/grade.mk
 
-LANE := build/tir_lane
-LANE_SDC := constraints/tir_lane.func.sdc
-LANE_FLOW_SDC := flow/lane/flow.sdc
 LANE_SETTINGS := flow/lane/settings.tcl
-LANE_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/tir_lane.json"))["files"]))')
+LANE_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(LANE_DESIGN)"))["files"]))')
 LANE_STAGES := floorplan pdn scan_swap global_place scan_stitch detail_place cts global_route detail_route final eco
-LANE_IMAGE := doc/images/tir_lane.png
-LANE_HANDOFF := build/handoff/tir_lane
+LANE_IMAGE ?= doc/images/tir_lane.png
+LANE_HANDOFF := $(HANDOFF_DIR)/tir_lane
 
 .DELETE_ON_ERROR:
 .PHONY: all lane lane-synth $(addprefix lane-,$(LANE_STAGES)) lane-gds lane-eco-gds lane-views lane-image lane-check \
@@ -20,17 +18,17 @@ all: lane
 # CONTENT STAMPS
 # A stage runs again only when the content of its inputs changes: the files it reads, the
 # settings sections it uses and the database of the stage before. Dates do not count.
-# $(1) files, $(2) settings sections
+# $(1) files, $(2) settings sections; a grade's own lane settings count whole.
 stamp = mkdir -p $(@D) && { sha256sum $(1); \
 	awk '/^\# [A-Z ]+$$/ { keep = index(" $(2) ", " " $$2 " ") > 0 } keep' $(LANE_SETTINGS); \
-	echo threads $(THREADS); } > $@.new && \
+	$(if $(GRADE_LANE_SETTINGS),cat $(GRADE_LANE_SETTINGS);) echo threads $(THREADS); } > $@.new && \
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 FLOW_COMMON := flow/common/libraries.tcl flow/common/load.tcl flow/common/save.tcl tools/tools.mk tools/check_log.sh
 
 # SYNTHESIS
-$(LANE)/synth/inputs.sha: FORCE
-	@$(call stamp,$(LANE_RTL) $(LANE_SDC) tools/synth.tcl tools/tools.mk designs/tir_lane.json,DESIGN SYNTHESIS)
+$(LANE)/synth/inputs.sha: FORCE | $(LANE_SRC)
+	@$(call stamp,$(LANE_RTL) $(LANE_SDC) tools/synth.tcl tools/tools.mk $(LANE_DESIGN),DESIGN SYNTHESIS)
 
 $(LANE)/synth/tir_lane.v: $(LANE)/synth/inputs.sha
 	rm -f $@
@@ -106,7 +104,7 @@ lane-views: $(LANE_VIEWS)/tir_lane.lef $(foreach corner,ss tt ff,$(LANE_VIEWS)/t
 # and the constraints of both modes.
 LANE_HANDOFF_FILES := $(LANE)/final/tir_lane.gds $(LANE_VIEWS)/tir_lane.lef \
 	$(foreach corner,ss tt ff,$(LANE_VIEWS)/tir_lane_$(corner).lib) \
-	$(LANE)/final/tir_lane.v $(LANE)/final/tir_lane.spef constraints/tir_lane.func.sdc constraints/tir_lane.shift.sdc
+	$(LANE)/final/tir_lane.v $(LANE)/final/tir_lane.spef $(LANE_SDC) constraints/tir_lane.shift.sdc
 
 # The copies are checked against each other and against the routed DEF before their sums are
 # written, so that a folder with SHA256SUMS has passed.
@@ -123,7 +121,7 @@ lane-handoff: $(LANE_HANDOFF_FILES) $(LANE)/final/tir_lane.def scripts/handoff_c
 # levels of release 1.4 are the spare lane and the metal top, signed off as tir_lane_spares and
 # tir_top_metal.
 RUN ?= local
-HANDOFF_MANIFEST := build/handoff/manifest.txt
+HANDOFF_MANIFEST := $(HANDOFF_DIR)/manifest.txt
 
 handoff: lane-spares-handoff metal-handoff
 	python3 scripts/handoff_manifest.py --run $(RUN) --out $(HANDOFF_MANIFEST) tir_lane_spares=tir_lane tir_top_metal=tir_top
@@ -137,7 +135,7 @@ handoff-manifest-record:
 # A case that edits a sign-off report must stop the manifest instead.
 # The views are those of the spare levels; a case names release 1.0's and 1.1's folders, which
 # stand for them.
-HANDOFF_CASES := build/handoff/cases
+HANDOFF_CASES := $(HANDOFF_DIR)/cases
 HANDOFF_LANE_BUILD ?= build/tir_lane_spares
 HANDOFF_TOP_BUILD ?= build/tir_top_spares
 handoff_build = $(if $(filter tir_top,$(1)),$(HANDOFF_TOP_BUILD),$(HANDOFF_LANE_BUILD))
@@ -189,7 +187,7 @@ lane-image: $(LANE_IMAGE)
 
 # FLOORPLAN AND SCAN CHECK
 # $(1) DEF, $(2) settings, $(3) log
-check_lane = CHECK_LEVEL=tir_lane CHECK_DEF=$(1) CHECK_SETTINGS=$(2) CHECK_LIMITS=signoff/tir_lane.limits.toml \
+check_lane = CHECK_LEVEL=tir_lane CHECK_DEF=$(1) CHECK_SETTINGS=$(2) CHECK_LIMITS=$(LANE_LIMITS) \
 	$(call openroad,scripts/check_floorplan.tcl,$(3))
 
 lane-check: $(LANE)/detail_place/tir_lane.odb
@@ -260,9 +258,14 @@ ci-flow-cases: $(LANE)/scan_swap/tir_lane.odb $(LANE)/global_place/tir_lane.odb
 # Sign-off groups that need no layout on both levels (the lane's bench is the top's, run through
 # lane 0), the lane's flow to global placement with its checks and equivalence, the tests of those
 # checks, the early sign-off of each level on what CI built, and the lock and design groups of the
-# spare levels. The bench, coverage and mutants of the top run on release 1.4's function.
+# spare levels and of both levels of the 9 GS/s grade, whose constraints must be those that
+# scripts/grade_sdc.py writes. The bench, coverage and mutants of the top run on release 1.4's
+# function, which the grade keeps.
 CI_CORES ?= 12
-ci: ci-flow ci-flow-cases lane-check-cases top-synth eco-synth metal-src
+ci: ci-flow ci-flow-cases lane-check-cases top-synth eco-synth metal-src grade-sdc-check
+	$(MAKE) grade-src GRADE=9g
+	signoff run signoff/tir_lane_9g.toml --only lock,design -j $(CI_CORES) --out build/ci/tir_lane_9g
+	signoff run signoff/tir_top_9g.toml --only lock,design -j $(CI_CORES) --out build/ci/tir_top_9g
 	signoff run signoff/tir_top_metal.toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) --out build/ci/tir_top_metal
 	signoff run signoff/tir_top.toml --only lock,design,bench -j $(CI_CORES) --out build/ci/tir_top
 	signoff run signoff/tir_lane.toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) --out build/ci/tir_lane
@@ -292,20 +295,18 @@ FORCE:
 -include scripts/checks.mk
 
 # SIGN-OFF
-# Release 1.4. Both levels of release 1.1 from the RTL to GDS, the ECO top of release 1.2 and the
-# spare levels of release 1.3, each held to its recorded GDS, then the metal-only stage on the
-# spare top, its views and its spare map. Equivalence of the spare lane's and the metal top's
-# netlists with their RTL and the bad-netlist tests on both, the sign-off command on the spare lane
-# and then on the metal top (which reads the spare lane's run), the hand-off, the own checks on the
-# spare lane and the metal top, the clip proofs of releases 1.2 and 1.4 and the patched bench's
-# seed sweeps. The sign-offs of the lane (release 1.0), the top (release 1.1), the ECO top
-# (release 1.2) and the spare top (release 1.3) are not run again: their GDS equal the ones that
-# those releases signed off. Every step runs even when an earlier one fails, and the target fails
-# if any of them did. SIGNOFF_ARGS=--release holds both runs to the release bars.
-METAL_CHECK_VARS := LANE_CHECK_DEF=$(LANE_SPARES)/final/tir_lane.def TOP_CHECK_DEF=$(METAL)/final/tir_top.def \
-	CHECK_LANE_VIEWS=$(LANE_SPARE_VIEWS) TOP_CHECK_DESIGN=designs/tir_top_metal.json HANDOFF_TOP_BUILD=$(METAL)
-METAL_EQUIV_VARS := EQUIV_TOP_SYNTH=$(METAL)/synth EQUIV_CASE_DB=$(METAL)/final/tir_top.odb \
-	EQUIV_CASE_WORK=$(METAL)/equiv_cases_eco SPARE_TOP_DB=$(METAL)/final/tir_top.odb
+# Release 1.5. The base grade's levels of releases 1.0 to 1.4 are rebuilt from their own sources
+# and held to the GDS that their releases signed off: release 1.1's lane and top from the RTL,
+# release 1.2's ECO top, release 1.3's spare levels and release 1.4's metal top. Their sign-offs
+# are not run again. The 9 GS/s grade is then built from release 1.4's RTL with its own
+# constraints, both levels with their spares and views; equivalence of both final netlists with
+# the grade's RTL and the bad netlists; the sign-off command on the grade's lane and then on its
+# top, which reads the lane's run; the hand-off; the own checks and their bad inputs on the
+# grade; the clip proofs of releases 1.2 and 1.4, whose function the grade keeps; and the bench's
+# seed sweeps on the grade's sources. Every step runs even when an earlier one fails, and the
+# target fails if any of them did. SIGNOFF_ARGS=--release holds both runs to the release bars.
+GRADE_RELEASE := 9g
+GRADE_VARS := GRADE=$(GRADE_RELEASE) THREADS=$(THREADS)
 
 .PHONY: signoff
 signoff:
@@ -313,14 +314,16 @@ signoff:
 	$(MAKE) lane top THREADS=$(THREADS) || touch build/signoff.failed
 	$(MAKE) eco eco-views THREADS=$(THREADS) || touch build/signoff.failed
 	$(MAKE) spares spare-reach spare-maps-check THREADS=$(THREADS) || touch build/signoff.failed
-	$(MAKE) release-sums-check-1-3 || touch build/signoff.failed
 	$(MAKE) metal metal-map-check THREADS=$(THREADS) || touch build/signoff.failed
-	$(MAKE) metal-equiv $(LANE_SPARES)/equiv/report.json THREADS=$(THREADS) || touch build/signoff.failed
-	$(MAKE) metal-equiv-cases equiv-spares-cases eco-equiv-cases $(METAL_EQUIV_VARS) THREADS=$(THREADS) || touch build/signoff.failed
-	signoff run signoff/tir_lane_spares.toml $(SIGNOFF_ARGS) || touch build/signoff.failed
-	signoff run signoff/tir_top_metal.toml $(SIGNOFF_ARGS) || touch build/signoff.failed
-	$(MAKE) handoff THREADS=$(THREADS) RUN=$(RUN) || touch build/signoff.failed
-	$(MAKE) -k -j2 checks checks-cases handoff-cases $(METAL_CHECK_VARS) || touch build/signoff.failed
+	$(MAKE) release-sums-check-1-4 THREADS=$(THREADS) || touch build/signoff.failed
+	$(MAKE) grade-sdc-check || touch build/signoff.failed
+	$(MAKE) grade spare-maps-check $(GRADE_VARS) || touch build/signoff.failed
+	$(MAKE) grade-equiv $(GRADE_VARS) || touch build/signoff.failed
+	$(MAKE) equiv-spares-cases eco-equiv-cases $(GRADE_VARS) || touch build/signoff.failed
+	signoff run signoff/tir_lane_$(GRADE_RELEASE).toml $(SIGNOFF_ARGS) || touch build/signoff.failed
+	signoff run signoff/tir_top_$(GRADE_RELEASE).toml $(SIGNOFF_ARGS) || touch build/signoff.failed
+	$(MAKE) grade-handoff $(GRADE_VARS) RUN=$(RUN) || touch build/signoff.failed
+	$(MAKE) -k -j2 checks checks-cases handoff-cases $(GRADE_VARS) || touch build/signoff.failed
 	$(MAKE) -k eco-proof eco-proof-cases metal-proof metal-proof-cases || touch build/signoff.failed
-	$(MAKE) -k -j2 bench-sweeps SWEEP_BENCH=$(METAL_SRC)/tb/bench.f || touch build/signoff.failed
+	$(MAKE) -k -j2 bench-sweeps SWEEP_BENCH=build/$(GRADE_RELEASE)/src/tb/bench.f $(GRADE_VARS) || touch build/signoff.failed
 	test ! -e build/signoff.failed

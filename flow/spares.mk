@@ -1,5 +1,3 @@
-LANE_SPARES := build/tir_lane_spares
-TOP_SPARES := build/tir_top_spares
 
 # CONTROL CELLS
 # The cell kinds in the cones of each level's control registers, from which the spare group is
@@ -73,18 +71,18 @@ lane-spares: $(LANE_SPARES)/final/tir_lane.gds
 lane-spares-views: $(LANE_SPARE_VIEWS)/tir_lane.lef $(foreach corner,ss tt ff,$(LANE_SPARE_VIEWS)/tir_lane_$(corner).lib)
 
 # The ECO top of release 1.2, with the spare lane's views and GDS.
-$(TOP_SPARES)/start/tir_top.odb: $(ECO)/final/tir_top.odb
+$(TOP_SPARES)/start/tir_top.odb: $(TOP_SPARES_FROM)/final/tir_top.odb
 	mkdir -p $(@D)
 	ln -sf $(CURDIR)/$< $@
 
-$(TOP_SPARES)/points.txt: $(ECO)/final/tir_top.def scripts/spare_sites.py $(LANE_SPARE_VIEWS)/tir_lane.lef
+$(TOP_SPARES)/points.txt: $(TOP_SPARES_FROM)/final/tir_top.def scripts/spare_sites.py $(LANE_SPARE_VIEWS)/tir_lane.lef
 	mkdir -p $(@D)
 	$(call spare_sites,$<,$(TOP_SPARE_GRID),$(LANE_SPARE_VIEWS)/tir_lane.lef $(foreach memory,$(TOP_MEMORIES),$(PLATFORM_DIR)/lef/$(memory).lef),$@)
 
 TOP_SPARE_LANE_FILES := $(LANE_SPARE_VIEWS)/tir_lane.lef $(LANE_SPARE_VIEWS)/tir_lane_ss.lib $(LANE_SPARE_VIEWS)/tir_lane_ff.lib
 
 $(TOP_SPARES)/final/inputs.sha: FORCE | $(TOP_SPARES)/start/tir_top.odb $(TOP_SPARES)/points.txt $(TOP_SPARE_LANE_FILES)
-	@$(call top_stamp,$(ECO)/final/tir_top.odb $(TOP_SPARES)/points.txt flow/top/spares.tcl flow/common/spares.tcl $(TOP_SDC) $(TOP_COMMON) \
+	@$(call top_stamp,$(TOP_SPARES_FROM)/final/tir_top.odb $(TOP_SPARES)/points.txt flow/top/spares.tcl flow/common/spares.tcl $(TOP_SDC) $(TOP_COMMON) \
 		$(TOP_SPARE_LANE_FILES) flow/top/scenes.tcl flow/common/reports.tcl $(TOP_SHIFT_SDC) flow/top/reports.tcl,DESIGN MACROS ROUTING ROUTE FILL)
 
 $(TOP_SPARES)/final/tir_top.odb: $(TOP_SPARES)/final/inputs.sha $(TOP_SPARES)/start/tir_top.odb
@@ -128,8 +126,8 @@ $(LANE_SPARES)/final/reach.txt: $(LANE_SPARES)/final/spares.tsv $(LANE)/final/ti
 	python3 scripts/spare_reach.py $(LANE)/final/tir_lane.def $< --lef $(CELL_LEFS) \
 		--placed-def $(LANE)/detail_place/tir_lane.def --probe 'u_ebuf.*' 'u_ring.*' 'u_deskew.*' --out $@
 
-$(TOP_SPARES)/final/reach.txt: $(TOP_SPARES)/final/spares.tsv $(ECO)/final/tir_top.def scripts/spare_reach.py scripts/spare_sites.py
-	python3 scripts/spare_reach.py $(ECO)/final/tir_top.def $< \
+$(TOP_SPARES)/final/reach.txt: $(TOP_SPARES)/final/spares.tsv $(TOP_SPARES_FROM)/final/tir_top.def scripts/spare_reach.py scripts/spare_sites.py
+	python3 scripts/spare_reach.py $(TOP_SPARES_FROM)/final/tir_top.def $< \
 		--lef $(CELL_LEFS) $(LANE_SPARE_VIEWS)/tir_lane.lef $(foreach memory,$(TOP_MEMORIES),$(PLATFORM_DIR)/lef/$(memory).lef) \
 		--probe 'u_ring.*' 'u_sum.*' 'u_packer.*' 'u_ofifo.*' --out $@
 
@@ -149,16 +147,16 @@ release-sums-check: $(LANE)/final/tir_lane.gds $(LANE)/views/tir_lane.lef $(TOP)
 $(LANE_SPARES)/equiv/report.json: $(LANE_SPARES)/final/tir_lane.odb $(LANE)/synth/tir_lane.v tools/equiv_job.yaml tools/equiv_netlist.tcl
 	$(call equivalence,tir_lane,$(LANE)/synth/files.f,$(LANE)/synth,$(LANE_SPARES)/final/tir_lane.odb,$(LANE_SPARES)/equiv,core_clk$(comma) lane_rclk$(comma) ring_clk)
 
-$(TOP_SPARES)/equiv/report.json: $(TOP_SPARES)/final/tir_top.odb $(ECO)/synth/tir_top.v tools/equiv_job.yaml tools/equiv_netlist.tcl
-	$(call equivalence,tir_top,$(ECO)/synth/files.f,$(ECO)/synth,$(TOP_SPARES)/final/tir_top.odb,$(TOP_SPARES)/equiv,$(TOP_EQUIV_CLOCKS),$(TOP_MEMORY_LIBS),tir_lane)
+$(TOP_SPARES)/equiv/report.json: $(TOP_SPARES)/final/tir_top.odb $(TOP_SPARES_FROM)/synth/tir_top.v tools/equiv_job.yaml tools/equiv_netlist.tcl
+	$(call equivalence,tir_top,$(TOP_SPARES_FROM)/synth/files.f,$(TOP_SPARES_FROM)/synth,$(TOP_SPARES)/final/tir_top.odb,$(TOP_SPARES)/equiv,$(TOP_EQUIV_CLOCKS),$(TOP_MEMORY_LIBS),tir_lane)
 
 .PHONY: spares-equiv
 spares-equiv: $(LANE_SPARES)/equiv/report.json $(TOP_SPARES)/equiv/report.json
 
 # PICTURES
 # Each spare level with its spare cells highlighted.
-LANE_SPARE_IMAGE := doc/images/tir_lane_spares.png
-TOP_SPARE_IMAGE := doc/images/tir_top_spares.png
+LANE_SPARE_IMAGE ?= doc/images/tir_lane_spares.png
+TOP_SPARE_IMAGE ?= doc/images/tir_top_spares.png
 
 $(LANE_SPARE_IMAGE): $(LANE_SPARES)/final/tir_lane.def flow/common/spare_image.tcl
 	mkdir -p $(@D) $(LANE_SPARES)/image
@@ -179,16 +177,16 @@ spare-images: $(LANE_SPARE_IMAGE) $(TOP_SPARE_IMAGE)
 # from the spare stages, and the spare map.
 LANE_SPARES_HANDOFF_FILES := $(LANE_SPARES)/final/tir_lane.gds $(LANE_SPARE_VIEWS)/tir_lane.lef \
 	$(foreach corner,ss tt ff,$(LANE_SPARE_VIEWS)/tir_lane_$(corner).lib) \
-	$(LANE_SPARES)/final/tir_lane.v $(LANE_SPARES)/final/tir_lane.spef constraints/tir_lane.func.sdc constraints/tir_lane.shift.sdc
+	$(LANE_SPARES)/final/tir_lane.v $(LANE_SPARES)/final/tir_lane.spef $(LANE_SDC) constraints/tir_lane.shift.sdc
 TOP_SPARES_HANDOFF_FILES := $(TOP_SPARES)/final/tir_top.gds $(TOP_SPARE_VIEWS)/tir_top.lef \
 	$(foreach corner,ss tt ff,$(TOP_SPARE_VIEWS)/tir_top_$(corner).lib) $(TOP_SPARES)/final/tir_top.v \
 	$(TOP_SPARES)/final/tir_top.spef $(TOP_SDC) $(TOP_SHIFT_SDC)
 
 # $(1) level, $(2) files, $(3) build folder
-spares_handoff = rm -rf build/handoff/$(1) && mkdir -p build/handoff/$(1) && cp $(2) build/handoff/$(1)/ && \
-	cp $(3)/final/spares.tsv build/handoff/$(1)/$(1).spares.tsv && \
-	python3 scripts/handoff_check.py $(1) build/handoff/$(1) $(3)/final/$(1).def && \
-	cd build/handoff/$(1) && sha256sum * > SHA256SUMS
+spares_handoff = rm -rf $(HANDOFF_DIR)/$(1) && mkdir -p $(HANDOFF_DIR)/$(1) && cp $(2) $(HANDOFF_DIR)/$(1)/ && \
+	cp $(3)/final/spares.tsv $(HANDOFF_DIR)/$(1)/$(1).spares.tsv && \
+	python3 scripts/handoff_check.py $(1) $(HANDOFF_DIR)/$(1) $(3)/final/$(1).def && \
+	cd $(HANDOFF_DIR)/$(1) && sha256sum * > SHA256SUMS
 
 .PHONY: lane-spares-handoff top-spares-handoff
 lane-spares-handoff: $(LANE_SPARES_HANDOFF_FILES) $(LANE_SPARES)/final/tir_lane.def $(LANE_SPARES)/final/spares.tsv scripts/handoff_check.py
@@ -200,10 +198,10 @@ top-spares-handoff: $(TOP_SPARES_HANDOFF_FILES) $(TOP_SPARES)/final/tir_top.def 
 # The spare maps are committed under runs/ from the last spare stages.
 .PHONY: spare-maps-record
 spare-maps-record: $(LANE_SPARES)/final/spares.tsv $(TOP_SPARES)/final/spares.tsv
-	cp $(LANE_SPARES)/final/spares.tsv runs/tir_lane.spares.tsv
-	cp $(TOP_SPARES)/final/spares.tsv runs/tir_top.spares.tsv
+	cp $(LANE_SPARES)/final/spares.tsv $(LANE_SPARE_MAP)
+	cp $(TOP_SPARES)/final/spares.tsv $(TOP_SPARE_MAP)
 
 .PHONY: spare-maps-check
 spare-maps-check: $(LANE_SPARES)/final/spares.tsv $(TOP_SPARES)/final/spares.tsv
-	cmp $(LANE_SPARES)/final/spares.tsv runs/tir_lane.spares.tsv || { echo "runs/tir_lane.spares.tsv is not this build's map: make spare-maps-record"; exit 1; }
-	cmp $(TOP_SPARES)/final/spares.tsv runs/tir_top.spares.tsv || { echo "runs/tir_top.spares.tsv is not this build's map: make spare-maps-record"; exit 1; }
+	cmp $(LANE_SPARES)/final/spares.tsv $(LANE_SPARE_MAP) || { echo "$(LANE_SPARE_MAP) is not this build's map: make spare-maps-record"; exit 1; }
+	cmp $(TOP_SPARES)/final/spares.tsv $(TOP_SPARE_MAP) || { echo "$(TOP_SPARE_MAP) is not this build's map: make spare-maps-record"; exit 1; }

@@ -1,11 +1,8 @@
-TOP := build/tir_top
-TOP_SDC := constraints/tir_top.func.sdc
 TOP_SHIFT_SDC := constraints/tir_top.shift.sdc
 TOP_SETTINGS := flow/top/settings.tcl
-TOP_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/tir_top.json"))["files"]))')
+TOP_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(TOP_DESIGN)"))["files"]))')
 TOP_STAGES := floorplan pins pdn scan_swap global_place scan_stitch detail_place cts global_route detail_route final
-TOP_IMAGE := doc/images/tir_top.png
-TOP_LANE_VIEWS := build/tir_lane/views
+TOP_IMAGE ?= doc/images/tir_top.png
 TOP_LANE_FILES := $(TOP_LANE_VIEWS)/tir_lane.lef $(TOP_LANE_VIEWS)/tir_lane_ss.lib
 
 .PHONY: top top-synth top-equiv top-equiv-cases top-views $(addprefix top-,$(TOP_STAGES)) top-gds top-handoff top-image clean-top
@@ -23,8 +20,8 @@ TOP_COMMON := flow/common/libraries.tcl flow/common/save.tcl flow/top/load.tcl t
 
 # SYNTHESIS
 # The lane is a black box here; its view joins at the floorplan.
-$(TOP)/synth/inputs.sha: FORCE
-	@$(call top_stamp,$(TOP_RTL) $(TOP_SDC) tools/synth.tcl tools/tools.mk designs/tir_top.json,DESIGN SYNTHESIS MACROS)
+$(TOP)/synth/inputs.sha: FORCE | $(TOP_SRC)
+	@$(call top_stamp,$(TOP_RTL) $(TOP_SDC) tools/synth.tcl tools/tools.mk $(TOP_DESIGN),DESIGN SYNTHESIS MACROS)
 
 $(TOP)/synth/tir_top.v: $(TOP)/synth/inputs.sha
 	rm -f $@
@@ -36,7 +33,7 @@ top-synth: $(TOP)/synth/tir_top.v
 # LAYOUT STAGES
 # $(1) stage, $(2) its database input, $(3) extra files it reads, $(4) settings sections
 define top_stage
-$(TOP)/$(1)/inputs.sha: FORCE | $(2)
+$(TOP)/$(1)/inputs.sha: FORCE | $(2) $(TOP_LANE_FILES) $(TOP_LANE_VIEWS)/tir_lane_ff.lib
 	@$$(call top_stamp,$(2) flow/top/$(1).tcl $(TOP_SDC) $(TOP_COMMON) $(TOP_LANE_FILES) $(3),$(4))
 
 $(TOP)/$(1)/tir_top.odb: $(TOP)/$(1)/inputs.sha
@@ -67,7 +64,6 @@ $(TOP)/final/tir_top.def $(TOP)/final/tir_top.v $(TOP)/final/tir_top.spef: $(TOP
 # GDS
 # Streamed from the final DEF with the kit's cell layouts and the lane's own GDS, the cells and
 # lanes kept as instances. The memories have no layout and stay empty cells.
-TOP_LANE_GDS := build/tir_lane/final/tir_lane.gds
 TOP_MEMORIES := fakeram_256x64 fakeregfile_128x64
 
 $(TOP)/final/tir_top.gds: $(TOP)/final/tir_top.def $(TOP_LANE_GDS) $(TOP_LANE_VIEWS)/tir_lane.lef flow/top/stream.py
@@ -105,7 +101,7 @@ top-equiv-cases: $(TOP)/final/tir_top.odb $(TOP)/synth/tir_top.v
 # HAND-OFF
 # What chip integration takes of the top: layout, abstract, timing views, netlist, parasitics
 # and the constraints of both modes.
-TOP_HANDOFF := build/handoff/tir_top
+TOP_HANDOFF := $(HANDOFF_DIR)/tir_top
 
 $(TOP)/views/tir_top.lef: $(TOP)/final/tir_top.odb flow/top/abstract.tcl
 	mkdir -p $(@D)

@@ -8,7 +8,7 @@ include tools/sim.mk
 # database of each level: the final one once it exists, else the detailed placement. Each check
 # writes rows of figures, and the judge compares them with their limits and keeps its keys in
 # the pending list up to date. Run them with make -k -j2, so that one miss stops no other check.
-CHECKS := build/checks
+CHECKS ?= build/checks
 CHECK_VIEWS := $(CHECKS)/views
 LANE_CHECK_DEF ?= $(firstword $(wildcard build/tir_lane/final/tir_lane.def) build/tir_lane/detail_place/tir_lane.def)
 TOP_CHECK_DEF ?= $(firstword $(wildcard build/tir_top/final/tir_top.def) build/tir_top/detail_place/tir_top.def)
@@ -23,7 +23,7 @@ checks: check-gray check-flat check-clocks check-latency check-channels check-sl
 # $(1) script, $(2) level, $(3) corner, $(4) mode, $(5) 1 for flat, $(6) output folder, $(7) views,
 # $(8) 0 to skip the parasitics
 measure = mkdir -p $(6) && CHECK_PARASITICS=$(if $(8),$(8),1) CHECK_VIEWS=$(7) CHECK_LEVEL=$(2) CHECK_CORNER=$(3) CHECK_MODE=$(4) CHECK_FLAT=$(5) \
-	CHECK_OUT=$(6) LANE_VIEWS=$(CHECK_LANE_VIEWS) PLATFORM_DIR=$(PLATFORM_DIR) \
+	CHECK_OUT=$(6) LANE_VIEWS=$(CHECK_LANE_VIEWS) CHECK_FUNC_SDC_DIR=$(CHECK_FUNC_SDC_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
 	$(call sta_run,scripts/$(1).tcl,$(6)/$(1).$(2).$(4).$(3).log)
 
 # NETLISTS AND PARASITICS
@@ -44,8 +44,9 @@ $(CHECK_VIEWS)/%/source.txt: $(CHECK_VIEWS)/%/def.sha scripts/export_level.tcl
 
 LANE_SOURCE := $(CHECK_VIEWS)/tir_lane/source.txt
 TOP_SOURCE := $(CHECK_VIEWS)/tir_top/source.txt
-STA_SCRIPTS := scripts/sta_load.tcl constraints/tir_lane.func.sdc constraints/tir_lane.shift.sdc \
-	constraints/tir_top.func.sdc constraints/tir_top.shift.sdc
+CHECK_FUNC_SDC_DIR ?= constraints
+STA_SCRIPTS := scripts/sta_load.tcl $(CHECK_FUNC_SDC_DIR)/tir_lane.func.sdc constraints/tir_lane.shift.sdc \
+	$(CHECK_FUNC_SDC_DIR)/tir_top.func.sdc constraints/tir_top.shift.sdc
 
 # GRAY POINTERS
 # Every pointer's bit delay and bit-to-bit skew at both corners, with a report for each level.
@@ -115,6 +116,18 @@ $(SLVT)/slvt.tsv: $(LANE_SOURCE) $(TOP_SOURCE) scripts/slvt_share.tcl $(STA_SCRI
 
 check-slvt: $(SLVT)/slvt.tsv
 	@$(judge) $^ --expect slvt_share --report $(SLVT)/report.txt --pending $(PENDING)
+
+# ELASTIC-BUFFER RACE
+# The order margin between read_entry and lap_again and the time each has to resolve, at SS and
+# FF, with the write pointer synchronizer's for comparison. A report, read by the design review.
+EBUF := $(CHECKS)/ebuf
+
+$(EBUF)/ebuf_race.%.txt: $(LANE_SOURCE) scripts/ebuf_race.tcl $(STA_SCRIPTS)
+	$(call measure,ebuf_race,tir_lane,$*,func,0,$(EBUF),$(CHECK_VIEWS))
+
+.PHONY: ebuf-race
+ebuf-race: $(EBUF)/ebuf_race.SS.txt $(EBUF)/ebuf_race.FF.txt
+	@cat $^
 
 # SIMULATION
 # The kit's cell models, renamed for every threshold flavour, in a file of the build folder.

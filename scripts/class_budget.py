@@ -1,13 +1,5 @@
 #!/usr/bin/env python3
-"""Worst setup slack by path class, from the endpoint lists of scripts/class_slack.tcl.
-
-Each endpoint falls in one class by its level, its clocks and the units at its ends, as the
-specification's budget of the 9 GS/s grade names them. With --period-change, each class also
-gets the slack that it would have if every path kept its delay and the period of its capture
-clock shrank by that clock's change (crossings bounded in absolute time do not change).
-
-    class_budget.py --level tir_lane ENDPOINTS.tsv [--period-change core_clk=52.287 ...]
-"""
+"""Worst setup slack by path class, and the slack each class keeps if its capture clock's period shrinks."""
 import argparse
 import collections
 import re
@@ -68,7 +60,7 @@ def top_class(start, end, start_clock, end_clock):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__.split('\n')[0])
+    parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument('--level', required=True, choices=('tir_lane', 'tir_top'))
     parser.add_argument('--period-change', nargs='*', default=[],
                         help='CLOCK=PS, the amount by which the capture clock\'s period shrinks')

@@ -1,14 +1,5 @@
 #!/usr/bin/env python3
-"""Write a speed grade's functional constraints from the base grade's.
-
-The grade changes the periods of the fast clocks. Every other line (uncertainty, derates, port
-delays in absolute time, the lane's split of each core port's cycle, crossing bounds, exceptions)
-is the base grade's, so the grade's file is the base file with the periods replaced. A clock that
-the grade does not name, other than ring_clk, stops the script, so that a change of the base file
-is seen here.
-
-    grade_sdc.py --grade grades/9g/grade.txt --base constraints/tir_lane.func.sdc --out FILE
-"""
+"""Write a speed grade's functional constraints from the base grade's, with the grade's periods."""
 import argparse
 import re
 import sys
@@ -58,7 +49,7 @@ def convert(base_path, grade, grade_path):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__.split('\n')[0])
+    parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument('--grade', required=True)
     parser.add_argument('--base', required=True)
     parser.add_argument('--out', required=True)

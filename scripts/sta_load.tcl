@@ -49,12 +49,15 @@ foreach name $levels {
 }
 
 # CONSTRAINTS
-read_sdc constraints/$level.$mode.sdc
+# A speed grade has functional constraints of its own; shift mode is the same in every grade.
+set sdc_dir constraints
+if {$mode eq "func" && [info exists ::env(CHECK_FUNC_SDC_DIR)]} { set sdc_dir $::env(CHECK_FUNC_SDC_DIR) }
+read_sdc $sdc_dir/$level.$mode.sdc
 if {$::clock_tree_built} { set_propagated_clock [all_clocks] }
 
 # Flat, the lane's own crossing bounds apply to each copy, on that copy's recovered clock.
 if {$flat} {
-    set file [open constraints/tir_lane.$mode.sdc]
+    set file [open $sdc_dir/tir_lane.$mode.sdc]
     set lines [split [read $file] \n]
     close $file
     foreach line $lines {
