@@ -1268,8 +1268,8 @@ grade's files. So the following stay in absolute time: setup uncertainty of 30, 
 300 ps and hold uncertainty of 10 ps, the 5% derates, the port delays (0.75 ns on lane data,
 0.59 ns on acquisition ports, 4.5 ns on ring ports), the crossing bound of 470 ps and the
 lane's reset bound of 1 ns. The lane keeps giving the outside 600 ps of every core port, which
-leaves it about 290 ps from its register to its pin or from its pin to its register, about a
-third of the shorter cycle. Release 1.4's routed layouts have 51 ps left on the lane's outputs
+leaves it 889 - 600 - 30 = 259 ps from its register to its pin or from its pin to its register
+(311 ps in the base grade). Release 1.4's routed layouts have 51 ps left on the lane's outputs
 and 67 ps on its inputs after taking 52 ps off their slack (table below), so the split does not
 move.
 
@@ -1294,6 +1294,8 @@ column takes 52.3 ps off every ``core_clk`` endpoint, 104.6 ps off every ``lane_
 65.4 ps off every ``acq_clk`` one, as if no path changed; crossings are bounded in absolute
 time and keep their slack. The sign-off figures of release 1.4 (+27.7 ps in the lane, +33.1 ps
 in the top) come from the sign-off command's own extraction and differ from these by a few ps.
+Paths that start or end at a coefficient bank or a FIFO macro rest on the memories' typical-only
+views, so the update unit's, the packer's and the acquisition stage's figures are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -1425,10 +1427,21 @@ The fixes are tried in this order, and each run says which one it adds.
 What else changes with the shorter periods:
 
 - Synchronizers. Every crossing goes through a two-flop synchronizer. A first stage in
-  ``core_clk`` now has 889 ps less the second stage's setup and the first stage's clock to
-  output to resolve (about 740 ps at SS), against about 790 ps in the base grade; an
-  ``acq_clk`` first stage about 960 ps against 1,030. The Gray pointer limits (120 ps bit to
-  bit, 470 ps a bit) are absolute, so the pointer report's bars do not move.
+  ``core_clk`` has the period less its clock to output, the second stage's setup time and the
+  uncertainty to resolve, about 710 ps at SS against 762 ps measured in the base grade, and an
+  ``acq_clk`` first stage about 930 ps against 994. The grade's figures are measured on its
+  routed levels. No resolution constant of the kit's flops is published, so neither grade
+  states a failure rate.
+- Crossing bound. The 470 ps bound and the Gray pointer limits (120 ps bit to bit, 470 ps a
+  bit) are absolute and still hold the cycle relations that rest on them. The elastic buffer's
+  seen write pointer is at most 470 + 2 x 889 = 2,248 ps old, less than two writes
+  (3,556 ps), so it stays one or two writes late. A word qualified by a pointer or a toggle
+  settles within 470 ps plus 100 ps of ``core_clk`` skew and 80 ps of the other clock's skew,
+  650 ps, before the destination samples it, which has 889 - 37 - 30 = 822 ps.
+- Elastic buffer overrun check. ``read_entry`` and ``lap_again`` sample buffer entries without
+  a synchronizer (Caspian-TIR design review, row U16). Their order margin and resolution time
+  shrink with the period, and ``scripts/ebuf_race.tcl`` measures them on the grade's routed
+  lane at SS and FF.
 - Elastic buffer. ``lane_rclk`` stays at half ``core_clk``, so the buffer's fill, start rule and
   drift margin in cycles are the base grade's; each entry lasts 1.78 ns in place of 1.88.
 - Partition to top. The one-cycle path from a lane output register to the top's input

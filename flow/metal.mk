@@ -134,6 +134,11 @@ metal-map-check: $(METAL)/final/spares.tsv
 release-sums-check-1-3: release-sums-check $(LANE_SPARES)/final/tir_lane.gds $(TOP_SPARES)/final/tir_top.gds
 	sha256sum -c eco/release_1_3_spares.sha256
 
+# Release 1.4's metal top, held to the GDS that make_signoff_11 signed off.
+.PHONY: release-sums-check-1-4
+release-sums-check-1-4: release-sums-check-1-3 $(METAL)/final/tir_top.gds
+	sha256sum -c eco/release_1_4_metal.sha256
+
 
 # PICTURE
 # The fix's neighbourhood, around the claimed gate, the flag's AND5 and the run register (in um).
