@@ -170,3 +170,33 @@ $(DRC_DRAWS)/%.tsv: FORCE
 		--out $(DRC_DRAWS)/$* > $(DRC_DRAWS)/$*.log 2>&1
 	python3 scripts/drc_draws.py $(DRC_DRAWS)/$*/report.json --config $(basename $*) \
 		--seed $(subst .seed,,$(suffix $*)) > $@
+
+# BUDGET BY PATH CLASS
+# Worst setup slack of each path class at SS, from the routed levels with the flow's extraction:
+# in the base grade release 1.4's spare lane and metal top, with the slack that each class keeps
+# at the 9 GS/s grade's periods if no path changes; in a grade its own spare levels.
+ifeq ($(GRADE),base)
+CLASSES := build/classes
+CLASS_TOP := $(METAL)/final
+CLASS_CHANGE := --period-change core_clk=52.287 lane_rclk=104.575 acq_clk=65.36
+else
+CLASSES := $(GRADE_BUILD)/classes
+CLASS_TOP := $(TOP_SPARES)/final
+CLASS_CHANGE :=
+endif
+class_slack = mkdir -p $(@D) && CLASS_LEVEL=$(1) CLASS_NETLIST=$(2).v CLASS_SPEF=$(2).spef CLASS_SDC=$(3) \
+	CLASS_LANE_LIB=$(LANE_SPARES)/views/tir_lane_ss.lib CLASS_OUT=$@ PLATFORM_DIR=$(PLATFORM_DIR) \
+	$(call sta_run,scripts/class_slack.tcl,$(@D)/$(1).log)
+
+$(CLASSES)/tir_lane.tsv: $(LANE_SPARES)/final/tir_lane.v $(LANE_SPARES)/final/tir_lane.spef scripts/class_slack.tcl
+	$(call class_slack,tir_lane,$(LANE_SPARES)/final/tir_lane,$(LANE_SDC))
+
+$(CLASSES)/tir_top.tsv: $(CLASS_TOP)/tir_top.v $(CLASS_TOP)/tir_top.spef $(LANE_SPARES)/views/tir_lane_ss.lib scripts/class_slack.tcl
+	$(call class_slack,tir_top,$(CLASS_TOP)/tir_top,$(TOP_SDC))
+
+$(CLASSES)/%.txt: $(CLASSES)/%.tsv scripts/class_budget.py
+	python3 scripts/class_budget.py --level $* $< $(CLASS_CHANGE) > $@
+
+.PHONY: class-budget
+class-budget: $(CLASSES)/tir_lane.txt $(CLASSES)/tir_top.txt
+	@for level in tir_lane tir_top; do echo $$level; column -t -s '	' $(CLASSES)/$$level.txt | cut -c1-120; done

@@ -79,7 +79,6 @@ set hold_margin 15                    ;# ps, at both corners
 
 # FILL
 set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
-
 # GRADE
 # A speed grade other than the base one may set its own values of the settings above.
 if {[info exists ::env(GRADE_LANE_SETTINGS)]} { source $::env(GRADE_LANE_SETTINGS) }
