@@ -82,6 +82,9 @@ Open and not checked:
   hold lost 0.055 ps the same way.
 - Antennas of the fix's new wires (the kit has no antenna rules), crosstalk delay, glitch power
   and the memories' own timing and power, as in release 1.3.
+- The metal-only stage reroutes a net that crosses a claimed cell whole, so the scan enable
+  ``net943`` lost its M6 pieces and V5 and M6 changed. Ripping up such a net only where it crosses
+  the cell would hold V5 and above; that is a known weakness of the stage.
 
 Release 1.3
 -----------

@@ -137,6 +137,17 @@ The new paths of ``metal_e`` (the stage's ``fix_paths`` reports):
 Before the fix the clip register's input had 352.3 ps of setup at SS and 137.3 ps of hold at FF,
 and the run register's worst setup path 112.2 ps at SS and its worst hold 42.8 ps at FF.
 
+The picture of the fix's neighbourhood (``doc/images/tir_top_metal_fix.png``, ``make
+metal-image``) draws the five nets of the fix in yellow, the two rerouted crossing nets
+(``_09883_`` and the scan enable ``net943``) in magenta and the claimed ``spare_g073_ao22`` in
+green, over the cells' outlines. The colours were read off the picture against each net's
+extent in the final DEF.
+
+The stage reroutes a crossing net whole, so ``net943`` lost its M6 pieces and the masks V5 and
+M6 changed, although only the net's M2 wire over the claimed cell had to move. Ripping up a
+crossing net only where it crosses the claimed cell would hold V5 and above. That is a known
+weakness of the metal-only stage, not tried here.
+
 Sign-off of release 1.4
 -----------------------
 
