@@ -6,6 +6,10 @@ but their ports are given here as well, because each lane is hardened and verifi
 own. Every port is registered inside the block, at the pin, with the clock named in the
 tables. All edges are rising edges, and a cycle of a clock ends at its rising edge.
 
+The 9 GS/s grade of release 1.5 has the same ports, pins, latency and cycle relations as the
+base grade. Only its clocks are faster, each fast clock by 18/17, so every figure below that is
+given in cycles holds for both grades, and every figure in time is the base grade's.
+
 Top ports
 ---------
 
@@ -27,7 +31,7 @@ core and scan ports. ``k`` is the lane, 0 to 7.
      - 1
      -
      - south
-     - recovered clock of lane ``k``, 531.25 MHz
+     - recovered clock of lane ``k``, 531.25 MHz (562.5 MHz in the 9 GS/s grade)
    * - ``rst_lane_n_k``
      - in
      - 1
@@ -57,7 +61,7 @@ core and scan ports. ``k`` is the lane, 0 to 7.
      - 1
      -
      - north
-     - acquisition clock, 850 MHz
+     - acquisition clock, 850 MHz (900 MHz in the 9 GS/s grade)
    * - ``rst_acq_n``
      - in
      - 1
@@ -129,7 +133,7 @@ core and scan ports. ``k`` is the lane, 0 to 7.
      - 1
      -
      - west
-     - core clock, 1.0625 GHz
+     - core clock, 1.0625 GHz (1.125 GHz in the 9 GS/s grade)
    * - ``rst_core_n``
      - in
      - 1

@@ -1324,7 +1324,7 @@ views, so the update unit's, the packer's and the acquisition stage's figures ar
    * - lane inputs from the top (lane)
      - 72
      - 119.3
-     - 67.1
+     - 67.0
      - none
    * - ring node, ``core_clk`` side (lane)
      - 479
@@ -1354,7 +1354,7 @@ views, so the update unit's, the packer's and the acquisition stage's figures ar
    * - update unit (top)
      - 2,492
      - 34.7
-     - -17.5
+     - -17.6
      - as above
    * - eight-way sums and rounding (top)
      - 2,227
@@ -1369,7 +1369,7 @@ views, so the update unit's, the packer's and the acquisition stage's figures ar
    * - alignment (top)
      - 130
      - 95.0
-     - 42.8
+     - 42.7
      - none
    * - top to partition inputs (top)
      - 849
@@ -1383,8 +1383,8 @@ views, so the update unit's, the packer's and the acquisition stage's figures ar
      - none
    * - acquisition stage, ``acq_clk`` (top)
      - 739
-     - 205.3
-     - 139.9
+     - 261.3
+     - 195.9
      - none
    * - partition outputs to the top (top)
      - 1,770

@@ -177,7 +177,7 @@ $(DRC_DRAWS)/%.tsv: FORCE
 # at the 9 GS/s grade's periods if no path changes; in a grade its own spare levels.
 ifeq ($(GRADE),base)
 CLASSES := build/classes
-CLASS_TOP := $(METAL)/final
+CLASS_TOP := build/tir_top_metal/final
 CLASS_CHANGE := --period-change core_clk=52.287 lane_rclk=104.575 acq_clk=65.36
 else
 CLASSES := $(GRADE_BUILD)/classes

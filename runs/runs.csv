@@ -97,3 +97,11 @@ metal_e,tir_top,metal (metal_d routed from M2 up),,,,0,0,5643.1,7 nets rerouted 
 so_metal_c,tir_top,metal (sign-off groups drc frozen routing lvs goals on metal_e),,,,0,0,5643.1,DRC passed on the sampled windows (3 of 3 items); frozen 13 of 13 with 7 nets rerouted; routing and LVS passed; goals stopped for want of the bench figure in a partial run
 make_signoff_11,tir_lane,spares (whole sign-off with release bars),27.7,0.0,12.5,0,0,3479.9,make signoff on a clean clone at ac3af9e with an empty build folder: SIGNOFF PASS (29 checks); GDS sums of releases 1.0 to 1.3 held; release 1.4
 make_signoff_11,tir_top,metal (whole sign-off with release bars),33.1,0.0,9.6,0,0,5643.1,same run: SIGNOFF PASS (31 checks); metal top GDS fcc35436; 7 nets rerouted; equivalence and all bad netlists; hand-off and its bad views; own checks and their bad inputs; both clip proofs and their bad copies; seed sweeps
+grade_base,tir_lane,class report of release 1.4's spare lane (SS; flow extraction),22.0,,,,,3479.9,lane multipliers and tap adders 22.0 ps at 0.941 ns and -30.3 ps at 0.889 ns with no path changed; every other lane class at least +7.0 ps
+grade_base,tir_top,class report of release 1.4's metal top (SS; flow extraction),26.8,,,,,5643.1,estimator -25.5 ps; update unit -17.6 ps; sums -15.0 ps at 0.889 ns with no path changed; every other top class at least +23.5 ps
+grade_a,tir_lane,first measurement at 0.889 ns: release 1.4's function and floorplan; synthesis at medium effort,22.6,0.0,30.4,,0,3420.1,detail placement -36.2 ps with ideal clocks; +30.0 after the clock tree; +17.8 at global route; placed 62.66% and 64.09% with the spares counted (over the 64.00% tolerance); SLVT 18.4%
+grade_a,tir_top,first measurement at 0.889 ns on grade_a's spare lane,53.2,0.0,10.8,,0,,detail placement +53.1 ps with ideal clocks; +32.7 after the clock tree; +28.6 at global route; hold 10.8 ps at FF; SLVT 7.1%
+so_lane_a,tir_lane,sign-off of grade_a (stopped),,,,,,,stopped when grade_b replaced the layout that it read; every group that had run passed (lock to power)
+grade_b,tir_lane,grade_a with the lane synthesized at high effort,24.6,0.0,12.6,,0,3397.4,synthesized area 2919.5 um2 against 2944.5 at medium; placed 62.21% and 63.64% with the spares counted; SLVT 21.2% routed
+grade_b,tir_top,grade_a's top on grade_b's spare lane,45.3,0.0,12.6,,0,,hold 12.6 ps at FF in both modes; SLVT 7.7%; no detailed routing violation
+so_lane_b,tir_lane,sign-off of grade_b,29.1,0.0,11.2,0,,3473.9,26 checks passed; drc and lvs failed because the sign-off read the spare lane's GDS of grade_a before make streamed grade_b's; no row in runs/signoff.csv yet
