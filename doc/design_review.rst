@@ -29,8 +29,14 @@ the interface, the patched RTL and the first trial layout, by a reviewer who had
 plan, which gave rows X1 to X6. The reviewer worked run writes against flagged words around the
 working copy's change, resets, alignment, saturation, packer groups, the timing of the new paths
 and the held layers, and timed and compared the trial layout itself. The revised fix that X3
-led to was reviewed again in the same way by another reviewer, which gave rows X7 to X11. Every fix below is part of *Caspian-TIR
-specification*, *Caspian-TIR interface* or *Caspian-TIR integration notes*.
+led to was reviewed again in the same way by another reviewer, which gave rows X7 to X11. The plan
+of release 1.5's 9 GS/s grade (the specification's The 9 GS/s grade, with its budget by path class)
+was reviewed from the statement of work, the plan, the specification, the constraints and the
+RTL by a reviewer who had no part in it and ran no flow, which gave rows Y1 to Y18. The reviewer
+worked the synchronizers, the crossing bound, the elastic buffer under drift, the paths between
+the levels, hold, the SLVT share, utilization, spares, IR drop, latency, scan and the bench's
+clocks through the plan. Every fix below is part of *Caspian-TIR specification*, *Caspian-TIR
+interface* or *Caspian-TIR integration notes*.
 
 Bench runs are named by their ``+test`` argument. Flow runs are the sign-off command's checks
 and the project's own scripts.
@@ -715,6 +721,136 @@ and the project's own scripts.
      - low
      - The specification gives the measured figures of the run of record.
      - none needed
+   * - Y1
+     - The plan gave a ``core_clk`` synchronizer about 740 ps to resolve and an ``acq_clk`` one
+       about 960 ps, leaving out the uncertainty, and gave no failure rate for either grade.
+       With the paths unchanged the figures fall to about 710 and 930 ps.
+     - medium
+     - The specification gives the resolution times measured on the grade's routed levels:
+       704.4 ps for the worst ``core_clk`` first stage (761.0 ps in release 1.4)
+       and 908.8 ps for the worst ``acq_clk`` one (973.1 ps). No resolution
+       constant of the kit's flops is published, so no failure rate is given for either grade;
+       this stays a known weakness.
+     - the class report (``make class-budget``) of ``grade_base`` and of the grade's spare
+       levels, first-to-second-stage paths at SS
+   * - Y2
+     - The plan did not show that the cycle relations resting on the 470 ps bound still hold
+       at the shorter periods.
+     - low
+     - The specification works them: the elastic buffer's seen pointer is at most 2,248 ps old
+       against two writes of 3,556 ps, and a qualified word settles in 650 ps against 822 ps.
+     - ``gray_report`` on the grade's spare levels at SS and FF
+   * - Y3
+     - ``read_entry`` and ``lap_again`` sample buffer entries without a synchronizer, and their
+       order margin and resolution time (row U16) shrink with the period. The plan did not name
+       them.
+     - medium
+     - The overrun check is measured on the grade's routed lane: the order margin is 567.9 ps at SS and 703.4 ps at FF (642.7 and 768.9 ps in row U16), and
+       ``lap_again`` has 435.0 and 641.5 ps before its slowest user (492.5 and 704.1 ps), against
+       705.6 and 786.8 ps in the write pointer's synchronizer. The argument of U16 holds with
+       these margins.
+     - ``make ebuf-race GRADE=9g`` (``scripts/ebuf_race.tcl``) at SS and FF
+   * - Y4
+     - The drift acceptance run was not named for the grade, and the lane's own bench runs at
+       941 ps.
+     - low
+     - The sign-off's bench runs ``drift`` at the grade's 0.889 ns on the RTL and on both final
+       netlists, and the seed sweeps run ``reset_lane`` and ``reset_core`` at 0.889 ns. The
+       lane's own bench is locked at 941 ps and is not run at the grade's period.
+     - ``drift`` in the sign-off's bench and gate-level groups; ``make bench-sweeps GRADE=9g``
+   * - Y5
+     - The budget had no flat column, and the top-to-lane direction would keep about 4 ps if
+       the flat skew went to its limit.
+     - medium
+     - Flat timing of the grade's top and lanes together is measured and met, and the top's
+       paths into the lanes' inputs keep 135.4 ps in the class report.
+     - ``flat_setup_func`` and the class report on the grade's spare levels
+   * - Y6
+     - Hold margins are about 10 ps and flat shift hold was 0.8 ps in release 1.4; the clock
+       trees are rebuilt and no flow step repairs a miss that only flat timing shows.
+     - medium
+     - Measured on the grade: hold at FF in both modes, per level and flat, is met (figures in
+       the release record). A flat-only miss would be repaired by an ECO round on the routed
+       level; none was needed.
+     - sign-off slack groups of both levels; ``flat_hold_func``, ``flat_hold_shift``
+   * - Y7
+     - Useful skew has only 35 ps of flat room and costs hold margin.
+     - low
+     - Not used: the grade closed without it.
+     - ``clock_skew_core_clk`` in the own clock report
+   * - Y8
+     - The SLVT share is only measured after the run, and nothing bounds it in the lane's
+       repair.
+     - medium
+     - Measured every run. The grade's lane ends at 20.5% and its top at 7.7%
+       of cells, 18.3% over the die, against 32%. The lane's repair is not bounded by the
+       flow; the share is judged by ``slvt_share`` at every run.
+     - ``slvt_share`` on the grade's spare levels
+   * - Y9
+     - With the spares counted the lane sat at 63.75% against the 64.00% bar, and synthesis at
+       the shorter clock would take the room.
+     - high
+     - It did: ``grade_a`` placed the lane at 62.66%, 64.09% with the spares. The grade's lane
+       synthesizes at high effort (``grades/9g/lane.tcl``), which maps it smaller and faster
+       than medium (2,919.5 against 2,944.5 um2), and ``grade_b`` places it at 62.21%, 63.64%
+       with the 46 spare groups.
+     - the lane's floorplan check and the spares' reach report on ``grade_b``
+   * - Y10
+     - The spare reach was set for a 25 ps detour from about +28 ps of sign-off slack; at a
+       thinner grade slack the budget shrinks.
+     - medium
+     - The grade's sign-off setup slack is +29.1 ps in the lane and +52.2 ps in the top, so the
+       25 ps detour budget of the Spare cells section still fits in both. Every metal fix is
+       timed from its extracted layout before it is taken, as release 1.4's was.
+     - sign-off slack of both grade levels; the spares' reach report
+   * - Y11
+     - The IR drop at the grade's power was only scaled by arithmetic.
+     - low
+     - Measured: 1.32% in the top and 0.53% in a lane, with each lane at its own
+       grade run's power.
+     - sign-off ``ir`` and ``power`` groups of both grade levels
+   * - Y12
+     - A power window copied from the base grade would lie outside the grade's throughput
+       window, and a copied top configuration would read the base lane's views.
+     - medium
+     - Each grade configuration takes its window from the grade's bench (36,845 to 45,734 ns,
+       10,000 cycles of 889 ps) and the top reads the grade's spare lane.
+     - sign-off ``power`` of both grade levels
+   * - Y13
+     - Latency and the RTL fallback: the lane's outputs are fixed at 5 cycles, so an RTL fix
+       could only go into the top.
+     - low
+     - No RTL change was needed; the latency stays 8 cycles.
+     - ``latency_cycles`` on the grade
+   * - Y14
+     - Scan: chains are stitched again from the new placement.
+     - low
+     - Every chain of the grade's netlists shifts, and flat shift hold is met.
+     - ``scan_broken_chains``, ``scan_unchained_flops``, ``flat_hold_shift`` on the grade
+   * - Y15
+     - The bench never runs the grade's core-to-acquisition ratio, since ``acq_clk`` stays at
+       1,176 ps, and the reset check runs at the base periods.
+     - low
+     - The bench is locked; the grade runs it unchanged. The grade's ratio (0.8) is not
+       simulated, and the four-state reset check runs at the base periods. Both are listed as
+       not checked in the release note.
+     - none
+   * - Y16
+     - The lane's share of a core port at the grade is 889 - 600 - 30 = 259 ps, not 290 ps.
+     - low
+     - The specification gives 259 ps.
+     - the lane's port classes in the class report
+   * - Y17
+     - Class figures that rest on the memories' typical-only views were not marked as estimates.
+     - low
+     - The specification marks the update unit's, the packer's and the acquisition stage's
+       figures as estimates.
+     - none needed
+   * - Y18
+     - The grade's design descriptions named another build's model.
+     - low
+     - Both name ``build/9g/src/tb/tir_model.sv``.
+     - the sign-off's design group on both grade configurations
 
 Surviving mutants
 -----------------

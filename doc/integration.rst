@@ -6,7 +6,8 @@ lane partitions (``tir_lane``), eight coefficient banks and the two output FIFO 
 takes the eight converter lanes of one oscilloscope input and gives 8.5 GS/s of corrected
 12-bit samples as 128-bit words to the acquisition memory. The chip places one block per
 input. Figures come from the signed-off build of release 1.4 (the run ``make_signoff_11`` in
-the table of runs) unless they are marked otherwise. Release 1.4 is release 1.3 with one change
+the table of runs) unless they are marked otherwise; those of the 9 GS/s grade of release 1.5
+are in its own section. Release 1.4 is release 1.3 with one change
 of function made in metal alone: a clipped output word counts only while ``CONTROL.run`` is set.
 Every cell, the outline, pins, supply pins and clock tree of release 1.3 stay, the lane is
 release 1.3's, and the top's wiring differs in seven nets. Their new wiring lies on M2 to M5 with
@@ -357,6 +358,55 @@ The host watches ``GROUP_DROPS`` for acquisition overruns, and each lane's ``STA
 overflow, underflow and marker misses. A drop or a miss is recovered by the engine itself, and
 writing 1 clears a sticky bit. A 40-bit estimator result is read as ``EST_COUNT``, the two
 words and ``EST_COUNT`` again, and read again if the count moved.
+
+The 9 GS/s grade
+----------------
+
+Release 1.5 adds a faster grade of the same block, ``tir_top`` of the configuration
+``tir_top_9g``, for a product whose converters run at 1.125 GS/s. It has the base grade's
+outline, pins, supply pins, macro places and views, so the chip takes either grade in the same
+place. Its lane abstract is release 1.0's, byte for byte. Its figures come from the run
+``make_signoff_12``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 16 62
+
+   * - Clock
+     - Frequency
+     - Inside the block, flat at SS
+   * - ``core_clk``
+     - 1.125 GHz
+     - insertion 391.2 ps, skew 59.8 ps
+   * - ``lane_rclk_0`` to ``lane_rclk_7``
+     - 562.5 MHz
+     - insertion 93.5 ps, skew 2.4 ps; frequency-locked at half ``core_clk``, any phase,
+       drifting by up to one cycle as in the base grade
+   * - ``acq_clk``
+     - 900 MHz
+     - insertion 121.8 ps, skew 66.6 ps
+   * - ``ring_clk``
+     - 100 MHz
+     -
+
+``acq_clk`` rises with the core because the engine gives 0.75 output words a core cycle, 843.75 M
+words/s at 1.125 GHz. At 900 MHz the acquisition memory must still take at least 93.75% of the
+``acq_clk`` cycles on average, as in the base grade, and the FIFO covers a full stall of about
+152 ns. At 850 MHz it would have to take 99.3% of them. The bench of the grade keeps ``acq_clk``
+at 1,176 ps, so the acquisition side's simulated activity, and its share of the power below, is
+that of 850 MHz.
+
+The port budgets are the base grade's in absolute time (0.75 ns on ``rx_*``, 0.59 ns on
+``acq_*``, 4.5 ns on ``ring_*``), and so are the insertion and skew limits. The grade's SDC
+(``grades/9g/constraints``) differs from the base grade's only in the periods; the shift-mode SDC
+is the same file.
+
+Power in the grade's throughput window (36,845 to 45,734 ns of its bench, 10,000 cycles of
+889 ps) is 182.3 mW at TT, of which the eight lanes take 14.06 mW each and the memories are
+assumed at 3.2 mW a bank and 6.4 mW a FIFO macro on top of their typical views. The static IR
+drop is 1.32% in the top and 0.53% in a lane. Hold is +12.1 ps at the top (FF, both modes) and
++4.2 ps flat in the shift mode. The top's ``core_clk`` scan chains hold 1,059 or 1,060 flops and
+a lane's 869 or 870.
 
 Known limits
 ------------

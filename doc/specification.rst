@@ -1429,9 +1429,10 @@ What else changes with the shorter periods:
 - Synchronizers. Every crossing goes through a two-flop synchronizer. A first stage in
   ``core_clk`` has the period less its clock to output, the second stage's setup time and the
   uncertainty to resolve, about 710 ps at SS against 762 ps measured in the base grade, and an
-  ``acq_clk`` first stage about 930 ps against 994. The grade's figures are measured on its
-  routed levels. No resolution constant of the kit's flops is published, so neither grade
-  states a failure rate.
+  ``acq_clk`` first stage about 930 ps against 994. Measured on the grade's routed levels
+  (``make class-budget``, run ``grade_b``) the worst first stages have 704.4 ps in ``core_clk``
+  and 908.8 ps in ``acq_clk``. No resolution constant of the kit's flops is published, so
+  neither grade states a failure rate.
 - Crossing bound. The 470 ps bound and the Gray pointer limits (120 ps bit to bit, 470 ps a
   bit) are absolute and still hold the cycle relations that rest on them. The elastic buffer's
   seen write pointer is at most 470 + 2 x 889 = 2,248 ps old, less than two writes
@@ -1459,6 +1460,17 @@ What else changes with the shorter periods:
 
 A target that three different, well-founded attempts miss stays open, with the best figure
 reached (worst slack, and the clock it would support) and what limits it.
+
+Outcome
+~~~~~~~
+
+Steps 1 and 2 closed every class. The first measurement (run ``grade_a``) met timing at both
+levels but put the lane at 64.09% with its spares counted, over the tolerance, because synthesis
+at the shorter clock mapped it 10.5 um2 larger. The grade's lane therefore synthesizes at high
+effort, which maps it smaller and faster (run ``grade_b``: 62.21% placed, 63.64% with the
+spares). Placement, useful skew and RTL were not needed. The class report of ``grade_b`` gives
++24.5 ps for the lane's filter taps, +45.7 ps for the update unit, +48.2 ps for the estimator
+and +60.1 ps for the sums, and the sign-off of release 1.5 gives the levels' figures.
 
 Targets
 -------
