@@ -134,10 +134,12 @@ handoff-manifest-record:
 # fail with the message that the case names. The unedited views of both levels must pass first.
 # A case that edits a sign-off report must stop the manifest instead.
 # The views are those of the spare levels; a case names release 1.0's and 1.1's folders, which
-# stand for them.
+# stand for them, and the spare lane's sign-off folder, which stands for the lane configuration
+# of the views' grade.
 HANDOFF_CASES := $(HANDOFF_DIR)/cases
 HANDOFF_LANE_BUILD ?= build/tir_lane_spares
 HANDOFF_TOP_BUILD ?= build/tir_top_spares
+HANDOFF_LANE_CONFIG ?= tir_lane_spares
 handoff_build = $(if $(filter tir_top,$(1)),$(HANDOFF_TOP_BUILD),$(HANDOFF_LANE_BUILD))
 HANDOFF_VIEWS = $(call handoff_build,$(1))/views/$(1).lef \
 	$(foreach corner,ss tt ff,$(call handoff_build,$(1))/views/$(1)_$(corner).lib) $(call handoff_build,$(1))/final/$(1).def
@@ -151,7 +153,8 @@ handoff-cases: $(call HANDOFF_VIEWS,tir_lane) $(call HANDOFF_VIEWS,tir_top) scri
 	@for case in tests/cases/handoff/*.sed; do \
 		name=$$(basename $$case .sed); work=$(HANDOFF_CASES)/$$name; \
 		level=$$(sed -n 's/^# level: //p' $$case); \
-		edited=$$(sed -n 's/^# edits: //p' $$case | sed 's|^build/tir_top/|$(HANDOFF_TOP_BUILD)/|; s|^build/tir_lane/|$(HANDOFF_LANE_BUILD)/|'); \
+		edited=$$(sed -n 's/^# edits: //p' $$case | sed 's|^build/tir_top/|$(HANDOFF_TOP_BUILD)/|; s|^build/tir_lane/|$(HANDOFF_LANE_BUILD)/|; \
+			s|^build/signoff/tir_lane_spares/|build/signoff/$(HANDOFF_LANE_CONFIG)/|'); \
 		message=$$(sed -n 's/^# rejects: //p' $$case); \
 		[ -n "$$level" ] && [ -n "$$edited" ] && [ -n "$$message" ] || { echo "$$name: incomplete case"; exit 1; }; \
 		case $$edited in \
