@@ -366,7 +366,7 @@ Release 1.5 adds a faster grade of the same block, ``tir_top`` of the configurat
 ``tir_top_9g``, for a product whose converters run at 1.125 GS/s. It has the base grade's
 outline, pins, supply pins, macro places and views, so the chip takes either grade in the same
 place. Its lane abstract is release 1.0's, byte for byte. Its figures come from the run
-``make_signoff_12``.
+``make_signoff_13``.
 
 .. list-table::
    :header-rows: 1

@@ -5,6 +5,73 @@ Each release is named by the commit whose design files (RTL, constraints, layout
 sign-off configuration and bench) a clean clone built and signed off. Later commits of a
 release change only documents and run records.
 
+Release 1.5
+-----------
+
+Release 1.5 is commit 4db76de, which the run ``make_signoff_13`` built from a clean clone with an
+empty build folder and signed off. It adds the 9 GS/s grade of the engine:
+
+- Every fast clock is 18/17 of the base grade's: ``core_clk`` 1.125 GHz, each ``lane_rclk``
+  562.5 MHz, ``acq_clk`` 900 MHz. ``ring_clk`` and every clock in shift mode stay at 100 MHz.
+  Ratios between clocks, rates and latency in cycles and the port budgets in time are the base
+  grade's.
+- The function is release 1.4's, built through the whole flow from the RTL with the grade's
+  constraints: synthesis, scan, floorplan, grid, placement, clock tree, routing, spares, fill,
+  extraction and views, by the base grade's stage scripts with ``GRADE=9g``. No RTL changed.
+- The grade is pin-compatible: the lane keeps release 1.0's outline, pins and abstract, byte
+  for byte, and the top its outline, pins and macro places. Both die areas are the locked goals.
+- The grade closed with synthesis at its own clocks and the flow's repair. The lane synthesizes
+  at high effort in the grade, which keeps its placed utilization with the spares counted at
+  63.64%, within the 2-point tolerance; at medium effort it was 64.09% (``grade_a``).
+
+Sign-off
+~~~~~~~~
+
+``make signoff THREADS=8 RUN=make_signoff_13 SIGNOFF_ARGS=--release`` ran on a clean clone of
+commit 4db76de with an empty build folder. It rebuilt releases 1.0 to 1.4 with their recorded GDS
+(lane 35632f77, top 62df71b6, ECO top 543303ba, spare lane d7adec2a, spare top 63116e69, metal
+top fcc35436), built the grade and signed off its lane and top.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Level
+     - Verdict
+   * - ``tir_lane_9g``
+     - SIGNOFF PASS, 29 checks passed (macros, antenna, rebuilt, levels and faults had nothing
+       to judge). Setup +29.1 ps, hold +11.2 ps (FF, shift mode), static IR drop 0.53%,
+       14.06 mW, 22,548 cells placed with the spares, frozen against the grade's routed lane.
+       Coverage and mutants by the top-level bench 100% of lines, 99.5% of branches, 28 of 30
+       and 15 of 20.
+   * - ``tir_top_9g``
+     - SIGNOFF PASS, 31 checks passed (antenna, rebuilt and faults had nothing to judge). Setup
+       +52.2 ps, hold +12.1 ps (FF, both modes), static IR drop 1.32%, 182.3 mW at TT in the
+       throughput window, 36,967 cells placed with the spares, frozen against the grade's
+       routed top. Coverage 99.5% of lines and 99.1% of branches, mutants 29 of 30 and 19 of 20.
+
+In the same run both grade levels' final netlists were proved equal to the grade's RTL, and the
+bad netlists (the spare cases and the earlier cases run on the grade's top) were rejected with a
+difference, release 1.2's clip flag case among them. The hand-off views were checked against each other and the bad views
+rejected, every own check passed on the grade's spare levels and failed on each of its bad
+inputs, both clip proofs passed and failed on their bad copies, and the seed sweeps passed at
+the grade's core period. ``runs/release_1_5.rst`` holds the grade's runs, its budget by path
+class before and after and the grade beside release 1.4.
+
+Open and not checked:
+
+- The listed miss of release 1.2 (``equiv_case_clip_flag_inverted``), see ``signoff/pending``.
+- The bench is release 1.4's, unchanged: it keeps ``acq_clk`` at 1,176 ps, so the grade's
+  core-to-acquisition ratio is not simulated and the acquisition side's share of the power is
+  that of 850 MHz. The lane's own bench and the four-state reset check run at the base grade's
+  periods.
+- No failure rate is given for the synchronizers (row Y1). The grade's worst ``core_clk`` first
+  stage has 704.4 ps to resolve at SS, the elastic buffer's ``lap_again`` 435.0 ps before its
+  slowest user (492.5 ps in the base grade).
+- The DRC of each level runs on the command's sample of its windows; seeds 1 to 4 drew others
+  (``runs/release_1_5.rst``).
+- Crosstalk delay, glitch power and the memories' own timing and power, as in release 1.4.
+
 Release 1.4
 -----------
 

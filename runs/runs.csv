@@ -105,3 +105,13 @@ so_lane_a,tir_lane,sign-off of grade_a (stopped),,,,,,,stopped when grade_b repl
 grade_b,tir_lane,grade_a with the lane synthesized at high effort,24.6,0.0,12.6,,0,3397.4,synthesized area 2919.5 um2 against 2944.5 at medium; placed 62.21% and 63.64% with the spares counted; SLVT 21.2% routed
 grade_b,tir_top,grade_a's top on grade_b's spare lane,45.3,0.0,12.6,,0,,hold 12.6 ps at FF in both modes; SLVT 7.7%; no detailed routing violation
 so_lane_b,tir_lane,sign-off of grade_b,29.1,0.0,11.2,0,,3473.9,26 checks passed; drc and lvs failed because the sign-off read the spare lane's GDS of grade_a before make streamed grade_b's; no row in runs/signoff.csv yet
+so_lane_b_lvs,tir_lane,sign-off groups lvs and drc of grade_b,,,,,0,,both passed on the restreamed GDS (36 of 55 windows)
+so_top_b,tir_top,sign-off of grade_b's top,52.2,0.0,12.1,0,0,5647.0,29 checks passed; levels failed on the lane's failed report and record on the missing row of runs/signoff.csv
+so_lane_c,tir_lane,sign-off of grade_b with --record,29.1,0.0,11.2,0,0,3473.9,SIGNOFF PASS (28 checks); row of runs/signoff.csv written
+so_top_c,tir_top,sign-off of grade_b's top with --record,52.2,0.0,12.1,0,0,5647.0,SIGNOFF PASS (30 checks); IR drop 1.32%; 182.3 mW; row of runs/signoff.csv written
+make_signoff_12,tir_lane,grade lane (whole sign-off with release bars),29.1,0.0,11.2,0,0,3473.9,make signoff on a clean clone at 16e8f7b with an empty build folder: SIGNOFF PASS (29 checks); GDS sums of releases 1.0 to 1.4 held
+make_signoff_12,tir_top,grade top (whole sign-off with release bars),52.2,0.0,12.1,0,0,5647.0,same run: SIGNOFF PASS (31 checks); own checks cases proofs and sweeps passed; the hand-off case manifest_no_lvs failed on a report that only release 1.3 and 1.4 runs wrote; not a release
+drc_draws,tir_lane,sign-off DRC group with seeds 1 to 4 on the grade's release lane,,,,,0,,each draw 36 of 55 windows; all four passed with no violation
+drc_draws,tir_top,sign-off DRC group with seeds 1 to 4 on the grade's release top and on release 1.4's metal top,,,,,0,,each draw 168 of 836 windows; all eight passed with no violation
+make_signoff_13,tir_lane,grade lane (whole sign-off with release bars),29.1,0.0,11.2,0,0,3473.9,make signoff on a clean clone at 4db76de with an empty build folder: SIGNOFF PASS (29 checks); GDS sums of releases 1.0 to 1.4 held; grade lane GDS 6c2cd7de; release 1.5
+make_signoff_13,tir_top,grade top (whole sign-off with release bars),52.2,0.0,12.1,0,0,5647.0,same run: SIGNOFF PASS (31 checks); grade top GDS b15a28ea; equivalence and bad netlists; hand-off and its bad views; own checks and their bad inputs; both clip proofs and their bad copies; seed sweeps at 0.889 ns
