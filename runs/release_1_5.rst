@@ -27,6 +27,16 @@ The base grade's stamps and layouts do not change: the grade's settings hook in
 reads it (a first version with a blank line before it changed the lane's final stamp, which was
 seen and put back before any base layout was rebuilt).
 
+Pin compatibility
+-----------------
+
+The grade's spare lane's abstract passes the build's byte-for-byte comparison with release 1.0's
+(``eco/release_1_0_lane.sha256``). The grade's top abstract holds the same lines as release
+1.4's metal top's, in another order of its pin entries (the supply pins come later; compared
+sorted, line by line), and the 18 macros (eight lanes, eight banks, two FIFO memories) stand at
+the same places and orientations in both final DEFs. These comparisons were run on the working
+build, whose GDS equal the release run's.
+
 Budget by path class
 --------------------
 
@@ -414,7 +424,8 @@ CI
 --
 
 ``.ci/run`` (``make ci`` with an empty ``HOME``) passed on a clean clone of commit 16e8f7b in
-12 min 30 s, while the release run ran beside it. It now also runs the lock and design groups of
+12 min 30 s, while the first release run ran beside it, and on a clean clone of commit 220d71b
+(the release's records on top of 4db76de) in 12 min 9 s alone. It now also runs the lock and design groups of
 both grade configurations and checks the grade's constraints against their generator.
 
 Not checked

@@ -157,7 +157,7 @@ The test command, which CI runs, is
 
     make ci
 
-It took @CI_TIME@ on a clean clone of commit @CI_COMMIT@. It runs the sign-off command's lock,
+It took 12 min 9 s on a clean clone of commit 220d71b, alone on the machine (12 min 30 s on commit 16e8f7b beside a release run). It runs the sign-off command's lock,
 design, bench, coverage and mutant groups on the lane and on the metal top (the patched sources
 of release 1.4, which the 9 GS/s grade keeps), its lock, design and bench groups on release 1.1's
 top, and its lock and design groups on both spare configurations and both configurations of the
