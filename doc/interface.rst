@@ -509,11 +509,12 @@ from the request that starts the rule.
   carried it out, and the next request for that node drops it. If that request is the same
   write (same address and data), it is answered ok and is not carried to the core again. A
   write of a core-side register sent in the third cycle is answered busy and changes
-  nothing. A write of a setting in that cycle is taken.
-- A held value or a held write is dropped 255 cycles after the request that started its
-  transfer, and by a core or ring reset. A later read fetches again, and a later write acts
-  again. The host repeats a core-side request within 255 cycles of the first, or it never
-  gets an ok.
+  nothing. A write of a setting in that cycle is taken. Any request in that cycle other than a
+  core-side write drops the fact.
+- A held value or a held write is used by a request up to the 255th cycle after the request
+  that started its transfer, and is dropped after that and by a core or ring reset. A later
+  read fetches again, and a later write acts again. The host repeats a core-side request
+  within 255 cycles of the first, or it never gets an ok.
 - A core reset that meets a core-side write that has not been answered ok (in its transfer,
   or held as carried out) marks the node. The first request for the node after its replay
   clears the mark, and if it is a write of a core-side register, it is answered in reset and
@@ -526,7 +527,8 @@ from the request that starts the rule.
 - After a write of a setting answered ok, a read of that setting returns the new value from the
   next cycle on. The working copy in the core takes the value at the fifth or the sixth
   ``core_clk`` edge after the ``ring_clk`` edge that took the write, since the request crosses
-  into ``core_clk`` through a synchronizer.
+  into ``core_clk`` through a synchronizer. A write of ``UPDATE`` or ``BANK_CMD`` reaches its
+  unit as a go in the core cycle that ends at that edge.
 
 A host that streams requests to one node without waiting for their answers checks every
 answer. A request taken after a busy one has overtaken it, so the host sends again from the
@@ -618,7 +620,7 @@ A setting has its master copy in the ring node, reset only by the ring reset, an
 copy in the core that a write or the replay updates. A constant has a fixed value. Every other
 register is core-side. A read of it is a fetch, a write to a command register acts once in the
 core, and writing 1 to a sticky bit of a clear register clears it. Settings are stored as
-written, cut to their width, with no range check.
+written, cut to their width, with no range check. Bits outside a register's fields read 0.
 
 Top registers (hop 0)
 ~~~~~~~~~~~~~~~~~~~~~
@@ -1081,8 +1083,9 @@ released is free.
        other lanes drop theirs at the next arm.
      - Words are ignored until the lane's synchronizer has released and the core side has
        answered the reset, a few ``lane_rclk_k`` cycles after the pin rises. Which word is the
-       first one taken is free, and every later word is taken. The buffer starts at a seen
-       fill of 4 to 6, and alignment of all lanes follows when every lane is ready.
+       first one taken is free, and every later word is taken. The buffer starts at the first
+       seen fill of 4 (5 if the synchronizer steps over 4), and alignment of all lanes follows
+       when every lane is ready.
    * - ``rst_core_n``
      - The core domain of the top and all lanes is held and the FIFO is flushed.
        ``acq_valid`` falls within 6 ``acq_clk`` cycles. Every node answers in reset from 2 to
@@ -1090,14 +1093,17 @@ released is free.
        falls. This holds too for a reset that comes back while the node is still ending the
        previous one or replaying.
      - Nodes answer in reset until 2 to 3 ``ring_clk`` cycles after the reset has ended at the
-       node and its hold handshake has closed (up to 6 ``core_clk`` cycles), then busy for
-       their replay (7 ring cycles in a lane, 50 in the top). A reset that comes back within
-       that time holds the node in reset again at once. The top then
-       reloads the coefficients if ``CONTROL.run`` is set and arms alignment. ``acq_valid``
-       stays low until the first whole group written after that.
+       node and its hold handshake has closed. The handshake closes at the later of up to 6
+       ``core_clk`` cycles after the reset ends and 2 to 5 ``ring_clk`` cycles after the reset
+       reached the node. A reset that comes back while the previous handshake is closing waits
+       for it, up to 3 ``ring_clk`` cycles more. The nodes are then busy for their replay (7
+       ring cycles in a lane, 50 in the top). A reset that comes back within that time holds
+       the node in reset again at once. The top then reloads the coefficients if
+       ``CONTROL.run`` is set and arms alignment. ``acq_valid`` stays low until the first
+       whole group written after that.
    * - ``rst_ring_n``
-     - ``ring_out_valid`` is low, and every word on the ring is lost. Settings are at their
-       defaults.
+     - ``ring_out_valid`` is low from the second ``ring_clk`` edge of the reset, and every later
+       word on the ring is lost. Settings are at their defaults.
      - A request that enters ``ring_in`` in the first 3 ``ring_clk`` cycles after the pin
        rises is lost, because the reset passes the synchronizer and a register before it
        leaves the top node. Later requests are answered busy until each node's replay ends,

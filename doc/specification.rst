@@ -401,7 +401,8 @@ it accumulates for each lane ``k``:
 - ``g_k += y0 * u_k[n]`` for the gain error,
 - ``p_k += y0 * (u_k[n] - u_k[n-1])`` for the phase error,
 
-where ``u_k`` is lane ``k``'s ``est_sample`` of the same sample ``n``. Two multipliers, used
+where ``u_k`` is lane ``k``'s ``est_sample`` of the same sample ``n``. At the first sample
+after an alignment, ``u_k[n-1]`` is the lane's real preceding sample. Two multipliers, used
 in turn, give the 16 products of an estimator sample in the 8 cycles before the next one. A
 sample that comes sooner than 8 cycles after the previous one, which only a marker off the
 grid of 8 can cause, is skipped.
@@ -422,11 +423,12 @@ At the end of every window whose last sample was taken in tracking mode, for eac
 
 and an update of all eight lanes with these ``phi_k`` starts. It is skipped if the update unit
 is busy or a ring command starts an update in the same cycle. The tracking phi reads back as
-``PHI_TRACK``. It follows the ``PHI`` registers while tracking is off, and after tracking is
-switched on or after a core reset it keeps following them until the first tracking step.
-``REF_PHASE_k`` is the correlation that the calibrated, error-free lane gives, so the loop
-moves ``phi`` only by the change since calibration. The loop sign follows the signs of the
-derivative set and of ``REF_PHASE``, which come from calibration together.
+``PHI_TRACK``. The lanes step one at a time in lane order, so a read of ``PHI_TRACK_j`` may show
+one of its lanes stepped and the other not. It follows the ``PHI`` registers while tracking is
+off, and after tracking is switched on or after a core reset it keeps following them until the
+first tracking step. ``REF_PHASE_k`` is the correlation that the calibrated, error-free lane
+gives, so the loop moves ``phi`` only by the change since calibration. The loop sign follows the
+signs of the derivative set and of ``REF_PHASE``, which come from calibration together.
 
 Coefficient update and reload
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
