@@ -1060,7 +1060,9 @@ Resets at the ports
 -------------------
 
 Reset pins are asynchronous and active low. Each is synchronized inside, asserts at once and
-is released at the second edge of its clock. A reset must be held low for at least one cycle
+is released at the second edge of its clock. The logic of each domain takes the synchronized
+reset through one more register in its own clock, so it sees the assertion at the first edge
+of the reset, the first edge of the clock after the pin falls. A reset must be held low for at least one cycle
 of its own clock with that clock running. Both sides of every two-clock structure then hold
 until each has seen the other, so a short reset is stretched where needed, and a reset ends
 only while the clocks of both sides run.
@@ -1077,7 +1079,8 @@ released is free.
      - While asserted
      - After release
    * - ``rst_lane_n_k``
-     - Words on ``rx_*_k`` are ignored from the first ``lane_rclk_k`` edge of the reset. Lane
+     - Words taken from ``rx_*_k`` at the first ``lane_rclk_k`` edge of the reset and later are
+       ignored, and the word taken at the edge before it is still written. Lane
        ``k``'s ``lane_ready`` and ``ps_valid`` fall within a few core cycles, ``y_valid`` with
        them, and output stops at a group boundary. The top's aligned state drops, and the
        other lanes drop theirs at the next arm.
@@ -1110,8 +1113,8 @@ released is free.
        then normally. Settings read their defaults, and ``CONTROL.run`` is 0 until the host
        writes it.
    * - ``rst_acq_n``
-     - ``acq_valid`` and ``acq_first`` fall at the first ``acq_clk`` edge of the reset. The
-       FIFO is flushed, and every group is dropped and counted while the write side is held.
+     - ``acq_valid`` and ``acq_first`` fall at the second ``acq_clk`` edge of the reset, so a word
+       can still be taken at the first and the second edge. The FIFO is flushed, and every group is dropped and counted while the write side is held.
      - ``acq_valid`` stays low until the first whole group written after the write side's
        hold ends, at least 15 core cycles after it sees the release. That word carries
        ``acq_first``. ``acq_ready`` has no effect while ``acq_valid`` is low.

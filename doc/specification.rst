@@ -584,11 +584,13 @@ corners.
 Resets
 ------
 
-Each clock domain has its own asynchronous, active-low reset pin. ``rst_core_n`` and
-``rst_ring_n`` are synchronized once in the top and registered once more into one copy per
-lane (``core_rst`` and ``ring_rst``), so every lane leaves reset in the same cycle. Each lane
-synchronizes its own ``rst_lane_n`` into ``lane_rclk``, and the top synchronizes ``rst_acq_n``
-into ``acq_clk``.
+Each clock domain has its own asynchronous, active-low reset pin. A reset synchronizer asserts
+its output at once, so no logic takes that output directly. Every domain's reset passes one
+more register in its own clock first, and no flop outside the synchronizers samples an
+asynchronous change. ``rst_core_n`` and ``rst_ring_n`` are synchronized once in the top and
+registered into one copy per lane (``core_rst`` and ``ring_rst``), so every lane leaves reset
+in the same cycle. Each lane synchronizes and registers its own ``rst_lane_n`` in
+``lane_rclk``, and the top does the same with ``rst_acq_n`` in ``acq_clk``.
 
 ASAP7 has no scan flop with an asynchronous reset. Only the reset synchronizers have flops
 with an asynchronous reset, and every other register has a synchronous reset or none.

@@ -85,9 +85,10 @@ SWEEPS := $(GRADE_BUILD)/sweeps
 SWEEP_PLUSARGS := +period_ns=$(shell awk '$$1 == "core_clk" { printf "%.6f", $$2 / 1000 }' $(GRADE_DIR)/grade.txt)
 
 # THE GRADE'S SOURCES
-# Release 1.4's function (the RTL and bench with release 1.2's and 1.4's patches), then the
-# grade's own patches, applied to a copy.
-GRADE_PATCHES = $(sort $(wildcard eco/*.patch)) $(sort $(wildcard eco/metal/*.patch)) $(sort $(wildcard $(GRADE_DIR)/*.patch))
+# The RTL and bench with the patches of releases 1.2, 1.4 and 1.6 in that order, then the grade's
+# own patches, applied to a copy.
+GRADE_PATCHES = $(sort $(wildcard eco/*.patch)) $(sort $(wildcard eco/metal/*.patch)) \
+	$(sort $(wildcard eco/ring_reset/*.patch)) $(sort $(wildcard $(GRADE_DIR)/*.patch))
 
 $(GRADE_SRC)/inputs.sha: FORCE
 	@mkdir -p $(@D) && sha256sum rtl/*.sv rtl/models/*.sv tb/* $(GRADE_PATCHES) > $@.new && \

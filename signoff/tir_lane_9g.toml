@@ -1,7 +1,7 @@
 include = "signoff/tir_lane_9g.limits.toml"
 design = "designs/tir_lane_9g.json"
 
-# Release 1.5: the lane of the 9 GS/s grade, built from the RTL with its spare cells
+# Release 1.6: the lane of the 9 GS/s grade, built from the current RTL with its spare cells
 [files]
 synth = "build/9g/tir_lane/synth/tir_lane.v"
 def = "build/9g/tir_lane_spares/final/tir_lane.def"

@@ -2,8 +2,8 @@ include = "signoff/tir_top_9g.limits.toml"
 design = "designs/tir_top_9g.json"
 patience = 4
 
-# Release 1.5: the top of the 9 GS/s grade, built from release 1.4's patched RTL with its spare
-# cells, on the grade's spare lane
+# Release 1.6: the top of the 9 GS/s grade, built from the current RTL with its spare cells, on the
+# grade's spare lane
 [files]
 synth = "build/9g/tir_top/synth/tir_top.v"
 def = "build/9g/tir_top_spares/final/tir_top.def"
@@ -51,8 +51,8 @@ reason = "asynchronous reset pins of the top's domains"
 
 [[crossing]]
 scheme = "reset"
-from = ["u_acq_reset_sync.rst_n_out"]
-reason = "the acquisition reset, already synchronized into acq_clk, taken into core_clk by the output FIFO so that a reset of either side flushes both"
+from = ["acq_rst_n"]
+reason = "the acquisition reset, synchronized and registered in acq_clk, taken into core_clk by the output FIFO so that a reset of either side flushes both"
 
 [[crossing]]
 scheme = "other"
