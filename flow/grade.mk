@@ -1,10 +1,11 @@
 # SPEED GRADE
-# One setting chooses the grade that the stage scripts build: GRADE=base (the default) for the
-# base grade of releases 1.0 to 1.4, GRADE=9g for the 9 GS/s grade of release 1.5. A grade other
-# than the base one has a folder grades/NAME with its clock periods (grade.txt), its functional
-# constraints written from the base grade's by scripts/grade_sdc.py, and any RTL patch of its own.
-# It builds in build/NAME from release 1.4's function, through the same stages: the lane from its
-# RTL, the lane's spares, the top from its RTL on the spare lane's views, and the top's spares.
+# One setting chooses the grade that the stage scripts build: GRADE=8g5 for the base grade and
+# GRADE=9g for the 9 GS/s grade. A grade has a folder grades/NAME with its clock periods
+# (grade.txt), functional constraints written from the base grade's by scripts/grade_sdc.py where
+# its periods differ, and any RTL patch of its own. It builds in build/NAME from the current
+# function, through the same stages: the lane from its RTL, the lane's spares, the top from its
+# RTL on the spare lane's views, and the top's spares. GRADE=base, the default, names the stages
+# of releases 1.0 to 1.4, which the current function no longer uses.
 GRADE ?= base
 
 ifeq ($(GRADE),base)
@@ -34,15 +35,17 @@ $(error GRADE=$(GRADE): there is no $(GRADE_DIR)/grade.txt)
 endif
 GRADE_BUILD := build/$(GRADE)
 LANE := $(GRADE_BUILD)/tir_lane
-LANE_SDC := $(GRADE_DIR)/constraints/tir_lane.func.sdc
+LANE_SDC := $(firstword $(wildcard $(GRADE_DIR)/constraints/tir_lane.func.sdc) constraints/tir_lane.func.sdc)
 LANE_FLOW_SDC := $(GRADE_BUILD)/constraints/tir_lane.flow.sdc
 LANE_DESIGN := designs/tir_lane_$(GRADE).json
 # The grade's own values of the lane's settings, read at the end of flow/lane/settings.tcl.
-export GRADE_LANE_SETTINGS := $(wildcard $(GRADE_DIR)/lane.tcl)
+ifneq ($(wildcard $(GRADE_DIR)/lane.tcl),)
+export GRADE_LANE_SETTINGS := $(GRADE_DIR)/lane.tcl
+endif
 GRADE_SRC := $(GRADE_BUILD)/src
 LANE_SRC := $(GRADE_SRC)/patched $(LANE_FLOW_SDC)
 TOP := $(GRADE_BUILD)/tir_top
-TOP_SDC := $(GRADE_DIR)/constraints/tir_top.func.sdc
+TOP_SDC := $(firstword $(wildcard $(GRADE_DIR)/constraints/tir_top.func.sdc) constraints/tir_top.func.sdc)
 TOP_DESIGN := designs/tir_top_$(GRADE).json
 TOP_SRC := $(GRADE_SRC)/patched
 LANE_SPARES := $(GRADE_BUILD)/tir_lane_spares
@@ -52,7 +55,7 @@ TOP_SPARES := $(GRADE_BUILD)/tir_top_spares
 TOP_LANE_VIEWS := $(LANE_SPARES)/views
 TOP_LANE_GDS := $(LANE_SPARES)/final/tir_lane.gds
 TOP_SPARES_FROM = $(TOP)
-LANE_LIMITS := signoff/tir_lane_$(GRADE).limits.toml
+LANE_LIMITS := $(firstword $(wildcard signoff/tir_lane_$(GRADE).limits.toml) signoff/tir_lane.limits.toml)
 HANDOFF_DIR := $(GRADE_BUILD)/handoff
 LANE_SPARE_MAP := runs/tir_lane_$(GRADE).spares.tsv
 TOP_SPARE_MAP := runs/tir_top_$(GRADE).spares.tsv
@@ -66,7 +69,7 @@ TOP_SPARE_IMAGE := doc/images/tir_top_$(GRADE).png
 
 # Own checks on the grade's spare levels, with its functional constraints.
 CHECKS := $(GRADE_BUILD)/checks
-CHECK_FUNC_SDC_DIR := $(GRADE_DIR)/constraints
+CHECK_FUNC_SDC_DIR := $(patsubst %/,%,$(dir $(LANE_SDC)))
 LANE_CHECK_DEF := $(LANE_SPARES)/final/tir_lane.def
 TOP_CHECK_DEF := $(TOP_SPARES)/final/tir_top.def
 CHECK_LANE_VIEWS := $(LANE_SPARES)/views
@@ -134,7 +137,7 @@ endif
 # THE GRADES' CONSTRAINTS
 # Written from the base grade's by scripts/grade_sdc.py and committed; grade-sdc-check fails when
 # a committed file is not what the script writes now.
-GRADE_NAMES := $(notdir $(patsubst %/grade.txt,%,$(wildcard grades/*/grade.txt)))
+GRADE_NAMES := $(notdir $(patsubst %/constraints/,%,$(wildcard grades/*/constraints/)))
 GRADE_SDCS := $(foreach grade,$(GRADE_NAMES),$(foreach level,tir_lane tir_top,grades/$(grade)/constraints/$(level).func.sdc))
 
 .PHONY: grade-sdc grade-sdc-check
