@@ -258,25 +258,25 @@ ci-flow-cases: $(LANE)/scan_swap/tir_lane.odb $(LANE)/global_place/tir_lane.odb
 		echo "$$name: $$stage stops with '$$message'"; \
 	done
 
-# Sign-off groups that need no layout on both levels (the lane's bench is the top's, run through
-# lane 0), the lane's flow to global placement with its checks and equivalence, the tests of those
-# checks, the early sign-off of each level on what CI built, and the lock and design groups of the
-# spare levels and of both levels of the 9 GS/s grade, whose constraints must be those that
-# scripts/grade_sdc.py writes. The bench, coverage and mutants of the top run on release 1.4's
-# function, which the grade keeps.
+# For both grades: the lock and design groups of both levels and the bench of both (the lane's
+# bench is the top's, run through lane 0), with coverage and mutants on the base grade; the base
+# grade's lane flow to global placement with its checks and equivalence, and the tests of those
+# checks; the grade constraints' check; and the early sign-off of every level on what CI built.
 CI_CORES ?= 12
-ci: ci-flow ci-flow-cases lane-check-cases top-synth eco-synth metal-src grade-sdc-check
-	$(MAKE) grade-src GRADE=9g
-	signoff run signoff/tir_lane_9g.toml --only lock,design -j $(CI_CORES) --out build/ci/tir_lane_9g
-	signoff run signoff/tir_top_9g.toml --only lock,design -j $(CI_CORES) --out build/ci/tir_top_9g
-	signoff run signoff/tir_top_metal.toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) --out build/ci/tir_top_metal
-	signoff run signoff/tir_top.toml --only lock,design,bench -j $(CI_CORES) --out build/ci/tir_top
-	signoff run signoff/tir_lane.toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) --out build/ci/tir_lane
-	signoff run signoff/tir_lane.toml --early $(LANE)/scan_stitch/tir_lane.def -j $(CI_CORES) --out build/ci/tir_lane.early
-	signoff run signoff/tir_top.toml --early build/tir_top/synth/tir_top.v -j $(CI_CORES) --out build/ci/tir_top.early
-	signoff run signoff/tir_top_eco.toml --early build/tir_top_eco/synth/tir_top.v -j $(CI_CORES) --out build/ci/tir_top_eco.early
-	signoff run signoff/tir_lane_spares.toml --only lock,design -j $(CI_CORES) --out build/ci/tir_lane_spares
-	signoff run signoff/tir_top_spares.toml --only lock,design -j $(CI_CORES) --out build/ci/tir_top_spares
+CI_GRADE := 8g5
+ci: grade-sdc-check
+	$(MAKE) ci-flow ci-flow-cases lane-check-cases top-synth GRADE=$(CI_GRADE)
+	$(MAKE) lane-scan_stitch top-synth GRADE=9g
+	signoff run signoff/tir_lane_8g5.toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) --out build/ci/tir_lane_8g5
+	signoff run signoff/tir_top_8g5.toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) --out build/ci/tir_top_8g5
+	signoff run signoff/tir_lane_9g.toml --only lock,design,bench -j $(CI_CORES) --out build/ci/tir_lane_9g
+	signoff run signoff/tir_top_9g.toml --only lock,design,bench -j $(CI_CORES) --out build/ci/tir_top_9g
+	for grade in 8g5 9g; do \
+		signoff run signoff/tir_lane_$$grade.toml --early build/$$grade/tir_lane/scan_stitch/tir_lane.def -j $(CI_CORES) \
+			--out build/ci/tir_lane_$$grade.early || exit 1; \
+		signoff run signoff/tir_top_$$grade.toml --early build/$$grade/tir_top/synth/tir_top.v -j $(CI_CORES) \
+			--out build/ci/tir_top_$$grade.early || exit 1; \
+	done
 
 lane: lane-final lane-gds lane-views lane-image lane-check
 
@@ -298,35 +298,32 @@ FORCE:
 -include scripts/checks.mk
 
 # SIGN-OFF
-# Release 1.5. The base grade's levels of releases 1.0 to 1.4 are rebuilt from their own sources
-# and held to the GDS that their releases signed off: release 1.1's lane and top from the RTL,
-# release 1.2's ECO top, release 1.3's spare levels and release 1.4's metal top. Their sign-offs
-# are not run again. The 9 GS/s grade is then built from release 1.4's RTL with its own
-# constraints, both levels with their spares and views; equivalence of both final netlists with
-# the grade's RTL and the bad netlists; the sign-off command on the grade's lane and then on its
-# top, which reads the lane's run; the hand-off; the own checks and their bad inputs on the
-# grade; the clip proofs of releases 1.2 and 1.4, whose function the grade keeps; and the bench's
-# seed sweeps on the grade's sources. Every step runs even when an earlier one fails, and the
-# target fails if any of them did. SIGNOFF_ARGS=--release holds both runs to the release bars.
-GRADE_RELEASE := 9g
-GRADE_VARS := GRADE=$(GRADE_RELEASE) THREADS=$(THREADS)
+# Release 1.6. Both grades are built from the current RTL, each level with its spares, views and
+# pictures; then for each grade in turn: equivalence of both final netlists with the RTL and the
+# bad netlists; the sign-off command on the lane and then on the top, which reads the lane's run;
+# the hand-off and its bad views; the own checks and their bad inputs; and the bench's seed sweeps
+# at the grade's core period. Last come the clip proofs of releases 1.2 and 1.4, whose function
+# is kept. Every step runs even when an earlier one fails, and the target fails if any of them
+# did. SIGNOFF_ARGS=--release holds every sign-off run to the release bars. The stages of releases
+# 1.0 to 1.5 are not run; their commits are named in the README.
+GRADES := 8g5 9g
 
 .PHONY: signoff
 signoff:
 	mkdir -p build && rm -f build/signoff.failed
-	$(MAKE) lane top THREADS=$(THREADS) || touch build/signoff.failed
-	$(MAKE) eco eco-views THREADS=$(THREADS) || touch build/signoff.failed
-	$(MAKE) spares spare-reach spare-maps-check THREADS=$(THREADS) || touch build/signoff.failed
-	$(MAKE) metal metal-map-check THREADS=$(THREADS) || touch build/signoff.failed
-	$(MAKE) release-sums-check-1-4 THREADS=$(THREADS) || touch build/signoff.failed
 	$(MAKE) grade-sdc-check || touch build/signoff.failed
-	$(MAKE) grade spare-maps-check $(GRADE_VARS) || touch build/signoff.failed
-	$(MAKE) grade-equiv $(GRADE_VARS) || touch build/signoff.failed
-	$(MAKE) equiv-spares-cases eco-equiv-cases $(GRADE_VARS) || touch build/signoff.failed
-	signoff run signoff/tir_lane_$(GRADE_RELEASE).toml $(SIGNOFF_ARGS) || touch build/signoff.failed
-	signoff run signoff/tir_top_$(GRADE_RELEASE).toml $(SIGNOFF_ARGS) || touch build/signoff.failed
-	$(MAKE) grade-handoff $(GRADE_VARS) RUN=$(RUN) || touch build/signoff.failed
-	$(MAKE) -k -j2 checks checks-cases handoff-cases $(GRADE_VARS) || touch build/signoff.failed
+	for grade in $(GRADES); do \
+		$(MAKE) grade spare-maps-check GRADE=$$grade THREADS=$(THREADS) || touch build/signoff.failed; \
+	done
+	for grade in $(GRADES); do \
+		vars="GRADE=$$grade THREADS=$(THREADS)"; \
+		$(MAKE) grade-equiv $$vars || touch build/signoff.failed; \
+		$(MAKE) equiv-spares-cases eco-equiv-cases $$vars || touch build/signoff.failed; \
+		signoff run signoff/tir_lane_$$grade.toml $(SIGNOFF_ARGS) || touch build/signoff.failed; \
+		signoff run signoff/tir_top_$$grade.toml $(SIGNOFF_ARGS) || touch build/signoff.failed; \
+		$(MAKE) grade-handoff $$vars RUN=$(RUN) || touch build/signoff.failed; \
+		$(MAKE) -k -j2 checks checks-cases handoff-cases $$vars || touch build/signoff.failed; \
+		$(MAKE) -k -j2 bench-sweeps SWEEP_BENCH=build/$$grade/src/tb/bench.f $$vars || touch build/signoff.failed; \
+	done
 	$(MAKE) -k eco-proof eco-proof-cases metal-proof metal-proof-cases || touch build/signoff.failed
-	$(MAKE) -k -j2 bench-sweeps SWEEP_BENCH=build/$(GRADE_RELEASE)/src/tb/bench.f $(GRADE_VARS) || touch build/signoff.failed
 	test ! -e build/signoff.failed

@@ -158,7 +158,7 @@ grade-sdc-check:
 # The sign-off's DRC checks a draw of each layout's 10 um windows. Each configuration's DRC group
 # runs again with seeds 1 to 4, each in its own folder, and every draw's windows, count and
 # result go into one table. Draws run side by side with make -j, DRC_THREADS cores each.
-DRC_DRAW_CONFIGS ?= tir_lane_9g tir_top_9g tir_top_metal
+DRC_DRAW_CONFIGS ?= tir_lane_8g5 tir_top_8g5 tir_lane_9g tir_top_9g
 DRC_SEEDS := 1 2 3 4
 DRC_DRAWS := build/drc_draws
 DRC_THREADS ?= 4
