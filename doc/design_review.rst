@@ -35,7 +35,13 @@ was reviewed from the statement of work, the plan, the specification, the constr
 RTL by a reviewer who had no part in it and ran no flow, which gave rows Y1 to Y18. The reviewer
 worked the synchronizers, the crossing bound, the elastic buffer under drift, the paths between
 the levels, hold, the SLVT share, utilization, spares, IR drop, latency, scan and the bench's
-clocks through the plan. Every fix below is part of *Caspian-TIR specification*, *Caspian-TIR
+clocks through the plan. The ring node and reset mend of release 1.6 (the RTL patch in
+``eco/ring_reset``, with the interface's Resets at the ports and the specification's Resets) was
+reviewed from the statement of work, the plan, the documents and the patched RTL by a reviewer
+who had no part in it, which gave rows Z1 to Z5. The reviewer worked request sequences around
+the returning write, the 255-cycle age, core and ring resets at every offset, short resets,
+resets inside a flush handshake, power-up and scan through the RTL, with simulations of its own
+outside the project. Every fix below is part of *Caspian-TIR specification*, *Caspian-TIR
 interface* or *Caspian-TIR integration notes*.
 
 Bench runs are named by their ``+test`` argument. Flow runs are the sign-off command's checks
@@ -851,6 +857,48 @@ and the project's own scripts.
      - low
      - Both name ``build/9g/src/tb/tir_model.sv``.
      - the sign-off's design group on both grade configurations
+   * - Z1
+     - At the time of the review the mend had no test: ``ring`` and ``reset_acq`` passed on the
+       RTL before it, since the bench never sent a request in the third cycle of a write.
+     - medium
+     - The bench patch in ``eco/ring_reset`` adds the repeated write at cycles 0, 3 and 6, the
+       write repeated every 3 cycles on every node, and the edges of the acquisition and lane
+       resets. A different core-side write or a setting write in the third cycle was worked in
+       the reviewer's own unit bench only.
+     - ``ring``, ``reset_acq`` and ``reset_lane``, each seen to fail on the RTL before the mend
+   * - Z2
+     - A core reset whose first edge falls after the core took a core-side write but before it
+       carried it out moves the acknowledge toggle and the hold together. They cross into
+       ``ring_clk`` through separate synchronizers, so the acknowledge can be seen one cycle
+       first. The node then ends the write as not done and, in the next cycle, takes the reset
+       without marking itself, and the host's repeat after the replay is carried out on the
+       reset state instead of being answered in reset. Shown on a copy with one synchronizer
+       stage longer. The fault is older than the mend.
+     - medium
+     - None in this release, which changes nothing else. The proposed fix sets the mark also on
+       a write that returns not done and clears it only outside a hold. Listed as a known
+       weakness.
+     - none
+   * - Z3
+     - The specification said that no flop outside the synchronizers samples an asynchronous
+       change, but the register after each synchronizer does so by design.
+     - low
+     - The specification says that only that register samples the assertion, and it has a
+       whole cycle to settle.
+     - none needed
+   * - Z4
+     - A lane's core and ring logic see ``core_rst`` and ``ring_rst`` one edge after the top's,
+       through the lane's pin register, which the new reset sentence left out.
+     - low
+     - The interface's Resets at the ports says so.
+     - none needed
+   * - Z5
+     - With the first edge of a reset defined as the first clock edge after the pin falls,
+       ``cfg_ready`` falls at the second ``core_clk`` edge at the top and the third in a lane,
+       not the first.
+     - low
+     - The interface's Replay gives those edges.
+     - none needed
 
 Surviving mutants
 -----------------

@@ -610,8 +610,8 @@ every setting from its master copy into the core and answers busy until the repl
 replay takes 3 ``ring_clk`` cycles for each writable setting, plus 1, plus 1 for each
 constant, which is 7 cycles in a lane and 50 in the top. A core or ring reset during a replay
 restarts it. The node's ``cfg_ready`` (``STATUS.6`` at the top, part of ``lane_ready`` in a
-lane) falls at the first ``core_clk`` edge of a core reset and rises in the cycle the last
-replayed working copy is written.
+lane) falls at the second ``core_clk`` edge of a core reset at the top and at the third in a
+lane, and rises in the cycle the last replayed working copy is written.
 
 Registers
 ---------
@@ -1062,7 +1062,9 @@ Resets at the ports
 Reset pins are asynchronous and active low. Each is synchronized inside, asserts at once and
 is released at the second edge of its clock. The logic of each domain takes the synchronized
 reset through one more register in its own clock, so it sees the assertion at the first edge
-of the reset, the first edge of the clock after the pin falls. A reset must be held low for at least one cycle
+of the reset (the first edge of the clock after the pin falls) and the release one edge after
+the synchronizer. A lane takes ``core_rst`` and ``ring_rst`` from the top through its own pin
+register as well, so its core and ring logic see them one edge after the top's. A reset must be held low for at least one cycle
 of its own clock with that clock running. Both sides of every two-clock structure then hold
 until each has seen the other, so a short reset is stretched where needed, and a reset ends
 only while the clocks of both sides run.

@@ -586,8 +586,8 @@ Resets
 
 Each clock domain has its own asynchronous, active-low reset pin. A reset synchronizer asserts
 its output at once, so no logic takes that output directly. Every domain's reset passes one
-more register in its own clock first, and no flop outside the synchronizers samples an
-asynchronous change. ``rst_core_n`` and ``rst_ring_n`` are synchronized once in the top and
+more register in its own clock first. Only that register samples the asynchronous assertion,
+and it has a whole cycle to settle before any logic sees it. ``rst_core_n`` and ``rst_ring_n`` are synchronized once in the top and
 registered into one copy per lane (``core_rst`` and ``ring_rst``), so every lane leaves reset
 in the same cycle. Each lane synchronizes and registers its own ``rst_lane_n`` in
 ``lane_rclk``, and the top does the same with ``rst_acq_n`` in ``acq_clk``.
