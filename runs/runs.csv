@@ -115,3 +115,12 @@ drc_draws,tir_lane,sign-off DRC group with seeds 1 to 4 on the grade's release l
 drc_draws,tir_top,sign-off DRC group with seeds 1 to 4 on the grade's release top and on release 1.4's metal top,,,,,0,,each draw 168 of 836 windows; all eight passed with no violation
 make_signoff_13,tir_lane,grade lane (whole sign-off with release bars),29.1,0.0,11.2,0,0,3473.9,make signoff on a clean clone at 4db76de with an empty build folder: SIGNOFF PASS (29 checks); GDS sums of releases 1.0 to 1.4 held; grade lane GDS 6c2cd7de; release 1.5
 make_signoff_13,tir_top,grade top (whole sign-off with release bars),52.2,0.0,12.1,0,0,5647.0,same run: SIGNOFF PASS (31 checks); grade top GDS b15a28ea; equivalence and bad netlists; hand-off and its bad views; own checks and their bad inputs; both clip proofs and their bad copies; seed sweeps at 0.889 ns
+mend_8g5,tir_lane,final,22.1,0.0,10.6,0,0,3373.6,make grade GRADE=8g5 THREADS=8: the mended function (eco/ring_reset) with the base constraints from RTL; 21293 cells with fill counted out; LEF equal to release 1.0's
+mend_8g5,tir_top,final,45.7,0.0,12.0,3,0,55403.3,same run: top on the grade's spare lane; global route ends with 3 congested edges that detailed routing clears; LEF equal to release 1.5's grade top
+mend_9g,tir_lane,final,27.0,0.0,13.0,0,0,3383.3,make grade GRADE=9g THREADS=8 beside mend_8g5: the mended function with the grade's constraints and lane settings
+mend_9g,tir_top,final,37.0,0.0,13.7,3,0,55464.7,same run; LEF equal to release 1.5's grade top
+so_lane_8g5_a,tir_lane,sign-off of mend_8g5,28.5,0.0,10.5,0,0,3450.0,28 checks passed; record failed: runs/signoff.csv had no row for tir_lane_8g5
+so_lane_8g5_b,tir_lane,sign-off of mend_8g5 with --record,28.5,0.0,10.5,0,0,3450.0,SIGNOFF PASS (28 checks); 13.02 mW; row of runs/signoff.csv written
+so_top_8g5_b,tir_top,sign-off of mend_8g5's top with --record,51.8,0.0,12.2,0,0,5528.2,SIGNOFF PASS (30 checks); 169.85 mW; row of runs/signoff.csv written
+so_lane_9g_b,tir_lane,sign-off of mend_9g with --record,33.3,0.0,13.1,0,0,3459.8,SIGNOFF PASS (28 checks); 13.94 mW; row of runs/signoff.csv written
+so_top_9g_b,tir_top,sign-off of mend_9g's top with --record,45.3,0.0,13.1,0,0,5591.7,29 checks passed; goals failed: cells_added 4352 against 4335 since the spare stage's rules keep 256 group points on this layout (255 in the base grade); the goal is now the grade's own 256 groups; 181.29 mW; row of runs/signoff.csv written

@@ -14,21 +14,36 @@ tir_lane,setup_slack_ns,0.027665
 tir_lane,synth_cells,19535
 tir_lane,timed_endpoints,15930
 tir_lane,wire_length_um,107675
+tir_lane_8g5,bench_cycles,51411
+tir_lane_8g5,bench_samples_per_cycle,8
+tir_lane_8g5,cell_area_um2,3450.02
+tir_lane_8g5,core_area_um2,5353.78
+tir_lane_8g5,die_area_um2,5525.12
+tir_lane_8g5,excepted_endpoints,470
+tir_lane_8g5,exceptions,24
+tir_lane_8g5,hold_slack_ns,0.010478
+tir_lane_8g5,max_delays_ns,1.47
+tir_lane_8g5,period_ns,0.941176
+tir_lane_8g5,power_mw,13.0151
+tir_lane_8g5,setup_slack_ns,0.028499
+tir_lane_8g5,synth_cells,19374
+tir_lane_8g5,timed_endpoints,15934
+tir_lane_8g5,wire_length_um,110276
 tir_lane_9g,bench_cycles,53990
 tir_lane_9g,bench_samples_per_cycle,8
-tir_lane_9g,cell_area_um2,3473.89
+tir_lane_9g,cell_area_um2,3459.76
 tir_lane_9g,core_area_um2,5353.78
 tir_lane_9g,die_area_um2,5525.12
 tir_lane_9g,excepted_endpoints,470
 tir_lane_9g,exceptions,24
-tir_lane_9g,hold_slack_ns,0.011187
+tir_lane_9g,hold_slack_ns,0.013066
 tir_lane_9g,max_delays_ns,1.47
 tir_lane_9g,period_ns,0.888889
-tir_lane_9g,power_mw,14.0566
-tir_lane_9g,setup_slack_ns,0.02913
-tir_lane_9g,synth_cells,19522
-tir_lane_9g,timed_endpoints,15930
-tir_lane_9g,wire_length_um,109185
+tir_lane_9g,power_mw,13.9368
+tir_lane_9g,setup_slack_ns,0.033321
+tir_lane_9g,synth_cells,19557
+tir_lane_9g,timed_endpoints,15934
+tir_lane_9g,wire_length_um,108830
 tir_lane_spares,bench_cycles,48350
 tir_lane_spares,bench_samples_per_cycle,8
 tir_lane_spares,cell_area_um2,3479.85
@@ -59,21 +74,36 @@ tir_top,setup_slack_ns,0.044122
 tir_top,synth_cells,22687
 tir_top,timed_endpoints,33242
 tir_top,wire_length_um,487098
+tir_top_8g5,bench_cycles,51411
+tir_top_8g5,bench_samples_per_cycle,8
+tir_top_8g5,cell_area_um2,5528.21
+tir_top_8g5,core_area_um2,78533.2
+tir_top_8g5,die_area_um2,79793
+tir_top_8g5,excepted_endpoints,508
+tir_top_8g5,exceptions,24
+tir_top_8g5,hold_slack_ns,0.012218
+tir_top_8g5,max_delays_ns,1.47
+tir_top_8g5,period_ns,0.941176
+tir_top_8g5,power_mw,169.847
+tir_top_8g5,setup_slack_ns,0.051795
+tir_top_8g5,synth_cells,22556
+tir_top_8g5,timed_endpoints,33418
+tir_top_8g5,wire_length_um,481944
 tir_top_9g,bench_cycles,53990
 tir_top_9g,bench_samples_per_cycle,8
-tir_top_9g,cell_area_um2,5646.95
+tir_top_9g,cell_area_um2,5591.69
 tir_top_9g,core_area_um2,78533.2
 tir_top_9g,die_area_um2,79793
 tir_top_9g,excepted_endpoints,508
 tir_top_9g,exceptions,24
-tir_top_9g,hold_slack_ns,0.012112
+tir_top_9g,hold_slack_ns,0.013144
 tir_top_9g,max_delays_ns,1.47
 tir_top_9g,period_ns,0.888889
-tir_top_9g,power_mw,182.314
-tir_top_9g,setup_slack_ns,0.052165
-tir_top_9g,synth_cells,22830
-tir_top_9g,timed_endpoints,33414
-tir_top_9g,wire_length_um,493934
+tir_top_9g,power_mw,181.288
+tir_top_9g,setup_slack_ns,0.04525
+tir_top_9g,synth_cells,23102
+tir_top_9g,timed_endpoints,33418
+tir_top_9g,wire_length_um,488120
 tir_top_eco,bench_cycles,51411
 tir_top_eco,bench_samples_per_cycle,8
 tir_top_eco,cell_area_um2,5137.42
