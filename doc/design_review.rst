@@ -973,3 +973,8 @@ lane's extra bench: it counts for the lane's mutants except at a release.
      - the settings term of the mark's rule stuck
      - Survives, and is equivalent. No node's settings address lies in its core-side ranges,
        so the term is always true where the rule applies.
+   * - lane 9 (release 1.6)
+     - the ring node's request synchronizer with one stage
+     - Survives every bench in the base grade's draw, where no run depends on the core cycle
+       that the shorter synchronizer saves. At the 9 GS/s grade's core period ``ring`` catches
+       it. A better test is open.

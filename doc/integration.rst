@@ -5,17 +5,13 @@ Caspian-TIR is delivered as one hard block, ``tir_top``, which contains the eigh
 lane partitions (``tir_lane``), eight coefficient banks and the two output FIFO macros. It
 takes the eight converter lanes of one oscilloscope input and gives 8.5 GS/s of corrected
 12-bit samples as 128-bit words to the acquisition memory. The chip places one block per
-input. Figures come from the signed-off build of release 1.4 (the run ``make_signoff_11`` in
-the table of runs) unless they are marked otherwise; those of the 9 GS/s grade of release 1.5
-are in its own section. Release 1.4 is release 1.3 with one change
-of function made in metal alone: a clipped output word counts only while ``CONTROL.run`` is set.
-Every cell, the outline, pins, supply pins and clock tree of release 1.3 stay, the lane is
-release 1.3's, and the top's wiring differs in seven nets. Their new wiring lies on M2 to M5 with
-V1 to V4, and one of them (the scan enable ``net943``) loses pieces of M6 and V5, so the top's
-masks V1 to V5 and M2 to M6 change, M1 only by the enclosures of V1 vias added or removed on
-cell pins, and V6 and above do not. Release 1.3 added spare
-cells to both levels for metal-only fixes, and release 1.2 added the output clip indication by
-an ECO on the routed top of release 1.1.
+input. Figures come from the signed-off build of release 1.6 (the run ``make_signoff_14`` in
+the table of runs), for the base grade unless they are marked otherwise; the 9 GS/s grade has
+its own section. Release 1.6 mends the ring node's handling of a core-side write repeated in the
+cycle its transfer returns, and passes the acquisition and lane resets through one register in
+their own clock before any logic sees them. Both levels of both grades were laid out again from
+that RTL, each with its spare cells, and keep the outline, pins, supply pins, macro places and
+abstracts of release 1.5.
 
 Views
 -----
@@ -140,16 +136,16 @@ spread of those arrivals. The chip balances its own clock tree against these.
      - Insertion and skew at FF
    * - ``core_clk``
      - west edge, M4
-     - 377.9 ps, 64.0 ps
-     - 251.9 ps, 53.7 ps
+     - 411.3 ps, 54.8 ps
+     - 272.6 ps, 52.3 ps
    * - ``lane_rclk_k``
      - south edge under lane ``k``, M5
-     - 94.1 ps, 2.2 ps
-     - 55.5 ps, 2.6 ps
+     - 93.0 ps, 2.3 ps
+     - 54.7 ps, 2.6 ps
    * - ``acq_clk``
      - north edge, M5
-     - 110.2 ps, 57.8 ps
-     - 64.4 ps, 35.5 ps
+     - 111.9 ps, 61.5 ps
+     - 63.9 ps, 36.0 ps
    * - ``ring_clk``
      - west edge, M4
      - not balanced against the others
@@ -191,10 +187,10 @@ The block has one supply, ``VDD`` and ``VSS``. Its supply pins are the M7 straps
 must bring the supply to the M7 straps within its own share.
 
 Power is taken over the throughput window of the bench's ``workload`` run (36,712 to
-46,121 ns in the bench of release 1.2, 10,000 core cycles of steady output at 8 samples a
+46,121 ns of the bench, 10,000 core cycles of steady output at 8 samples a
 cycle), on the final netlists without cell delays, so glitch power is left out. At that power
-the signed-off build reads a static drop of 1.26% in the top (at the FIFO macros) and 0.42% in
-a lane. The sign-off power of the whole block in that window is 170.8 mW at the typical corner:
+the signed-off build reads a static drop of 1.26% in the top and 0.46% in a lane. The sign-off
+power of the whole block in that window is 169.8 mW at the typical corner:
 
 .. list-table::
    :header-rows: 1
@@ -202,16 +198,16 @@ a lane. The sign-off power of the whole block in that window is 170.8 mW at the 
 
    * - Part
      - mW
-   * - eight lanes, 13.15 mW each (each lane's own run)
-     - 105.2
+   * - eight lanes, 13.02 mW each (each lane's own run)
+     - 104.1
    * - memories, their typical views (clock pins gated, idle banks draw leakage)
-     - 10.2
+     - 10.3
    * - memories, assumed by the specification (3 mW a bank, 6 mW a FIFO macro)
      - 36.0
-   * - the top's own cells (clock 3.1, registers 8.7, logic 7.6)
-     - 19.4
+   * - the top's own cells (clock 3.3, registers 8.7, logic 7.5)
+     - 19.5
    * - total
-     - 170.8
+     - 169.8
 
 The memory figures count twice on purpose: the sign-off adds the specification's assumed
 power to what the memories' typical views give, so the memories' share is an upper estimate.
@@ -265,7 +261,8 @@ inverts the data, because the scan flop has only an inverted output. In function
 Spare cells
 -----------
 
-Each lane holds 46 groups of spare cells and the top 255, for a fix made in metal alone. A top
+Each lane holds 46 groups of spare cells and the top 255 (256 in the 9 GS/s grade), for a fix
+made in metal alone. A top
 group has two ``INVx1``, an ``INVx2``, a ``BUFx2``, ``NAND2x1``, ``NOR2x1``, ``NAND3x1``,
 ``NOR3x1``, ``AOI21x1``, ``OAI21x1``, ``AOI22x1``, ``OAI22x1``, ``XOR2x2``, ``AO22x1`` and an
 ``SDFHx1`` scan flop, all RVT, and a ``TIEHIx1`` and ``TIELOx1`` that hold their inputs. A lane
@@ -280,13 +277,13 @@ the fix, connect its output, and route only the changed nets; no cell moves. A c
 takes its clock from the leaf of the nearest register of that clock that no clock gate drives,
 its synchronous reset through a spare gate in front of ``D``, and joins the scan chain of that
 register right after it. The specification's Spare cells gives the reach of a group (a complete
-group within 10.5 um of 96.8% of the lane's logic cells and 99.6% of the top's, for a detour of
-at most 25 ps at SS), the rules for hold and scan, and the size of fix a group serves (a few
+group within 10.5 um of 97.4% of the lane's logic cells and 99.7% of the top's in the base
+grade, for a detour of at most 25 ps at SS), the rules for hold and scan, and the size of fix a group serves (a few
 gates and one register).
 
-Release 1.4 claimed one spare, ``spare_g073_ao22`` at the top, for the clip gate. The top has
-254 complete groups left and group 73 without its AO22 (3,824 unused spare gates and flops),
-and each lane all 46 groups. The top's spare map marks the claimed cell.
+No spare is claimed in release 1.6. The base grade's top holds 255 groups and the 9 GS/s
+grade's 256, placed on the free room of each layout by the same grid and rules, and each lane
+46 groups.
 
 Programming
 -----------
@@ -362,11 +359,11 @@ words and ``EST_COUNT`` again, and read again if the count moved.
 The 9 GS/s grade
 ----------------
 
-Release 1.5 adds a faster grade of the same block, ``tir_top`` of the configuration
+The 9 GS/s grade is a faster grade of the same block, ``tir_top`` of the configuration
 ``tir_top_9g``, for a product whose converters run at 1.125 GS/s. It has the base grade's
 outline, pins, supply pins, macro places and views, so the chip takes either grade in the same
 place. Its lane abstract is release 1.0's, byte for byte. Its figures come from the run
-``make_signoff_13``.
+``make_signoff_14``.
 
 .. list-table::
    :header-rows: 1
@@ -377,14 +374,14 @@ place. Its lane abstract is release 1.0's, byte for byte. Its figures come from 
      - Inside the block, flat at SS
    * - ``core_clk``
      - 1.125 GHz
-     - insertion 391.2 ps, skew 59.8 ps
+     - insertion 397.6 ps, skew 65.2 ps
    * - ``lane_rclk_0`` to ``lane_rclk_7``
      - 562.5 MHz
-     - insertion 93.5 ps, skew 2.4 ps; frequency-locked at half ``core_clk``, any phase,
+     - insertion 94.1 ps, skew 2.2 ps; frequency-locked at half ``core_clk``, any phase,
        drifting by up to one cycle as in the base grade
    * - ``acq_clk``
      - 900 MHz
-     - insertion 121.8 ps, skew 66.6 ps
+     - insertion 117.2 ps, skew 67.5 ps
    * - ``ring_clk``
      - 100 MHz
      -
@@ -402,11 +399,11 @@ The port budgets are the base grade's in absolute time (0.75 ns on ``rx_*``, 0.5
 is the same file.
 
 Power in the grade's throughput window (36,845 to 45,734 ns of its bench, 10,000 cycles of
-889 ps) is 182.3 mW at TT, of which the eight lanes take 14.06 mW each and the memories are
+889 ps) is 181.3 mW at TT, of which the eight lanes take 13.94 mW each and the memories are
 assumed at 3.2 mW a bank and 6.4 mW a FIFO macro on top of their typical views. The static IR
-drop is 1.32% in the top and 0.53% in a lane. Hold is +12.1 ps at the top (FF, both modes) and
-+4.2 ps flat in the shift mode. The top's ``core_clk`` scan chains hold 1,059 or 1,060 flops and
-a lane's 869 or 870.
+drop is 1.32% in the top and 0.52% in a lane. Hold is +13.1 ps at the top (FF) and +8.8 ps
+flat in the shift mode. The top's ``core_clk`` scan chains hold 1,059 or 1,060 flops and a
+lane's 869 or 870.
 
 Known limits
 ------------
@@ -426,14 +423,14 @@ Known limits
   every path into and out of a bank or FIFO macro (derated by 10%), the hold margin of their
   pins, and the power of the memories, which adds the specification's assumption (3 mW a
   bank, 6 mW a FIFO macro) to their typical views.
-- Hold margins are small at the fast corner in the shift mode: 0.8 ps when timed flat across
-  the top and the lanes (a lane's first scan flop behind its ``scan_in`` port). The top's own
-  sign-off reads 9.6 ps (FF, shift mode), and the functional mode has 12.8 ps flat. All are met.
+- Hold margins are small at the fast corner in the shift mode: 2.5 ps when timed flat across
+  the top and the lanes (a lane's scan input into its filter's partial sums). The top's own
+  sign-off reads 12.2 ps (FF), and the functional mode has 11.9 ps flat. All are met.
 - Crosstalk delay is not analyzed. The sign-off times setup and hold from extracted parasitics
   without the delay that switching neighbours add, and the router does not buffer nets against
   it, so the margins above are the only allowance.
-- The top's six ``core_clk`` scan chains hold 1,052 to 1,078 flops each, a little above the
-  guide of about 1,000; the ``acq_clk`` chain holds 300 and the ``ring_clk`` chain 603.
+- The top's six ``core_clk`` scan chains hold 1,059 or 1,060 flops each, a little above the
+  guide of about 1,000; the ``acq_clk`` chain holds 301 and the ``ring_clk`` chain 603.
 - ``CLIP_COUNT`` stops at 2^32-1 after about 4 s of words that all clip, and only a core reset
   clears it.
 - A core reset that comes after an ``UPDATE`` or a bank command was answered ok clears what the
@@ -444,7 +441,7 @@ Known limits
 - That a bank write ran exactly once cannot be seen through the ring, since writing a word
   twice leaves the same contents. The bench checks it only for ``UPDATE``.
 - The spares serve small fixes: a few gates and one register at a place. 3.2% of the lane's
-  logic cells and 0.4% of the top's have no complete group within 10.5 um. That reach was set
+  logic cells and 0.3% of the top's have no complete group within 10.5 um in the base grade. That reach was set
   from the placement estimate of wire capacitance. At the routed top's extracted 0.205 fF per
   um a detour to the edge of it costs about 31 ps, not 25 ps, so every fix is timed from its
   extracted layout. No spare flop has an asynchronous reset.

@@ -5,6 +5,75 @@ Each release is named by the commit whose design files (RTL, constraints, layout
 sign-off configuration and bench) a clean clone built and signed off. Later commits of a
 release change only documents and run records.
 
+Release 1.6
+-----------
+
+Release 1.6 is commit 9a9831a, which the run ``make_signoff_14`` built from a clean clone with an
+empty build folder and signed off. It mends two faults of the RTL that releases 1.4 and 1.5
+carried in both grades:
+
+- The ring node kept the fact that the core had carried out a core-side write only if no request
+  for the node came in the cycle the transfer returned. A core-side write in that cycle, which is
+  answered busy and changes nothing, cleared it, so the same write sent again three cycles later
+  was carried to the core a second time. Such a write now keeps the fact, and any other request
+  still drops it.
+- The acquisition reset and each lane's reset went from their synchronizers, which assert at
+  once, straight into synchronous logic: about 150 ``acq_clk`` flops of the output FIFO, the
+  port flops ``acq_valid`` and ``acq_first`` among them, and the elastic buffer's write hold.
+  Both now pass one register in their own clock, as the core and ring resets did.
+  ``acq_valid`` and ``acq_first`` fall at the second ``acq_clk`` edge of the reset, and words
+  taken from ``rx_*_k`` at the first ``lane_rclk_k`` edge of the reset and later are ignored.
+
+The mend and its bench checks are the patches in ``eco/ring_reset``, applied to a copy after
+those of releases 1.2 and 1.4. No port, register or clock changed. Both levels of both grades
+are laid out again from the mended RTL through the whole flow by the grade stages, the base
+grade as ``GRADE=8g5`` with the base constraints and the 9 GS/s grade as ``GRADE=9g``, each
+level with its spare cells. The lane's abstract is release 1.0's, byte for byte, in both
+grades, and both grades' top abstracts are release 1.5's grade top's, byte for byte. The ECO,
+spare and metal stages that built the base grade of releases 1.2 to 1.4 are no longer run;
+they run at commit 4db76de.
+
+Sign-off
+~~~~~~~~
+
+``make signoff THREADS=8 RUN=make_signoff_14 SIGNOFF_ARGS=--release`` ran on a clean clone of
+commit 9a9831a with an empty build folder.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Level
+     - Verdict
+   * - ``tir_lane_8g5``
+     - SIGNOFF PASS, 29 checks passed (macros, antenna, rebuilt, levels and faults had nothing
+       to judge). Setup +28.5 ps, hold +10.5 ps (FF, shift mode), static IR drop 0.46%,
+       13.02 mW, 21,983 cells placed with the spares, frozen against the grade's routed lane.
+       Coverage and mutants by the top-level bench 100% of lines, 99.5% of branches, 27 of 30
+       and 15 of 20.
+   * - ``tir_top_8g5``
+     - SIGNOFF PASS, 31 checks passed (antenna, rebuilt and faults had nothing to judge). Setup
+       +51.8 ps, hold +12.2 ps (FF), static IR drop 1.26%, 169.8 mW at TT in the throughput
+       window, 35,781 cells placed with the spares, frozen against the grade's routed top.
+       Coverage 99.5% of lines and 99.1% of branches, mutants 29 of 30 and 19 of 20.
+   * - ``tir_lane_9g``
+     - SIGNOFF PASS, 29 checks passed. Setup +33.3 ps, hold +13.1 ps (FF), static IR drop
+       0.52%, 13.94 mW, 22,326 cells placed with the spares. Coverage and mutants by the
+       top-level bench 100% of lines, 99.5% of branches, 28 of 30 and 15 of 20.
+   * - ``tir_top_9g``
+     - SIGNOFF PASS, 31 checks passed. Setup +45.3 ps, hold +13.1 ps (FF, both modes), static
+       IR drop 1.32%, 181.3 mW at TT in the throughput window, 36,492 cells placed with the
+       spares (256 groups). Coverage 99.5% of lines and 99.1% of branches, mutants 29 of 30 and
+       19 of 20.
+
+In the same run the final netlists of all four levels were proved equal to the RTL and the bad
+netlists rejected with a difference, release 1.2's clip flag case among them on both tops. The
+hand-off views of both grades were checked against each other and the bad views rejected,
+every own check passed on both grades' spare levels and failed on each of its bad inputs, both
+clip proofs passed and failed on their bad copies, and the seed sweeps passed at each grade's
+core period. ``runs/release_1_6.rst`` holds the mend, the runs and both grades beside releases
+1.4 and 1.5.
+
 Release 1.5
 -----------
 

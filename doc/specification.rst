@@ -1230,9 +1230,9 @@ The 9 GS/s grade is a faster speed grade of the same engine, for a product whose
 run at 1.125 GS/s. Every fast clock is 18/17 of the base grade's, so every ratio between the
 clocks, every rate in cycles and every load figure stays as it is. Its sign-off configurations
 are ``tir_lane_9g`` and ``tir_top_9g``. Modules, instances, clocks, modes and port prefixes are
-the base grade's. The function is that of release 1.4 (the RTL with release 1.2's and release
-1.4's patches), built through the whole flow from RTL, with spare cells as the Spare cells
-section plans them. The lane keeps its outline (50.652 x 109.080 um) and pin positions, and
+the base grade's. The function is the base grade's (the RTL with the patches of releases 1.2,
+1.4 and 1.6), built through the whole flow from RTL, with spare cells as the Spare cells
+section plans them. From release 1.6 the base grade is built by the same stages. The lane keeps its outline (50.652 x 109.080 um) and pin positions, and
 the top its outline (439.776 x 181.440 um), pins and macro places, so that the chip takes
 either grade in the same place.
 
@@ -1474,7 +1474,8 @@ at the shorter clock mapped it 10.5 um2 larger. The grade's lane therefore synth
 effort, which maps it smaller and faster (run ``grade_b``: 62.21% placed, 63.64% with the
 spares). Placement, useful skew and RTL were not needed. The class report of ``grade_b`` gives
 +24.5 ps for the lane's filter taps, +45.7 ps for the update unit, +48.2 ps for the estimator
-and +60.1 ps for the sums, and the sign-off of release 1.5 gives the levels' figures.
+and +60.1 ps for the sums, and the sign-off of release 1.5 gives the levels' figures. Release 1.6 laid the grade out again from the mended RTL with the same settings, and it
+closed with no other change (lane +33.3 ps, top +45.3 ps at sign-off).
 
 Targets
 -------

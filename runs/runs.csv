@@ -124,3 +124,7 @@ so_lane_8g5_b,tir_lane,sign-off of mend_8g5 with --record,28.5,0.0,10.5,0,0,3450
 so_top_8g5_b,tir_top,sign-off of mend_8g5's top with --record,51.8,0.0,12.2,0,0,5528.2,SIGNOFF PASS (30 checks); 169.85 mW; row of runs/signoff.csv written
 so_lane_9g_b,tir_lane,sign-off of mend_9g with --record,33.3,0.0,13.1,0,0,3459.8,SIGNOFF PASS (28 checks); 13.94 mW; row of runs/signoff.csv written
 so_top_9g_b,tir_top,sign-off of mend_9g's top with --record,45.3,0.0,13.1,0,0,5591.7,29 checks passed; goals failed: cells_added 4352 against 4335 since the spare stage's rules keep 256 group points on this layout (255 in the base grade); the goal is now the grade's own 256 groups; 181.29 mW; row of runs/signoff.csv written
+make_signoff_14,tir_lane,base grade lane (whole sign-off with release bars),28.5,0.0,10.5,0,0,3450.0,make signoff on a clean clone at 9a9831a with an empty build folder: SIGNOFF PASS (29 checks); GDS 0380aaf7; release 1.6
+make_signoff_14,tir_top,base grade top (whole sign-off with release bars),51.8,0.0,12.2,0,0,5528.2,same run: SIGNOFF PASS (31 checks); GDS 8bbfd0d6; 169.85 mW; IR drop 1.26%
+make_signoff_14,tir_lane,9 GS/s lane (whole sign-off with release bars),33.3,0.0,13.1,0,0,3459.8,same run: SIGNOFF PASS (29 checks); GDS e8c41dce
+make_signoff_14,tir_top,9 GS/s top (whole sign-off with release bars),45.3,0.0,13.1,0,0,5591.7,same run: SIGNOFF PASS (31 checks); GDS d4420eba; 181.29 mW; IR drop 1.32%; equivalence and bad netlists; hand-off and its bad views; own checks and their bad inputs; both clip proofs; seed sweeps of both grades
