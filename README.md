@@ -147,7 +147,8 @@ The test command, which CI runs, is
 
     make ci
 
-It took 22 min 50 s with `CI_CORES=4` on a clean clone of commit eeb3fbd, beside a sign-off run. It runs the sign-off
+It took 12 min 43 s (`.ci/run`, with its package install) on a clean clone of commit 4614742,
+alone on the machine. It runs the sign-off
 command's lock, design, bench, coverage and mutant groups on both levels of the base grade, and
 its lock, design and bench groups on both levels of the 9 GS/s grade (the bench at that grade's
 core period); the base grade's lane flow through global placement with the floorplan and scan
