@@ -602,7 +602,10 @@ seen by both sides and neither side leaves it while it still sees a pointer from
 covers the elastic buffer (lane and core resets), the output FIFO (core and acquisition
 resets) and the channel of every ring node (ring and core resets). A ring reset alone never
 moves a channel's toggles, so a transfer already taken finishes in the core, and no transfer
-appears that the host did not send.
+appears that the host did not send. A node's held core side moves its acknowledge toggle only
+after it sees the ring side's echo of the hold. The ring side therefore sees the hold before the
+acknowledge of any transfer that the hold dropped, so no decision of the node depends on which
+of the two crossings resolves first.
 
 Each reset alone does the following. The timing at the ports is given in *Caspian-TIR
 interface*, section Resets at the ports.

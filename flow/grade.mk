@@ -88,10 +88,11 @@ SWEEPS := $(GRADE_BUILD)/sweeps
 SWEEP_PLUSARGS := +period_ns=$(shell awk '$$1 == "core_clk" { printf "%.6f", $$2 / 1000 }' $(GRADE_DIR)/grade.txt)
 
 # THE GRADE'S SOURCES
-# The RTL and bench with the patches of releases 1.2, 1.4 and 1.6 in that order, then the grade's
-# own patches, applied to a copy.
+# The RTL and bench with the patches of releases 1.2, 1.4, 1.6 and 1.7 in that order, then the
+# grade's own patches, applied to a copy.
 GRADE_PATCHES = $(sort $(wildcard eco/*.patch)) $(sort $(wildcard eco/metal/*.patch)) \
-	$(sort $(wildcard eco/ring_reset/*.patch)) $(sort $(wildcard $(GRADE_DIR)/*.patch))
+	$(sort $(wildcard eco/ring_reset/*.patch)) $(sort $(wildcard eco/ring_order/*.patch)) \
+	$(sort $(wildcard $(GRADE_DIR)/*.patch))
 
 $(GRADE_SRC)/inputs.sha: FORCE
 	@mkdir -p $(@D) && sha256sum rtl/*.sv rtl/models/*.sv tb/* $(GRADE_PATCHES) > $@.new && \
