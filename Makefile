@@ -97,7 +97,23 @@ $(LANE_VIEWS)/tir_lane_%.lib: $(LANE)/final/tir_lane.odb $(LANE)/final/tir_lane.
 	CORNER=$(shell echo $* | tr a-z A-Z) \
 		$(call layout,flow/lane/timing_view.tcl,$(LANE_VIEWS)/timing_$*.log,$(LANE),$(LANE_VIEWS)/views.sdc)
 
-lane-views: $(LANE_VIEWS)/tir_lane.lef $(foreach corner,ss tt ff,$(LANE_VIEWS)/tir_lane_$(corner).lib)
+# The top's layout times both modes on a scan view: the functional constraints without the
+# case analysis that ties the scan enable and the chain inputs, so that the view keeps the checks
+# of each chain's first flops. The hand-off and sign-off keep the functional views.
+$(LANE_VIEWS)/views_scan.sdc: $(LANE_SDC)
+	mkdir -p $(@D)
+	grep -qx 'set_case_analysis 0 \[get_ports scan_en\]' $< || { echo "$<: no scan enable case analysis"; exit 1; }
+	grep -qx 'set_case_analysis 0 \[get_ports {scan_in\[\*\]}\]' $< || { echo "$<: no chain input case analysis"; exit 1; }
+	grep -v -e '^set_driving_cell' -e '^set_case_analysis 0 \[get_ports scan_en\]$$' \
+		-e '^set_case_analysis 0 \[get_ports {scan_in\[\*\]}\]$$' $< > $@
+
+$(LANE_VIEWS)/tir_lane_scan_%.lib: $(LANE)/final/tir_lane.odb $(LANE)/final/tir_lane.spef \
+		flow/lane/timing_view.tcl $(LANE_VIEWS)/views_scan.sdc
+	CORNER=$(shell echo $* | tr a-z A-Z) VIEW_KIND=scan \
+		$(call layout,flow/lane/timing_view.tcl,$(LANE_VIEWS)/timing_scan_$*.log,$(LANE),$(LANE_VIEWS)/views_scan.sdc)
+
+lane-views: $(LANE_VIEWS)/tir_lane.lef $(foreach corner,ss tt ff,$(LANE_VIEWS)/tir_lane_$(corner).lib) \
+	$(foreach corner,ss ff,$(LANE_VIEWS)/tir_lane_scan_$(corner).lib)
 
 # HAND-OFF
 # What chip integration takes of the lane: layout, abstract, timing views, netlist, parasitics

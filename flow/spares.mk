@@ -66,9 +66,25 @@ $(LANE_SPARE_VIEWS)/tir_lane_%.lib: $(LANE_SPARES)/final/tir_lane.odb $(LANE_SPA
 	CORNER=$(shell echo $* | tr a-z A-Z) \
 		$(call layout,flow/lane/timing_view.tcl,$(LANE_SPARE_VIEWS)/timing_$*.log,$(LANE_SPARES),$(LANE_SPARE_VIEWS)/views.sdc)
 
+# The top's layout times both modes on a scan view: the functional constraints without the
+# case analysis that ties the scan enable and the chain inputs, so that the view keeps the checks
+# of each chain's first flops. The hand-off and sign-off keep the functional views.
+$(LANE_SPARE_VIEWS)/views_scan.sdc: $(LANE_SDC)
+	mkdir -p $(@D)
+	grep -qx 'set_case_analysis 0 \[get_ports scan_en\]' $< || { echo "$<: no scan enable case analysis"; exit 1; }
+	grep -qx 'set_case_analysis 0 \[get_ports {scan_in\[\*\]}\]' $< || { echo "$<: no chain input case analysis"; exit 1; }
+	grep -v -e '^set_driving_cell' -e '^set_case_analysis 0 \[get_ports scan_en\]$$' \
+		-e '^set_case_analysis 0 \[get_ports {scan_in\[\*\]}\]$$' $< > $@
+
+$(LANE_SPARE_VIEWS)/tir_lane_scan_%.lib: $(LANE_SPARES)/final/tir_lane.odb $(LANE_SPARES)/final/tir_lane.spef \
+		flow/lane/timing_view.tcl $(LANE_SPARE_VIEWS)/views_scan.sdc
+	CORNER=$(shell echo $* | tr a-z A-Z) VIEW_KIND=scan \
+		$(call layout,flow/lane/timing_view.tcl,$(LANE_SPARE_VIEWS)/timing_scan_$*.log,$(LANE_SPARES),$(LANE_SPARE_VIEWS)/views_scan.sdc)
+
 .PHONY: lane-spares lane-spares-views
 lane-spares: $(LANE_SPARES)/final/tir_lane.gds
-lane-spares-views: $(LANE_SPARE_VIEWS)/tir_lane.lef $(foreach corner,ss tt ff,$(LANE_SPARE_VIEWS)/tir_lane_$(corner).lib)
+lane-spares-views: $(LANE_SPARE_VIEWS)/tir_lane.lef $(foreach corner,ss tt ff,$(LANE_SPARE_VIEWS)/tir_lane_$(corner).lib) \
+	$(foreach corner,ss ff,$(LANE_SPARE_VIEWS)/tir_lane_scan_$(corner).lib)
 
 # The ECO top of release 1.2, with the spare lane's views and GDS.
 $(TOP_SPARES)/start/tir_top.odb: $(TOP_SPARES_FROM)/final/tir_top.odb
@@ -79,7 +95,8 @@ $(TOP_SPARES)/points.txt: $(TOP_SPARES_FROM)/final/tir_top.def scripts/spare_sit
 	mkdir -p $(@D)
 	$(call spare_sites,$<,$(TOP_SPARE_GRID),$(LANE_SPARE_VIEWS)/tir_lane.lef $(foreach memory,$(TOP_MEMORIES),$(PLATFORM_DIR)/lef/$(memory).lef),$@)
 
-TOP_SPARE_LANE_FILES := $(LANE_SPARE_VIEWS)/tir_lane.lef $(LANE_SPARE_VIEWS)/tir_lane_ss.lib $(LANE_SPARE_VIEWS)/tir_lane_ff.lib
+TOP_SPARE_LANE_FILES := $(LANE_SPARE_VIEWS)/tir_lane.lef $(LANE_SPARE_VIEWS)/tir_lane_ss.lib $(LANE_SPARE_VIEWS)/tir_lane_ff.lib \
+	$(LANE_SPARE_VIEWS)/tir_lane_scan_ss.lib $(LANE_SPARE_VIEWS)/tir_lane_scan_ff.lib
 
 $(TOP_SPARES)/final/inputs.sha: FORCE | $(TOP_SPARES)/start/tir_top.odb $(TOP_SPARES)/points.txt $(TOP_SPARE_LANE_FILES)
 	@$(call top_stamp,$(TOP_SPARES_FROM)/final/tir_top.odb $(TOP_SPARES)/points.txt flow/top/spares.tcl flow/common/spares.tcl $(TOP_SDC) $(TOP_COMMON) \

@@ -33,7 +33,8 @@ top-synth: $(TOP)/synth/tir_top.v
 # LAYOUT STAGES
 # $(1) stage, $(2) its database input, $(3) extra files it reads, $(4) settings sections
 define top_stage
-$(TOP)/$(1)/inputs.sha: FORCE | $(2) $(TOP_LANE_FILES) $(TOP_LANE_VIEWS)/tir_lane_ff.lib
+$(TOP)/$(1)/inputs.sha: FORCE | $(2) $(TOP_LANE_FILES) $(TOP_LANE_VIEWS)/tir_lane_ff.lib \
+		$(TOP_LANE_VIEWS)/tir_lane_scan_ss.lib $(TOP_LANE_VIEWS)/tir_lane_scan_ff.lib
 	@$$(call top_stamp,$(2) flow/top/$(1).tcl $(TOP_SDC) $(TOP_COMMON) $(TOP_LANE_FILES) $(3),$(4))
 
 $(TOP)/$(1)/tir_top.odb: $(TOP)/$(1)/inputs.sha
@@ -52,7 +53,8 @@ $(eval $(call top_stage,scan_stitch,$(TOP)/global_place/tir_top.odb,flow/common/
 $(eval $(call top_stage,detail_place,$(TOP)/scan_stitch/tir_top.odb,flow/common/reports.tcl,DESIGN MACROS PLACEMENT ROUTING))
 
 # Stages behind placement time both modes at both corners.
-TOP_SCENES := flow/top/scenes.tcl flow/common/reports.tcl $(TOP_SHIFT_SDC) $(TOP_LANE_VIEWS)/tir_lane_ff.lib
+TOP_SCENES := flow/top/scenes.tcl flow/common/reports.tcl $(TOP_SHIFT_SDC) $(TOP_LANE_VIEWS)/tir_lane_ff.lib \
+	$(TOP_LANE_VIEWS)/tir_lane_scan_ss.lib $(TOP_LANE_VIEWS)/tir_lane_scan_ff.lib
 $(eval $(call top_stage,cts,$(TOP)/detail_place/tir_top.odb,$(TOP_SCENES) flow/top/reports.tcl,DESIGN MACROS CLOCK TREE REPAIR ROUTING))
 $(eval $(call top_stage,global_route,$(TOP)/cts/tir_top.odb,$(TOP_SCENES) flow/top/reports.tcl,DESIGN MACROS REPAIR ROUTING ROUTE))
 $(eval $(call top_stage,detail_route,$(TOP)/global_route/tir_top.odb,$(TOP_SCENES),DESIGN MACROS ROUTING))

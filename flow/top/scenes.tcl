@@ -3,6 +3,8 @@ set platform $::env(PLATFORM_DIR)
 # TIMING VIEWS
 # Behind placement every stage times both modes at the slow and the fast corner. The memories
 # have a typical view only, which serves both corners under the derate that the constraints set.
+# The lane's scan view keeps the checks of its chains' first flops, which its functional view
+# ties off, so that hold repair sees the top's wires into the chains.
 foreach corner {SS FF} {
     set views($corner) {}
     foreach vt $vts {
@@ -12,7 +14,7 @@ foreach corner {SS FF} {
             lappend views($corner) [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib.gz]] 0]
         }
     }
-    lappend views($corner) $::env(LANE_VIEWS)/tir_lane_[string tolower $corner].lib {*}$memory_libs
+    lappend views($corner) $::env(LANE_VIEWS)/tir_lane_scan_[string tolower $corner].lib {*}$memory_libs
 }
 foreach view [lsort -unique [concat $views(SS) $views(FF)]] {
     read_liberty $view
