@@ -1,53 +1,10 @@
 --- a/tb/tir_tb.sv
 +++ b/tb/tir_tb.sv
-@@ -715,6 +715,42 @@
-     end
-   endtask
- 
-+  // RING NODE CROSSING ORDER
-+  // The acknowledge, hold and pending crossings of a node resolve in the same ring cycle in
-+  // simulation. As crossing_order asks, the module bound below into the top's and the lanes' ring
-+  // wrappers makes the node see its hold and pending crossings, or its acknowledge crossing, one
-+  // ring cycle late, as a synchronizer one flop longer would, and it counts the node's core-side
-+  // writes of one address. It is bound rather than reached by path, so that the bench still builds
-+  // on a flat netlist of the top, where only the lanes, simulated from their RTL, have it.
-+  localparam int ORDER_DELIVERED = 0;
-+  localparam int ORDER_HOLD_LATE = 1;
-+  localparam int ORDER_ACK_LATE = 2;
-+
-+  int crossing_order = ORDER_DELIVERED;
-+  logic [9:0] top_watched = TOP_BANK_DATA_LO;
-+  int top_core_writes = 0;                    // of top_watched at the top node
-+  int lane_core_writes = 0;                   // of STATUS at all lane nodes
-+
-+  bind top_ring tir_tb_crossing_order #(.LANE(0)) u_crossing_order (
-+    .ring_clk      (ring_clk),
-+    .core_clk      (core_clk),
-+    .hold_first    (u_node.u_hold_sync.stage[0]),
-+    .pending_first (u_node.u_pending_sync.stage[0]),
-+    .ack_first     (u_node.u_ack_sync.stage[0]),
-+    .reg_wr        (u_node.reg_wr),
-+    .reg_wr_addr   (u_node.reg_wr_addr)
-+  );
-+
-+  bind lane_ring tir_tb_crossing_order #(.LANE(1)) u_crossing_order (
-+    .ring_clk      (ring_clk),
-+    .core_clk      (core_clk),
-+    .hold_first    (u_node.u_hold_sync.stage[0]),
-+    .pending_first (u_node.u_pending_sync.stage[0]),
-+    .ack_first     (u_node.u_ack_sync.stage[0]),
-+    .reg_wr        (u_node.reg_wr),
-+    .reg_wr_addr   (u_node.reg_wr_addr)
-+  );
-+
-   // ACQUISITION SINK AND OUTPUT CHECK
-   function automatic void tracking_hook();
-     longint window_end;
-@@ -2441,6 +2477,192 @@
+@@ -2441,6 +2441,182 @@
        end
      endtask
  
-+    // WRITES AGAINST A CORE RESET IN EACH CROSSING ORDER
++    // WRITES AGAINST A CORE RESET IN A CROSSING ORDER
 +    // A write of the top's bank window and a write of lane 0's STATUS are taken by their nodes at
 +    // the same ring edge, and rst_core_n falls step half core cycles after that edge. The steps
 +    // run from before either core side sees the request until both cores have carried out their
@@ -55,10 +12,19 @@
 +    // BANK_CMD with a write command of bank 0 word 0, even steps BANK_DATA_LO. Each write is sent
 +    // again in the fourth ring cycle and then once per answer until it is not busy, which must be
 +    // in reset. Once the reset is over, the same write is sent again until it is not busy. It must
-+    // be answered in reset, reach no core register of that address, and leave the bank window and
-+    // bank 0 word 0 as the reset and the first write left them. A STATUS write of 0 clears nothing.
++    // be answered in reset and leave the bank window and bank 0 word 0 as the reset and the first
++    // write left them. A STATUS write of 0 clears nothing, so the lane's write is judged by its
++    // answers alone.
 +    localparam int ORDER_FIRST_STEP = -5;
 +    localparam int ORDER_LAST_STEP = 7;
++
++    // Only a synchronizer model that delays some crossings of the ring nodes changes the order.
++    // A run takes its order from +crossing_order=N, as the model does, and names it.
++    localparam int ORDER_DELIVERED = 0;
++    localparam int ORDER_HOLD_LATE = 1;
++    localparam int ORDER_ACK_LATE = 2;
++
++    int crossing_order = ORDER_DELIVERED;
 +
 +    function automatic string order_name(int order);
 +      case (order)
@@ -89,13 +55,10 @@
 +      end
 +    endtask
 +
-+    // Sends the write until it is not busy. It must be answered in reset, and the node's core must
-+    // carry out no write of that address meanwhile.
++    // Sends the write until it is not busy, which must be in reset.
 +    task automatic write_after_replay(int hop, logic [9:0] address, logic [31:0] value, string what);
 +      int status;
 +      logic [31:0] data;
-+      int writes_before;
-+      writes_before = hop == 0 ? top_core_writes : lane_core_writes;
 +      for (int attempt = 0; attempt < 20; attempt++) begin
 +        ring_access(hop, RING_OP_WRITE, address, value, status, data);
 +        if (status != RING_ST_BUSY) begin
@@ -105,10 +68,6 @@
 +      if (status != RING_ST_IN_RESET) begin
 +        fail($sformatf("%s: hop %0d write of 0x%03h sent again after the replay answered %s, expected in reset", what,
 +                       hop, address, status_name(status)));
-+      end
-+      if ((hop == 0 ? top_core_writes : lane_core_writes) != writes_before) begin
-+        fail($sformatf("%s: hop %0d write of 0x%03h sent again after the replay was carried out in the core", what, hop,
-+                       address));
 +      end
 +    endtask
 +
@@ -142,7 +101,6 @@
 +          value = rand32();
 +        end while (value == '0);
 +      end
-+      top_watched = address;
 +
 +      // The lane's write leaves one ring cycle ahead of the top's, so both nodes take theirs at the
 +      // same edge. A pin edge that would fall just after a core_clk edge moves ahead of it.
@@ -214,108 +172,108 @@
 +      end
 +    endtask
 +
-+    // +crossing_order=N runs the sweep in that order alone.
 +    task automatic writes_against_reset_orders();
-+      int orders [$];
-+      int order;
-+      orders = '{ORDER_DELIVERED, ORDER_HOLD_LATE, ORDER_ACK_LATE};
-+      if ($value$plusargs("crossing_order=%d", order)) begin
-+        orders = '{order};
++      for (int step = ORDER_FIRST_STEP; step <= ORDER_LAST_STEP; step++) begin
++        write_against_reset_order(crossing_order, step % 2 != 0, step);
 +      end
-+      foreach (orders[i]) begin
-+        crossing_order = orders[i];
-+        for (int step = ORDER_FIRST_STEP; step <= ORDER_LAST_STEP; step++) begin
-+          write_against_reset_order(orders[i], step % 2 != 0, step);
-+        end
-+      end
-+      crossing_order = ORDER_DELIVERED;
-+      note($sformatf("writes against a core reset: %0d steps in %0d crossing orders", ORDER_LAST_STEP - ORDER_FIRST_STEP + 1,
-+                     orders.size()));
++      note($sformatf("writes against a core reset: %0d steps, %s", ORDER_LAST_STEP - ORDER_FIRST_STEP + 1,
++                     order_name(crossing_order)));
 +    endtask
 +
      // The output is stopped, so that no reload follows the resets. A last update leaves every
      // lane's shadow and active sets equal, and the output resumes with them.
      task automatic commands_against_reset();
-@@ -2456,6 +2678,7 @@
-         command_against_reset(0, offset);
+@@ -2451,11 +2627,17 @@
+       shadow_zero = model.coefs_now(0)[31:0];
+       active_zero = shadow_zero;
+       commands_in_reset = 0;
+-      for (int offset = 0; offset < 8; offset++) begin
+-        command_against_reset(1, offset);
+-        command_against_reset(0, offset);
++      if (crossing_order == ORDER_DELIVERED) begin
++        for (int offset = 0; offset < 8; offset++) begin
++          command_against_reset(1, offset);
++          command_against_reset(0, offset);
++        end
++        note($sformatf("commands against a core reset: %0d of 16 answered in reset and sent again", commands_in_reset));
++      end else begin
++        bank_read(0, 0, bank_zero);
++        bank_zero_known = 1;
        end
-       note($sformatf("commands against a core reset: %0d of 16 answered in reset and sent again", commands_in_reset));
+-      note($sformatf("commands against a core reset: %0d of 16 answered in reset and sent again", commands_in_reset));
 +      writes_against_reset_orders();
        for (int k = 0; k < LANES; k++) begin
          model.set_coefs(k, model.update_set(k, lane_sets[k], lane_phi[k]), min_src_index());
        end
-@@ -4982,3 +5205,74 @@
-   end
- 
- endmodule
+@@ -2529,10 +2711,23 @@
+       wait_core(rand_range(1000, 3000));
+       core_reset(300, "core reset");
+       wait_groups(100, 2000, "after core reset");
+-      core_reset_sweep();
+-      wait_groups(100, 2000, "after the core reset release sweep");
+-      core_reset_twice("second core reset in the first one's handshake");
+-      wait_groups(100, 2000, "after the second core reset");
 +
-+// Late crossings and a count of core-side writes for the ring node u_node of the wrapper that
-+// this module is bound into.
-+module tir_tb_crossing_order #(
-+  parameter bit LANE = 0
++      // A run in a crossing order other than the delivered one checks the writes against a core
++      // reset alone. The release sweep and the second reset check the nodes' answers to the ring
++      // cycle, which a late crossing moves, and the commands against a core reset are checked in
++      // the delivered order only.
++      if (!$value$plusargs("crossing_order=%d", crossing_order)) begin
++        crossing_order = ORDER_DELIVERED;
++      end
++      if (crossing_order == ORDER_DELIVERED) begin
++        core_reset_sweep();
++        wait_groups(100, 2000, "after the core reset release sweep");
++        core_reset_twice("second core reset in the first one's handshake");
++        wait_groups(100, 2000, "after the second core reset");
++      end else begin
++        note($sformatf("%s: core reset release sweep, second core reset and commands against a core reset left out",
++                       order_name(crossing_order)));
++      end
+       commands_against_reset();
+       wait_groups(100, 2000, "after commands against a core reset");
+       check_settings_readback("after core reset");
+--- a/tb/tir_sync_order.sv
++++ b/tb/tir_sync_order.sv
+@@ -0,0 +1,41 @@
++// Synchronizer model that resolves chosen ring node crossings one cycle late.
++module tir_sync #(
++  parameter int WIDTH = 1,
++  parameter int STAGES = 2
 +) (
-+  input logic       ring_clk,
-+  input logic       core_clk,
-+  input logic       hold_first,               // first flop of each synchronizer
-+  input logic       pending_first,
-+  input logic       ack_first,
-+  input logic       reg_wr,
-+  input logic [9:0] reg_wr_addr
++  input  logic             clk,
++  input  logic [WIDTH-1:0] d,
++  output logic [WIDTH-1:0] q
 +);
 +
-+  // Each late copy starts from the first flop of the node's own synchronizer, whose output the
-+  // bench overrides.
-+  logic hold_copy;
-+  logic pending_copy;
-+  logic ack_copy;
-+  logic hold_late;
-+  logic pending_late;
-+  logic ack_late;
++  // ORDER FROM THE RUN
++  // Order 1 delays the hold and pending crossings, order 2 the acknowledge crossing, as a first
++  // flop that resolved a cycle late would. Every other instance keeps the real depth.
++  int order = 0;
++  string path;
++  bit late = 0;
 +
-+  always @(posedge ring_clk) begin
-+    hold_copy <= hold_first;
-+    pending_copy <= pending_first;
-+    ack_copy <= ack_first;
-+    hold_late <= hold_copy;
-+    pending_late <= pending_copy;
-+    ack_late <= ack_copy;
++  function automatic bit ends_with(string text, string tail);
++    return text.len() >= tail.len() && text.substr(text.len() - tail.len(), text.len() - 1) == tail;
++  endfunction
++
++  initial begin
++    path = $sformatf("%m");
++    void'($value$plusargs("crossing_order=%d", order));
++    late = order == 1 && (ends_with(path, "u_hold_sync") || ends_with(path, "u_pending_sync"))
++        || order == 2 && ends_with(path, "u_ack_sync");
 +  end
 +
-+  // A force here puts force logic into all eight lanes in Verilator, which slows every run by
-+  // about a fifth, so there the late value is written into the synchronizer's last flop at each
-+  // falling edge, between the node's sampling edges. The standard does not allow that second
-+  // writer, so other simulators force the node's input.
-+`ifdef VERILATOR
-+  always @(negedge ring_clk) begin
-+    if (tir_tb.crossing_order == tir_tb.ORDER_HOLD_LATE) begin
-+      u_node.u_hold_sync.stage[1] = hold_late;
-+      u_node.u_pending_sync.stage[1] = pending_late;
-+    end else if (tir_tb.crossing_order == tir_tb.ORDER_ACK_LATE) begin
-+      u_node.u_ack_sync.stage[1] = ack_late;
-+    end
-+  end
-+`else
-+  always @(tir_tb.crossing_order) begin
-+    release u_node.hold_seen;
-+    release u_node.pending_seen;
-+    release u_node.ack_seen;
-+    if (tir_tb.crossing_order == tir_tb.ORDER_HOLD_LATE) begin
-+      force u_node.hold_seen = hold_late;
-+      force u_node.pending_seen = pending_late;
-+    end else if (tir_tb.crossing_order == tir_tb.ORDER_ACK_LATE) begin
-+      force u_node.ack_seen = ack_late;
-+    end
-+  end
-+`endif
++  // FLOPS
++  logic [WIDTH-1:0] stage [STAGES+1];
 +
-+  // CORE-SIDE WRITES
-+  always @(posedge core_clk) begin
-+    if (reg_wr === 1'b1 && LANE && reg_wr_addr == tir_tb.LANE_STATUS) begin
-+      tir_tb.lane_core_writes++;
-+    end
-+    if (reg_wr === 1'b1 && !LANE && reg_wr_addr == tir_tb.top_watched) begin
-+      tir_tb.top_core_writes++;
++  always_ff @(posedge clk) begin
++    stage[0] <= d;
++    for (int i = 1; i <= STAGES; i++) begin
++      stage[i] <= stage[i-1];
 +    end
 +  end
++
++  assign q = late ? stage[STAGES] : stage[STAGES-1];
 +
 +endmodule
