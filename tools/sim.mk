@@ -55,3 +55,43 @@ $(SWEEPS)/reset_core/seed1.log: FORCE
 
 $(SWEEPS)/reset_core/seed%.log: $(SWEEPS)/reset_core/seed1.log FORCE
 	-$(call simulate,$(SWEEP_BENCH) +test=reset_core +seed=$* $(SWEEP_PLUSARGS),tir_tb,$@,$(@D)/cache)
+
+# CROSSING ORDER
+# reset_core's writes against a core reset with the synchronizer model that resolves the ring
+# nodes' hold and pending crossings (order 1), or their acknowledge crossing (order 2), one ring
+# cycle late. Both orders must pass on the grade's sources, and order 1 must fail on the sources
+# without the ring node mend.
+ORDER_RUNS ?= $(SWEEPS)/crossing_order
+
+.PHONY: crossing-order crossing-order-cases
+
+crossing-order: $(ORDER_RUNS)/order1.log $(ORDER_RUNS)/order2.log
+	@for order in 1 2; do \
+		log=$(ORDER_RUNS)/order$$order.log; \
+		if ! grep -q '^BENCH PASS' $$log || grep -q 'BENCH FAIL' $$log; then \
+			echo "reset_core failed in crossing order $$order, see $$log"; exit 1; \
+		fi; \
+	done; \
+	echo "reset_core passed in crossing orders 1 and 2"
+
+crossing-order-cases: $(ORDER_RUNS)/before/order1.log
+	@log=$<; \
+	if grep -q '^BENCH PASS' $$log || ! grep -q 'BENCH FAIL' $$log; then \
+		echo "crossing order 1 did not fail on the sources without the mend, see $$log"; exit 1; \
+	fi; \
+	grep -m1 ' ERROR ' $$log; \
+	echo "crossing order 1 fails on the sources without the mend, as expected"
+
+# $(1) source copy, $(2) file list to write
+order_list = grep -q '/rtl/tir_sync.sv$$' $(1)/tb/bench.f && test -f $(1)/tb/tir_sync_order.sv \
+	&& sed 's|/rtl/tir_sync.sv$$|/tb/tir_sync_order.sv|' $(1)/tb/bench.f > $(2)
+
+$(ORDER_RUNS)/order%.log: $(GRADE_SRC)/patched FORCE
+	mkdir -p $(@D)
+	$(call order_list,$(GRADE_SRC),$(@D)/bench$*.f)
+	-$(call simulate,$(@D)/bench$*.f +test=reset_core +seed=1 +crossing_order=$* $(SWEEP_PLUSARGS),tir_tb,$@,$(@D)/cache$*)
+
+$(ORDER_RUNS)/before/order%.log: $(GRADE_BEFORE)/patched FORCE
+	mkdir -p $(@D)
+	$(call order_list,$(GRADE_BEFORE),$(@D)/bench$*.f)
+	-$(call simulate,$(@D)/bench$*.f +test=reset_core +seed=1 +crossing_order=$* $(SWEEP_PLUSARGS),tir_tb,$@,$(@D)/cache$*)
