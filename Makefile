@@ -283,6 +283,7 @@ CI_GRADE := 8g5
 ci: grade-sdc-check
 	$(MAKE) ci-flow ci-flow-cases lane-check-cases top-synth GRADE=$(CI_GRADE)
 	$(MAKE) lane-scan_stitch top-synth GRADE=9g
+	$(MAKE) crossing-order crossing-order-cases GRADE=$(CI_GRADE)
 	signoff run signoff/tir_lane_8g5.toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) --out build/ci/tir_lane_8g5
 	signoff run signoff/tir_top_8g5.toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) --out build/ci/tir_top_8g5
 	signoff run signoff/tir_lane_9g.toml --only lock,design,bench -j $(CI_CORES) --out build/ci/tir_lane_9g
@@ -339,7 +340,8 @@ signoff:
 		signoff run signoff/tir_top_$$grade.toml $(SIGNOFF_ARGS) || touch build/signoff.failed; \
 		$(MAKE) grade-handoff $$vars RUN=$(RUN) || touch build/signoff.failed; \
 		$(MAKE) -k -j2 checks checks-cases handoff-cases $$vars || touch build/signoff.failed; \
-		$(MAKE) -k -j2 bench-sweeps SWEEP_BENCH=build/$$grade/src/tb/bench.f $$vars || touch build/signoff.failed; \
+		$(MAKE) -k -j2 bench-sweeps crossing-order crossing-order-cases SWEEP_BENCH=build/$$grade/src/tb/bench.f $$vars \
+			|| touch build/signoff.failed; \
 	done
 	$(MAKE) -k eco-proof eco-proof-cases metal-proof metal-proof-cases || touch build/signoff.failed
 	test ! -e build/signoff.failed

@@ -110,6 +110,21 @@ $(GRADE_SRC)/patched: $(GRADE_SRC)/inputs.sha
 .PHONY: grade-src
 grade-src: $(GRADE_SRC)/patched
 
+# The same copy without the ring node mend of release 1.7, the bad input of the crossing order
+# runs.
+GRADE_BEFORE := $(GRADE_BUILD)/src_before
+BEFORE_PATCHES = $(filter-out eco/ring_order/rtl.patch,$(GRADE_PATCHES))
+
+$(GRADE_BEFORE)/patched: $(GRADE_SRC)/inputs.sha
+	rm -rf $(GRADE_BEFORE)
+	mkdir -p $(GRADE_BEFORE)
+	cp -r rtl tb $(GRADE_BEFORE)/
+	for patch in $(BEFORE_PATCHES); do \
+		patch -d $(GRADE_BEFORE) -p1 --no-backup-if-mismatch --quiet < $$patch || exit 1; \
+	done
+	sed -i 's|^rtl/|$(GRADE_BEFORE)/rtl/|; s|^tb/|$(GRADE_BEFORE)/tb/|' $(GRADE_BEFORE)/tb/bench.f
+	touch $@
+
 # The lane's layout constraints: the flow's own file, reading the grade's functional constraints
 # in place of the base grade's.
 $(LANE_FLOW_SDC): flow/lane/flow.sdc $(LANE_SDC)
