@@ -41,7 +41,11 @@ reviewed from the statement of work, the plan, the documents and the patched RTL
 who had no part in it, which gave rows Z1 to Z5. The reviewer worked request sequences around
 the returning write, the 255-cycle age, core and ring resets at every offset, short resets,
 resets inside a flush handshake, power-up and scan through the RTL, with simulations of its own
-outside the project. Every fix below is part of *Caspian-TIR specification*, *Caspian-TIR
+outside the project. The ring node mend of release 1.7 (the RTL patch in ``eco/ring_order``)
+was reviewed from the same documents and the patched RTL by a reviewer who had no part in it,
+which gave rows Z6 to Z9. The reviewer simulated the node alone and in the bench with skewed
+synchronizer copies of its own and ran bounded and unbounded formal checks of the channel at
+free clock edges; the unbounded proofs at the real clock ratio did not finish. Every fix below is part of *Caspian-TIR specification*, *Caspian-TIR
 interface* or *Caspian-TIR integration notes*.
 
 Bench runs are named by their ``+test`` argument. Flow runs are the sign-off command's checks
@@ -875,10 +879,13 @@ and the project's own scripts.
        reset state instead of being answered in reset. Shown on a copy with one synchronizer
        stage longer. The fault is older than the mend.
      - medium
-     - None in this release, which changes nothing else. The proposed fix sets the mark also on
-       a write that returns not done and clears it only outside a hold. Listed as a known
-       weakness.
-     - none
+     - Mended in release 1.7 (``eco/ring_order``). The held core side moves its acknowledge only
+       once it sees the ring side's echo of the hold, so the ring side takes the hold before the
+       acknowledge of any transfer that the hold dropped, and neither the mark nor the fetch nor
+       the replay depends on which crossing resolves first. ``reset_core`` sweeps a core reset
+       across a core-side write at the top and at lane 0 with the hold and pending crossings one
+       ring cycle late, then with the acknowledge one ring cycle late, and as delivered.
+     - ``reset_core``, whose hold-late order fails on the RTL before the mend
    * - Z3
      - The specification said that no flop outside the synchronizers samples an asynchronous
        change, but the register after each synchronizer does so by design.
@@ -899,6 +906,52 @@ and the project's own scripts.
      - low
      - The interface's Replay gives those edges.
      - none needed
+   * - Z6
+     - The echo can answer a hold request that the ring side has not seen. A one-cycle core
+       reset, a one-cycle ring reset taken at the ring edge just after its hold request falls
+       (which clears ``hold_echo`` while ``hold_seen`` still shows that request), and a second
+       core reset whose hold request rises just after the ring reset ends: ``hold_echo`` rises
+       again from the first request, the second request takes that stale echo and falls after
+       one ring sample, the ring side leaves its hold and sends replay word 0, and the core
+       captures a transfer that the ring side then withdraws, so a working copy is written twice
+       and a transfer appears that the host did not send. It needs only reset timings that the
+       ports allow, no metastability, and it is older than release 1.6. The node-level sweep of
+       the reviewer failed 98 of 45,756 trials at 941 ps and 135 at 889 ps, the same trials with
+       and without the release 1.7 mend.
+     - medium
+     - None in this release, which mends the crossing order alone. Proposed fix: after a ring
+       reset, raise ``hold_echo`` only once ``hold_seen`` has been high at three ring edges, which
+       costs three ring cycles on a hold that spans a ring reset (the reviewer's sweep then
+       failed no trial). Listed as a known fault, and the specification's Resets says that the
+       crossing order rests on it.
+     - none
+   * - Z7
+     - A write that the core carried out at the edge before the reset, with a setting write or a
+       read of the node in the cycle its acknowledge returns: if the acknowledge is seen a ring
+       edge before the hold, that request drops the fact and no mark is set; if both are seen at
+       the same edge, the node is marked.
+     - low
+     - None needed. The interface's rule that such a request drops the fact applies, and a host
+       that sends one core-side request at a time never sends it.
+     - reasoning only
+   * - Z8
+     - The documents lagged the change: row Z2 and the README's open list still called the fault
+       unmended, the specification's new sentence holds only while the echo answers the current
+       hold (Z6), and its power-up paragraph did not say when the acknowledge toggle is known.
+     - low
+     - Row Z2 and the README give the mend, the specification's Resets names Z6, and its
+       power-up paragraph says that the acknowledge toggle is known once the core side sees the
+       echo, after the ring reset has ended.
+     - none needed
+   * - Z9
+     - At the time of the review no bench could see the mend: every run passed with and without
+       it, so a mutant that drops ``hold_request & echo_seen`` would survive.
+     - medium
+     - ``make crossing-order`` runs ``reset_core`` with the synchronizer model that makes the
+       hold and pending crossings, or the acknowledge, one flop longer, and
+       ``make crossing-order-cases`` requires the hold-late order to fail on the sources without
+       the mend. The sign-off's mutants do not run that model.
+     - ``crossing-order``, seen to fail on the RTL before the mend
 
 Surviving mutants
 -----------------

@@ -605,7 +605,8 @@ moves a channel's toggles, so a transfer already taken finishes in the core, and
 appears that the host did not send. A node's held core side moves its acknowledge toggle only
 after it sees the ring side's echo of the hold. The ring side therefore sees the hold before the
 acknowledge of any transfer that the hold dropped, so no decision of the node depends on which
-of the two crossings resolves first.
+of the two crossings resolves first. This rests on the echo answering the node's current hold,
+which a ring reset inside the hold handshake can break (*Caspian-TIR design review*, row Z6).
 
 Each reset alone does the following. The timing at the ports is given in *Caspian-TIR
 interface*, section Resets at the ports.
@@ -638,8 +639,9 @@ interface*, section Resets at the ports.
      - everything else
 
 At power-up ``rst_ring_n`` and ``rst_core_n`` must be low together. Each node's request toggle
-takes a known value only while its core side is held, and the ring side's echo of that hold
-only in the ring reset, so the channels start in a known state only when the two overlap.
+takes a known value only while its core side is held, the ring side's echo of that hold only in
+the ring reset, and the acknowledge toggle only once the core side sees that echo, after the
+ring reset has ended, so the channels start in a known state only when the two overlap.
 Otherwise a node can replay master copies that were never reset into the core, and the engine
 may run on unknown settings until the later reset.
 

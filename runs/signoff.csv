@@ -16,34 +16,34 @@ tir_lane,timed_endpoints,15930
 tir_lane,wire_length_um,107675
 tir_lane_8g5,bench_cycles,51411
 tir_lane_8g5,bench_samples_per_cycle,8
-tir_lane_8g5,cell_area_um2,3450.02
+tir_lane_8g5,cell_area_um2,3461.03
 tir_lane_8g5,core_area_um2,5353.78
 tir_lane_8g5,die_area_um2,5525.12
 tir_lane_8g5,excepted_endpoints,470
 tir_lane_8g5,exceptions,24
-tir_lane_8g5,hold_slack_ns,0.010478
+tir_lane_8g5,hold_slack_ns,0.011848
 tir_lane_8g5,max_delays_ns,1.47
 tir_lane_8g5,period_ns,0.941176
-tir_lane_8g5,power_mw,13.0151
-tir_lane_8g5,setup_slack_ns,0.028499
-tir_lane_8g5,synth_cells,19374
+tir_lane_8g5,power_mw,12.9663
+tir_lane_8g5,setup_slack_ns,0.027307
+tir_lane_8g5,synth_cells,19365
 tir_lane_8g5,timed_endpoints,15934
-tir_lane_8g5,wire_length_um,110276
+tir_lane_8g5,wire_length_um,110238
 tir_lane_9g,bench_cycles,53990
 tir_lane_9g,bench_samples_per_cycle,8
-tir_lane_9g,cell_area_um2,3459.76
+tir_lane_9g,cell_area_um2,3461.28
 tir_lane_9g,core_area_um2,5353.78
 tir_lane_9g,die_area_um2,5525.12
 tir_lane_9g,excepted_endpoints,470
 tir_lane_9g,exceptions,24
-tir_lane_9g,hold_slack_ns,0.013066
+tir_lane_9g,hold_slack_ns,0.012321
 tir_lane_9g,max_delays_ns,1.47
 tir_lane_9g,period_ns,0.888889
-tir_lane_9g,power_mw,13.9368
-tir_lane_9g,setup_slack_ns,0.033321
-tir_lane_9g,synth_cells,19557
+tir_lane_9g,power_mw,13.8633
+tir_lane_9g,setup_slack_ns,0.029283
+tir_lane_9g,synth_cells,19466
 tir_lane_9g,timed_endpoints,15934
-tir_lane_9g,wire_length_um,108830
+tir_lane_9g,wire_length_um,112775
 tir_lane_spares,bench_cycles,48350
 tir_lane_spares,bench_samples_per_cycle,8
 tir_lane_spares,cell_area_um2,3479.85
@@ -76,34 +76,34 @@ tir_top,timed_endpoints,33242
 tir_top,wire_length_um,487098
 tir_top_8g5,bench_cycles,51411
 tir_top_8g5,bench_samples_per_cycle,8
-tir_top_8g5,cell_area_um2,5528.21
+tir_top_8g5,cell_area_um2,5783.65
 tir_top_8g5,core_area_um2,78533.2
 tir_top_8g5,die_area_um2,79793
 tir_top_8g5,excepted_endpoints,508
 tir_top_8g5,exceptions,24
-tir_top_8g5,hold_slack_ns,0.012218
+tir_top_8g5,hold_slack_ns,0.011071
 tir_top_8g5,max_delays_ns,1.47
 tir_top_8g5,period_ns,0.941176
-tir_top_8g5,power_mw,169.847
-tir_top_8g5,setup_slack_ns,0.051795
-tir_top_8g5,synth_cells,22556
+tir_top_8g5,power_mw,170.001
+tir_top_8g5,setup_slack_ns,0.032634
+tir_top_8g5,synth_cells,22612
 tir_top_8g5,timed_endpoints,33418
-tir_top_8g5,wire_length_um,481944
+tir_top_8g5,wire_length_um,498654
 tir_top_9g,bench_cycles,53990
 tir_top_9g,bench_samples_per_cycle,8
-tir_top_9g,cell_area_um2,5591.69
+tir_top_9g,cell_area_um2,5644.71
 tir_top_9g,core_area_um2,78533.2
 tir_top_9g,die_area_um2,79793
 tir_top_9g,excepted_endpoints,508
 tir_top_9g,exceptions,24
-tir_top_9g,hold_slack_ns,0.013144
+tir_top_9g,hold_slack_ns,0.011737
 tir_top_9g,max_delays_ns,1.47
 tir_top_9g,period_ns,0.888889
-tir_top_9g,power_mw,181.288
-tir_top_9g,setup_slack_ns,0.04525
-tir_top_9g,synth_cells,23102
+tir_top_9g,power_mw,180.741
+tir_top_9g,setup_slack_ns,0.043516
+tir_top_9g,synth_cells,22872
 tir_top_9g,timed_endpoints,33418
-tir_top_9g,wire_length_um,488120
+tir_top_9g,wire_length_um,494711
 tir_top_eco,bench_cycles,51411
 tir_top_eco,bench_samples_per_cycle,8
 tir_top_eco,cell_area_um2,5137.42

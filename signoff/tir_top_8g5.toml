@@ -101,11 +101,12 @@ keep = ["ports", "netlist", "logic", "placement", "clock_tree", "pins", "pin_ord
 except = ["spare_*"]
 reason = "spare cells and the tie cells that hold their inputs, added after routing for metal-only fixes, with their tie nets"
 
-# The same bounds as release 1.3's: 255 groups of 17 cells, nothing moved, resized or removed,
-# and at most ten rerouted nets for each of the 510 tie nets.
+# The groups are the grid points that the plan's rules keep on this layout, 257 here
+# (points.rpt of the spare stage): 257 groups of 17 cells, nothing moved, resized or removed,
+# and at most ten rerouted nets for each of the 514 tie nets.
 [[goal]]
 figure = "cells_added"
-max = 4335
+max = 4369
 
 [[goal]]
 figure = "cells_moved"
@@ -121,4 +122,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 5100
+max = 5140

@@ -102,12 +102,12 @@ keep = ["ports", "netlist", "logic", "placement", "clock_tree", "pins", "pin_ord
 except = ["spare_*"]
 reason = "spare cells and the tie cells that hold their inputs, added after routing for metal-only fixes, with their tie nets"
 
-# The groups are the grid points that the plan's rules keep on this layout, 256 here
-# (points.rpt of the spare stage) against 255 in the base grade: 256 groups of 17 cells, nothing
-# moved, resized or removed, and at most ten rerouted nets for each of the 512 tie nets.
+# The groups are the grid points that the plan's rules keep on this layout, 250 here
+# (points.rpt of the spare stage): 250 groups of 17 cells, nothing moved, resized or removed,
+# and at most ten rerouted nets for each of the 500 tie nets.
 [[goal]]
 figure = "cells_added"
-max = 4352
+max = 4250
 
 [[goal]]
 figure = "cells_moved"
@@ -123,4 +123,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 5120
+max = 5000
