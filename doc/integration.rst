@@ -5,13 +5,12 @@ Caspian-TIR is delivered as one hard block, ``tir_top``, which contains the eigh
 lane partitions (``tir_lane``), eight coefficient banks and the two output FIFO macros. It
 takes the eight converter lanes of one oscilloscope input and gives 8.5 GS/s of corrected
 12-bit samples as 128-bit words to the acquisition memory. The chip places one block per
-input. Figures come from the signed-off build of release 1.6 (the run ``make_signoff_14`` in
+input. Figures come from the signed-off build of release 1.7 (the run ``make_signoff_15`` in
 the table of runs), for the base grade unless they are marked otherwise; the 9 GS/s grade has
-its own section. Release 1.6 mends the ring node's handling of a core-side write repeated in the
-cycle its transfer returns, and passes the acquisition and lane resets through one register in
-their own clock before any logic sees them. Both levels of both grades were laid out again from
-that RTL, each with its spare cells, and keep the outline, pins, supply pins, macro places and
-abstracts of release 1.5.
+its own section. Release 1.7 mends the order in which a ring node sees the acknowledge and the
+hold of a core reset, so that a core-side write met by a core reset always marks the node.
+Both levels of both grades were laid out again from that RTL, each with its spare cells, and
+keep the outline, pins, supply pins, macro places and abstracts of release 1.5.
 
 Views
 -----
@@ -136,16 +135,16 @@ spread of those arrivals. The chip balances its own clock tree against these.
      - Insertion and skew at FF
    * - ``core_clk``
      - west edge, M4
-     - 411.3 ps, 54.8 ps
-     - 272.6 ps, 52.3 ps
+     - 414.3 ps, 54.5 ps
+     - 269.2 ps, 44.0 ps
    * - ``lane_rclk_k``
      - south edge under lane ``k``, M5
-     - 93.0 ps, 2.3 ps
-     - 54.7 ps, 2.6 ps
+     - 93.6 ps, 2.3 ps
+     - 55.1 ps, 2.4 ps
    * - ``acq_clk``
      - north edge, M5
-     - 111.9 ps, 61.5 ps
-     - 63.9 ps, 36.0 ps
+     - 119.2 ps, 68.0 ps
+     - 69.6 ps, 42.3 ps
    * - ``ring_clk``
      - west edge, M4
      - not balanced against the others
@@ -189,8 +188,8 @@ must bring the supply to the M7 straps within its own share.
 Power is taken over the throughput window of the bench's ``workload`` run (36,712 to
 46,121 ns of the bench, 10,000 core cycles of steady output at 8 samples a
 cycle), on the final netlists without cell delays, so glitch power is left out. At that power
-the signed-off build reads a static drop of 1.26% in the top and 0.46% in a lane. The sign-off
-power of the whole block in that window is 169.8 mW at the typical corner:
+the signed-off build reads a static drop of 1.26% in the top and 0.38% in a lane. The sign-off
+power of the whole block in that window is 170.0 mW at the typical corner:
 
 .. list-table::
    :header-rows: 1
@@ -198,16 +197,16 @@ power of the whole block in that window is 169.8 mW at the typical corner:
 
    * - Part
      - mW
-   * - eight lanes, 13.02 mW each (each lane's own run)
-     - 104.1
+   * - eight lanes, 12.97 mW each (each lane's own run)
+     - 103.7
    * - memories, their typical views (clock pins gated, idle banks draw leakage)
-     - 10.3
+     - 10.2
    * - memories, assumed by the specification (3 mW a bank, 6 mW a FIFO macro)
      - 36.0
-   * - the top's own cells (clock 3.3, registers 8.7, logic 7.5)
-     - 19.5
+   * - the top's own cells (clock 3.3, registers 8.9, logic 7.9)
+     - 20.0
    * - total
-     - 169.8
+     - 170.0
 
 The memory figures count twice on purpose: the sign-off adds the specification's assumed
 power to what the memories' typical views give, so the memories' share is an upper estimate.
@@ -261,7 +260,7 @@ inverts the data, because the scan flop has only an inverted output. In function
 Spare cells
 -----------
 
-Each lane holds 46 groups of spare cells and the top 255 (256 in the 9 GS/s grade), for a fix
+Each lane holds 46 groups of spare cells and the top 257 (250 in the 9 GS/s grade), for a fix
 made in metal alone. A top
 group has two ``INVx1``, an ``INVx2``, a ``BUFx2``, ``NAND2x1``, ``NOR2x1``, ``NAND3x1``,
 ``NOR3x1``, ``AOI21x1``, ``OAI21x1``, ``AOI22x1``, ``OAI22x1``, ``XOR2x2``, ``AO22x1`` and an
@@ -277,12 +276,12 @@ the fix, connect its output, and route only the changed nets; no cell moves. A c
 takes its clock from the leaf of the nearest register of that clock that no clock gate drives,
 its synchronous reset through a spare gate in front of ``D``, and joins the scan chain of that
 register right after it. The specification's Spare cells gives the reach of a group (a complete
-group within 10.5 um of 97.4% of the lane's logic cells and 99.7% of the top's in the base
-grade, for a detour of at most 25 ps at SS), the rules for hold and scan, and the size of fix a group serves (a few
+group within 10.5 um, for a detour of at most 25 ps at SS; in this release's base grade 98.8%
+of the lane's logic cells and 99.5% of the top's have one), the rules for hold and scan, and the size of fix a group serves (a few
 gates and one register).
 
-No spare is claimed in release 1.6. The base grade's top holds 255 groups and the 9 GS/s
-grade's 256, placed on the free room of each layout by the same grid and rules, and each lane
+No spare is claimed in release 1.7. The base grade's top holds 257 groups and the 9 GS/s
+grade's 250, placed on the free room of each layout by the same grid and rules, and each lane
 46 groups.
 
 Programming
@@ -363,7 +362,7 @@ The 9 GS/s grade is a faster grade of the same block, ``tir_top`` of the configu
 ``tir_top_9g``, for a product whose converters run at 1.125 GS/s. It has the base grade's
 outline, pins, supply pins, macro places and views, so the chip takes either grade in the same
 place. Its lane abstract is release 1.0's, byte for byte. Its figures come from the run
-``make_signoff_14``.
+``make_signoff_15``.
 
 .. list-table::
    :header-rows: 1
@@ -374,14 +373,14 @@ place. Its lane abstract is release 1.0's, byte for byte. Its figures come from 
      - Inside the block, flat at SS
    * - ``core_clk``
      - 1.125 GHz
-     - insertion 397.6 ps, skew 65.2 ps
+     - insertion 385.7 ps, skew 49.9 ps
    * - ``lane_rclk_0`` to ``lane_rclk_7``
      - 562.5 MHz
-     - insertion 94.1 ps, skew 2.2 ps; frequency-locked at half ``core_clk``, any phase,
+     - insertion 93.7 ps, skew 2.1 ps; frequency-locked at half ``core_clk``, any phase,
        drifting by up to one cycle as in the base grade
    * - ``acq_clk``
      - 900 MHz
-     - insertion 117.2 ps, skew 67.5 ps
+     - insertion 115.6 ps, skew 65.7 ps
    * - ``ring_clk``
      - 100 MHz
      -
@@ -399,9 +398,9 @@ The port budgets are the base grade's in absolute time (0.75 ns on ``rx_*``, 0.5
 is the same file.
 
 Power in the grade's throughput window (36,845 to 45,734 ns of its bench, 10,000 cycles of
-889 ps) is 181.3 mW at TT, of which the eight lanes take 13.94 mW each and the memories are
+889 ps) is 180.7 mW at TT, of which the eight lanes take 13.86 mW each and the memories are
 assumed at 3.2 mW a bank and 6.4 mW a FIFO macro on top of their typical views. The static IR
-drop is 1.32% in the top and 0.52% in a lane. Hold is +13.1 ps at the top (FF) and +8.8 ps
+drop is 1.32% in the top and 0.49% in a lane. Hold is +11.7 ps at the top (FF) and +12.6 ps
 flat in the shift mode. The top's ``core_clk`` scan chains hold 1,059 or 1,060 flops and a
 lane's 869 or 870.
 
@@ -418,6 +417,10 @@ Known limits
   and the port carries no sample index to show the gap.
 - ``EST_WINDOW`` above 16 can wrap the estimator's accumulators on a full-scale input.
 - A ring reset stops the output until the host writes the settings again.
+- A one-cycle core reset, a one-cycle ring reset at the ``ring_clk`` edge where the first
+  reset's hold request ends, and a second core reset just after the ring reset can make a ring
+  node leave its hold early and write one working copy twice (row Z6 of the design review, not
+  mended). It was found with resets of one cycle; no reset length that avoids it was checked.
 - ``ID``, like every register, is answered in reset while the core side is in reset.
 - Figures that rest on the memories' typical-only timing views are estimates: the timing of
   every path into and out of a bank or FIFO macro (derated by 10%), the hold margin of their
@@ -440,8 +443,8 @@ Known limits
   banks takes about 1.2 ms. A host that repeats later than 255 ring cycles never gets an ok.
 - That a bank write ran exactly once cannot be seen through the ring, since writing a word
   twice leaves the same contents. The bench checks it only for ``UPDATE``.
-- The spares serve small fixes: a few gates and one register at a place. 3.2% of the lane's
-  logic cells and 0.3% of the top's have no complete group within 10.5 um in the base grade. That reach was set
+- The spares serve small fixes: a few gates and one register at a place. 1.2% of the lane's
+  logic cells and 0.5% of the top's have no complete group within 10.5 um in the base grade. That reach was set
   from the placement estimate of wire capacitance. At the routed top's extracted 0.205 fF per
   um a detour to the edge of it costs about 31 ps, not 25 ps, so every fix is timed from its
   extracted layout. No spare flop has an asynchronous reset.

@@ -5,6 +5,73 @@ Each release is named by the commit whose design files (RTL, constraints, layout
 sign-off configuration and bench) a clean clone built and signed off. Later commits of a
 release change only documents and run records.
 
+Release 1.7
+-----------
+
+Release 1.7 is commit 54bbbb7, which the run ``make_signoff_15`` built from a clean clone with an
+empty build folder and signed off. It mends a crossing fault of the ring node that every earlier
+release carried, in the top node and in every lane node of both grades:
+
+- A core reset that met a core-side write moved the acknowledge toggle and raised the hold at
+  one core edge. They cross into ``ring_clk`` through separate synchronizers, so the ring side
+  could see the acknowledge a cycle first, end the write as not done and then take the hold
+  without marking the node. The host's repeat of the write after the replay was then carried
+  out on the reset state instead of being answered in reset. The held core side now moves the
+  acknowledge only after it sees the ring side's echo of the hold, so the ring side always sees
+  the hold first.
+
+The mend and its bench check are the patches in ``eco/ring_order``, applied to a copy after
+those of releases 1.2, 1.4 and 1.6. The bench patch adds a synchronizer model with which
+``make crossing-order`` runs ``reset_core`` with every node's hold or acknowledge crossing one
+flop longer; the hold-late order fails on the RTL before the mend. No port, register or clock
+changed. Both levels of both grades are laid out again from the mended RTL by the grade stages.
+The top's layout now times the lanes through a scan view of the lane that keeps the checks of
+its chains' first flops, since the functional view ties them off and the top's hold repair
+never saw its wires into the lanes' chains. The lane's abstract is release 1.0's and both
+grades' top abstracts are release 1.5's, byte for byte. Row Z6 of the design review, an older
+fault of the hold handshake across a ring reset, is listed and not mended.
+
+Sign-off
+~~~~~~~~
+
+``make signoff THREADS=8 RUN=make_signoff_15 SIGNOFF_ARGS=--release`` ran on a clean clone of
+commit 54bbbb7 with an empty build folder.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Level
+     - Verdict
+   * - ``tir_lane_8g5``
+     - SIGNOFF PASS, 29 checks passed (macros, antenna, rebuilt, levels and faults had nothing
+       to judge). Setup +27.3 ps, hold +11.8 ps (FF), static IR drop 0.38%, 12.97 mW, 22,126
+       cells placed with the spares, frozen against the grade's routed lane. Coverage and
+       mutants by the top-level bench 100% of lines, 99.5% of branches, 28 of 30 and 16 of 20.
+   * - ``tir_top_8g5``
+     - SIGNOFF PASS, 31 checks passed (antenna, rebuilt and faults had nothing to judge). Setup
+       +32.6 ps, hold +11.1 ps (FF), static IR drop 1.26%, 170.0 mW at TT in the throughput
+       window, 38,563 cells placed with the spares (257 groups), frozen against the grade's
+       routed top. Coverage 99.5% of lines and 99.1% of branches, mutants 29 of 30 and 19 of 20.
+   * - ``tir_lane_9g``
+     - SIGNOFF PASS, 29 checks passed. Setup +29.3 ps, hold +12.3 ps (FF), static IR drop
+       0.49%, 13.86 mW, 22,329 cells placed with the spares. Coverage and mutants by the
+       top-level bench 100% of lines, 99.5% of branches, 29 of 30 and 16 of 20.
+   * - ``tir_top_9g``
+     - SIGNOFF PASS, 31 checks passed. Setup +43.5 ps, hold +11.7 ps (FF, both modes), static
+       IR drop 1.32%, 180.7 mW at TT in the throughput window, 37,299 cells placed with the
+       spares (250 groups). Coverage 99.5% of lines and 99.1% of branches, mutants 29 of 30 and
+       19 of 20.
+
+In the same run the final netlists of all four levels were proved equal to the RTL and the bad
+netlists rejected with a difference, release 1.2's clip flag case among them on both tops. The
+hand-off views of both grades were checked against each other and the bad views rejected,
+every own check passed on both grades' spare levels and failed on each of its bad inputs, both
+clip proofs passed and failed on their bad copies, the seed sweeps passed at each grade's core
+period, and the crossing order runs passed in both late orders and failed in the hold-late
+order without the mend, in each grade. ``runs/release_1_7.rst`` holds the mend, its test and the
+runs.
+
 Release 1.6
 -----------
 

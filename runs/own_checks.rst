@@ -1,6 +1,156 @@
 Own checks on the routed databases
 ==================================
 
+Release 1.7
+-----------
+
+``make -k -j2 checks`` ran for each grade as a step of ``make_signoff_15`` (a clean clone of
+commit 54bbbb7, release 1.7), on that grade's spare lane and spare top, which the sign-off runs
+of the same run judged. Every check passed. The lines below are the checks' own output, copied
+from that run's log and sorted, unedited.
+
+The base grade (``GRADE=8g5``)::
+
+    PASS channel_width 4.6 um at u_lane_0 to u_lane_1 (limit 10 um, 0 of 17 miss), on tir_top final
+    PASS clock_insertion_acq_clk 119.2 ps at SS acq_clk (limit 350 ps, 0 of 2 miss), on tir_lane final, tir_top final
+    PASS clock_insertion_core_clk 414.3 ps at SS core_clk (limit 595 ps, 0 of 2 miss), on tir_lane final, tir_top final
+    PASS clock_insertion_lane_rclk 93.6 ps at SS lane_rclk_2 (limit 350 ps, 0 of 18 miss), on tir_lane final, tir_top final
+    PASS clock_skew_acq_clk 68 ps at SS acq_clk (limit 80 ps, 0 of 2 miss), on tir_lane final, tir_top final
+    PASS clock_skew_core_clk 54.5 ps at SS core_clk (limit 100 ps, 0 of 2 miss), on tir_lane final, tir_top final
+    PASS clock_skew_lane_rclk 2.4 ps at FF lane_rclk (limit 80 ps, 0 of 18 miss), on tir_lane final, tir_top final
+    PASS clock_trees 0 levels at SS, without a tree: none (limit 0 levels, 0 of 4 miss), on tir_lane final, tir_top final
+    PASS flat_hold_func 2.9 ps at FF ring_clk, u_ring.u_node.ring_out_data[33]$_DFF_P_/D, 0 endpoints fail, total 0 ps (limit at least 0 ps, 0 of 2 miss), on tir_lane final, tir_top final, clocks propagated
+    PASS flat_hold_shift 2.9 ps at FF ring_clk, u_ring.u_node.ring_out_data[33]$_DFF_P_/D, 0 endpoints fail, total 0 ps (limit at least 0 ps, 0 of 2 miss), on tir_lane final, tir_top final, clocks propagated
+    PASS flat_setup_func 22.1 ps at SS core_clk, u_lane_6/u_fir.g_phase[5].rounded[19]$_DFF_P_/D, 0 endpoints fail, total 0 ps (limit at least 0 ps, 0 of 2 miss), on tir_lane final, tir_top final, clocks propagated
+    PASS flat_setup_shift 130.6 ps at SS core_clk, u_ring.u_node.core_data[17]$_DFFE_PP_/D, 0 endpoints fail, total 0 ps (limit at least 0 ps, 0 of 2 miss), on tir_lane final, tir_top final, clocks propagated
+    PASS gray_delay_tir_lane 121.2 ps at SS write_gray bit 2 (limit 470 ps, 0 of 8 miss), on tir_lane final
+    PASS gray_delay_tir_top 148.9 ps at SS read_gray bit 0 (limit 470 ps, 0 of 32 miss), on tir_top final
+    PASS gray_skew_tir_lane 9.1 ps at SS write_gray (limit 120 ps, 0 of 2 miss), on tir_lane final
+    PASS gray_skew_tir_top 25.1 ps at SS read_gray (limit 120 ps, 0 of 4 miss), on tir_top final
+    PASS latency_cycles 8 cycles at u_lane_0 to u_sum.y[29]$_DFF_P_ (limit 11 cycles, 0 of 8 miss), on tir_lane final, tir_top final
+    PASS reset_unknown_outputs 0 outputs at in reset (limit 0 outputs, 0 of 4 miss), on RTL, netlists tir_lane final and tir_top final
+    PASS scan_broken_chains 0 chains at tir_lane, chains all shift (limit 0 chains, 0 of 2 miss), on tir_lane final, netlists tir_lane final and tir_top final
+    PASS scan_unchained_flops 0 flops at tir_lane, 3866 of 3866 scan flops in working chains (limit 0 flops, 0 of 2 miss), on tir_lane final, netlists tir_lane final and tir_top final
+    PASS slvt_share 16.1 % at tir_lane, 3558 of 22126 cells (limit 32 %, 0 of 3 miss), on tir_lane final, tir_top final
+
+Its seed sweeps (``make bench-sweeps GRADE=8g5``)::
+
+    reset_lane passed for seeds 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16 17 18 19 20 21 22 23 24
+    reset_core passed for seeds 1 2 3 4 5 6 7 8
+
+Its crossing order runs (``make crossing-order crossing-order-cases GRADE=8g5``)::
+
+    44732.223 ns ERROR writes against a core reset at -4 half core cycles (top address 0x022), hold and pending crossings late: hop 1 write of 0x002 sent again after the replay answered ok, expected in reset
+    crossing order 1 fails on the sources without the mend, as expected
+    reset_core passed in crossing orders 1 and 2
+
+Its own checks' bad-input cases (``make checks-cases GRADE=8g5``)::
+
+    sync_stage_far: case fails gray_skew_tir_lane as expected
+    sum_registers_far: case fails flat_setup_func as expected
+    rclk_branch_delayed: case fails clock_skew_lane_rclk as expected
+    lane_0_delayed: case fails latency_cycles as expected
+    lane_4_east: case fails channel_width as expected
+    lane_gates_slvt: case fails slvt_share as expected
+    acq_valid_holds: case fails reset_unknown_outputs as expected
+    spare_flop_drives_ready: case fails reset_unknown_outputs as expected
+    chain_2_cut: case fails scan_broken_chains as expected
+    chain_2_cut: case fails scan_unchained_flops as expected
+    flop_named_spare: case fails scan_unchained_flops as expected
+
+The hand-off cross-check's bad views (``make handoff-cases GRADE=8g5``)::
+
+    lane_def_pin_layer: rejected with 'FAIL tir_lane lef-def: layer differs: rx_valid'
+    lane_lef_pin_renamed: rejected with 'FAIL tir_lane lef-def: only in LEF: ring_in_vld; only in DEF: ring_in_valid'
+    lane_lef_supply_use: rejected with 'FAIL tir_lane lib_ss-lef: supply kind differs: VSS'
+    lane_lib_ff_removed: rejected with 'FAIL tir_lane lib_ff-lef: cannot read'
+    lane_lib_tt_pin_missing: rejected with 'FAIL tir_lane lib_tt-lef: only in LEF: dsk_seen'
+    manifest_no_lvs: rejected with 'report.json: no LVS verdict'
+    top_lef_direction: rejected with 'FAIL tir_top lef-def: direction differs: acq_valid'
+    top_lef_outline: rejected with 'FAIL tir_top lef-def: outline'
+    top_lef_pin_moved: rejected with 'FAIL tir_top lef-def: shape differs: acq_clk'
+    top_lef_truncated: rejected with 'tir_top.lef: ends inside MACRO tir_top'
+    top_lib_ss_bus_range: rejected with 'FAIL tir_top lib_ss-lef: only in Liberty: ring_in_data[48]'
+
+The bad netlists (``make equiv-spares-cases eco-equiv-cases GRADE=8g5``)::
+
+    spare_nand_drives_dsk_seen: the equivalence finds a difference
+    spare_nor_drives_acq_valid: the equivalence finds a difference
+    sum_half_inverted: the equivalence finds a difference
+    clip_flag_inverted: the equivalence finds a difference
+    ring_status_inverted: the equivalence finds a difference
+
+The 9 GS/s grade (``GRADE=9g``)::
+
+    PASS channel_width 4.6 um at u_lane_0 to u_lane_1 (limit 10 um, 0 of 17 miss), on tir_top final
+    PASS clock_insertion_acq_clk 115.6 ps at SS acq_clk (limit 350 ps, 0 of 2 miss), on tir_lane final, tir_top final
+    PASS clock_insertion_core_clk 385.7 ps at SS core_clk (limit 595 ps, 0 of 2 miss), on tir_lane final, tir_top final
+    PASS clock_insertion_lane_rclk 93.7 ps at SS lane_rclk_0 (limit 350 ps, 0 of 18 miss), on tir_lane final, tir_top final
+    PASS clock_skew_acq_clk 65.7 ps at SS acq_clk (limit 80 ps, 0 of 2 miss), on tir_lane final, tir_top final
+    PASS clock_skew_core_clk 49.9 ps at SS core_clk (limit 100 ps, 0 of 2 miss), on tir_lane final, tir_top final
+    PASS clock_skew_lane_rclk 2.4 ps at FF lane_rclk (limit 80 ps, 0 of 18 miss), on tir_lane final, tir_top final
+    PASS clock_trees 0 levels at SS, without a tree: none (limit 0 levels, 0 of 4 miss), on tir_lane final, tir_top final
+    PASS flat_hold_func 12.4 ps at FF core_clk, u_ring.u_node.g_working[7].g_setting.value[27]$_SDFFE_PP0P_/SI, 0 endpoints fail, total 0 ps (limit at least 0 ps, 0 of 2 miss), on tir_lane final, tir_top final, clocks propagated
+    PASS flat_hold_shift 12.6 ps at FF core_clk, u_sum.ps_in[5][6][1]$_DFF_P_/SI, 0 endpoints fail, total 0 ps (limit at least 0 ps, 0 of 2 miss), on tir_lane final, tir_top final, clocks propagated
+    PASS flat_setup_func 24.9 ps at SS core_clk, u_lane_5/u_fir.g_phase[1].rounded[19]$_DFF_P_/D, 0 endpoints fail, total 0 ps (limit at least 0 ps, 0 of 2 miss), on tir_lane final, tir_top final, clocks propagated
+    PASS flat_setup_shift 91.4 ps at SS core_clk, u_ring.u_node.core_data[24]$_DFFE_PP_/D, 0 endpoints fail, total 0 ps (limit at least 0 ps, 0 of 2 miss), on tir_lane final, tir_top final, clocks propagated
+    PASS gray_delay_tir_lane 121 ps at SS write_gray bit 2 (limit 470 ps, 0 of 8 miss), on tir_lane final
+    PASS gray_delay_tir_top 146.2 ps at SS read_gray bit 4 (limit 470 ps, 0 of 32 miss), on tir_top final
+    PASS gray_skew_tir_lane 9 ps at SS write_gray (limit 120 ps, 0 of 2 miss), on tir_lane final
+    PASS gray_skew_tir_top 22 ps at SS read_gray (limit 120 ps, 0 of 4 miss), on tir_top final
+    PASS latency_cycles 8 cycles at u_lane_0 to u_sum.y[63]$_DFF_P_ (limit 11 cycles, 0 of 8 miss), on tir_lane final, tir_top final
+    PASS reset_unknown_outputs 0 outputs at in reset (limit 0 outputs, 0 of 4 miss), on RTL, netlists tir_lane final and tir_top final
+    PASS scan_broken_chains 0 chains at tir_lane, chains all shift (limit 0 chains, 0 of 2 miss), on tir_lane final, netlists tir_lane final and tir_top final
+    PASS scan_unchained_flops 0 flops at tir_lane, 3866 of 3866 scan flops in working chains (limit 0 flops, 0 of 2 miss), on tir_lane final, netlists tir_lane final and tir_top final
+    PASS slvt_share 22.8 % at tir_lane, 5100 of 22329 cells (limit 32 %, 0 of 3 miss), on tir_lane final, tir_top final
+
+Its seed sweeps (``make bench-sweeps GRADE=9g``)::
+
+    reset_lane passed for seeds 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16 17 18 19 20 21 22 23 24
+    reset_core passed for seeds 1 2 3 4 5 6 7 8
+
+Its crossing order runs (``make crossing-order crossing-order-cases GRADE=9g``)::
+
+    reset_core passed in crossing orders 1 and 2
+    44132.223 ns ERROR writes against a core reset at -5 half core cycles (top address 0x024), hold and pending crossings late: hop 1 write of 0x002 sent again after the replay answered ok, expected in reset
+    crossing order 1 fails on the sources without the mend, as expected
+
+Its own checks' bad-input cases (``make checks-cases GRADE=9g``)::
+
+    sync_stage_far: case fails gray_skew_tir_lane as expected
+    sum_registers_far: case fails flat_setup_func as expected
+    rclk_branch_delayed: case fails clock_skew_lane_rclk as expected
+    lane_0_delayed: case fails latency_cycles as expected
+    lane_4_east: case fails channel_width as expected
+    lane_gates_slvt: case fails slvt_share as expected
+    acq_valid_holds: case fails reset_unknown_outputs as expected
+    spare_flop_drives_ready: case fails reset_unknown_outputs as expected
+    chain_2_cut: case fails scan_broken_chains as expected
+    chain_2_cut: case fails scan_unchained_flops as expected
+    flop_named_spare: case fails scan_unchained_flops as expected
+
+The hand-off cross-check's bad views (``make handoff-cases GRADE=9g``)::
+
+    lane_def_pin_layer: rejected with 'FAIL tir_lane lef-def: layer differs: rx_valid'
+    lane_lef_pin_renamed: rejected with 'FAIL tir_lane lef-def: only in LEF: ring_in_vld; only in DEF: ring_in_valid'
+    lane_lef_supply_use: rejected with 'FAIL tir_lane lib_ss-lef: supply kind differs: VSS'
+    lane_lib_ff_removed: rejected with 'FAIL tir_lane lib_ff-lef: cannot read'
+    lane_lib_tt_pin_missing: rejected with 'FAIL tir_lane lib_tt-lef: only in LEF: dsk_seen'
+    manifest_no_lvs: rejected with 'report.json: no LVS verdict'
+    top_lef_direction: rejected with 'FAIL tir_top lef-def: direction differs: acq_valid'
+    top_lef_outline: rejected with 'FAIL tir_top lef-def: outline'
+    top_lef_pin_moved: rejected with 'FAIL tir_top lef-def: shape differs: acq_clk'
+    top_lef_truncated: rejected with 'tir_top.lef: ends inside MACRO tir_top'
+    top_lib_ss_bus_range: rejected with 'FAIL tir_top lib_ss-lef: only in Liberty: ring_in_data[48]'
+
+The bad netlists (``make equiv-spares-cases eco-equiv-cases GRADE=9g``)::
+
+    spare_nand_drives_dsk_seen: the equivalence finds a difference
+    spare_nor_drives_acq_valid: the equivalence finds a difference
+    sum_half_inverted: the equivalence finds a difference
+    clip_flag_inverted: the equivalence finds a difference
+    ring_status_inverted: the equivalence finds a difference
+
 Release 1.6
 -----------
 

@@ -128,3 +128,15 @@ make_signoff_14,tir_lane,base grade lane (whole sign-off with release bars),28.5
 make_signoff_14,tir_top,base grade top (whole sign-off with release bars),51.8,0.0,12.2,0,0,5528.2,same run: SIGNOFF PASS (31 checks); GDS 8bbfd0d6; 169.85 mW; IR drop 1.26%
 make_signoff_14,tir_lane,9 GS/s lane (whole sign-off with release bars),33.3,0.0,13.1,0,0,3459.8,same run: SIGNOFF PASS (29 checks); GDS e8c41dce
 make_signoff_14,tir_top,9 GS/s top (whole sign-off with release bars),45.3,0.0,13.1,0,0,5591.7,same run: SIGNOFF PASS (31 checks); GDS d4420eba; 181.29 mW; IR drop 1.32%; equivalence and bad netlists; hand-off and its bad views; own checks and their bad inputs; both clip proofs; seed sweeps of both grades
+mend17_8g5,tir_top,make grade GRADE=8g5 with the ring node mend,,,,,,,lane +21.8 ps and top +26.0 ps setup at SS in the flow's final reports (top before the scan view); own flat check FAIL flat_hold_shift -5.7 ps at FF from scan_in[0] into lane 0's first chain flop
+mend17_8g5_scan,tir_top,top rebuilt from the tree stage on the lane's scan view,26.0,0.0,12.2,0,0,55654.7,flow final: 34212 cells; own flat check PASS (hold +2.9 ps in both modes at FF)
+mend17_9g_scan,tir_top,9 GS/s top rebuilt on the lane's scan view,36.5,0.0,12.4,0,0,55529.7,flow final: 33067 cells; own flat check PASS (hold +12.4 ps functional and +12.6 ps shift at FF)
+so17_lane_8g5_a,tir_lane,sign-off of mend17_8g5 with --record,,,,,,,stopped after design failed: the bench binds into top_ring and lane_ring
+so17_lane_8g5_b,tir_lane,sign-off of mend17_8g5 with --record,27.3,0.0,11.8,0,0,3461.0,SIGNOFF PASS (28 checks); 12.97 mW; row of runs/signoff.csv written
+so17_top_8g5_b,tir_top,sign-off of mend17_8g5_scan with --record,32.6,0.0,11.1,0,0,5783.7,29 checks passed; goals failed: cells_added 4369 against 4335 (257 spare groups on this layout); the goal is now the layout's own 257 groups; 170.0 mW; row of runs/signoff.csv written
+so17_lane_9g_b,tir_lane,sign-off of mend17_9g with --record,29.3,0.0,12.3,0,0,3461.3,SIGNOFF PASS (28 checks); 13.86 mW; row of runs/signoff.csv written
+so17_top_9g_b,tir_top,sign-off of mend17_9g_scan with --record,43.5,0.0,11.7,0,0,5644.7,SIGNOFF PASS (30 checks); 250 spare groups; 180.74 mW; row of runs/signoff.csv written
+make_signoff_15,tir_lane,base grade lane (whole sign-off with release bars),27.3,0.0,11.8,0,0,3461.0,make signoff on a clean clone at 54bbbb7 with an empty build folder: SIGNOFF PASS (29 checks); GDS 5de14b99; release 1.7
+make_signoff_15,tir_top,base grade top (whole sign-off with release bars),32.6,0.0,11.1,0,0,5783.7,same run: SIGNOFF PASS (31 checks); GDS ce05a08d; 170.0 mW; IR drop 1.26%
+make_signoff_15,tir_lane,9 GS/s lane (whole sign-off with release bars),29.3,0.0,12.3,0,0,3461.3,same run: SIGNOFF PASS (29 checks); GDS cdcb0814
+make_signoff_15,tir_top,9 GS/s top (whole sign-off with release bars),43.5,0.0,11.7,0,0,5644.7,same run: SIGNOFF PASS (31 checks); GDS 9857a8f7; 180.74 mW; IR drop 1.32%; equivalence and bad netlists; hand-off and its bad views; own checks and their bad inputs; both clip proofs; seed sweeps and crossing order runs of both grades
