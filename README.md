@@ -162,14 +162,15 @@ The test command, which CI runs, is
 
     make ci
 
-It took 12 min 43 s (`.ci/run`, with its package install) on a clean clone of commit 4614742,
+It took 15 min 31 s (`.ci/run`, with its package install) on a clean clone of commit 7050bdf,
 alone on the machine. It runs the sign-off
 command's lock, design, bench, coverage and mutant groups on both levels of the base grade, and
 its lock, design and bench groups on both levels of the 9 GS/s grade (the bench at that grade's
 core period); the base grade's lane flow through global placement with the floorplan and scan
 check and the equivalence of that netlist with the RTL; the bad-input cases of the flow's own
-checks; the check that the 9 GS/s grade's constraints are those that `scripts/grade_sdc.py`
-writes (`make grade-sdc-check`); and the sign-off command's early checks on all four levels.
+checks; the base grade's crossing order runs and their case; the check that the 9 GS/s grade's
+constraints are those that `scripts/grade_sdc.py` writes (`make grade-sdc-check`); and the
+sign-off command's early checks on all four levels.
 
 One setting chooses the grade: `GRADE=8g5` for the base grade and `GRADE=9g` for the 9 GS/s
 grade, each built in `build/GRADE` by the same targets and stage scripts. `make grade GRADE=8g5`
